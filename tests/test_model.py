@@ -1,0 +1,274 @@
+import binascii
+import filecmp
+import random
+import re
+import sys
+from pathlib import Path
+
+import pytest
+
+# The model package sits beside tests/, which plain pytest does not put on the path.
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.config import TileConfig, used_masks
+from model.crc import crc16_bytes, crc16_words
+from model.fabric import EAST, NORTH, SOUTH, WEST, CombinationalLoop, Sector
+from model.framebus import assemble, decode_header, encode_header, forward
+from model.loader import Loader, Store
+from model.make_cases import CASES, generate
+from model.place import build_workload, five_input_function, pass_select, tile2_function
+from model.registers import CNT_DROPPED, CNT_LOAD, ID, LOG, MARKS0, Registers
+from model.scrubber import GOLDEN_DOUBLE, PERSISTENT, REPAIRED, golden_scrub, inject, sweep
+from model.secded import COLUMNS, DOUBLE_ERROR, check_byte, decode
+
+# CRC-16
+
+
+def test_crc_check_value():
+    assert crc16_bytes(b"123456789") == 0x29B1
+
+
+def test_crc_words_match_byte_stream():
+    generator = random.Random(1)
+    for _ in range(50):
+        words = [generator.getrandbits(32) for _ in range(4)]
+        stream = b"".join(word.to_bytes(4, "big") for word in words)
+        assert crc16_words(words) == crc16_bytes(stream) == binascii.crc_hqx(stream, 0xFFFF)
+
+
+# SEC-DED
+
+
+def test_secded_columns():
+    assert COLUMNS[:5] == [0x07, 0x0B, 0x0D, 0x0E, 0x13]
+    assert len(set(COLUMNS)) == 32
+    assert all(bin(column).count("1") == 3 for column in COLUMNS)
+
+
+def corrupt(word, check, bit):
+    if bit < 32:
+        return word ^ 1 << bit, check
+    return word, check ^ 1 << (bit - 32)
+
+
+@pytest.mark.parametrize("word", [0, 0xFFFFFFFF, 0x12345678, 0xDFAB0819])
+def test_secded_single_errors_corrected(word):
+    check = check_byte(word)
+    assert decode(word, check)[0] == "none"
+    for bit in range(40):
+        outcome, fixed_word, fixed_check = decode(*corrupt(word, check, bit))
+        assert outcome == ("data" if bit < 32 else "check")
+        assert (fixed_word, fixed_check) == (word, check)
+
+
+@pytest.mark.parametrize("word", [0, 0xA5A5F00F])
+def test_secded_double_errors_detected(word):
+    check = check_byte(word)
+    for first in range(40):
+        for second in range(first + 1, 40):
+            damaged = corrupt(*corrupt(word, check, first), second)
+            assert decode(*damaged)[0] == DOUBLE_ERROR
+
+
+# FRAME BUS
+
+
+def test_header_encoding():
+    assert encode_header(2, 0, 2, 5, 0) == 0x8214
+    assert encode_header(0, 3, 1, 24, 3) == 0x0D63
+    assert encode_header(3, 15, 3, 31, 3) == 0xFF7F
+    assert decode_header(0x8214) == (2, 0, 2, 5, 0)
+
+
+def test_header_hop():
+    assert forward(0x0D63, 7) == (False, True, 0x0963, 7)
+    assert forward(0x0163, 7) == (True, False, 0x0163, 7)
+    assert forward(0xC163, 7) == (False, False, 0xC163, 7)
+
+
+def test_bitstream_order():
+    images = [[[tile << 24 | frame << 8 | word for word in range(4)] for frame in range(25)]
+              for tile in range(4)]
+    beats = assemble(images)
+    assert len(beats) == 500
+    header, data = beats[5 * (25 + 3) + 4]
+    assert decode_header(header) == (2, 0, 1, 3, 0)
+    assert data == crc16_words(images[1][3])
+    assert beats[5 * (25 + 3) + 2] == (encode_header(0, 0, 1, 3, 2), images[1][3][2])
+
+
+# CONFIGURATION
+
+
+@pytest.mark.parametrize("clusters", [6, 8, 10])
+def test_bit_map(clusters):
+    seen = set()
+    for first, width, _ in TileConfig(clusters).fields():
+        bits = set(range(first, first + width))
+        assert not bits & seen
+        seen |= bits
+    assert max(seen) < 128 * (3 * clusters + 1)
+    assert sum(bin(word).count("1") for frame in used_masks(clusters) for word in frame) == len(seen)
+    if clusters == 8:
+        assert len(seen) == 2928
+
+
+# LOADER, SCRUBBER AND GOLDEN SCRUB
+
+
+def loaded_store():
+    images = [[[random.Random(tile * 100 + frame).getrandbits(32) & mask for mask in masks]
+               for frame, masks in enumerate(used_masks(8))] for tile in range(4)]
+    store = Store(8)
+    Loader(store).load(assemble(images))
+    return store
+
+
+def test_loader_logs_broken_and_wrong_frames():
+    store = loaded_store()
+    images = [[list(store.latches[tile][frame]) for frame in range(25)] for tile in range(4)]
+    beats = assemble(images)
+    beats[5 * (2 * 25 + 5) + 4] = (beats[5 * (2 * 25 + 5) + 4][0], 0)
+    del beats[5 * (25 + 3) + 2]
+    loader = Loader(store)
+    assert loader.load(beats) == [(1, 3), (2, 5)]
+
+
+def test_sweep_repairs_and_marks():
+    store = loaded_store()
+    store.latches[0][4][1] ^= 0x10
+    inject(store, 1, 4 * 7 + 2, 0x00000100, 0)
+    store.latches[1][7][2] ^= 0x1
+    inject(store, 2, 4 * 9, 0x00000003, 0)
+    store.latches[2][9][0] ^= 0x1
+    store.stuck[(3, 2, 0)] = (1, 1 ^ store.latches[3][2][0] & 1)
+    store.latches[3][2][0] ^= 1
+
+    report, count = sweep(store)
+    assert count == 1
+    assert [entry[:3] for entry in report.entries] == [
+        (PERSISTENT, 3, 2), (REPAIRED, 0, 4), (REPAIRED, 1, 7), (GOLDEN_DOUBLE, 2, 9)]
+    assert store.marks[3] == {2} and store.marks[2] == {9}
+
+    report, _ = sweep(store, count)
+    assert report.entries == []
+
+
+def test_golden_scrub():
+    store = loaded_store()
+    inject(store, 1, 17, 0x00400000, 0)
+    inject(store, 3, 128 + 6, 0x00000005, 0)
+    inject(store, 0, 4 * 2 + 1, 0x00000011, 0)
+    report = golden_scrub(store)
+    assert [entry[:3] for entry in report.entries] == [(GOLDEN_DOUBLE, 0, 2), (GOLDEN_DOUBLE, 3, 6)]
+    assert report.counts["CNT_GCORRECTED"] == 2
+    assert store.golden[3][128 + 6] == crc16_words(store.latches[3][6])
+
+
+# REGISTERS
+
+
+def test_counters_and_log():
+    registers = Registers(8)
+    assert registers.read(ID) == 0xDFAB1908
+    for _ in range(0x10001):
+        registers.cycle(counts=["CNT_LOAD"])
+    assert registers.read(CNT_LOAD) == 0xFFFF
+    registers.cycle(write=(CNT_LOAD, 5), counts=["CNT_LOAD"])
+    assert registers.read(CNT_LOAD) == 1
+
+    assert registers.cycle(read=LOG, pushes=[0x80010000]) == 0
+    assert registers.read(LOG) == 0x80010000
+    for number in range(17):
+        registers.cycle(pushes=[number + 1])
+    assert registers.read(CNT_DROPPED) == 1
+    assert registers.cycle(read=LOG, pushes=[99]) == 1
+    assert [registers.read(LOG) for _ in range(17)] == list(range(2, 17)) + [99, 0]
+
+    registers.cycle(write=(MARKS0, 1 << 3), marks=[(0, 3)])
+    assert registers.read(MARKS0) == 1 << 3
+
+
+# FABRIC
+
+
+def test_loop_is_rejected():
+    configs = [TileConfig(8) for _ in range(4)]
+    ring = [(0, 24 * EAST, NORTH), (1, 24 * NORTH, WEST), (3, 24 * WEST, SOUTH), (2, 24 * SOUTH, EAST)]
+    for tile, output, source in ring:
+        configs[tile].switch_box[output] = pass_select(output, source)
+    with pytest.raises(CombinationalLoop):
+        Sector(configs)
+    configs[3].switch_box[24 * WEST] = 0
+    Sector(configs)
+
+
+def test_tracks_low_until_run():
+    configs, _ = build_workload(8)
+    sector = Sector(configs)
+    ones = (1 << 192) - 1
+    assert sector.step(ones, run=False) == 0
+    assert sector.step(ones, scan_en=True) == 0
+    assert sector.state[0][:16] == [0x7FE0 >> bit & 1 for bit in range(16)]
+    assert sector.step(ones) != 0
+
+
+# GENERATED CASES
+
+
+def read_expect(directory):
+    lines = (directory / "expect.txt").read_text().split()
+    return dict(line.split("=", 1) for line in lines)
+
+
+def bit(value, name):
+    edge, index = re.fullmatch(r"trk_([nesw])_[io]\[(\d+)\]", name).groups()
+    return value >> (48 * "nesw".index(edge) + int(index)) & 1
+
+
+PATHS = ("west_to_east", "east_to_west", "south_to_north", "north_to_south", "east_to_north")
+
+
+def test_workload_fabric(tmp_path):
+    generate(tmp_path)
+    expect = read_expect(tmp_path / "workload")
+    lines = (tmp_path / "workload" / "fabric.hex").read_text().split("\n")
+    rows = [[int(field, 16) for field in line.split()] for line in lines[1:] if line]
+    assert len(rows) == int(lines[0], 16) == 200
+
+    counter = int(expect["counter_init"], 16)
+    registered = 0
+    previous_counter_bit = 1
+    for cycle, (inputs, outputs, care) in enumerate(rows):
+        assert care == (1 << 192) - 1
+        for number in range(16):
+            assert bit(outputs, expect[f"counter_bit_{number}"]) == counter >> number & 1
+
+        values = [bit(inputs, expect[f"five_input_{name}"]) for name in "abcde"]
+        assert bit(outputs, expect["five_input_o"]) == five_input_function(*values)
+        assert bit(outputs, expect["five_input_q"]) == registered
+        registered = five_input_function(*values)
+
+        counter_bit = counter >> int(expect["tile2_register_counter_bit"]) & 1
+        west = [bit(inputs, name) for name in expect["tile2_lut_inputs"].split(",")]
+        assert bit(outputs, expect["tile2_lut_o"]) == tile2_function(*west, counter_bit)
+        assert bit(outputs, expect["tile2_register_q"]) == previous_counter_bit
+        previous_counter_bit = counter_bit
+
+        assert bit(outputs, expect["tile3_toggle_q"]) == 1 - cycle % 2
+        assert bit(outputs, expect["tile3_gated_q"]) == 1
+        for path in PATHS:
+            assert bit(outputs, expect[f"{path}_out"]) == bit(inputs, expect[f"{path}_in"])
+        counter = counter + 1 & 0xFFFF
+
+
+def test_cases_reproducible(tmp_path):
+    clusters = int(read_expect(CASES / "workload")["clusters"])
+    generate(tmp_path / "first", clusters)
+    generate(tmp_path / "second", clusters)
+    for case in ("workload", "bad_reference"):
+        comparison = filecmp.dircmp(tmp_path / "first" / case, tmp_path / "second" / case)
+        assert comparison.left_list == comparison.right_list
+        assert not comparison.diff_files and not comparison.funny_files
+        committed = filecmp.dircmp(tmp_path / "first" / case, CASES / case)
+        assert not committed.diff_files and not committed.left_only, "tests/cases is stale"
