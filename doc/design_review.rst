@@ -29,10 +29,10 @@ First review
        Loops still pass a switch-box input.
      - Model places the counter (clusters 0 and 1 of tile 0) and a
        five-input function; bench ``fabric`` and ``workload`` check them. At
-       eight clusters no track that the carry-in multiplexer of cluster 1
-       sees can carry the carry-out of cluster 0, so the model brings it in
-       over an own outgoing track to an LE input of cluster 1, which adds it
-       as a half adder. The counter still stays inside the tile.
+       six clusters the carry of cluster 0 reaches the carry-in multiplexer
+       of cluster 1 over an own outgoing track. At eight clusters no such
+       track exists, and the model adds the carry in an LE of cluster 1
+       instead, so a tool that maps user designs must allow for it.
    * - DR-2
      - high
      - Golden port-1 pins face away from the logic and had no rows; five SRAM

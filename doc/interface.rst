@@ -124,7 +124,8 @@ of its data phase, and a read returns the register's value in its data phase,
 so a read right after a write to the same register sees the new value. Only
 word accesses are defined. Other sizes are carried out as word accesses.
 Addresses that are not listed read 0 and ignore writes. While ``rst_n`` is low
-no address phase is taken, ``ahb_hrdata`` is 0 and ``ahb_hreadyout`` is 1. An
+no address phase is taken and ``ahb_hreadyout`` is 1. ``ahb_hrdata`` is
+registered, so it is 0 from the second cycle of reset on. An
 address phase in the first cycle after reset ends is taken.
 
 Registers
@@ -246,7 +247,7 @@ Observable rates
 ----------------
 
 * Sweep: with SWEEP_EN set, no loader beat and no failing frame, SWEEP_COUNT
-  increments once every 4F cycles (100 at eight clusters).
+  increments once every 4F cycles (76 at six clusters).
 * Golden scrub: with GSCRUB_EN set and no error, GSCRUB_COUNT increments about
-  once every 4 x (4F + F) cycles (500 at eight clusters).
+  once every 4 x (4F + F) cycles (380 at six clusters).
 * Frame bus: three cycles from south pins to north pins.

@@ -28,9 +28,9 @@ Tile instances             ``u_tile_sw``, ``u_tile_se``, ``u_tile_nw``,
 Clock                      ``clk``
 Reset                      ``rst_n``, active low, synchronous
 Modes                      ``func`` (13.333 ns), ``shift`` (50 ns)
-Clusters per tile          ``CLUSTERS`` = C, planned 8, accepted 6 to 10
-Logic elements per tile    L = 8C (64)
-Frames per tile            F = 3C + 1 (25)
+Clusters per tile          ``CLUSTERS`` = C = 6 (planned 8, accepted 6 to 10)
+Logic elements per tile    L = 8C (48)
+Frames per tile            F = 3C + 1 (19)
 Frame                      128 bits, four 32-bit words
 Tracks                     24 per direction on each tile edge
 ========================== ===================================================
@@ -38,6 +38,11 @@ Tracks                     24 per direction on each tile edge
 Tile numbers follow the instance order: 0 is ``u_tile_sw``, 1 ``u_tile_se``,
 2 ``u_tile_nw`` and 3 ``u_tile_ne``. The west column holds tiles 0 and 2, the
 east column tiles 1 and 3. Row 0 is the south row.
+
+The tile was planned at eight clusters and about 17,000 cells. The first
+synthesis gave 20,654 cells at eight clusters and 16,488 at six, so ``CLUSTERS``
+is 6, the size nearest the estimate. The sweep and the golden scrub scale with
+it.
 
 Logic tile
 ----------
@@ -109,7 +114,7 @@ s            Source
 ============ =================================================================
 
 The pool has P = 2L + C signals: ``q`` of LE i at i, ``o`` of LE i at L + i,
-and the carry-out of cluster c at 2L + c (P = 136 at eight clusters). The
+and the carry-out of cluster c at 2L + c (P = 102 at six clusters). The
 output pin is ``trk_X_o[t] = mux & run & ~scan_en``. It is low while the tile
 does not run, in tile reset, and during scan shift whatever the run register
 holds.
@@ -151,8 +156,8 @@ B + 310 + 4n ... +3  switch-box select      output x = nC + c, for every
 ==================== ====================== ==================================
 
 All other bits are unused. The bitstream must write them as 0, since a 1 there
-reads back as 0 and fails the frame's check. At eight clusters 2,928 of the
-3,200 bits are used.
+reads back as 0 and fails the frame's check. At six clusters 2,292 of the
+2,432 bits are used.
 
 Configuration port and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +288,7 @@ T + 10                 all four tiles of frame f are judged
 ====================== ======================================================
 
 Frame f + 1 starts in cycle T + 4, so the sweep reads the sector at one word
-per tile and cycle, and a full sweep takes 4F cycles (100 at eight clusters).
+per tile and cycle, and a full sweep takes 4F cycles (76 at six clusters).
 A reference with a single error is corrected on the fly for the comparison. A
 tile's frame is judged as follows.
 
@@ -311,8 +316,8 @@ Background golden scrub
 The golden scrub uses the golden port-0 cycles that the sweep leaves. In phase
 p it serves tile (p + 1) mod 4, which the sweep does not read in that cycle.
 Each tile has its own pointer over the golden addresses 0 to 4F - 1 and then
-128 to 128 + F - 1, so one pass over all four tiles takes about 4 x 125 = 500
-cycles.
+128 to 128 + F - 1, so one pass over all four tiles takes about 4 x 5F cycles (380 at six
+clusters).
 
 * A word is read on golden port 0 together with its check byte on check port 0,
   and decoded two cycles later.

@@ -116,7 +116,7 @@ def add_log_expect(expect, load_log, first_sweep):
         expect[f"first_sweep_{number}_code"] = CODE_NAMES[code]
 
 
-def generate(output=CASES, clusters=8):
+def generate(output=CASES, clusters=6):
     output.mkdir(parents=True, exist_ok=True)
     (output / "README.txt").write_text(README)
     configs, notes = build_workload(clusters)
@@ -161,7 +161,7 @@ def generate(output=CASES, clusters=8):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases into tests/cases.")
-    parser.add_argument("--clusters", type=int, default=8)
+    parser.add_argument("--clusters", type=int, default=6)
     parser.add_argument("--output", type=Path, default=CASES)
     arguments = parser.parse_args()
     generate(arguments.output, arguments.clusters)

@@ -1,0 +1,92 @@
+{
+  "top": "tile",
+  "files": [
+    "rtl/common/voted_register.sv",
+    "rtl/tile/carry_lookahead.sv",
+    "rtl/tile/clock_gate.sv",
+    "rtl/tile/cluster.sv",
+    "rtl/tile/config_port.sv",
+    "rtl/tile/config_store.sv",
+    "rtl/tile/config_word.sv",
+    "rtl/tile/crossbar.sv",
+    "rtl/tile/logic_element.sv",
+    "rtl/tile/switch_box.sv",
+    "rtl/tile/tile.sv"
+  ],
+  "inc": [
+    "tb"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sector_tb",
+    "files": [
+      "rtl/sector/secded_pkg.sv",
+      "rtl/sector/ahb_slave.sv",
+      "rtl/sector/arbiter.sv",
+      "rtl/sector/check_ram.sv",
+      "rtl/sector/crc16_word.sv",
+      "rtl/sector/error_log.sv",
+      "rtl/sector/fault_marks.sv",
+      "rtl/sector/frame_bus_stage.sv",
+      "rtl/sector/golden_ram.sv",
+      "rtl/sector/golden_scrub.sv",
+      "rtl/sector/loader.sv",
+      "rtl/sector/saturating_counter.sv",
+      "rtl/sector/scrubber.sv",
+      "rtl/sector/secded_decode.sv",
+      "rtl/sector/secded_encode.sv",
+      "rtl/sector/sector.sv",
+      "rtl/sector/sector_control.sv",
+      "tb/sector_tb_pkg.sv",
+      "tb/sector_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_sw",
+    "plusargs": [
+      "+test=workload",
+      "+test=framebus",
+      "+test=scrub",
+      "+test=secded",
+      "+test=ahb",
+      "+test=collide",
+      "+test=reset",
+      "+test=fabric",
+      "+test=bad_reference"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fabric.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
