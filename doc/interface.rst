@@ -100,6 +100,10 @@ back-pressure. While ``rst_n`` is low no beat is taken or forwarded, and
 ``fb_out_valid`` is low from the fourth cycle of reset on. A beat in the first
 cycle after reset ends is taken.
 
+A reset drops the lane and SRAM writes of beats taken in the two cycles before
+``rst_n`` falls, so the column controller must resend the frames those beats
+belong to.
+
 Loader effects of a taken beat in cycle 0:
 
 ================================ =============================================

@@ -1,0 +1,1054 @@
+// COMMON STEPS
+
+function automatic int any_cluster_frame();
+  return $urandom_range(3 * clusters - 1);
+endfunction
+
+// Frames of a cluster are fully used in words 0 to 2.
+function automatic int any_full_word();
+  return $urandom_range(2);
+endfunction
+
+function automatic logic [31:0] marks_all();
+  return (32'h1 << frames) - 1;
+endfunction
+
+function automatic int other_bit(int taken);
+  return (taken + 1 + $urandom_range(30)) % 32;
+endfunction
+
+task automatic inject(int tile, int address, logic [31:0] data_mask, logic [7:0] check_mask);
+  ahb_op_t ops[$];
+  logic [31:0] reads[$];
+  ops.push_back(op_write(REG_INJ_DATA, data_mask));
+  ops.push_back(op_write(REG_INJ_CHECK, {24'h0, check_mask}));
+  ops.push_back(op_write(REG_INJ_ADDR, {22'h0, 2'(tile), 8'(address)}));
+  ops.push_back(op_read(REG_STATUS));
+  ahb_burst(ops, reads);
+  if (!reads[0][STATUS_INJECTION]) error("STATUS[5] not set in the cycle after an INJ_ADDR write");
+  wait_status_clear(STATUS_INJECTION, 200, "injection");
+endtask
+
+task automatic wait_log_entries(int count, int limit, string what);
+  logic [31:0] status;
+  int deadline = cycle + limit;
+  forever begin
+    ahb_read(REG_STATUS, status);
+    if (status[12:8] >= count) return;
+    if (cycle > deadline) begin
+      error($sformatf("%s: %0d log entries after %0d cycles, waiting for %0d", what, status[12:8], limit, count));
+      return;
+    end
+    tick(2);
+  end
+endtask
+
+task automatic expect_marks(string what, int tile, logic [31:0] expected);
+  expect_register({what, $sformatf(": MARKS%0d", tile)}, REG_MARKS0 + 12'(4 * tile), expected);
+endtask
+
+function automatic void expect_sweep_field(string what, logic [31:0] got[$], logic [31:0] low, logic [31:0] high);
+  foreach (got[i]) begin
+    if (got[i][15:0] < low[15:0] || got[i][15:0] > high[15:0])
+      error($sformatf("%s: entry %s carries sweep %0d, SWEEP_COUNT was %0d to %0d", what, entry_text(got[i]), got[i][15:0], low, high));
+  end
+endfunction
+
+// WORKLOAD
+// Load, then sweep, golden scrub, fabric and passing frame-bus traffic together; measures the sweep and the frame bus.
+task automatic test_workload();
+  int start;
+  bit traffic_on = 1;
+  int changes[$];
+  logic [31:0] last;
+  logic [31:0] status;
+  int sweep_cycles = 0;
+  int gscrub_changes[$];
+  int gscrub_cycles = 0;
+
+  if (!read_fabric("workload")) return;
+  track_mode = TRACKS_RANDOM;
+  load_sector("workload");
+  track_mode = TRACKS_ZERO;
+  tick(2);
+
+  write_ctrl(SWEEP_EN | GSCRUB_EN | RUN_ALL, start);
+  fork
+    run_vectors(start, vector_count, TRACKS_RANDOM);
+
+    begin
+      int marker_at = start + 12;
+      while (traffic_on) begin
+        beat_t beat = passing_beat();
+        if (cycle == marker_at) begin
+          beat = '{1'b1, header(CMD_WORD, 1, 0, 0, 0), 32'hF1A6_0003};
+          marker_data = beat.data;
+          marker_cycle = cycle;
+          marker_armed = 1;
+        end
+        fb_drive(beat);
+        tick();
+      end
+      fb_idle();
+    end
+
+    begin
+      watch_register(REG_SWEEP_COUNT, 3 * 4 * frames + 40, changes, last);
+      ahb_read(REG_STATUS, status);
+      watch_register(REG_GSCRUB_COUNT, 42 * frames + 60 - (cycle - start), gscrub_changes, last);
+      traffic_on = 0;
+    end
+  join
+
+  // Steady sweep: cycles between completions
+  if (changes.size() < 3) begin
+    error($sformatf("only %0d sweep completions seen in %0d cycles", changes.size(), 12 * frames + 40));
+  end else begin
+    for (int i = 1; i < changes.size(); i++) begin
+      sweep_cycles = changes[i] - changes[i - 1];
+      if (sweep_cycles != 4 * frames) error($sformatf("a sweep took %0d cycles, expected %0d", sweep_cycles, 4 * frames));
+    end
+  end
+  if (gscrub_changes.size() < 2) begin
+    error($sformatf("only %0d golden-scrub passes completed in %0d cycles", gscrub_changes.size(), 42 * frames + 60));
+  end else begin
+    gscrub_cycles = gscrub_changes[1] - gscrub_changes[0];
+    if (gscrub_cycles < 18 * frames || gscrub_cycles > 22 * frames)
+      error($sformatf("a golden-scrub pass took %0d cycles, expected about %0d", gscrub_cycles, 20 * frames));
+  end
+  expect_value("STATUS[0] with the sweep enabled", 1, status[STATUS_SWEEP]);
+  expect_value("STATUS[2] with the golden scrub enabled", 1, status[STATUS_GSCRUB]);
+  if (marker_latency != 3) error($sformatf("frame-bus latency %0d cycles, expected 3", marker_latency));
+  expect_log_empty("after the workload");
+  expect_counters("after the workload", 0, 0, 0, 0, 0, 0);
+
+  $display("FIGURE sweep_cycles %0d", sweep_cycles);
+  $display("FIGURE sweep_frames %0d", frames);
+  $display("FIGURE fb_latency_cycles %0d", marker_latency);
+  $display("FIGURE gscrub_cycles %0d", gscrub_cycles);
+endtask
+
+// FRAME BUS
+task automatic frames_between_fillers(ref beat_t beats[$], input int tiles[4], input int frames_sent[4]);
+  for (int i = 0; i < 4; i++) begin
+    beat_t frame_part[$];
+    frame_beats(frame_part, tiles[i], frames_sent[i], golden_frame(tiles[i], frames_sent[i]), reference[tiles[i]][frames_sent[i]]);
+    foreach (frame_part[k]) begin
+      repeat ($urandom_range(2)) begin
+        beat_t filler = passing_beat();
+        case ($urandom_range(2))
+          0: filler.addr[15:10] = {2'(CMD_NOP), 4'd0};
+          1: filler.valid = 1'b0;
+          default: ;
+        endcase
+        beats.push_back(filler);
+      end
+      beats.push_back(frame_part[k]);
+    end
+  end
+endtask
+
+task automatic test_framebus();
+  beat_t beats[$];
+  int tiles [4] = '{0, 1, 2, 3};
+  int frames_sent [4];
+
+  if (!read_case("workload", 1)) return;
+  track_mode = TRACKS_RANDOM;
+  for (int i = 0; i < 4; i++) frames_sent[i] = $urandom_range(frames - 1);
+
+  // Random passing traffic, then back-to-back valid beats with every hop count
+  repeat (24) begin
+    fb_drive(passing_beat());
+    tick();
+  end
+  for (int i = 0; i < 30; i++) begin
+    beat_t beat = passing_beat();
+    beat.valid = 1'b1;
+    beat.addr[13:10] = 4'(1 + i % 15);
+    fb_drive(beat);
+    tick();
+  end
+
+  // Frames taken here, between passing beats, hop-0 no-ops and idle cycles
+  frames_between_fillers(beats, tiles, frames_sent);
+  send_beats(beats);
+  tick(6);
+  expect_log_empty("frames between other beats");
+
+  // Reset in mid-traffic: nothing is forwarded from the fourth cycle of reset on
+  fork
+    begin
+      tick(3);
+      apply_reset(5);
+    end
+    repeat (14) begin
+      beat_t beat = passing_beat();
+      beat.valid = 1'b1;
+      fb_drive(beat);
+      tick();
+    end
+  join
+  fb_idle();
+
+  // The same frames again right after reset, each followed by a no-op that names it
+  beats = {};
+  for (int i = 0; i < 4; i++) begin
+    frame_beats(beats, tiles[i], frames_sent[i], golden_frame(tiles[i], frames_sent[i]), reference[tiles[i]][frames_sent[i]]);
+    beats.push_back(make_beat(CMD_NOP, tiles[i], frames_sent[i], 1, $urandom()));
+  end
+  send_beats(beats);
+  tick(6);
+  if (predicted_load_errors.size() != 0) error("testbench: its loader reference predicts a LOAD_CRC");
+  expect_log_empty("frames after reset");
+  expect_register("CNT_LOAD", REG_CNT_LOAD, 0);
+  expect_latch("frame sent between other beats", 0, frames_sent[0], 1, golden[0][frames_sent[0]][1] & used_bits(clusters, frames_sent[0], 1));
+  expect_latch("frame sent between other beats", 3, frames_sent[3], 0, golden[3][frames_sent[3]][0] & used_bits(clusters, frames_sent[3], 0));
+endtask
+
+// SCRUB AND REPAIR
+task automatic test_scrub();
+  logic [31:0] low;
+  logic [31:0] high;
+  logic [31:0] got[$];
+  entry_t expected[$];
+  int frame_a = any_cluster_frame();
+  int frame_b = (frame_a + 3) % (3 * clusters);
+  int frame_c = (frame_a + 7) % (3 * clusters);
+  int word_a = any_full_word();
+  int word_b [4];
+  int order[$];
+  int persistent_frame = frames - 1;
+  logic [3:0][31:0] words;
+  logic [3:0][31:0] words_tile3;
+  beat_t beats[$];
+
+  load_sector("workload");
+  ahb_write(REG_CTRL, SWEEP_EN | GSCRUB_EN);
+
+  // Upsets in one word of tile 0, in one frame of all four tiles, and in two words of one frame
+  beats.push_back(upset(0, frame_a, word_a, random_flip(frame_a, word_a, 1)));
+  for (int t = 3; t >= 0; t--) begin
+    word_b[t] = (t + 1) % 3;
+    beats.push_back(upset(t, frame_b, word_b[t], random_flip(frame_b, word_b[t], 1 + t)));
+  end
+  beats.push_back(upset(2, frame_c, 0, random_flip(frame_c, 0, 2)));
+  beats.push_back(upset(2, frame_c, 2, random_flip(frame_c, 2, 1)));
+  ahb_read(REG_SWEEP_COUNT, low);
+  send_beats(beats);
+  wait_status_set(STATUS_REPAIR, 8 * frames + 100, "repair");
+  wait_at_least("six repairs", REG_CNT_REPAIRED, 6, 12 * frames + 300);
+  ahb_read(REG_SWEEP_COUNT, high);
+  drain_log(got);
+  expected = '{entry(REPAIRED, 0, frame_a), entry(REPAIRED, 0, frame_b), entry(REPAIRED, 1, frame_b),
+               entry(REPAIRED, 2, frame_b), entry(REPAIRED, 3, frame_b), entry(REPAIRED, 2, frame_c)};
+  compare_log("upsets", got, expected, 0);
+  expect_sweep_field("upsets", got, low, high);
+  foreach (got[i]) if (got[i][20:16] == 5'(frame_b)) order.push_back(got[i][25:24]);
+  foreach (order[i]) begin
+    if (order[i] != i) error($sformatf("the four tiles of frame %0d were logged in the order %p, expected tile order", frame_b, order));
+  end
+  expect_latch("after a repair", 0, frame_a, word_a, golden[0][frame_a][word_a]);
+  expect_latch("after a repair", 0, frame_b, word_b[0], golden[0][frame_b][word_b[0]]);
+  expect_latch("after a repair", 3, frame_b, word_b[3], golden[3][frame_b][word_b[3]]);
+  expect_latch("after a repair", 2, frame_c, 0, golden[2][frame_c][0]);
+  expect_latch("after a repair", 2, frame_c, 2, golden[2][frame_c][2]);
+  expect_counters("after six repairs", 6, 0, 0, 0, 0, 0);
+
+  // Persistent faults: an unused bit loaded as 1, in the tile frame of tile 0 and frame 2 of tile 3
+  words = golden_frame(0, persistent_frame);
+  words[3][31] = 1'b1;
+  words_tile3 = golden_frame(3, 2);
+  words_tile3[3][31] = 1'b1;
+  send_frame(0, persistent_frame, words);
+  send_frame(3, 2, words_tile3);
+  wait_at_least("two persistent faults", REG_CNT_PERSISTENT, 2, 12 * frames + 300);
+  expected = '{entry(PERSISTENT, 0, persistent_frame), entry(PERSISTENT, 3, 2)};
+  expect_log("persistent faults", expected, 0);
+  expect_marks("persistent faults", 0, 32'h1 << persistent_frame);
+  expect_marks("persistent faults", 3, 32'h1 << 2);
+  expect_latch("bit without a latch", 0, persistent_frame, 3, words[3] & used_bits(clusters, persistent_frame, 3));
+  wait_sweeps(2);
+  expect_log_empty("sweeps over marked frames");
+  expect_counters("sweeps over marked frames", 6, 2, 0, 0, 0, 0);
+
+  // A mark clears on a write of 1 to its own bit
+  ahb_write(REG_MARKS0, marks_all() & ~(32'h1 << persistent_frame));
+  expect_marks("write of 1 to the other bits", 0, 32'h1 << persistent_frame);
+  ahb_write(REG_MARKS0, 32'h1 << persistent_frame);
+  expect_marks("write of 1 to the mark", 0, 32'h0);
+  expect_marks("write to MARKS0", 3, 32'h1 << 2);
+  wait_at_least("persistent fault after its mark is cleared", REG_CNT_PERSISTENT, 3, 8 * frames + 200);
+  expected = '{entry(PERSISTENT, 0, persistent_frame)};
+  expect_log("persistent fault after its mark is cleared", expected);
+  expect_marks("persistent fault found again", 0, 32'h1 << persistent_frame);
+
+  // Loading a frame clears its mark
+  words[3][31] = 1'b0;
+  words_tile3[3][31] = 1'b0;
+  send_frame(0, persistent_frame, words);
+  send_frame(3, 2, words_tile3);
+  expect_marks("frame loaded again", 0, 32'h0);
+  expect_marks("frame loaded again", 3, 32'h0);
+  wait_sweeps(1);
+  expect_log_empty("frames loaded again");
+  expect_counters("end of scrub", 6, 3, 0, 0, 0, 0);
+endtask
+
+// SEC-DED AND GOLDEN SCRUB
+int gscrub_start = 0;
+
+// Golden address that the golden scrub's pointers reach about 4 x margin cycles from now
+function automatic int golden_ahead(int margin);
+  int index = ((cycle - gscrub_start) / 4 + margin) % (5 * frames);
+  return index < 4 * frames ? index : 128 + index - 4 * frames;
+endfunction
+
+task automatic test_secded();
+  logic [31:0] got[$];
+  entry_t expected[$];
+  logic [31:0] injected_at;
+  logic [31:0] now;
+  int reference_frame = 1;
+  int single_address;
+  int single_bit = $urandom_range(31);
+  int double_frame;
+  int behind_frame;
+  int upset_word = any_full_word();
+  logic [31:0] behind_flip;
+
+  load_sector("workload");
+  write_ctrl(SWEEP_EN | GSCRUB_EN, gscrub_start);
+
+  // Double error in a reference of tile 3, found by the sweep long before the golden scrub gets there
+  ahb_read(REG_SWEEP_COUNT, injected_at);
+  inject(3, 128 + reference_frame, 32'h0000_0011, 8'h00);
+
+  // Ahead of the golden scrub: a data error in tile 0, a check-bit error in tile 1, a double error in tile 2
+  single_address = golden_ahead(14);
+  inject(0, single_address, 32'h1 << single_bit, 8'h00);
+  inject(1, golden_ahead(14), 32'h0, 8'h1 << $urandom_range(7));
+  double_frame = golden_ahead(14) / 4;
+  inject(2, 4 * double_frame + 3, 32'h8000_0001, 8'h00);
+  wait_at_least("two single errors corrected", REG_CNT_GCORRECTED, 2, 24 * frames + 100);
+  wait_at_least("two double errors", REG_CNT_GDOUBLE, 2, 24 * frames + 100);
+  expected = '{entry(GOLDEN_DOUBLE, 3, reference_frame), entry(GOLDEN_DOUBLE, 2, double_frame)};
+  expect_log("double errors in a reference and in a word", expected, 0);
+  expect_marks("double error in a reference", 3, 32'h1 << reference_frame);
+  expect_marks("double error in a word", 2, 32'h1 << double_frame);
+
+  // A second single error in the word that was corrected, and a double error behind the pointer;
+  // then an upset in each frame. The first repairs through the correction, the second must write nothing.
+  inject(0, single_address, 32'h1 << other_bit(single_bit), 8'h00);
+  behind_frame = ((cycle - gscrub_start) / 4 - 12) / 4;
+  inject(1, 4 * behind_frame + 2, 32'h0000_0300, 8'h00);
+  behind_flip = random_flip(behind_frame, 0, 1);
+  send_beat(upset(0, single_address / 4, upset_word, random_flip(single_address / 4, upset_word, 2)));
+  send_beat(upset(1, behind_frame, 0, behind_flip));
+  wait_at_least("repair after two single errors", REG_CNT_REPAIRED, 1, 12 * frames + 300);
+  wait_at_least("repair that meets a double error", REG_CNT_GDOUBLE, 3, 12 * frames + 300);
+  expected = '{entry(REPAIRED, 0, single_address / 4), entry(GOLDEN_DOUBLE, 1, behind_frame)};
+  expect_log("repairs", expected, 0);
+  expect_latch("repair from a corrected word", 0, single_address / 4, upset_word, golden[0][single_address / 4][upset_word]);
+  expect_latch("repair that meets a double error", 1, behind_frame, 0, golden[1][behind_frame][0] ^ behind_flip);
+  expect_marks("repair that meets a double error", 1, 32'h1 << behind_frame);
+
+  // The reference is rebuilt when the golden scrub reaches it, and never logged again
+  wait_at_least("reference rebuilt", REG_CNT_GCORRECTED, 3, 24 * frames + 200);
+  wait_sweeps(1);
+  ahb_read(REG_SWEEP_COUNT, now);
+  $display("cycle %0d: the double error in a reference has been in place for %0d sweeps", cycle, now - injected_at);
+  expect_log_empty("sweeps over a marked reference");
+  ahb_write(REG_MARKS0 + 12'hC, 32'h1 << reference_frame);
+  wait_sweeps(1);
+  expect_log_empty("rebuilt reference");
+
+  reload_frame(2, double_frame);
+  reload_frame(1, behind_frame);
+  expect_marks("frames loaded again", 1, 32'h0);
+  expect_marks("frames loaded again", 2, 32'h0);
+  expect_counters("end of secded", 1, 0, -1, 3, 0, 0);
+endtask
+
+// AHB-LITE REGISTERS
+task automatic test_ahb();
+  ahb_op_t ops[$];
+  logic [31:0] reads[$];
+  logic [31:0] value;
+  logic [31:0] pattern;
+  logic [31:0] sweeps;
+  logic [11:0] unmapped[$];
+  int frame;
+  beat_t beats[$];
+  logic [31:0] written [4];
+
+  // Reset values
+  for (int address = 0; address <= 12'h07C; address += 4) ops.push_back(op_read(12'(address)));
+  ahb_burst(ops, reads);
+  for (int i = 0; i < reads.size(); i++) begin
+    logic [31:0] expected_value = (i * 4 == REG_ID) ? {16'hDFAB, 8'(frames), 8'(clusters)} : 32'h0;
+    if (reads[i] !== expected_value)
+      error($sformatf("register 0x%03h after reset: expected 0x%08h, got 0x%08h", i * 4, expected_value, reads[i]));
+  end
+
+  // A write in reset is not taken
+  fork
+    apply_reset(5);
+    begin
+      tick(1);
+      ahb_write(REG_INJ_DATA, 32'hDEAD_BEEF);
+    end
+  join
+  expect_register("INJ_DATA written in reset", REG_INJ_DATA, 32'h0);
+
+  // Read right after write, other sizes, SEQ
+  pattern = $urandom();
+  ops = '{op_write(REG_INJ_DATA, pattern), op_read(REG_INJ_DATA), op_write(REG_INJ_CHECK, 32'h0000_005A), op_read(REG_INJ_CHECK)};
+  ahb_burst(ops, reads);
+  expect_value("INJ_DATA read right after its write", pattern, reads[0]);
+  expect_value("INJ_CHECK read right after its write", 32'h5A, reads[1] & 32'hFF);
+  for (int size = 0; size < 2; size++) begin
+    pattern = $urandom();
+    ops = '{op_write(REG_INJ_DATA, pattern)};
+    ahb_burst(ops, reads, 3'(size));
+    expect_register($sformatf("INJ_DATA after a write of size %0d", size), REG_INJ_DATA, pattern);
+  end
+  pattern = $urandom();
+  ops = '{op_write(REG_INJ_DATA, pattern), op_read(REG_INJ_DATA)};
+  ahb_burst(ops, reads, 3'b010, 2'b11);
+  expect_value("INJ_DATA written and read with SEQ", pattern, reads[0]);
+
+  // Transfers that are not taken: IDLE, BUSY, hsel low, hready low
+  ops = '{op_write(REG_INJ_DATA, ~pattern)};
+  ahb_burst(ops, reads, 3'b010, 2'b00);
+  ahb_burst(ops, reads, 3'b010, 2'b01);
+  ahb_hsel = 1'b0;
+  ahb_htrans = 2'b10;
+  ahb_haddr = REG_INJ_DATA;
+  ahb_hwrite = 1'b1;
+  tick();
+  ahb_htrans = 2'b00;
+  ahb_hwdata = ~pattern;
+  ahb_hsel = 1'b1;
+  ahb_hready = 1'b0;
+  ahb_htrans = 2'b10;
+  tick();
+  ahb_hsel = 1'b0;
+  ahb_hready = 1'b1;
+  ahb_htrans = 2'b00;
+  tick();
+  expect_register("INJ_DATA after transfers that are not taken", REG_INJ_DATA, pattern);
+
+  // Unmapped addresses read 0 and ignore writes
+  unmapped = '{12'h028, 12'h02C, 12'h048, 12'h04C, 12'h064, 12'h07C, 12'h100, 12'h438, 12'h838, 12'hFFC};
+  ops = {};
+  foreach (unmapped[i]) ops.push_back(op_write(unmapped[i], 32'hFFFF_FFFF));
+  foreach (unmapped[i]) ops.push_back(op_read(unmapped[i]));
+  ops.push_back(op_read(REG_INJ_DATA));
+  ahb_burst(ops, reads);
+  foreach (unmapped[i]) expect_value($sformatf("unmapped address 0x%03h", unmapped[i]), 32'h0, reads[i]);
+  expect_value("INJ_DATA after writes to other addresses", pattern, reads[unmapped.size()]);
+
+  // Read-only and W1C registers ignore other writes
+  ops = '{op_write(REG_ID, 32'h0), op_write(REG_STATUS, 32'hFFFF_FFFF), op_write(REG_SWEEP_COUNT, 32'hFFFF_FFFF),
+          op_write(REG_GSCRUB_COUNT, 32'hFFFF_FFFF), op_write(REG_RDBK_DATA, 32'hFFFF_FFFF), op_write(REG_LOG, 32'hFFFF_FFFF),
+          op_write(REG_MARKS0, 32'hFFFF_FFFF), op_write(REG_MARKS0 + 12'h4, 32'hFFFF_FFFF),
+          op_write(REG_MARKS0 + 12'h8, 32'hFFFF_FFFF), op_write(REG_MARKS0 + 12'hC, 32'hFFFF_FFFF),
+          op_read(REG_ID), op_read(REG_STATUS), op_read(REG_SWEEP_COUNT), op_read(REG_GSCRUB_COUNT),
+          op_read(REG_RDBK_DATA), op_read(REG_LOG), op_read(REG_MARKS0), op_read(REG_MARKS0 + 12'h4),
+          op_read(REG_MARKS0 + 12'h8), op_read(REG_MARKS0 + 12'hC)};
+  ahb_burst(ops, reads);
+  expect_value("ID after a write", {16'hDFAB, 8'(frames), 8'(clusters)}, reads[0]);
+  for (int i = 1; i < 10; i++) expect_value($sformatf("register 0x%03h after a write", ops[10 + i].addr), 32'h0, reads[i]);
+
+  // Readback window on latches written through the pins
+  frame = any_cluster_frame();
+  for (int t = 0; t < 4; t++) begin
+    written[t] = $urandom();
+    beats.push_back(make_beat(CMD_LATCH, t, frame, t % 3, written[t]));
+  end
+  send_beats(beats);
+  tick(8);
+  expect_latch("readback window", 1, frame, 1, written[1]);
+  expect_register("RDBK_ADDR", REG_RDBK_ADDR, latch_address(1, frame, 1));
+
+  // A second RDBK_ADDR write while the first is busy is ignored
+  ops = '{op_write(REG_RDBK_ADDR, latch_address(2, frame, 2)), op_write(REG_RDBK_ADDR, latch_address(3, frame, 0)),
+          op_read(REG_RDBK_ADDR)};
+  repeat (14) ops.push_back(op_read(REG_STATUS));
+  ops.push_back(op_read(REG_RDBK_DATA));
+  ahb_burst(ops, reads);
+  expect_value("RDBK_ADDR after a write while busy", latch_address(2, frame, 2), reads[0]);
+  expect_value("STATUS[4] after the RDBK_ADDR write", 1, reads[1][STATUS_READBACK]);
+  expect_value("STATUS[4] 16 cycles after the RDBK_ADDR write", 0, reads[14][STATUS_READBACK]);
+  expect_value("RDBK_DATA after a write while busy", written[2], reads[15]);
+
+  // A second INJ_ADDR write while busy is ignored; zero masks leave the golden word as it is
+  ops = '{op_write(REG_INJ_DATA, 32'h0), op_write(REG_INJ_CHECK, 32'h0), op_write(REG_INJ_ADDR, 32'h0000_0105),
+          op_write(REG_INJ_ADDR, 32'h0000_0306), op_read(REG_INJ_ADDR), op_read(REG_STATUS)};
+  ahb_burst(ops, reads);
+  expect_value("INJ_ADDR after a write while busy", 32'h0000_0105, reads[0]);
+  expect_value("STATUS[5] during an injection", 1, reads[1][STATUS_INJECTION]);
+  wait_status_clear(STATUS_INJECTION, 100, "injection with zero masks");
+
+  // STATUS[3] follows the loader's open frame
+  frame = any_cluster_frame();
+  send_frame(1, frame, random_frame(frame));
+  tick(3);
+  send_beat(make_beat(CMD_WORD, 1, frame, 0, golden[1][frame][0]));
+  expect_register("STATUS[3] after word 0", REG_STATUS, 32'h1 << STATUS_OPEN, 32'h1 << STATUS_OPEN);
+  for (int w = 1; w < 4; w++) send_beat(make_beat(CMD_WORD, 1, frame, w, golden[1][frame][w]));
+  send_beat(make_beat(CMD_REFERENCE, 1, frame, 0, {16'h0, reference[1][frame]}));
+  expect_register("STATUS[3] after the reference", REG_STATUS, 32'h0, 32'h1 << STATUS_OPEN);
+  expect_register("CNT_LOAD after whole frames", REG_CNT_LOAD, 32'h0);
+
+  // The log keeps 16 entries in order; more are counted as dropped
+  ahb_read(REG_SWEEP_COUNT, sweeps);
+  for (int i = 0; i < LOG_DEPTH + 4; i++) send_beat(bad_reference(i % 4, (3 * i) % frames));
+  tick(3);
+  ahb_read(REG_STATUS, value);
+  expect_value("STATUS[6] with a full log", 1, value[STATUS_LOG_FULL]);
+  expect_value("STATUS[12:8] with a full log", LOG_DEPTH, value[12:8]);
+  expect_counters("full log", 0, 0, 0, 0, LOG_DEPTH + 4, 4);
+  ops = {};
+  for (int i = 0; i < LOG_DEPTH; i++) begin
+    ops.push_back(op_read(REG_LOG));
+    ops.push_back(op_read(REG_STATUS));
+  end
+  ops.push_back(op_read(REG_LOG));
+  ahb_burst(ops, reads);
+  for (int i = 0; i < LOG_DEPTH; i++) begin
+    value = reads[2 * i];
+    if (!entry_matches(value, entry(LOAD_CRC, i % 4, (3 * i) % frames)) || value[15:0] != sweeps[15:0])
+      error($sformatf("log entry %0d: expected LOAD_CRC tile %0d frame %0d sweep %0d, got %s",
+                      i, i % 4, (3 * i) % frames, sweeps[15:0], entry_text(value)));
+    expect_value("STATUS[12:8] after a LOG read", LOG_DEPTH - 1 - i, reads[2 * i + 1][12:8]);
+    expect_value("STATUS[6] after a LOG read", 0, reads[2 * i + 1][STATUS_LOG_FULL]);
+  end
+  expect_value("LOG when empty", 0, reads[2 * LOG_DEPTH]);
+
+  // Counters clear on a write of any value
+  ops = '{op_write(REG_CNT_LOAD, 32'h0000_0001), op_write(REG_CNT_DROPPED, 32'hFFFF_FFFF), op_read(REG_CNT_LOAD), op_read(REG_CNT_DROPPED)};
+  ahb_burst(ops, reads);
+  expect_value("CNT_LOAD after a write", 0, reads[0]);
+  expect_value("CNT_DROPPED after a write", 0, reads[1]);
+
+  // CTRL read right after its write. The sector holds no image here, so it is cleared again at once.
+  ops = '{op_write(REG_CTRL, SWEEP_EN | GSCRUB_EN), op_read(REG_CTRL), op_write(REG_CTRL, 32'h0), op_read(REG_CTRL)};
+  ahb_burst(ops, reads);
+  expect_value("CTRL read right after its write", SWEEP_EN | GSCRUB_EN, reads[0]);
+  expect_value("CTRL cleared", 0, reads[1]);
+endtask
+
+// COLLISIONS
+task automatic persistent_trial(int w1c_offset, output int mark_offset, output logic [31:0] marks);
+  logic [3:0][31:0] words = golden_frame(0, 2);
+  int start;
+  mark_offset = -1;
+  words[3][31] = 1'b1;
+  apply_reset(6);
+  tick(2);
+  send_frame(0, 2, words);
+  tick(10);
+  write_ctrl(SWEEP_EN, start);
+  if (w1c_offset < 0) begin
+    int matched;
+    poll_until(REG_MARKS0, 32'h4, 32'h4, 8 * frames + 60, matched, marks);
+    if (matched >= 0) mark_offset = matched - start;
+  end else begin
+    wait_until(start + w1c_offset - 1);
+    ahb_write(REG_MARKS0, 32'h4);
+  end
+  tick(8);
+  ahb_read(REG_MARKS0, marks);
+endtask
+
+task automatic test_collide();
+  ahb_op_t ops[$];
+  logic [31:0] reads[$];
+  logic [31:0] value;
+  logic [31:0] got[$];
+  entry_t expected[$];
+  entry_t fill[$];
+  int at;
+  int mark_offset;
+  int unused_offset;
+  int changes[$];
+  int frame;
+  int word;
+  int repairs = 0;
+
+  if (!read_case("workload", 1)) return;
+
+  // Counter clear meets an increment; the reference beat is at the pins in cycle at
+  for (int offset = 1; offset <= 3; offset++) begin
+    send_beat(bad_reference(1, offset));
+    tick(3);
+    at = cycle + 2;
+    fork
+      begin
+        wait_until(at);
+        send_beat(bad_reference(1, offset));
+      end
+      begin
+        wait_until(at + offset - 1);
+        ahb_write(REG_CNT_LOAD, $urandom());
+      end
+    join
+    tick(2);
+    expect_register($sformatf("CNT_LOAD cleared %0d cycles after a bad reference", offset), REG_CNT_LOAD, offset == 3 ? 0 : 1);
+  end
+  expected = '{entry(LOAD_CRC, 1, 1), entry(LOAD_CRC, 1, 1), entry(LOAD_CRC, 1, 2), entry(LOAD_CRC, 1, 2),
+               entry(LOAD_CRC, 1, 3), entry(LOAD_CRC, 1, 3)};
+  expect_log("bad references", expected);
+
+  // LOG read meets a push to an empty log, and one cycle after it
+  for (int offset = 2; offset <= 3; offset++) begin
+    at = cycle + 2;
+    fork
+      begin
+        wait_until(at);
+        send_beat(bad_reference(2, 7));
+      end
+      begin
+        wait_until(at + offset - 1);
+        ahb_read(REG_LOG, value);
+      end
+    join
+    if (offset == 2) begin
+      expect_value("LOG read meeting a push to an empty log", 0, value);
+      expected = '{entry(LOAD_CRC, 2, 7)};
+      expect_log("entry pushed as the log was read", expected);
+    end else begin
+      if (!entry_matches(value, entry(LOAD_CRC, 2, 7)))
+        error($sformatf("LOG read one cycle after a push: expected LOAD_CRC tile 2 frame 7, got %s", entry_text(value)));
+      expect_log_empty("after the entry was read");
+    end
+  end
+
+  // A full log: a clear of CNT_DROPPED meets a drop, then a LOG read meets a push
+  fill = {};
+  for (int i = 0; i < LOG_DEPTH; i++) begin
+    fill.push_back(entry(LOAD_CRC, i % 4, (5 * i + 1) % frames));
+    send_beat(bad_reference(i % 4, (5 * i + 1) % frames));
+  end
+  for (int offset = 2; offset <= 3; offset++) begin
+    send_beat(bad_reference(3, 3));
+    tick(3);
+    at = cycle + 2;
+    fork
+      begin
+        wait_until(at);
+        send_beat(bad_reference(3, 3));
+      end
+      begin
+        wait_until(at + offset - 1);
+        ahb_write(REG_CNT_DROPPED, $urandom());
+      end
+    join
+    tick(2);
+    expect_register($sformatf("CNT_DROPPED cleared %0d cycles after a drop", offset), REG_CNT_DROPPED, offset == 3 ? 0 : 1);
+  end
+  ahb_write(REG_CNT_DROPPED, 0);
+  at = cycle + 2;
+  fork
+    begin
+      wait_until(at);
+      send_beat(bad_reference(0, 9));
+    end
+    begin
+      wait_until(at + 1);
+      ahb_read(REG_LOG, value);
+    end
+  join
+  tick(2);
+  if (!entry_matches(value, fill[0]))
+    error($sformatf("LOG read meeting a push to a full log: expected %s, got %s", expected_text(fill[0]), entry_text(value)));
+  expect_register("CNT_DROPPED after a push that met a read", REG_CNT_DROPPED, 0);
+  expected = fill[1:$];
+  expected.push_back(entry(LOAD_CRC, 0, 9));
+  expect_log("full log read as an entry was pushed", expected);
+
+  // The collisions below need a loaded sector
+  load_sector("workload");
+
+  // MARKS write of 1 meets the mark being set: find the cycle, then meet it, then miss it by one
+  persistent_trial(-1, mark_offset, value);
+  if (mark_offset < 0) begin
+    error("no persistent fault was marked");
+  end else begin
+    $display("cycle %0d: the mark appears %0d cycles after the SWEEP_EN write", cycle, mark_offset);
+    persistent_trial(mark_offset - 1, unused_offset, value);
+    expect_value("mark set as MARKS0 was written with 1", 32'h4, value);
+    persistent_trial(mark_offset, unused_offset, value);
+    expect_value("mark cleared one cycle after it was set", 0, value);
+  end
+  golden[0][2][3][31] = 1'b0;
+  reload_frame(0, 2);
+  tick(10);
+  apply_reset(6);
+
+  // Injection requests around the sweep's reads of the same references, golden scrub off
+  write_ctrl(SWEEP_EN, at);
+  watch_register(REG_SWEEP_COUNT, 4 * frames + 40, changes, value);
+  if (changes.size() == 0) begin
+    error("SWEEP_COUNT does not advance");
+  end else begin
+    // Frame F-1 is judged in cycle T + 10 of its slot, and SWEEP_COUNT shows it from about T + 11.
+    int last_slot = changes[changes.size() - 1] - 11;
+    int targets [4];
+    for (int t = 0; t < 4; t++) begin
+      int read_cycle;
+      targets[t] = 1 + t * (frames - 2) / 4;
+      read_cycle = last_slot + 4 + 4 * targets[t] + t;
+      while (read_cycle + t - 2 < cycle + 6) read_cycle += 4 * frames;
+      // INJ_ADDR data phase at read_cycle + t - 2, so the four tiles cover four offsets
+      wait_until(read_cycle + t - 2 - 3);
+      ops = '{op_write(REG_INJ_DATA, 32'h0000_0006), op_write(REG_INJ_CHECK, 32'h0), op_write(REG_INJ_ADDR, {22'h0, 2'(t), 8'(128 + targets[t])})};
+      ahb_burst(ops, reads);
+      wait_status_clear(STATUS_INJECTION, 100, "injection at the sweep's reference read");
+    end
+    wait_sweeps(2);
+    expected = {};
+    for (int t = 0; t < 4; t++) expected.push_back(entry(GOLDEN_DOUBLE, t, targets[t]));
+    expect_log("injections at the sweep's reference reads", expected, 0);
+    expect_counters("injections at the sweep's reference reads", 0, 0, 0, 4, 0, 0);
+    for (int t = 0; t < 4; t++) reload_frame(t, targets[t]);
+  end
+
+  // Loader beats during a repair; a repair abandoned after its writes leaves no entry
+  ahb_write(REG_CTRL, SWEEP_EN | GSCRUB_EN);
+  for (int delay = 0; delay < 4; delay += 3) begin
+    frame = (3 * delay + 2) % (3 * clusters);
+    word = any_full_word();
+    send_beat(upset(0, frame, word, random_flip(frame, word, 2)));
+    wait_status_set(STATUS_REPAIR, 8 * frames + 100, "repair");
+    tick(delay);
+    reload_frame(1, frame);
+    wait_sweeps(1);
+    tick(40);
+    drain_log(got);
+    foreach (got[i]) begin
+      if (i == 0 && entry_matches(got[i], entry(REPAIRED, 0, frame))) repairs++;
+      else error($sformatf("repair interrupted by loader beats: unexpected log entry %s", entry_text(got[i])));
+    end
+    expect_latch("repair interrupted by loader beats", 0, frame, word, golden[0][frame][word]);
+  end
+
+  // Injection, then a new load of that frame a few cycles later: the old word never comes back
+  begin
+    int loaded [4];
+    beat_t beats[$];
+    for (int trial = 0; trial < 4; trial++) begin
+      int start = cycle + 3;
+      loaded[trial] = 4 * trial + 1;
+      ops = '{op_write(REG_INJ_DATA, 32'h1 << (trial * 7)), op_write(REG_INJ_CHECK, 32'h0),
+              op_write(REG_INJ_ADDR, {22'h0, 2'd2, 8'(4 * loaded[trial] + 1)})};
+      fork
+        ahb_burst(ops, reads);
+        begin
+          wait_until(start + 2 * trial);
+          send_frame(2, loaded[trial], random_frame(loaded[trial]));
+        end
+      join
+      wait_status_clear(STATUS_INJECTION, 100, "injection before a load");
+    end
+    tick(20);
+    for (int trial = 0; trial < 4; trial++) beats.push_back(upset(2, loaded[trial], 1, random_flip(loaded[trial], 1, 1)));
+    send_beats(beats);
+    wait_log_entries(4, 12 * frames + 300, "repairs of frames loaded over injections");
+    repairs += 4;
+    expected = {};
+    for (int trial = 0; trial < 4; trial++) expected.push_back(entry(REPAIRED, 2, loaded[trial]));
+    expect_log("frames loaded over injections", expected, 0);
+    for (int trial = 0; trial < 4; trial += 3)
+      expect_latch("frame loaded over an injection", 2, loaded[trial], 1, golden[2][loaded[trial]][1]);
+  end
+
+  // A frame held open in the loader is not judged; another tile's frame of that number still is
+  begin
+    logic [3:0][31:0] words;
+    beat_t beats[$];
+    frame = any_cluster_frame();
+    words = random_frame(frame);
+    for (int w = 0; w < 4; w++) beats.push_back(make_beat(CMD_WORD, 0, frame, w, words[w]));
+    beats.push_back(upset(1, frame, 0, random_flip(frame, 0, 1)));
+    send_beats(beats);
+    wait_at_least("repair next to an open frame", REG_CNT_REPAIRED, repairs + 1, 12 * frames + 300);
+    repairs++;
+    expect_register("STATUS[3] with the frame open", REG_STATUS, 32'h1 << STATUS_OPEN, 32'h1 << STATUS_OPEN);
+
+    // Readback window during the sweep: the sweep leaves one slot out
+    ahb_read(REG_SWEEP_COUNT, value);
+    poll_until(REG_SWEEP_COUNT, 32'hFFFF_FFFF, value + 1, 4 * frames + 20, at, value);
+    if (at >= 0) begin
+      int completion = at;
+      int with_readback;
+      int without;
+      wait_until(completion + 30);
+      expect_latch("readback during the sweep", 0, frame, 2, words[2]);
+      watch_register(REG_SWEEP_COUNT, 4 * frames, changes, value);
+      with_readback = changes.size() > 0 ? changes[0] : -1;
+      watch_register(REG_SWEEP_COUNT, 4 * frames + 16, changes, value);
+      without = changes.size() > 0 ? changes[0] : -1;
+      expect_value("cycles of a sweep with a readback", 4 * frames + 4, with_readback - completion);
+      expect_value("cycles of a sweep without one", 4 * frames, without - with_readback);
+
+      // SWEEP_EN cleared in mid-sweep and set again: the sweep starts over at frame 0
+      wait_until(without + 2 * frames);
+      ahb_write(REG_CTRL, GSCRUB_EN);
+      watch_register(REG_SWEEP_COUNT, 3 * frames, changes, value);
+      if (changes.size() != 0) error("SWEEP_COUNT changed after SWEEP_EN was cleared");
+      write_ctrl(SWEEP_EN | GSCRUB_EN, at);
+      watch_register(REG_SWEEP_COUNT, 4 * frames + 20, changes, value);
+      if (changes.size() == 0) error("no sweep completed after SWEEP_EN was set again");
+      else if (changes[0] - at < 4 * frames || changes[0] - at > 4 * frames + 16)
+        error($sformatf("first sweep after SWEEP_EN was set again ended %0d cycles after the write, expected %0d to %0d",
+                        changes[0] - at, 4 * frames, 4 * frames + 16));
+    end else begin
+      error("SWEEP_COUNT does not advance");
+    end
+
+    expected = '{entry(REPAIRED, 1, frame)};
+    expect_log("frame open in the loader", expected);
+    send_beat(make_beat(CMD_REFERENCE, 0, frame, 0, {16'h0, crc16(words)}));
+    for (int w = 0; w < 4; w++) golden[0][frame][w] = words[w];
+    reference[0][frame] = crc16(words);
+    wait_sweeps(1);
+    expect_log_empty("after the open frame is closed");
+    expect_counters("end of collide", repairs, 0, -1, 4, 0, 0);
+  end
+endtask
+
+// RESET
+task automatic test_reset();
+  int frame_a = 3;
+  int frame_b = 5;
+  int first_a;
+  int first_b;
+  int start;
+  int repair_frame = any_cluster_frame();
+  int quiet_frame = (repair_frame + 1) % (3 * clusters);
+  int late_frame = (repair_frame + 2) % (3 * clusters);
+  logic [31:0] flip_quiet;
+  logic [31:0] flip_late;
+  logic [31:0] got[$];
+  int repaired = 0;
+  beat_t beats[$];
+  ahb_op_t ops[$];
+  logic [31:0] reads[$];
+
+  if (!read_case("workload", 1)) return;
+  track_mode = TRACKS_RANDOM;
+
+  // Known latch contents in the frames that the resets will hit
+  for (int w = 0; w < 4; w++) begin
+    beats.push_back(make_beat(CMD_LATCH, 0, frame_a, w, ~golden[0][frame_a][w]));
+    beats.push_back(make_beat(CMD_LATCH, 2, frame_b, w, ~golden[2][frame_b][w]));
+  end
+  send_beats(beats);
+  tick(8);
+
+  // Load with two reset pulses: over words 0 to 3 of tile 0 frame 3, and over words 1 to 3 and the
+  // reference of tile 2 frame 5. AHB-Lite writes go in during each reset and in the first cycle after it.
+  first_a = (0 * frames + frame_a) * 5 + 1;
+  first_b = (2 * frames + frame_b) * 5 + 2;
+  start = cycle;
+  fork
+    begin
+      for (int k = 1; k <= stream_beats; k++) begin
+        rst_n = !((k >= first_a && k < first_a + 4) || (k >= first_b && k < first_b + 4));
+        fb_drive('{1'b1, stream[k][47:32], stream[k][31:0]});
+        tick();
+      end
+      rst_n = 1'b1;
+      fb_idle();
+    end
+    begin
+      entry_t expected[$];
+      wait_until(start + first_a);
+      ahb_write(REG_INJ_DATA, 32'hBAD0_0001);
+      wait_until(start + first_a + 3);
+      ahb_write(REG_INJ_DATA, 32'h1234_5678);
+      tick(3);
+      expect_register("INJ_DATA written in the first cycle after reset", REG_INJ_DATA, 32'h1234_5678);
+      expected = '{entry(LOAD_CRC, 0, frame_a)};
+      if (predicted_load_errors.size() != 1) error("testbench: its loader reference does not predict one LOAD_CRC");
+      expect_log("frame whose words were lost in reset", expected);
+      expect_register("CNT_LOAD after the first reset", REG_CNT_LOAD, 1);
+      wait_until(start + first_b + 3);
+      ahb_write(REG_INJ_CHECK, 32'h0000_003C);
+    end
+  join
+  tick(8);
+  ops = '{op_read(REG_INJ_CHECK), op_read(REG_INJ_DATA), op_read(REG_CNT_LOAD), op_read(REG_LOG)};
+  ahb_burst(ops, reads);
+  expect_value("INJ_CHECK written in the first cycle after reset", 32'h3C, reads[0] & 32'hFF);
+  expect_value("INJ_DATA after the second reset", 0, reads[1]);
+  expect_value("CNT_LOAD after the second reset", 0, reads[2]);
+  expect_value("LOG after a reset that swallowed a reference", 0, reads[3]);
+  expect_latch("word sent in reset", 0, frame_a, 0, ~golden[0][frame_a][0] & used_bits(clusters, frame_a, 0));
+  expect_latch("word sent in reset", 0, frame_a, 3, ~golden[0][frame_a][3] & used_bits(clusters, frame_a, 3));
+  expect_latch("word sent in reset", 2, frame_b, 2, ~golden[2][frame_b][2] & used_bits(clusters, frame_b, 2));
+  expect_latch("word 0 sent in the first cycle after reset", 2, frame_b + 1, 0,
+               golden[2][frame_b + 1][0] & used_bits(clusters, frame_b + 1, 0));
+  // A reset also drops the lane and SRAM writes still in flight from the beats just before it,
+  // so the frames completed in the last cycles before each pulse are loaded again with the damaged ones.
+  reload_frame(0, frame_a - 1);
+  reload_frame(0, frame_a);
+  reload_frame(2, frame_b - 1);
+  reload_frame(2, frame_b);
+
+  // Reset during a repair. Beats and a write in reset are dropped; those in the first cycle after it are taken.
+  ahb_write(REG_CTRL, SWEEP_EN | GSCRUB_EN);
+  flip_quiet = random_flip(quiet_frame, 1, 1);
+  flip_late = random_flip(late_frame, 0, 1);
+  send_beat(upset(1, repair_frame, 2, random_flip(repair_frame, 2, 3)));
+  wait_status_set(STATUS_REPAIR, 8 * frames + 100, "repair");
+  start = cycle;
+  fork
+    apply_reset(4);
+    begin
+      tick(1);
+      send_beat(upset(0, quiet_frame, 1, flip_quiet));
+      send_beat(make_beat(CMD_WORD, 0, quiet_frame, 0, ~golden[0][quiet_frame][0]));
+      wait_until(start + 4);
+      send_beat(upset(3, late_frame, 0, flip_late));
+    end
+    begin
+      tick(1);
+      ahb_write(REG_INJ_DATA, 32'hBAD0_0002);
+      wait_until(start + 4);
+      ops = '{op_write(REG_CTRL, SWEEP_EN | GSCRUB_EN), op_read(REG_CTRL), op_read(REG_STATUS), op_read(REG_INJ_DATA),
+              op_read(REG_SWEEP_COUNT), op_read(REG_GSCRUB_COUNT), op_read(REG_LOG)};
+      for (int i = 0; i < 6; i++) ops.push_back(op_read(REG_CNT_REPAIRED + 12'(4 * i)));
+      for (int t = 0; t < 4; t++) ops.push_back(op_read(REG_MARKS0 + 12'(4 * t)));
+      ahb_burst(ops, reads);
+      expect_value("CTRL written in the first cycle after reset", SWEEP_EN | GSCRUB_EN, reads[0]);
+      expect_value("STATUS[12:3] after reset", 0, reads[1] & 32'h1FF8);
+      for (int i = 2; i < reads.size(); i++)
+        expect_value($sformatf("register 0x%03h after reset", ops[i + 1].addr), 0, reads[i]);
+    end
+  join
+  wait_log_entries(1, 8 * frames + 200, "repairs after reset");
+  wait_sweeps(1);
+  tick(40);
+  drain_log(got);
+  foreach (got[i]) begin
+    if (entry_matches(got[i], entry(REPAIRED, 1, repair_frame)) && repaired == 0) repaired = 1;
+    else if (!entry_matches(got[i], entry(REPAIRED, 3, late_frame)))
+      error($sformatf("after a reset during a repair: unexpected log entry %s", entry_text(got[i])));
+  end
+  if (got.size() != 1 + repaired) error($sformatf("after a reset during a repair: %0d log entries, expected %0d", got.size(), 1 + repaired));
+  expect_register("CNT_REPAIRED", REG_CNT_REPAIRED, 1 + repaired);
+  expect_latch("repair cut by reset", 1, repair_frame, 2, golden[1][repair_frame][2]);
+  expect_latch("upset sent in the first cycle after reset", 3, late_frame, 0, golden[3][late_frame][0]);
+  expect_latch("upset sent in reset", 0, quiet_frame, 1, golden[0][quiet_frame][1]);
+  expect_latch("word sent in reset", 0, quiet_frame, 0, golden[0][quiet_frame][0]);
+endtask
+
+// FABRIC
+task automatic test_fabric();
+  int start;
+  int stop;
+
+  if (!read_fabric("workload")) return;
+  track_mode = TRACKS_RANDOM;
+  load_sector("workload");
+  track_mode = TRACKS_ZERO;
+  tick(2);
+
+  write_ctrl(RUN_ALL, start);
+  run_vectors(start, vector_count, TRACKS_RANDOM);
+
+  // Stopped, every track is low from cycle 4 on, whatever the inputs
+  write_ctrl(32'h0, stop);
+  tick(20);
+  track_mode = TRACKS_ZERO;
+  tick(2);
+
+  // Started again, the user registers begin from their initial values
+  write_ctrl(RUN_ALL, start);
+  run_vectors(start, vector_count < 40 ? vector_count : 40, TRACKS_RANDOM);
+
+  // One column at a time
+  write_ctrl(32'h0000_0050, stop);
+  tick(20);
+  write_ctrl(32'h0000_00A0, stop);
+  tick(20);
+  write_ctrl(RUN_ALL, stop);
+  tick(8);
+
+  // Scan shift holds every track low while the tiles run
+  scan_in = 8'h00;
+  scan_en = 1'b1;
+  tick(3);
+  scan_en = 1'b0;
+  tick(2);
+endtask
+
+// BAD REFERENCE
+task automatic test_bad_reference();
+  logic [31:0] collected[$];
+  bit streaming = 1;
+  int count;
+
+  // The case is loaded over the sector image that it names
+  if (!file_exists("tests/cases/bad_reference/expect.txt")) begin
+    error("test input tests/cases/bad_reference/expect.txt is missing");
+    return;
+  end
+  read_expected("bad_reference");
+  if (expected_values.exists("preload")) load_sector(expected_values["preload"]);
+  if (!read_case("bad_reference", 0)) return;
+  predicted_load_errors.delete();
+
+  // Stream the case while the log is read in every cycle, so that no entry is dropped
+  fork
+    begin
+      send_stream();
+      tick(6);
+      streaming = 0;
+    end
+    while (streaming) begin
+      ahb_op_t ops[$];
+      logic [31:0] reads[$];
+      repeat (16) ops.push_back(op_read(REG_LOG));
+      ahb_burst(ops, reads);
+      foreach (reads[i]) if (reads[i] != 0) collected.push_back(reads[i]);
+    end
+  join
+  compare_log("bad_reference against the loader rules", collected, predicted_load_errors, 1);
+  expect_counters("bad_reference", 0, 0, 0, 0, predicted_load_errors.size(), 0);
+  foreach (collected[i]) begin
+    if (collected[i][15:0] != 0) error($sformatf("LOAD_CRC entry %s carries a sweep count with the sweep off", entry_text(collected[i])));
+  end
+
+  if (!expected_values.exists("load_crc_count")) begin
+    error("expect.txt gives no load_crc_count");
+  end else begin
+    count = expected_values["load_crc_count"].atoi();
+    if (count != collected.size()) error($sformatf("expect.txt lists %0d LOAD_CRC entries, the log gave %0d", count, collected.size()));
+    for (int i = 0; i < count && i < collected.size(); i++) begin
+      string key = $sformatf("load_crc_%0d", i);
+      logic [15:0] high = expected_values.exists(key) ? 16'(expected_values[key].atohex()) : 16'h0;
+      if (collected[i][31:16] !== high)
+        error($sformatf("LOAD_CRC entry %0d: expect.txt gives %04h, the log gave %04h", i, high, collected[i][31:16]));
+    end
+  end
+
+  // Entries of the first sweeps over the loaded sector
+  if (expected_values.exists("first_sweep_entries")) begin
+    count = expected_values["first_sweep_entries"].atoi();
+    ahb_write(REG_CTRL, SWEEP_EN);
+    wait_sweeps(2);
+    drain_log(collected);
+    if (count != collected.size()) error($sformatf("expect.txt lists %0d entries from the first sweep, the log gave %0d", count, collected.size()));
+    for (int i = 0; i < count && i < collected.size(); i++) begin
+      string key = $sformatf("first_sweep_%0d", i);
+      logic [15:0] high = expected_values.exists(key) ? 16'(expected_values[key].atohex()) : 16'h0;
+      if (collected[i][31:16] !== high)
+        error($sformatf("first sweep entry %0d: expect.txt gives %04h, the log gave %s", i, high, entry_text(collected[i])));
+    end
+  end
+endtask
