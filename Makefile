@@ -1,0 +1,131 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR ?= /tmp
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit
+SIGN := python3 flow/signature.py
+B := build
+
+SETTINGS := flow/settings.tcl
+RTL_COMMON := $(wildcard rtl/common/*.sv)
+RTL_TILE := $(wildcard rtl/tile/*.sv)
+RTL_SECTOR := $(wildcard rtl/sector/*.sv)
+
+# Run one stage into its log and show the end of the log when it fails.
+log_dir = $(B)/$(word 2,$(subst /, ,$@))/logs
+define run
+	@mkdir -p $(log_dir)
+	@echo "$(1): $(notdir $@)"
+	@$(2) > $(log_dir)/$(1).log 2>&1 || (tail -40 $(log_dir)/$(1).log; exit 1)
+endef
+
+.PHONY: all synth tile sector ci-flow clean FORCE
+.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-reports tile-views tile-check
+.PHONY: sector-synth sector-floorplan sector-pdn sector-place sector-reports sector-check
+
+all: tile sector
+synth: tile-synth sector-synth
+tile: tile-place tile-reports tile-views tile-check
+sector: sector-place sector-reports sector-check
+
+# CI: the tile through global placement, with its floorplan and scan targets
+ci-flow: tile-gpl
+	LEVEL=tile STAGE=4_1_gpl $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(B)/tile $(B)/sector
+
+FORCE:
+
+# TILE
+TILE_VIEWS := $(B)/tile/views/tile.lef $(B)/tile/views/tile_ss_100C_1v60.lib \
+              $(B)/tile/views/tile_ff_n40C_1v95.lib $(B)/tile/views/tile_tt_025C_1v80.lib
+tile-synth: $(B)/tile/1_synth.v
+tile-floorplan: $(B)/tile/2_floorplan.odb
+tile-pdn: $(B)/tile/3_pdn.odb
+tile-gpl: $(B)/tile/4_1_gpl.odb
+tile-place: $(B)/tile/4_place.odb
+tile-reports: $(B)/tile/reports/4_place_func_ss.txt $(B)/tile/reports/4_place_shift_ss.txt \
+              $(B)/tile/reports/4_place_func_ff.txt $(B)/tile/reports/4_place_shift_ff.txt
+tile-views: $(TILE_VIEWS)
+tile-check: $(B)/tile/4_place.odb
+	LEVEL=tile STAGE=4_place $(OPENROAD) scripts/check_floorplan.tcl
+
+$(B)/tile/synth.sig: FORCE
+	@$(SIGN) $@ $(RTL_COMMON) $(RTL_TILE) flow/synth.tcl $(SETTINGS)
+$(B)/tile/1_synth.v: $(B)/tile/synth.sig
+	$(call run,synth,LEVEL=tile $(YOSYS) -c flow/synth.tcl)
+
+$(B)/tile/floorplan.sig: $(B)/tile/1_synth.v FORCE
+	@$(SIGN) $@ $< flow/tile/floorplan.tcl flow/scan.tcl $(SETTINGS)
+$(B)/tile/2_floorplan.odb: $(B)/tile/floorplan.sig
+	$(call run,floorplan,LEVEL=tile $(OPENROAD) flow/tile/floorplan.tcl)
+
+$(B)/tile/pdn.sig: $(B)/tile/2_floorplan.odb FORCE
+	@$(SIGN) $@ $< flow/tile/pdn.tcl $(SETTINGS)
+$(B)/tile/3_pdn.odb: $(B)/tile/pdn.sig
+	$(call run,pdn,LEVEL=tile $(OPENROAD) flow/tile/pdn.tcl)
+
+$(B)/tile/place.sig: $(B)/tile/3_pdn.odb FORCE
+	@$(SIGN) $@ $< flow/tile/place.tcl flow/scan.tcl flow/checks.tcl constraints/tile.sdc $(SETTINGS)
+$(B)/tile/4_1_gpl.odb $(B)/tile/4_place.odb &: $(B)/tile/place.sig
+	$(call run,place,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/place.tcl)
+
+$(B)/tile/report.sig: $(B)/tile/4_place.odb FORCE
+	@$(SIGN) $@ $< flow/report.tcl constraints/tile.sdc $(SETTINGS)
+$(B)/tile/reports/4_place_%.txt: $(B)/tile/report.sig
+	$(call run,report_$*,LEVEL=tile STAGE=4_place SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl)
+
+# One corner per session, so that no view takes another corner's delays.
+$(B)/tile/views.sig: $(B)/tile/4_place.odb FORCE
+	@$(SIGN) $@ $< flow/tile/views.tcl constraints/tile.sdc $(SETTINGS)
+$(B)/tile/views/tile.lef: $(B)/tile/views.sig
+	$(call run,views_abstract,LEVEL=tile VIEW=abstract $(OPENROAD) flow/tile/views.tcl)
+$(B)/tile/views/tile_ss_100C_1v60.lib: $(B)/tile/views.sig
+	$(call run,views_ss,LEVEL=tile VIEW=timing CORNER=ss SIGNOFF_MODE=shift TIMING_VIEW=1 $(OPENROAD) flow/tile/views.tcl)
+$(B)/tile/views/tile_ff_n40C_1v95.lib: $(B)/tile/views.sig
+	$(call run,views_ff,LEVEL=tile VIEW=timing CORNER=ff SIGNOFF_MODE=shift TIMING_VIEW=1 $(OPENROAD) flow/tile/views.tcl)
+$(B)/tile/views/tile_tt_025C_1v80.lib: $(B)/tile/views.sig
+	$(call run,views_tt,LEVEL=tile VIEW=timing CORNER=tt SIGNOFF_MODE=shift TIMING_VIEW=1 $(OPENROAD) flow/tile/views.tcl)
+
+# SECTOR
+sector-synth: $(B)/sector/1_synth.v
+sector-floorplan: $(B)/sector/2_floorplan.odb
+sector-pdn: $(B)/sector/3_pdn.odb
+sector-place: $(B)/sector/4_place.odb
+sector-reports: $(B)/sector/reports/4_place_func_ss.txt $(B)/sector/reports/4_place_shift_ss.txt \
+                $(B)/sector/reports/4_place_func_ff.txt $(B)/sector/reports/4_place_shift_ff.txt
+sector-check: $(B)/sector/4_place.odb
+	LEVEL=sector STAGE=4_place $(OPENROAD) scripts/check_floorplan.tcl
+
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_VIEWS := $(foreach sram,$(SRAMS),$(B)/sector/sram/$(sram).lib $(B)/sector/sram/$(sram).lef)
+
+$(B)/sector/synth.sig: FORCE
+	@$(SIGN) $@ $(RTL_COMMON) $(RTL_TILE) $(RTL_SECTOR) flow/synth.tcl $(SETTINGS)
+$(B)/sector/1_synth.v: $(B)/sector/synth.sig
+	$(call run,synth,LEVEL=sector $(YOSYS) -c flow/synth.tcl)
+
+$(SRAM_VIEWS) &: flow/sector/sram_views.py
+	python3 flow/sector/sram_views.py $(B)/sector/sram
+
+$(B)/sector/floorplan.sig: $(B)/sector/1_synth.v $(TILE_VIEWS) $(SRAM_VIEWS) FORCE
+	@$(SIGN) $@ $(B)/sector/1_synth.v $(TILE_VIEWS) $(SRAM_VIEWS) flow/sector/floorplan.tcl flow/scan.tcl $(SETTINGS)
+$(B)/sector/2_floorplan.odb: $(B)/sector/floorplan.sig
+	$(call run,floorplan,LEVEL=sector $(OPENROAD) flow/sector/floorplan.tcl)
+
+$(B)/sector/pdn.sig: $(B)/sector/2_floorplan.odb FORCE
+	@$(SIGN) $@ $< flow/sector/pdn.tcl $(SETTINGS)
+$(B)/sector/3_pdn.odb: $(B)/sector/pdn.sig
+	$(call run,pdn,LEVEL=sector $(OPENROAD) flow/sector/pdn.tcl)
+
+$(B)/sector/place.sig: $(B)/sector/3_pdn.odb FORCE
+	@$(SIGN) $@ $< flow/sector/place.tcl flow/scan.tcl flow/checks.tcl constraints/sector.sdc $(SETTINGS)
+$(B)/sector/4_1_gpl.odb $(B)/sector/4_place.odb &: $(B)/sector/place.sig
+	$(call run,place,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/place.tcl)
+
+$(B)/sector/report.sig: $(B)/sector/4_place.odb FORCE
+	@$(SIGN) $@ $< flow/report.tcl constraints/sector.sdc $(SETTINGS)
+$(B)/sector/reports/4_place_%.txt: $(B)/sector/report.sig
+	$(call run,report_$*,LEVEL=sector STAGE=4_place SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl)

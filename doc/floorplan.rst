@@ -1,0 +1,276 @@
+Floorplan and port budgets
+==========================
+
+The sector is built in two levels. The tile is hardened once and placed four times in R0, so one pin
+plan has to serve every position and every neighbour. The sector places the four tiles in a 2x2 array
+above a control strip that holds the sector control and the five SRAMs. These notes derive the sizes
+that the flow scripts use and the port budgets that the tile is closed against. The scripts compute
+every position from the netlist, the settings and the views, so the numbers below follow the current
+synthesis (six clusters per tile) and move with it.
+
+Grid
+----
+
+The pins of all four tiles must land on the sector's routing tracks, so the tile pitch (tile plus
+channel) is a multiple of the met4 pitch in x and of the row height in y.
+
+============ ========= ===============================================================
+Layer        Pitch     Use
+============ ========= ===============================================================
+met2         0.46 um   vertical pins on the S and N edges, on every track
+met3         0.68 um   horizontal pins on the E and W edges
+met4         0.92 um   tile supply straps, the x grid of tile outlines and positions
+rows         2.72 um   the y grid of tile outlines and positions (four met3 pitches)
+============ ========= ===============================================================
+
+We keep the tile outline itself on this grid and make each channel a whole number of grid steps. The
+vertical channel is 21 met4 pitches (19.32 um) and the horizontal channel is 7 rows (19.04 um), both
+within the 20 um limit.
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The outline is sized from the synthesized cell area, with every flop already counted as its scan
+twin. On the first placement of this netlist, taps, the scan enable tree and the repair buffers grew
+the cells by 25% (a start of 40% ended at 49.9% after repair, before any clock tree). We allow 3% more
+for the tree and hold repair, so placement starts at 37% and the tile should end near the 48% target
+(0.37 x 1.28 = 0.47). The core is square and the die adds a margin of 5.52 um (6 met4 pitches) in x
+and 5.44 um (2 rows) in y, rounded up to the grid.
+
+============================================ ==========================
+Quantity                                     Value
+============================================ ==========================
+Synthesized cells (kit cells, no tiles)      16,082
+Cell area with scan flops                    135,072 um2
+Core side at 37%                             604.20 um
+Die                                          615.48 x 617.44 um
+Tile pitch in x                              634.80 um (690 x 0.92)
+Tile pitch in y                              636.48 um (234 x 2.72)
+Utilization after repair                     46.1% (taps included)
+============================================ ==========================
+
+Pin plan
+~~~~~~~~
+
+The S and N edges share one band of slots. A slot holds an S pin and the N pin that faces it across
+the horizontal channel, at the same x on met2. The band starts on the first met2 track of the tile and
+fills every track, so it is 97.5 um wide. The E and W edges carry the tracks only, on met3, one pin
+every fourth track (2.72 um), centred on the edge. Each E pin sits at the height of the W pin that it
+faces.
+
+=============================== ============================== ======= ========
+S pin                           N pin (same x)                 Slots   Order
+=============================== ============================== ======= ========
+``trk_s_i[t]``                  ``trk_n_o[t]``                 24      1
+``trk_s_o[t]``                  ``trk_n_i[t]``                 24      1
+``fb_in_*``                     ``fb_out_*``                   49      2
+``cfg_in_*``                    ``cfg_out_*``                  45      3
+``rdbk_own_*``                  ``rdbk_in_*``                  33      4
+``rdbk_pass_*``                 none                           33      5
+``clk``, ``rst_n``, scan        none                           5       5
+=============================== ============================== ======= ========
+
+The track pins alternate input and output for each index, and the groups follow in the order shown,
+from west to east. Tracks and the frame bus come first because they continue straight down the
+corridor to the sector's south edge. The lanes and the global pins that turn east to the logic band
+come last.
+
+============ ================================== ==============================
+E pin        W pin (same y)                     Pins
+============ ================================== ==============================
+``trk_e_o``  ``trk_w_i``                        24
+``trk_e_i``  ``trk_w_o``                        24
+============ ================================== ==============================
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+The tile routes on met1 to met4. Its supply is met1 rails under the rows and met4 straps, 1.6 um
+wide every 27.6 um, which run to the die edge and are the tile's supply pins. The tile has nothing on
+met5, so the sector's met5 straps cross it and drop vias onto those pins.
+
+Scan
+~~~~
+
+After the floorplan every flop becomes ``sky130_fd_sc_hd__sdfxtp`` under its own name, with SCE on
+``scan_en``. After global placement the flops are stitched into one chain from ``scan_in`` to
+``scan_out``, ordered in 40 um bands that are walked in alternate directions.
+
+Sector
+------
+
+Outline
+~~~~~~~
+
+::
+
+  x:  0    15.6         631.1  650.4          1265.9  1281.6
+      +----+-------------+------+---------------+------+  2679.2
+      |    ring N (16.32 um)                           |
+      |    | u_tile_nw   |      | u_tile_ne     |      |  2045.4
+      |    +-------------+------+---------------+      |  horizontal channel
+      |    | u_tile_sw   |      | u_tile_se     |      |  1409.0
+      +-A--+--+----------+--B---+---------------+------+
+      |  A    | golden sw (R0)  |B| golden se (R0)     |  990.1
+      |  A    | check SRAM      |B|   logic band       |  481.4
+      |  A    | golden nw (MX)  |B| golden ne (MX)     |  21.8
+      +-------+-----------------+-+--------------------+  0
+
+================================ ====================================================
+Item                             Value
+================================ ====================================================
+Die                              1281.56 x 2679.20 um (core equals die)
+Ring on E and W                  15.64 um (17 met4 pitches)
+Ring on N                        16.32 um (6 rows)
+Tiles                            x 15.64 and 650.44, y 1408.96 and 2045.44, all R0
+Control strip                    1408.96 um
+Corridor A                       x 9.43 to 119.83 um (110.4 um)
+Corridor B                       x 644.23 to 754.63 um (110.4 um)
+================================ ====================================================
+
+The strip height comes from the macro rows: a 20 um clear band, a golden row (397.5 um), 60 um, the
+check SRAM (446.46 um), 60 um, a golden row and a second clear band, each edge rounded up to a row.
+
+Corridors
+~~~~~~~~~
+
+A corridor is the x range of a south tile's pin band with 6.44 um (7 met4 pitches) on each side, and
+it runs from the top of the strip down to the south edge. Corridor A carries the west tile's tracks
+and the frame bus from the stage 1 register up to ``u_tile_sw``. Corridor B carries the east tile's
+tracks. Macros keep out of both.
+
+The sector's south pins sit at the x of the tile pins that they continue: ``trk_s_*`` below the
+south tiles' ``trk_s_*`` and ``fb_in_*`` below ``u_tile_sw``'s ``fb_in_*``, which are also the x of
+``trk_n_*`` and ``fb_out_*`` at the north edge. The AHB-Lite, clock, reset and scan pins take the free
+slots of corridor B's band, which the east column leaves empty because it carries no frame bus.
+
+SRAMs
+~~~~~
+
+A golden SRAM has its port-0 pins on its south face and on the lower part of its west face. The
+north golden row stays in R0, so port 0 faces the logic band below it. The south row is mirrored
+(MX), so port 0 faces up. Port 1 is tied off on the far faces.
+
+=========================== ============================== ========= ====================
+Instance                    Origin (um)                    Orient    Clearance
+=========================== ============================== ========= ====================
+``u_control.u_golden_sw``   142.60, 990.08                 R0        21.4 um to tiles
+``u_control.u_golden_se``   782.00, 990.08                 R0        19.8 um to E edge
+``u_control.u_golden_nw``   142.60, 21.76                  MX        21.8 um to S edge
+``u_control.u_golden_ne``   782.00, 21.76                  MX        19.8 um to E edge
+``u_control.u_check``       154.56, 481.44                 R0        rows on all faces
+=========================== ============================== ========= ====================
+
+The west golden column is centred between the corridors, about 22 um from each. The east column
+keeps its far (east) face about 20 um from the die edge, which leaves 27.4 um to corridor B.
+Vertically the macro rows are 62.2 um apart. The check SRAM sits in the logic band below the west
+golden column, with 34.7 um of rows to corridor A and 34.4 um to corridor B, and the corridors
+themselves add rows on those sides. Every SRAM keeps a 5 um halo free of cells, and the rows are cut
+around it.
+
+If the tile grows again, the east golden column moves into corridor B first. The floorplan script
+stops with an error in that case, and the goldens must then be stacked.
+
+Channels and ring
+~~~~~~~~~~~~~~~~~
+
+The channels carry top-level wires and the buffers of clock, reset and scan. A soft blockage over
+each channel keeps the control logic out during global placement, while repair buffers may still go
+there. The tie cells of ``u_tile_ne``'s unused frame-bus inputs face ``u_tile_se`` across the
+horizontal channel and are the one exception.
+
+The ring holds a buffer for every sector port that drives or reads logic, and the tie cells of the
+north tiles' ``rdbk_in`` inputs. Pins cross it straight, so a sector pin keeps the offset of its tile
+pin.
+
+Power
+~~~~~
+
+The sector has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um). The met5 straps are the
+supply pins, and the die mesh feeds them at their ends. The rows in the vertical channel and in the
+E and W rings are no wider than those gaps, so the met4 pitch is chosen to put a strap in the middle
+of each (57.54 um). The met5 pitch puts one in the middle of the horizontal channel and of the north
+ring (52.93 um). The met5 straps cross the tiles' met4 pins and the SRAMs' met4 ring sides, which
+join by via4.
+
+Scan
+~~~~
+
+Chains 0 to 3 pass through the tiles, from ``scan_in[t]`` to ``scan_out[t]`` through each tile's own
+chain. The sector control's flops are split by x into four quarters, west to east, which become
+chains 4 to 7, each stitched like the tile's chain after global placement.
+
+Port budgets
+------------
+
+Budgets are counted from the mean clock arrival at the registers, as in sign-off. The tile's budget
+for a port group is the part of the period spent outside the tile, and it must hold in every
+position. We take these figures at ss.
+
+=========================== ========= ====================================================
+Term                        Value     Source
+=========================== ========= ====================================================
+Period T                    13.333 ns functional mode
+Setup uncertainty           0.4 ns    requirements
+Ring                        0.3 ns    port buffer and up to 50 um of wire
+Corridor                    1.2 ns    port buffer, one repeater and 1.4 mm of wire
+South pins to north tiles   1.5 ns    about 2 mm through the corridor and the channels
+Hop wire                    0.05 ns   facing pins across a 19 um channel
+Skew between tiles          0.1 ns    clock plan
+Clock variation             0.2 ns    unshared clock paths, 0.1 ns at ff
+=========================== ========= ====================================================
+
+At a sector edge the tile budget is the sector's budget plus the wire and the port buffer between
+the sector pin and the tile pin. At a hop between tiles, the output half, the hop wire, the input
+half, the skew and the variation must fit one period:
+
+  d_in + d_out >= T - 0.4 + 0.05 + 0.1 + 0.2 = 13.283 ns
+
+We give the input side all the time that the edge allows, because the track input to crossbar, LUT,
+carry and register is the tile's critical path. Each output then takes what its facing input leaves,
+or its own edge budget if that is larger.
+
+=================== ======================== ===================== =========== ===========
+Port group          Sector edge              Hop                   Budget      Left inside
+=================== ======================== ===================== =========== ===========
+``trk_s_i``         0.4T + 1.2 = 6.533       input side            6.533       6.400
+``trk_n_i``         0.4T + 0.3 = 5.633       input side            5.633       7.300
+``trk_e_i``         5.633                    input side            5.633       7.300
+``trk_w_i``         5.633                    input side            5.633       7.300
+``trk_n_o``         5.633                    13.283 - 6.533        6.750       6.183
+``trk_s_o``         6.533                    13.283 - 5.633        7.650       5.283
+``trk_e_o``         5.633                    13.283 - 5.633        7.650       5.283
+``trk_w_o``         5.633                    13.283 - 5.633        7.650       5.283
+lane inputs         from the control strip   13.283 / 2            6.642       6.292
+lane outputs        0.4T + 0.3 (``fb_out``)  13.283 / 2            6.642       6.292
+``rst_n``, scan     0.5T + 1.5 = 8.167       none                  8.167       4.767
+=================== ======================== ===================== =========== ===========
+
+Lane inputs are ``fb_in_*``, ``cfg_in_*`` and ``rdbk_in_*``. Lane outputs are ``fb_out_*``,
+``cfg_out_*``, ``rdbk_own_*`` and ``rdbk_pass_*``. The lanes are registered at both ends, so a hop
+splits the period evenly, and the sector control's ends fit in the half that they get. In the shift
+mode the same terms apply at 50 ns.
+
+Hold at a hop is fixed inside the tile. Every track and lane input carries a minimum delay of
+-0.2 ns, the skew and the ff clock variation, so the tile's own input paths cover them. Outputs and
+the reset and scan inputs have a minimum delay of 0.
+
+The sector's own budgets are those of the requirements: 40% of the period on each side for the
+frame bus and the tracks, and 50% for AHB-Lite, the reset and the scan ports, every input driven by
+``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF.
+
+Both levels are placed and repaired in a flow mode that uses the functional period with
+``scan_en`` left free, so that the scan enable net and the shift paths are repaired too. Sign-off
+times the functional mode with ``scan_en`` held at 0 and the shift mode at 50 ns.
+
+Loop cuts
+---------
+
+The tile constraints disable the A to X arc of every switch-box cut cell (``g_cut_track``,
+``g_cut_out`` and ``g_cut_carry`` in ``u_switch_box``). These cells carry every incoming track, LUT
+output and cluster carry into the switch box, so every combinational loop of the fabric passes one
+of them. The tile's timing views then have no arc from an input pin to an output pin, and the sector
+has no loop.

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+source $root_dir/flow/scan.tcl
+source $root_dir/flow/ports.tcl
+source $root_dir/flow/checks.tcl
+set_thread_count 4
+
+read_db $build_dir/3_pdn.odb
+define_corners ss ff
+foreach corner {ss ff} {
+  read_liberty -corner $corner $cell_lib($corner)
+  read_liberty -corner $corner $views_dir/tile_$corner_name($corner).lib
+  foreach cell $sram_cells {
+    read_liberty -corner $corner $build_dir/sram/$cell.lib
+  }
+}
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $sector_routing_layers -clock met3-$sector_top_layer
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+# PORT BUFFERS AND TIES
+# Each port gets a buffer in the ring or the corridor, and each tied input of a tile or an SRAM gets
+# a tie cell of its own beside the pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+buffer_bare_inputs $port_buffer_cell
+set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+foreach port {HI LO} {
+  repair_tie_fanout $tie_library/$tie_cell/$port
+}
+
+# GLOBAL PLACEMENT
+# Tiles and SRAMs stay where the floorplan put them.
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+global_placement {*}$global_placement_options(sector) -density $place_density(sector)
+
+# SCAN CHAINS
+# Chains 0 to 3 pass through the tiles. The sector control's flops form chains 4 to 7, one for each
+# quarter of them taken from west to east.
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdfxtp_* [[$inst getMaster] getName]]} {
+    lappend flops [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set per_chain [expr {int(ceil([llength $flops] / 4.0))}]
+for {set chain 4} {$chain < 8} {incr chain} {
+  set first [expr {($chain - 4) * $per_chain}]
+  set members {}
+  foreach entry [lrange $flops $first [expr {$first + $per_chain - 1}]] {
+    lappend members [lindex $entry 1]
+  }
+  set stitched [stitch_scan_chain $members [[$block findBTerm "scan_in\[$chain\]"] getNet] [[$block findBTerm "scan_out\[$chain\]"] getNet] $scan_band_height]
+  puts "scan chain $chain: [llength $stitched] flops"
+}
+buffer_bare_inputs $port_buffer_cell
+check_constraints
+check_supplies
+write_db $build_dir/4_1_gpl.odb
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+check_placement -verbose
+check_supplies
+write_db $build_dir/4_place.odb

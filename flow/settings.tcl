@@ -1,0 +1,111 @@
+# KIT
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+set corners {ss ff tt}
+set corner_name(ss) ss_100C_1v60
+set corner_name(ff) ff_n40C_1v95
+set corner_name(tt) tt_025C_1v80
+foreach corner $corners {
+  set cell_lib($corner) $cell_lib_dir/sky130_fd_sc_hd__$corner_name($corner).lib
+}
+
+set golden_cell sky130_sram_1kbyte_1rw1r_32x256_8
+set check_cell sky130_sram_1kbyte_1rw1r_8x1024_8
+set sram_cells [list $golden_cell $check_cell]
+
+# LEVEL
+set level $::env(LEVEL)
+set build_dir $root_dir/build/$level
+set report_dir $build_dir/reports
+set views_dir $root_dir/build/tile/views
+set sdc_file $root_dir/constraints/$level.sdc
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
+
+# SYNTHESIS
+# The tile's critical path starts at a track input that arrives near half the period, and ABC sees no
+# input arrival, so it maps against half the functional period to keep that cone fast.
+set synth_delay_target_ps 6667
+
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__dlygate4sd*
+  sky130_fd_sc_hd__dlymetal6s*
+}
+
+set tie_cell sky130_fd_sc_hd__conb_1
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set antenna_gate_area 0.06               ;# on every input pin of a block or SRAM abstract
+
+# FLOORPLAN
+set site unithd
+set row_height 2.72
+set pin_pitch_vertical 0.46             ;# met2 track
+set pin_pitch_horizontal 0.68           ;# met3 track
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+
+# Tile
+set tile_final_utilization 0.48
+set tile_start_utilization 0.37          ;# measured growth to the repaired placement is 25%
+set tile_grid_x 0.92                    ;# met4 pitch
+set tile_grid_y 2.72                    ;# row height, four met3 pitches
+set tile_channel_x 19.32                ;# 21 met4 pitches
+set tile_channel_y 19.04                ;# 7 rows
+set tile_core_margin_x 5.52
+set tile_core_margin_y 5.44
+set tile_band_offset 0.23               ;# first slot of the S-N pin band, the first met2 track
+set tile_side_pin_pitch 2.72            ;# E and W track pins, every fourth met3 track
+set tile_routing_layers met1-met4
+set tile_top_layer met4
+
+# Sector
+set sector_ring_x 15.64                 ;# 17 met4 pitches
+set sector_ring_y 16.32                 ;# 6 rows
+set sector_corridor_margin 6.44         ;# each side of the band inside a corridor
+set sram_spacing 60.0
+set sram_clear_band 20.0
+set sram_halo 5.0
+set sector_routing_layers met1-met5
+set sector_top_layer met5
+
+# POWER
+set tile_rail_width 0.48
+set tile_strap_width 1.6
+set tile_strap_pitch 27.6
+set tile_strap_offset 13.8
+
+set sector_met4_width 1.6
+set sector_met4_pitch 55.2                ;# target, fitted to the channel and the rings
+set sector_met5_width 3.2
+set sector_met5_pitch 54.4                ;# target, fitted to the channel and the north ring
+
+# PLACEMENT
+set place_density(tile) 0.56
+set place_density(sector) 0.60
+
+# The timer relevels the whole tile after every buffer while the fabric's loops pass through the
+# buffer cut cells, and one virtual repair took 15 minutes at eight clusters. The tile is placed for
+# wirelength until the cut cells stop forming loops in the timing graph.
+set global_placement_options(tile) {}
+set global_placement_options(sector) {-timing_driven}
+set tie_padding_sites 1
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# SCAN
+set scan_band_height 40.0               ;# chain order walks bands of this height
+set scan_flop_map {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+}

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+source $root_dir/flow/scan.tcl
+source $root_dir/flow/checks.tcl
+set_thread_count 4
+
+read_db $build_dir/3_pdn.odb
+define_corners ss ff
+read_liberty -corner ss $cell_lib(ss)
+read_liberty -corner ff $cell_lib(ff)
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $tile_routing_layers -clock met3-$tile_top_layer
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+# GLOBAL PLACEMENT
+# The tie cells keep a site clear on each side, since some neighbours break npc.2 beside a conb_1.
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+global_placement {*}$global_placement_options(tile) -density $place_density(tile)
+
+# SCAN CHAIN
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdfxtp_* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set chain [stitch_scan_chain $flops [$block findNet scan_in] [$block findNet scan_out] $scan_band_height]
+puts "scan chain: [llength $chain] flops"
+check_constraints
+check_supplies
+write_db $build_dir/4_1_gpl.odb
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+check_placement -verbose
+check_supplies
+write_db $build_dir/4_place.odb
