@@ -68,12 +68,12 @@ $(B)/tile/3_pdn.odb: $(B)/tile/pdn.sig
 	$(call run,pdn,LEVEL=tile $(OPENROAD) flow/tile/pdn.tcl)
 
 $(B)/tile/place.sig: $(B)/tile/3_pdn.odb FORCE
-	@$(SIGN) $@ $< flow/tile/place.tcl flow/scan.tcl flow/checks.tcl constraints/tile.sdc $(SETTINGS)
+	@$(SIGN) $@ $< flow/tile/place.tcl flow/scan.tcl flow/checks.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
 $(B)/tile/4_1_gpl.odb $(B)/tile/4_place.odb &: $(B)/tile/place.sig
 	$(call run,place,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/place.tcl)
 
 $(B)/tile/report.sig: $(B)/tile/4_place.odb FORCE
-	@$(SIGN) $@ $< flow/report.tcl constraints/tile.sdc $(SETTINGS)
+	@$(SIGN) $@ $< flow/report.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
 $(B)/tile/reports/4_place_%.txt: $(B)/tile/report.sig
 	$(call run,report_$*,LEVEL=tile STAGE=4_place SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl)
 
@@ -126,6 +126,44 @@ $(B)/sector/4_1_gpl.odb $(B)/sector/4_place.odb &: $(B)/sector/place.sig
 	$(call run,place,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/place.tcl)
 
 $(B)/sector/report.sig: $(B)/sector/4_place.odb FORCE
-	@$(SIGN) $@ $< flow/report.tcl constraints/sector.sdc $(SETTINGS)
+	@$(SIGN) $@ $< flow/report.tcl flow/loops.tcl constraints/sector.sdc $(SETTINGS)
 $(B)/sector/reports/4_place_%.txt: $(B)/sector/report.sig
 	$(call run,report_$*,LEVEL=sector STAGE=4_place SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report.tcl)
+
+# MODEL AND CASES
+.PHONY: cases model-test cases-check
+cases:
+	python3 -m model.make_cases
+
+model-test:
+	python3 -m pytest -q tests
+
+# The committed cases must equal what the generator writes.
+cases-check:
+	rm -rf $(B)/cases && mkdir -p $(B)/cases
+	python3 -m model.make_cases --output $(B)/cases
+	diff -r -x README.txt tests/cases $(B)/cases
+
+# OWN CHECKS
+.PHONY: check-triplicated check-four-state
+check-triplicated: $(B)/tile/1_synth.v $(B)/sector/1_synth.v
+	python3 scripts/count_triplicated.py tile $(B)/tile/1_synth.v
+	python3 scripts/count_triplicated.py sector $(B)/sector/1_synth.v
+
+check-four-state:
+	scripts/four_state_reset.sh
+
+# SIGN-OFF, PARTIAL RUNS
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff-function signoff-early
+signoff-function:
+	signoff run signoff/tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/tile
+	signoff run signoff/sector.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/sector
+
+signoff-early: $(B)/tile/4_1_gpl.odb $(B)/sector/1_synth.v
+	signoff run signoff/tile.toml --early $(B)/tile/4_1_gpl.odb --out $(B)/signoff-early/tile
+	signoff run signoff/sector.toml --early $(B)/sector/1_synth.v --out $(B)/signoff-early/sector
+
+# CI
+.PHONY: ci
+ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state

@@ -59,3 +59,15 @@ set_input_delay {*}$outside -max [expr {0.5 * $period}] $controller_inputs
 set_input_delay {*}$outside -min 0 $controller_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] $controller_outputs
 set_output_delay {*}$outside -min 0 $controller_outputs
+
+# In shift mode the scan enable also forces every track output low, a path from pin to pin through
+# the tiles, so the enable takes 20% of the period there.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {0.2 * $period}] [get_ports scan_en]
+}
+
+# The flow's own mode times both modes at the functional period, where that path has no budget of
+# its own, so the enable is taken at the clock edge there and repair sees only the sector's part.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -93,5 +93,17 @@ set_output_delay {*}$outside -min 0 $lane_outputs
 set global_inputs [get_ports {rst_n scan_en scan_in}]
 set_input_delay {*}$outside -max [expr {0.5 * $period + $global_wire}] $global_inputs
 set_input_delay {*}$outside -min 0 $global_inputs
+
+# In shift mode the scan enable also forces every track output low, a path from pin to pin, so the
+# enable takes 20% of the period and leaves the rest to that path and the track budget.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {0.2 * $period + $global_wire}] [get_ports scan_en]
+}
+
+# The flow's own mode times both modes at the functional period, where that path has no budget of
+# its own, so the enable is taken at the clock edge there and repair sees only the tile's part.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max [expr {0.5 * $period + $global_wire}] [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $root_dir/flow/loops.tcl
 set_thread_count 4
 
 set stage $::env(STAGE)
@@ -15,6 +16,7 @@ if {$level eq "sector"} {
 }
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+detach_loop_cuts
 estimate_parasitics -placement
 
 file mkdir $report_dir
@@ -23,7 +25,7 @@ set side [expr {$corner eq "ff" ? "min" : "max"}]
 
 # SUMMARY
 set output [open $report w]
-puts $output "stage $stage, mode $mode, corner $corner_name($corner), clock ideal, parasitics from placement"
+puts $output "stage $stage, mode $mode, corner $corner_name($corner), clock ideal, parasitics from placement, loop cuts detached"
 puts $output [format "worst slack %s: %.3f ns" $side [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 puts $output [format "total negative slack %s: %.3f ns" $side [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 set violations 0

@@ -93,12 +93,11 @@ set sector_met5_pitch 54.4                ;# target, fitted to the channel and t
 set place_density(tile) 0.56
 set place_density(sector) 0.60
 
-# The timer relevels the whole tile after every buffer while the fabric's loops pass through the
-# buffer cut cells, and one virtual repair took 15 minutes at eight clusters. The tile is placed for
-# wirelength until the cut cells stop forming loops in the timing graph.
-set global_placement_options(tile) {}
+set global_placement_options(tile) {-timing_driven}
 set global_placement_options(sector) {-timing_driven}
 set tie_padding_sites 1
+set setup_repair_margin 0.1
+set max_repair_utilization 70
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 

@@ -24,6 +24,8 @@ view = lay.LayoutView()
 view.load_layout(def_path, options, True)
 if layer_properties:
     view.load_layer_props(layer_properties)
+view.set_config("text-visible", "false")
+view.set_config("background-color", "#ffffff")
 view.max_hier()
 view.zoom_fit()
 

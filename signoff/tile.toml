@@ -15,6 +15,54 @@ sdc = ["constraints/tile.sdc"]
 name = "shift"
 sdc = ["constraints/tile.sdc"]
 
+# PORT BUDGETS
+# Derived in the floorplan notes for every tile position: a sector edge takes the sector's share plus
+# the wire and port buffer to the tile pin, a hop takes what the facing tile and the channel leave.
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["trk_s_i*"]
+modes = ["func"]
+input_ns = [-0.2, 6.533]
+
+[[timing.port]]
+name = ["trk_n_i*", "trk_e_i*", "trk_w_i*"]
+modes = ["func"]
+input_ns = [-0.2, 5.633]
+
+[[timing.port]]
+name = ["trk_n_o*"]
+modes = ["func"]
+output_ns = [0.0, 6.75]
+
+[[timing.port]]
+name = ["trk_s_o*", "trk_e_o*", "trk_w_o*"]
+modes = ["func"]
+output_ns = [0.0, 7.65]
+
+[[timing.port]]
+name = ["fb_in_*", "cfg_in_*", "rdbk_in_*"]
+modes = ["func"]
+input_ns = [-0.2, 6.641]
+
+[[timing.port]]
+name = ["fb_out_*", "cfg_out_*", "rdbk_own_*", "rdbk_pass_*"]
+modes = ["func"]
+output_ns = [0.0, 6.641]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 8.166]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 8.166]
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/scan.tcl
 source $root_dir/flow/checks.tcl
+source $root_dir/flow/loops.tcl
 set_thread_count 4
 
 read_db $build_dir/3_pdn.odb
@@ -13,6 +14,8 @@ set_routing_layers -signal $tile_routing_layers -clock met3-$tile_top_layer
 foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells */$pattern]
 }
+
+detach_loop_cuts
 
 # GLOBAL PLACEMENT
 # The tie cells keep a site clear on each side, since some neighbours break npc.2 beside a conb_1.
@@ -30,12 +33,19 @@ foreach inst [$block getInsts] {
 set chain [stitch_scan_chain $flops [$block findNet scan_in] [$block findNet scan_out] $scan_band_height]
 puts "scan chain: [llength $chain] flops"
 check_constraints
+attach_loop_cuts
 check_supplies
 write_db $build_dir/4_1_gpl.odb
 
 # REPAIR
+detach_loop_cuts
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $max_repair_utilization
+
+# The timer's graph goes stale when the cut cells drive their nets again, so no timing command
+# follows in this session.
+attach_loop_cuts
 
 # DETAILED PLACEMENT
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
