@@ -44,6 +44,25 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Shift mode keeps the functional shares, with the scan enable at 20% so that its path through the
+# tiles to the track outputs fits the period.
+[[timing.port]]
+name = ["fb_*", "trk_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["ahb_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0, 20]
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

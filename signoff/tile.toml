@@ -63,6 +63,53 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 8.166]
 
+# Shift mode: the same derivation at 50 ns, with the scan enable at 20% so that its path to the
+# track outputs fits the period.
+[[timing.port]]
+name = ["trk_s_i*"]
+modes = ["shift"]
+input_ns = [-0.2, 21.2]
+
+[[timing.port]]
+name = ["trk_n_i*", "trk_e_i*", "trk_w_i*"]
+modes = ["shift"]
+input_ns = [-0.2, 20.3]
+
+[[timing.port]]
+name = ["trk_n_o*"]
+modes = ["shift"]
+output_ns = [0.0, 28.75]
+
+[[timing.port]]
+name = ["trk_s_o*", "trk_e_o*", "trk_w_o*"]
+modes = ["shift"]
+output_ns = [0.0, 29.65]
+
+[[timing.port]]
+name = ["fb_in_*", "cfg_in_*", "rdbk_in_*"]
+modes = ["shift"]
+input_ns = [-0.2, 24.975]
+
+[[timing.port]]
+name = ["fb_out_*", "cfg_out_*", "rdbk_own_*", "rdbk_pass_*"]
+modes = ["shift"]
+output_ns = [0.0, 24.975]
+
+[[timing.port]]
+name = ["rst_n", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 26.5]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 11.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 26.5]
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
