@@ -79,7 +79,7 @@ $(B)/tile/reports/4_place_%.txt: $(B)/tile/report.sig
 
 # One corner per session, so that no view takes another corner's delays.
 $(B)/tile/views.sig: $(B)/tile/4_place.odb FORCE
-	@$(SIGN) $@ $< flow/tile/views.tcl constraints/tile.sdc $(SETTINGS)
+	@$(SIGN) $@ $< flow/tile/views.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
 $(B)/tile/views/tile.lef: $(B)/tile/views.sig
 	$(call run,views_abstract,LEVEL=tile VIEW=abstract $(OPENROAD) flow/tile/views.tcl)
 $(B)/tile/views/tile_ss_100C_1v60.lib: $(B)/tile/views.sig
@@ -101,6 +101,7 @@ sector-check: $(B)/sector/4_place.odb
 
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(B)/sector/sram/$(sram).lib $(B)/sector/sram/$(sram).lef)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(B)/sector/sram/$(sram).lef)
 
 $(B)/sector/synth.sig: FORCE
 	@$(SIGN) $@ $(RTL_COMMON) $(RTL_TILE) $(RTL_SECTOR) flow/synth.tcl $(SETTINGS)
@@ -167,3 +168,19 @@ signoff-early: $(B)/tile/4_1_gpl.odb $(B)/sector/1_synth.v
 # CI
 .PHONY: ci
 ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state
+
+# PICTURES
+# Placement pictures for the run records, from a DEF of each level's database.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+PICTURE_STAGE ?= 4_place
+.PHONY: pictures
+pictures: $(B)/tile/$(PICTURE_STAGE).odb $(B)/sector/$(PICTURE_STAGE).odb
+	mkdir -p runs/pictures
+	ODB=$(B)/tile/$(PICTURE_STAGE).odb DEF=$(B)/tile/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl
+	ODB=$(B)/sector/$(PICTURE_STAGE).odb DEF=$(B)/sector/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(B)/tile/$(PICTURE_STAGE).def -rd size=600 \
+	  -rd lefs="$(PLATFORM_LEF)" -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
+	  -rd out=runs/pictures/tile_place.png
+	klayout -zz -r scripts/layout_picture.py -rd def=$(B)/sector/$(PICTURE_STAGE).def -rd size=500 \
+	  -rd lefs="$(PLATFORM_LEF) $(abspath $(SRAM_LEFS)) $(abspath $(B)/tile/views/tile.lef)" \
+	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd out=runs/pictures/sector_place.png

@@ -26,7 +26,9 @@ if layer_properties:
     view.load_layer_props(layer_properties)
 view.set_config("text-visible", "false")
 view.set_config("background-color", "#ffffff")
-view.max_hier()
+# Instances are drawn as their outlines, which shows where the cells sit.
+view.max_hier_levels = 1
+view.set_config("cell-box-color", "#3050c0")
 view.zoom_fit()
 
 # RENDER

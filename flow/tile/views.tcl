@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. settings.tcl]
+source $root_dir/flow/loops.tcl
 set_thread_count 4
 
 read_db $build_dir/4_place.odb
@@ -28,6 +29,10 @@ if {$::env(VIEW) eq "abstract"} {
   read_liberty $cell_lib($corner)
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+
+  # With the cut cells detached the view has no arc from a track input to a track output, and the
+  # timer cuts no real path to build it.
+  detach_loop_cuts
   estimate_parasitics -placement
   write_timing_model -library_name tile_$corner_name($corner) -cell_name tile \
     $views_dir/tile_$corner_name($corner).lib

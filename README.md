@@ -1,0 +1,66 @@
+# Dowagiac-FAB sector
+
+One fabric sector of a radiation-tolerant, nonvolatile FPGA in sky130 (sky130_fd_sc_hd) at 75 MHz. The
+sector holds four copies of a hardened logic tile in a 2x2 array, the sector control along the south
+edge and five SRAM macros. At power-up the configuration is loaded over the frame bus into the tiles'
+latches and a golden copy in SRAM. A readback scrubber then checks every frame against its reference
+CRC-16 and rewrites a failing frame from the SEC-DED protected golden copy. AHB-Lite gives control,
+error counters and a 16-entry error log.
+
+<img src="runs/pictures/sector_place.png" width="300" alt="Placed sector: four tiles above the control strip with its five SRAMs">
+
+The placed sector (run R04): four tiles on top, the control strip below with the four golden SRAMs,
+the check SRAM and the control logic.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the constraints and the flow through
+placement are in place for both levels. Clock trees, routing, GDS and the whole sign-off run are the
+next work. Figures below come from commit FIGURES_COMMIT unless a row names another.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile placed WNS -3.08 ns, TNS -295 ns; sector placed WNS SECTOR_WNS ns | R03, R04 |
+| Hold at ff | closes | tile -0.21 ns before hold repair | R03 |
+| Scan shift clock | 20 MHz | tile placed WNS 0.00 ns in shift | R03 |
+| Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` |
+| Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` |
+| Tile size | about 17,000 cells, 6 to 10 clusters | 16,082 cells at 6 clusters (20,654 at 8) | synthesis |
+| Sector control size | about 12,000 cells | 10,794 cells | synthesis |
+| Tile outline | near square, 48% utilization | 615.48 x 617.44 um, 47.9% after placement | R03 |
+| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R04 |
+| Sector outline | | 1281.56 x 2679.20 um | R04 |
+| Routing layers | tile met1 to met4, top met1 to met5 | set in the flow, not routed yet | |
+| Static IR drop | 3% per rail (2% sector, 1% tile) | not run yet | |
+| Facing-pin misalignment | zero | zero for every tile pin pair (floorplan check) | R03 |
+| Testbench | passes | 9 of 9 runs pass | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | `signoff --only mutants` |
+
+## Open items
+
+- The tile's critical path (track input, crossbar, LUT, carry lookahead, voted register) misses the
+  placed target of -0.67 ns at ss. The RTL is being restructured for fewer levels.
+- OpenSTA breaks the fabric's loops at gates of its own choosing and ignores `set_disable_timing` on
+  the switch-box cut cells, so sign-off's `constrained` check lists 668 loop arcs in the tile. This
+  is a tool item in `signoff/pending`; `scripts/check_loop_cuts.tcl` shows that every loop passes a
+  cut cell, and the flow times the tile with the cut cells detached so that no real path is hidden.
+- Hold repair, clock trees, routing, GDS, hand-off views from the routed tile, IR drop, flat timing,
+  the alignment report across sectors and the scan shift simulation are not done yet.
+- `signoff/pending` lists every item that fails today.
+
+## Using the repository
+
+Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the
+sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`. `$FLOW_HOME` must point at
+an OpenROAD flow installation, whose sky130hd platform files the scripts read at run time.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: model tests, generated cases, `signoff --only lock,design,bench,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
+| `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
+| `make cases` | Regenerates `tests/cases` from the reference model |
+| `make check-four-state`, `make check-triplicated` | The four-state reset simulation and the three-copy count |
+
+`build/` holds every result and is never committed. The specification is in `doc/`, run records and
+pictures in `runs/`.
