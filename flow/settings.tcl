@@ -56,7 +56,7 @@ set pin_layer_horizontal met3
 
 # Tile
 set tile_final_utilization 0.48
-set tile_start_utilization 0.37          ;# measured growth to the repaired placement is 25%
+set tile_start_utilization 0.355         ;# placement and repair add about 25%, the tree and hold repair 3 to 4 points
 set tile_grid_x 0.92                    ;# met4 pitch
 set tile_grid_y 2.72                    ;# row height, four met3 pitches
 set tile_channel_x 19.32                ;# 21 met4 pitches

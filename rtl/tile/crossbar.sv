@@ -46,12 +46,66 @@ module crossbar #(
       assign select_high[h] = select[5*m + 2 +: 3] == 3'(h);
     end
 
-    // AND-OR
-    for (genvar h = 0; h < 8; h++) begin : g_group
+    // EARLY GROUPS
+    // Constants, the cluster's registers and the outgoing tracks settle well before an incoming track.
+    logic early;
+
+    assign early = |(group[1:0] & select_high[1:0]) | |(group[7:6] & select_high[7:6]);
+
+    for (genvar h = 0; h < 2; h++) begin : g_group_low
       assign group[h] = |(source[4*h +: 4] & select_low);
     end
 
-    assign mux_out[m] = |(group & select_high);
+    for (genvar h = 6; h < 8; h++) begin : g_group_high
+      assign group[h] = |(source[4*h +: 4] & select_low);
+    end
+
+    // TRACK GROUPS
+    // Groups 2 to 5 hold every incoming track. They are kit cells so that synthesis, which sees no input
+    // arrival times, cannot move the tracks to the deep end of a chain. A track passes four gates.
+    logic [7:0] pair_n;
+    logic [1:0] late_n;
+
+    for (genvar h = 2; h < 6; h++) begin : g_group_track
+      sky130_fd_sc_hd__a22oi_1 u_pair_low (
+        .A1(source[4*h]),
+        .A2(select_low[0]),
+        .B1(source[4*h+1]),
+        .B2(select_low[1]),
+        .Y (pair_n[2*h-4])
+      );
+
+      sky130_fd_sc_hd__a22oi_1 u_pair_high (
+        .A1(source[4*h+2]),
+        .A2(select_low[2]),
+        .B1(source[4*h+3]),
+        .B2(select_low[3]),
+        .Y (pair_n[2*h-3])
+      );
+
+      sky130_fd_sc_hd__nand2_1 u_group (
+        .A(pair_n[2*h-4]),
+        .B(pair_n[2*h-3]),
+        .Y(group[h])
+      );
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_late
+      sky130_fd_sc_hd__a22oi_1 u_select (
+        .A1(group[2+2*i]),
+        .A2(select_high[2+2*i]),
+        .B1(group[3+2*i]),
+        .B2(select_high[3+2*i]),
+        .Y (late_n[i])
+      );
+    end
+
+    sky130_fd_sc_hd__nand3_1 u_output (
+      .A(late_n[0]),
+      .B(late_n[1]),
+      .C(~early),
+      .Y(mux_out[m])
+    );
   end
 
   assign le_input = mux_out[31:0];

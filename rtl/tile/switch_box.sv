@@ -48,9 +48,11 @@ module switch_box #(
   assign pool = {carry_cut, o_cut, q};
 
   // OUTPUT MULTIPLEXERS
-  logic track_enable;
+  // The AND-OR levels are kit cells. Synthesis sees no arrival times and otherwise chains the groups
+  // through slow OR gates.
+  logic track_disable;
 
-  assign track_enable = run & ~scan_en;
+  assign track_disable = ~run | scan_en;
 
   for (genvar x = 0; x < 96; x++) begin : g_output
     localparam int EDGE = x / 24;
@@ -74,7 +76,6 @@ module switch_box #(
     // The static select is decoded into kept one-hot lines, so a source passes only the AND-OR levels below.
     (* keep *) logic [3:0] select_low;
     (* keep *) logic [3:0] select_high;
-    logic [3:0]            group;
 
     for (genvar s = 0; s < 4; s++) begin : g_decode_low
       assign select_low[s] = select[4*x +: 2] == 2'(s);
@@ -85,11 +86,59 @@ module switch_box #(
     end
 
     // AND-OR
+    logic [3:0] group;
+    logic [7:0] pair_n;
+    logic [1:0] select_n;
+
     for (genvar h = 0; h < 4; h++) begin : g_group
-      assign group[h] = |(source[4*h +: 4] & select_low);
+      // Source 0 is the constant 0, so the first pair of group 0 is a single NAND.
+      if (h == 0) begin : g_first
+        sky130_fd_sc_hd__nand2_1 u_pair_low (
+          .A(source[1]),
+          .B(select_low[1]),
+          .Y(pair_n[0])
+        );
+      end else begin : g_other
+        sky130_fd_sc_hd__a22oi_1 u_pair_low (
+          .A1(source[4*h]),
+          .A2(select_low[0]),
+          .B1(source[4*h+1]),
+          .B2(select_low[1]),
+          .Y (pair_n[2*h])
+        );
+      end
+
+      sky130_fd_sc_hd__a22oi_1 u_pair_high (
+        .A1(source[4*h+2]),
+        .A2(select_low[2]),
+        .B1(source[4*h+3]),
+        .B2(select_low[3]),
+        .Y (pair_n[2*h+1])
+      );
+
+      sky130_fd_sc_hd__nand2_1 u_group (
+        .A(pair_n[2*h]),
+        .B(pair_n[2*h+1]),
+        .Y(group[h])
+      );
     end
 
-    assign track_out[x] = |(group & select_high) & track_enable;
+    for (genvar i = 0; i < 2; i++) begin : g_select
+      sky130_fd_sc_hd__a22oi_1 u_select (
+        .A1(group[2*i]),
+        .A2(select_high[2*i]),
+        .B1(group[2*i+1]),
+        .B2(select_high[2*i+1]),
+        .Y (select_n[i])
+      );
+    end
+
+    sky130_fd_sc_hd__a21oi_1 u_enable (
+      .A1(select_n[0]),
+      .A2(select_n[1]),
+      .B1(track_disable),
+      .Y (track_out[x])
+    );
   end
 
 endmodule
