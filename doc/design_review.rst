@@ -68,8 +68,9 @@ First review
        state.
      - The sector control has no reset register. Each tile registers reset in
        three voted flops.
-     - Three-copy count script on the final netlist and a gate-level forcing
-       run, in the first full pass.
+     - Three-copy count script (``make check-triplicated``), which passes on
+       both synthesized netlists; the gate-level forcing run comes with the
+       first full pass.
    * - DR-6
      - high
      - A double error in a reference was logged on every sweep. Golden words
@@ -84,8 +85,8 @@ First review
        synthesis merges them.
      - Copies are separate registers marked keep, and synthesis keeps them
        apart.
-     - Three-copy count script, seen to fail on a netlist with merged copies,
-       in the first full pass. Synthesis statistics show the copies today.
+     - Three-copy count script, which passes on both synthesized netlists and
+       fails on a netlist with merged or missing copies.
    * - DR-8
      - medium
      - An injection, a counter clear or a log read meeting another request in
@@ -99,8 +100,9 @@ First review
        loading, and a loop through four tiles could oscillate.
      - A run level per tile holds switch-box outputs low until set after
        loading.
-     - Bench ``fabric`` (outputs low while neighbors toggle during the load);
-       four-state reset simulation in the first full pass.
+     - Bench ``fabric`` (outputs low while neighbors toggle during the load)
+       and the four-state reset simulation (``make check-four-state``), which
+       sees every track output low from the fourth cycle of reset.
    * - DR-10
      - medium
      - About 2 ns of unshared clock latency to the north tiles costs about
@@ -165,7 +167,8 @@ was fixed in the specification before the RTL was written.
        corrupted user state without a log entry.
      - Run bits are voted registers in the sector control and in every tile's
        lane, the forwarded bit included.
-     - Three-copy count script in the first full pass.
+     - Three-copy count script (two run bits in every tile, four RUN bits and
+       their delayed copies in the sector control).
    * - DR-17
      - medium
      - The north tiles started one cycle after the south tiles, because the
