@@ -34,22 +34,23 @@ Outline
 ~~~~~~~
 
 The outline is sized from the synthesized cell area, with every flop already counted as its scan
-twin. On the first placement of this netlist, taps, the scan enable tree and the repair buffers grew
-the cells by 25% (a start of 40% ended at 49.9% after repair, before any clock tree). We allow 3% more
-for the tree and hold repair, so placement starts at 37% and the tile should end near the 48% target
-(0.37 x 1.28 = 0.47). The core is square and the die adds a margin of 5.52 um (6 met4 pitches) in x
+twin. On the first placement, taps, the scan enable tree and the repair buffers grew the cells by
+25% (a start of 40% ended at 49.9% after repair, before any clock tree). With the restructured tile
+the growth to the placed and repaired netlist is 20% (35.5% to 42.7%, run R05). The clock tree and
+hold repair take 3 to 5 points more, so placement starts at 35.5% and the tile should end at or just
+below the 48% target. The core is square and the die adds a margin of 5.52 um (6 met4 pitches) in x
 and 5.44 um (2 rows) in y, rounded up to the grid.
 
 ============================================ ==========================
 Quantity                                     Value
 ============================================ ==========================
-Synthesized cells (kit cells, no tiles)      16,082
-Cell area with scan flops                    135,072 um2
-Core side at 37%                             604.20 um
-Die                                          615.48 x 617.44 um
-Tile pitch in x                              634.80 um (690 x 0.92)
-Tile pitch in y                              636.48 um (234 x 2.72)
-Utilization after repair                     46.1% (taps included)
+Synthesized cells (kit cells, no tiles)      16,467
+Cell area with scan flops                    134,876 um2
+Core side at 35.5%                           616.40 um
+Die                                          627.44 x 628.32 um
+Tile pitch in x                              646.76 um (703 x 0.92)
+Tile pitch in y                              647.36 um (238 x 2.72)
+Utilization after repair                     42.7% (taps included)
 ============================================ ==========================
 
 Pin plan
@@ -107,10 +108,10 @@ Outline
 
 ::
 
-  x:  0    15.6         631.1  650.4          1265.9  1281.6
-      +----+-------------+------+---------------+------+  2679.2
+  x:  0    15.6         643.1  662.4          1289.8  1305.5
+      +----+-------------+------+---------------+------+  2701.0
       |    ring N (16.32 um)                           |
-      |    | u_tile_nw   |      | u_tile_ne     |      |  2045.4
+      |    | u_tile_nw   |      | u_tile_ne     |      |  2056.3
       |    +-------------+------+---------------+      |  horizontal channel
       |    | u_tile_sw   |      | u_tile_se     |      |  1409.0
       +-A--+--+----------+--B---+---------------+------+
@@ -122,13 +123,13 @@ Outline
 ================================ ====================================================
 Item                             Value
 ================================ ====================================================
-Die                              1281.56 x 2679.20 um (core equals die)
+Die                              1305.48 x 2700.96 um (core equals die)
 Ring on E and W                  15.64 um (17 met4 pitches)
 Ring on N                        16.32 um (6 rows)
-Tiles                            x 15.64 and 650.44, y 1408.96 and 2045.44, all R0
+Tiles                            x 15.64 and 662.40, y 1408.96 and 2056.32, all R0
 Control strip                    1408.96 um
 Corridor A                       x 9.43 to 119.83 um (110.4 um)
-Corridor B                       x 644.23 to 754.63 um (110.4 um)
+Corridor B                       x 656.19 to 766.59 um (110.4 um)
 ================================ ====================================================
 
 The strip height comes from the macro rows: a 20 um clear band, a golden row (397.5 um), 60 um, the
@@ -157,17 +158,17 @@ north golden row stays in R0, so port 0 faces the logic band below it. The south
 =========================== ============================== ========= ====================
 Instance                    Origin (um)                    Orient    Clearance
 =========================== ============================== ========= ====================
-``u_control.u_golden_sw``   142.60, 990.08                 R0        21.4 um to tiles
-``u_control.u_golden_se``   782.00, 990.08                 R0        19.8 um to E edge
-``u_control.u_golden_nw``   142.60, 21.76                  MX        21.8 um to S edge
-``u_control.u_golden_ne``   782.00, 21.76                  MX        19.8 um to E edge
-``u_control.u_check``       154.56, 481.44                 R0        rows on all faces
+``u_control.u_golden_sw``   148.12, 990.08                 R0        21.4 um to tiles
+``u_control.u_golden_se``   805.92, 990.08                 R0        19.8 um to E edge
+``u_control.u_golden_nw``   148.12, 21.76                  MX        21.8 um to S edge
+``u_control.u_golden_ne``   805.92, 21.76                  MX        19.8 um to E edge
+``u_control.u_check``       160.08, 481.44                 R0        rows on all faces
 =========================== ============================== ========= ====================
 
 The west golden column is centred between the corridors, about 22 um from each. The east column
-keeps its far (east) face about 20 um from the die edge, which leaves 27.4 um to corridor B.
+keeps its far (east) face about 20 um from the die edge, which leaves 39.3 um to corridor B.
 Vertically the macro rows are 62.2 um apart. The check SRAM sits in the logic band below the west
-golden column, with 34.7 um of rows to corridor A and 34.4 um to corridor B, and the corridors
+golden column, with 40.3 um of rows to corridor A and 40.8 um to corridor B, and the corridors
 themselves add rows on those sides. Every SRAM keeps a 5 um halo free of cells, and the rows are cut
 around it.
 

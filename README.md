@@ -9,7 +9,7 @@ error counters and a 16-entry error log.
 
 <img src="runs/pictures/sector_place.png" width="300" alt="Placed sector: four tiles above the control strip with its five SRAMs">
 
-The placed sector (run R04): four tiles on top, the control strip below with the four golden SRAMs,
+The placed sector (run R06): four tiles on top, the control strip below with the four golden SRAMs,
 the check SRAM and the control logic.
 
 ## Status
@@ -20,26 +20,26 @@ next work. Figures below come from commit FIGURES_COMMIT unless a row names anot
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile placed WNS -3.08 ns, TNS -295 ns; sector placed WNS SECTOR_WNS ns | R03, R04 |
-| Hold at ff | closes | tile -0.21 ns before hold repair | R03 |
-| Scan shift clock | 20 MHz | tile placed WNS 0.00 ns in shift | R03 |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV; placed WNS no worse than -0.67 ns | tile placed WNS -0.80 ns, TNS -47.7 ns; sector placed WNS +0.15 ns | R05, R06 |
+| Hold at ff | closes | tile -0.21 ns before hold repair; sector +0.15 ns | R05, R06 |
+| Scan shift clock | 20 MHz | tile placed WNS 0.00 ns, sector +12.63 ns | R05, R06 |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` |
-| Tile size | about 17,000 cells, 6 to 10 clusters | 16,082 cells at 6 clusters (20,654 at 8) | synthesis |
+| Tile size | about 17,000 cells, 6 to 10 clusters | 16,467 cells at 6 clusters (20,654 at 8 in the first synthesis) | synthesis |
 | Sector control size | about 12,000 cells | 10,794 cells | synthesis |
-| Tile outline | near square, 48% utilization | 615.48 x 617.44 um, 47.9% after placement | R03 |
-| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R04 |
-| Sector outline | | 1281.56 x 2679.20 um | R04 |
+| Tile outline | near square, 48% utilization | 627.44 x 628.32 um, 42.7% after placement, before the clock tree and hold repair | R05 |
+| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R06 |
+| Sector outline | about 1.29 x 2.7 mm in the plan | 1305.48 x 2700.96 um | R06 |
 | Routing layers | tile met1 to met4, top met1 to met5 | set in the flow, not routed yet | |
 | Static IR drop | 3% per rail (2% sector, 1% tile) | not run yet | |
-| Facing-pin misalignment | zero | zero for every tile pin pair (floorplan check) | R03 |
+| Facing-pin misalignment | zero | zero for every facing tile and sector pin pair (floorplan check) | R06 |
 | Testbench | passes | 9 of 9 runs pass | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | `signoff --only mutants` |
 
 ## Open items
 
 - The tile's critical path (track input, crossbar, LUT, carry lookahead, voted register) misses the
-  placed target of -0.67 ns at ss. The RTL is being restructured for fewer levels.
+  placed target of -0.67 ns at ss by 0.13 ns (R05). Repair after the clock tree is the next step.
 - OpenSTA breaks the fabric's loops at gates of its own choosing and ignores `set_disable_timing` on
   the switch-box cut cells, so sign-off's `constrained` check lists 668 loop arcs in the tile. This
   is a tool item in `signoff/pending`; `scripts/check_loop_cuts.tcl` shows that every loop passes a
