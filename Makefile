@@ -155,10 +155,12 @@ check-four-state:
 	scripts/four_state_reset.sh
 
 # SIGN-OFF, PARTIAL RUNS
-SIGNOFF_JOBS ?= 8
-.PHONY: signoff-function signoff-early
-signoff-function:
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff-function signoff-function-tile signoff-function-sector signoff-early
+signoff-function: signoff-function-tile signoff-function-sector
+signoff-function-tile:
 	signoff run signoff/tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/tile
+signoff-function-sector:
 	signoff run signoff/sector.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/sector
 
 signoff-early: $(B)/tile/4_1_gpl.odb $(B)/sector/1_synth.v
@@ -184,3 +186,8 @@ pictures: $(B)/tile/$(PICTURE_STAGE).odb $(B)/sector/$(PICTURE_STAGE).odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(B)/sector/$(PICTURE_STAGE).def -rd size=500 \
 	  -rd lefs="$(PLATFORM_LEF) $(abspath $(SRAM_LEFS)) $(abspath $(B)/tile/views/tile.lef)" \
 	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd out=runs/pictures/sector_place.png
+
+# BACK END
+# Clock tree, routing, GDS and hand-off views of each level.
+-include flow/tile/backend.mk
+-include flow/sector/backend.mk

@@ -57,7 +57,7 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, generated cases, `signoff --only lock,design,bench,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
+| `make -j 4 ci` | The test command (what `.ci/run` calls): model tests, generated cases, `signoff --only lock,design,bench,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
 | `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make check-four-state`, `make check-triplicated` | The four-state reset simulation and the three-copy count |
