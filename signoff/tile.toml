@@ -15,6 +15,13 @@ sdc = ["constraints/tile.sdc"]
 name = "shift"
 sdc = ["constraints/tile.sdc"]
 
+# The tile is tested where it stands in the sector's bench, which needs the sector's SRAMs.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
 # PORT BUDGETS
 # Derived in the floorplan notes for every tile position: a sector edge takes the sector's share plus
 # the wire and port buffer to the tile pin, a hop takes what the facing tile and the channel leave.
