@@ -191,3 +191,30 @@ pictures: $(B)/tile/$(PICTURE_STAGE).odb $(B)/sector/$(PICTURE_STAGE).odb
 # Clock tree, routing, GDS and hand-off views of each level.
 -include flow/tile/backend.mk
 -include flow/sector/backend.mk
+
+# LAYOUT, SCAN AND FLAT TIMING CHECKS
+# The die channel keeps the sector pitch on the 0.92 x 2.72 um grid (integration notes).
+CHECK_STAGE ?= final
+DIE_CHANNEL_X := 60.72
+DIE_CHANNEL_Y := 59.84
+FLAT_DIR := $(B)/checks/flat/$(CHECK_STAGE)
+.PHONY: check-alignment check-outline check-scan check-flat-timing check-loop-cuts
+check-alignment: $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb $(B)/tile/views/tile.lef
+	$(OPENROAD) -python scripts/check_alignment.py $(B)/sector/$(CHECK_STAGE).odb $(B)/checks/alignment/$(CHECK_STAGE).txt \
+	  --tile-abstract $(B)/tile/views/tile.lef --tile-layout $(B)/tile/$(CHECK_STAGE).odb \
+	  --die-channel-x $(DIE_CHANNEL_X) --die-channel-y $(DIE_CHANNEL_Y)
+
+check-outline: $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb
+	$(OPENROAD) -python scripts/check_outline.py $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb
+
+check-scan: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
+	scripts/scan_shift.sh $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
+
+check-flat-timing: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
+	LEVEL=tile FLAT_ODB=$(B)/tile/$(CHECK_STAGE).odb FLAT_DIR=$(FLAT_DIR) $(OPENROAD) scripts/flat_views.tcl
+	LEVEL=sector FLAT_ODB=$(B)/sector/$(CHECK_STAGE).odb FLAT_DIR=$(FLAT_DIR) $(OPENROAD) scripts/flat_views.tcl
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl
+
+check-loop-cuts: $(B)/tile/$(CHECK_STAGE).odb
+	ODB=$(B)/tile/$(CHECK_STAGE).odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl

@@ -18,10 +18,15 @@ Placement in the die
   so the pins of two sectors in a column face each other straight across the
   channel. ``trk_e_*`` and ``trk_w_*`` face each other the same way across the
   channel between columns.
-* We plan that channel at 60 um. It holds about 105 wires per sector
-  (AHB-Lite 86, clock, reset and 17 scan wires) on met3 and met5, while the
-  facing track and frame-bus pins cross it on met2 and met4. A straight crossing
-  of 60 um adds about 10 ps, which the sectors' 40% budgets absorb.
+* We plan the channel between rows at 59.84 um (22 rows) and the one between
+  columns at 60.72 um (66 met4 pitches), so that the sector pitch stays on the
+  0.92 x 2.72 um grid and every facing pin lands on a track. A round 60 um
+  would put the next sector's pins off the grid. The channel between rows holds
+  about 105 wires per sector (AHB-Lite 86, clock, reset and 17 scan wires) on
+  met3 and met5, while the facing track and frame-bus pins cross it on met2
+  and met4. A straight crossing adds about 10 ps, which the sectors' 40% budgets
+  absorb. The alignment report (``make check-alignment``) checks every facing
+  pair across both channels.
 
 Timing at the ports
 -------------------

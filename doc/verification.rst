@@ -224,18 +224,222 @@ What was run
 ------------
 
 * The model tests pass (23 tests).
-* The nine testbench runs pass on the RTL with Verilator. The ``bench``, ``coverage`` and ``gatesim`` checks have
-  not yet been run through ``signoff``.
-* ``mutants`` was run once on the sector. It caught 16 of 30 mutants over all
-  modules and 13 of 20 in control logic, short of its 85% and 70%, so the
-  testbench needs better tests for the survivors.
+* The testbench runs pass on the RTL through ``signoff run --only design,bench``
+  at both levels (the tile through its four instances in the sector bench).
+  ``coverage`` and ``gatesim`` have not yet been run through ``signoff``.
+* ``mutants`` was first run on the sector with the nine original runs. It
+  caught 16 of 30 mutants over all modules and 13 of 20 in control logic,
+  short of its 85% and 70%, and the dense fabric runs were added for the
+  survivors. The current figure is in the README.
 * The three-copy count passes on the synthesized tile (51 voted bits, 153
   flops) and sector (110 bits, 330 flops), and on the placed tile after scan
   insertion. It has not yet run on the final netlists.
 * The four-state reset simulation passes on the RTL in about 30 s. It has not
   been run on a netlist.
+* The alignment, outline, scan shift and flat timing checks ran on the placed
+  databases and on the tile's and sector's first clock-tree databases, as the
+  next section gives. They have not run on routed databases.
 
-Not yet run are the gate-level run that forces one tile reset copy for a cycle
-(DR-5), the scan shift simulation through every chain with the SRAM selects and
-latch gates held off (DR-12, DR-18), the facing-pin alignment and channel
-checks, and flat timing across both levels. They come with the layout.
+Not yet run is the gate-level run that forces one tile reset copy for a cycle
+(DR-5).
+
+Layout, scan and flat timing checks
+-----------------------------------
+
+Four more scripts of our own cover the layout targets and the scan and timing
+figures that sign-off does not measure across the two levels. Each takes its
+databases as arguments, so it runs on the placed databases now and on the
+final ones later. Each prints what it checked and ends with a ``PASS`` or
+``FAIL`` line and its exit code. A missing tool, file or section fails.
+
+Facing-pin alignment
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_alignment.py`` (run with ``openroad -python``) reads the sector
+database or DEF and writes the alignment report of the hand-off, one row per
+pin pair with its layers, its offset along the edge and whether both pins sit
+on a routing track of their layer (Design review, DR-11 and DR-13). The pairs
+are found by name in the tile view.
+
+=========================== ====================================================
+Pairs                       Pins
+=========================== ====================================================
+South tile N, north tile S  ``trk_n_o``/``trk_s_i``, ``trk_n_i``/``trk_s_o``,
+                            ``fb_out_*``/``fb_in_*``, ``cfg_out_*``/``cfg_in_*``,
+                            ``rdbk_in_*``/``rdbk_own_*``, in both columns
+West tile E, east tile W    ``trk_e_o``/``trk_w_i``, ``trk_e_i``/``trk_w_o``, in
+                            both rows
+Sector N, next sector S     ``trk_n_o``/``trk_s_i``, ``trk_n_i``/``trk_s_o``,
+                            ``fb_out_*``/``fb_in_*``
+Sector E, next sector W     ``trk_e_o``/``trk_w_i``, ``trk_e_i``/``trk_w_o``
+=========================== ====================================================
+
+Sectors are taken as identical blocks in R0 in a regular array, so a pair faces
+across the die channel at the pitch of the sector size plus that channel. Every
+offset must be exactly zero and the layers equal. The tiles must be in R0 and
+every N and E pin of a tile and of the sector must face a partner. The sector
+pitch must be a multiple of 0.92 um in x and 2.72 um in y, the rule of the tile
+pitch, so that the pins of every sector in the die stay on the die's tracks. The
+tile view used in the sector is also compared pin by pin with the tile layout
+and with the tile abstract.
+
+The 60 um channel of the Integration notes breaks the pitch rule, since 60 um is
+neither a whole number of met4 pitches nor of rows. The nearest channels that
+keep the grid are 60.72 um between sector columns (66 met4 pitches) and
+59.84 um between sector rows (22 rows), and the runs below use them.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_outline.py`` (run with ``openroad -python``) measures the
+figures of the outline target from the sector and tile databases. It leaves to
+the floorplan check what that covers at placement (the tile die on the grid,
+pin sides, macros).
+
+=============================== ==============================================
+Item                            Rule
+=============================== ==============================================
+Tile core aspect ratio          width over height within 5% of 1
+Tile utilization                cells, taps and the clock tree over the core,
+                                fill left out, within 2 points of 48%
+Tile in the sector              the size of the tile layout
+Array                           two aligned columns and two aligned rows
+Channels                        all four measured, each at most 20 um
+Tile pitch                      a multiple of 0.92 um in x and 2.72 um in y
+Plain channel                   no block or macro overlaps a channel
+=============================== ==============================================
+
+The clock tree is the set of buffers and inverters reached from ``clk``,
+through the clock gates too. Before the tree is built the utilization falls
+short of the target, so this check is meant for the final tile.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift.sh TILE SECTOR`` shifts every chain through the gate-level
+netlists in Icarus with the kit's cell models (Design review, DR-12 and
+DR-18). The chains are stitched during placement, so the netlists are written
+from the databases with ``write_verilog``. The testbench is
+``tb/scan_shift_tb.sv``. ``scripts/scan_watch.py`` reads each netlist and
+writes the expected chain lengths and the list of watched signals that the
+testbench includes. The SRAM models are run-time copies patched as for the
+four-state simulation.
+
+* The tile runs alone. After reset it writes random words to all 128 lane
+  addresses and checks that every latch then holds a known value. Its run bit
+  is left at 0, and the shift fills the run register with random bits.
+* The sector runs with the tile netlist in all four instances, so chains 0 to
+  3 pass through the tiles' own flops. Its latches stay unknown.
+* Each chain gets its own pattern at 20 MHz with ``scan_en`` high, twice the
+  longest chain plus 64 bits long (798 bits for the tile and 1262 for the
+  sector today). A lone one leads, then zeros, then random bits, and every
+  other input changes at random every cycle.
+
+The expected lengths come from the flop count. The tile chain holds every scan
+flop of the tile, chains 0 to 3 the same, and chains 4 to 7 split the sector
+control's flops as placement stitches them (ceil(N/4) each, the last chain the
+rest). The testbench tries every delay up to twice the longest chain and
+requires exactly one at which the whole pattern reappears at ``scan_out``, and
+that delay must equal the expected length. From the first falling edge with
+``scan_en`` high to the last, every SRAM ``csb0`` and ``csb1`` must stay 1, and
+every latch ``GATE``, word gate ``GCLK`` and ``trk_*_o`` (the sector's and each
+tile's) must stay 0. The testbench also counts the shift cycles in which a
+tile's run register held 1, which must not be zero.
+
+``scan_en`` stays high at the end of the run. A tile that the shift leaves
+running would run on random configuration, and its loops oscillate in a
+simulation without delays. For the same reason the tile is never run on its
+random configuration before the shift.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_views.tcl`` (OpenROAD) writes each level's netlist and a SPEF
+estimated from placement at both corners. The tile netlist is written with the
+output of every loop cut cell (``g_cut_track``, ``g_cut_out``, ``g_cut_carry``)
+disconnected, as the flow does while it times, because OpenSTA ignores
+``set_disable_timing`` where it breaks a loop. The SPEF is estimated before the
+cuts are disconnected, so the cut nets keep their wire.
+
+``scripts/flat_timing.tcl`` (OpenSTA) links the sector with the tile's netlist
+in all four instances, reads the sector's SPEF and the tile's with ``-path`` for
+each instance, and the sector constraints in the mode that ``SIGNOFF_MODE``
+names. Extracted SPEF is used when ``TILE_SPEF_SS``, ``TILE_SPEF_FF``,
+``SECTOR_SPEF_SS`` and ``SECTOR_SPEF_FF`` name it, else the estimate. It reports
+the setup and hold WNS and TNS at ss and ff, and each tile's mean register
+clock arrival with the control's. It fails on a negative slack, on more than
+0.1 ns between the tiles' means, or on a loop left in the flat design. The
+SRAM views are typical-only, so its figures are estimates.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each bad input was built under ``build/checks/`` from the placed databases.
+
+============================================ =================================================
+Bad input                                    Result
+============================================ =================================================
+Sector copy with ``trk_e_o[7]`` moved one    FAIL, ``trk_e_o[7] - trk_w_i[7]`` offset
+met3 track and ``fb_out_data[3]`` one met2   -0.680 um, ``fb_out_data[3] - fb_in_data[3]``
+track                                        -0.460 um
+Sector copy with ``trk_n_i[9]`` moved half a FAIL, offset -0.230 um and off track
+track
+Sector copy with ``trk_s_i[2]`` on met4      FAIL, ``met2 vs met4``
+Sector DEF with a tile abstract whose        FAIL, ``u_tile_sw/trk_e_o[3] - u_tile_se/trk_w_i[3]``
+``trk_e_o[3]`` is one met3 track higher      and the north row, -0.680 um
+Tile layout copy with ``trk_n_o[5]`` moved   FAIL, the tile layout differs from the tile in
+                                             the sector
+Die channel of 60 um                         FAIL, sector pitch off the grid
+Sector copy with ``u_tile_se`` 1 um east and FAIL, channels 20.32 um, pitch off the grid,
+``u_tile_ne`` also 0.46 um north             rows not aligned
+Tile copy with its core cut to 90% height    FAIL, aspect ratio 1.109 and utilization 52.1%
+Placed tile before the clock tree            FAIL, utilization 42.7%
+Tile netlist with the scan inputs of two     FAIL, chain 0 arrives after 280 cycles, 367 flops
+flops swapped                                (all four sector chains through the tiles too)
+Sector netlist with the scan inputs of two   FAIL, chains 6 and 7 never arrive
+flops of chains 6 and 7 swapped
+Sector netlist with ``csb0`` of              FAIL, ``csb0`` is 0 during shift
+``u_golden_nw`` tied low
+Tile netlist with one latch gate on ``clk``  FAIL, ``GATE`` is 1 during shift
+Tile netlist with ``trk_n_o[0]`` driven from FAIL, ``trk_n_o[0]`` is 1 during shift
+``scan_in``
+Scan time limit cut to 3 s                   FAIL, no result within the limit
+Missing netlist, database or SPEF            FAIL, the check could not run
+============================================ =================================================
+
+Results on the layout so far
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks ran on the placed databases and on those after the clock tree
+(``5_cts``). None has run on routed or final databases.
+
+========================== =========================================================
+Check                      Result
+========================== =========================================================
+Alignment                  PASS, 687 pairs at zero offset on equal layers and on
+                           track, sector pitch 1366.20 x 2760.80 um
+Outline, ``5_cts``         PASS, core 616.40 x 617.44 um (0.998), utilization 46.9%
+                           (tree 10,735 um2), channels 19.32 and 19.04 um, pitch
+                           646.76 um (703 x 0.92) and 647.36 um (238 x 2.72)
+Outline, ``4_place``       FAIL, utilization 42.7% before the tree
+Scan shift                 PASS on both stages, tile chain 367 flops, sector chains
+                           367 (four) and 599 (four), about 100 s
+Flat timing, ``5_cts``     FAIL, estimated parasitics, the same in both modes
+========================== =========================================================
+
+Flat timing at ``5_cts`` gives the figures below. Setup sits at zero because
+the configuration latches borrow.
+
+============= ========== ========== ===================================================
+Corner        Setup WNS  Hold WNS   Mean register clock arrival (ns)
+============= ========== ========== ===================================================
+ss            0.000      0.025      tiles 4.319 to 4.385, skew 0.066, control 3.482
+ff            0.000      -0.051     tiles 1.699 to 1.770, skew 0.072, control 1.440
+============= ========== ========== ===================================================
+
+The hold failures at ff (TNS -0.241 ns) run from the control's lane registers
+into the lane input registers of ``u_tile_sw`` (worst from ``lane_addr[5]`` to
+``cfg_out_addr[5]``). At ff the control's register sees the clock 0.46 ns
+before the tile's lane register, while the lane inputs' minimum delay allows
+for 0.2 ns, because the control and the tiles are not balanced to one latency
+as planned.
