@@ -108,3 +108,43 @@ set scan_flop_map {
   sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
   sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
 }
+
+# TILE BACK END
+set tile_clock_layers met3-met4
+set tile_clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set tile_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tile_clock_cluster_size 20
+set tile_clock_cluster_diameter 60      ;# um
+set tile_tree_setup_margin 0.0          ;# borrowing latches sit at zero slack
+set tile_hold_margin 0.1
+set tile_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set tile_diode_cell sky130_fd_sc_hd__diode_2
+set tile_antenna_iterations 5
+set tile_antenna_ratio_margin 30
+set tile_detail_route_iterations 64
+set tile_filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set tile_extraction_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set tile_extraction_rules(ss) $tile_extraction_dir/rules.openrcx.sky130A.max.calibre
+set tile_extraction_rules(ff) $tile_extraction_dir/rules.openrcx.sky130A.min.calibre
+set tile_extraction_rules(tt) $tile_extraction_dir/rules.openrcx.sky130A.nom.calibre
+
+# SECTOR BACK END
+set sector_clock_layers met3-met5
+set sector_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set sector_clock_tap sky130_fd_sc_hd__buf_16
+set sector_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set sector_clock_pads {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set sector_clock_spacing 700.0          ;# um between trunk and branch buffers
+set sector_clock_pad_delay 0.2          ;# ns, about one clkbuf_1 at ss
+set sector_clock_tolerance 0.025        ;# ns
+set tile_clock_insertion 0.0            ;# ns at ss, tile clock pin to its registers where the timing view leaves it out
+set sector_hold_margin 0.02
+set sector_repair_utilization 95        ;# the macros alone cover 73% of the sector
+set sector_layer_adjustments {met1 0.15 met2 0.15 met3 0.05 met4 0.05 met5 0.0}  ;# the SRAM mouths need every track
+set sector_diode_cell sky130_fd_sc_hd__diode_2
+set sector_antenna_iterations 1
+set sector_antenna_ratio_margin 30
+set sector_detail_route_iterations 64
+set sector_filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set sector_extraction_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set sector_extraction_rules(ff) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
