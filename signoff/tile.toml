@@ -117,6 +117,22 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 26.5]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["u_config_store.*"]
+reason = "the configuration store is an array of kit latches behind a wrapper, each word written through its own clock gate"
+
+[[allow]]
+what = "loop"
+names = ["u_switch_box.g_cut_*"]
+reason = "the routing multiplexers close loops through the tracks at run time; every loop enters the switch box through one of these cut buffers, where the constraints disable the arc"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_out_wr[1]", "cfg_out_rd[1]", "cfg_out_run[1]"]
+reason = "each tile shifts the strobes down by one, so bit 1 leaves the tile as 0 and the tile needs no position input"
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
