@@ -169,7 +169,12 @@ signoff-early: $(B)/tile/4_1_gpl.odb $(B)/sector/1_synth.v
 
 # CI
 .PHONY: ci
-ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state
+ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state ci-loop-cuts
+
+# The timer's own loop arcs are a tool item of sign-off, and this check stands in for it.
+.PHONY: ci-loop-cuts
+ci-loop-cuts: $(B)/tile/4_1_gpl.odb
+	ODB=$(B)/tile/4_1_gpl.odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl
 
 # PICTURES
 # Placement pictures for the run records, from a DEF of each level's database.
