@@ -10,35 +10,35 @@ phase is cycle n, from cycle n on.
 Sector ports
 ------------
 
-=================== ====== ===== =============================================
-Port                Dir    Edge  Function
-=================== ====== ===== =============================================
-``clk``             in     S     fabric clock, 75 MHz (20 MHz in scan shift)
-``rst_n``           in     S     synchronous reset, active low
-``scan_en``         in     S     scan shift enable
-``scan_in[7:0]``    in     S     scan chain inputs (0 to 3 tiles, 4 to 7
-                                 sector control)
-``scan_out[7:0]``   out    S     scan chain outputs
-``fb_in_data[31:0]`` in    S     frame-bus word
-``fb_in_addr[15:0]`` in    S     frame-bus header
-``fb_in_valid``     in     S     frame-bus beat valid
-``fb_out_data[31:0]`` out  N     frame bus to the next sector
-``fb_out_addr[15:0]`` out  N
-``fb_out_valid``    out    N
-``ahb_hsel``        in     S     AHB-Lite slave
-``ahb_haddr[11:0]`` in     S
-``ahb_htrans[1:0]`` in     S
-``ahb_hwrite``      in     S
-``ahb_hsize[2:0]``  in     S
-``ahb_hwdata[31:0]`` in    S
-``ahb_hready``      in     S
-``ahb_hrdata[31:0]`` out   S
-``ahb_hreadyout``   out    S
-``ahb_hresp``       out    S
-``trk_X_i[47:0]``   in     X     routing tracks from the neighbor, X in
-                                 n, e, s, w
-``trk_X_o[47:0]``   out    X     routing tracks to the neighbor
-=================== ====== ===== =============================================
+======================= ====== ===== =============================================
+Port                    Dir    Edge  Function
+======================= ====== ===== =============================================
+``clk``                 in     S     fabric clock, 75 MHz (20 MHz in scan shift)
+``rst_n``               in     S     synchronous reset, active low
+``scan_en``             in     S     scan shift enable
+``scan_in[7:0]``        in     S     scan chain inputs (0 to 3 tiles, 4 to 7
+                                     sector control)
+``scan_out[7:0]``       out    S     scan chain outputs
+``fb_in_data[31:0]``    in     S     frame-bus word
+``fb_in_addr[15:0]``    in     S     frame-bus header
+``fb_in_valid``         in     S     frame-bus beat valid
+``fb_out_data[31:0]``   out    N     frame bus to the next sector
+``fb_out_addr[15:0]``   out    N
+``fb_out_valid``        out    N
+``ahb_hsel``            in     S     AHB-Lite slave
+``ahb_haddr[11:0]``     in     S
+``ahb_htrans[1:0]``     in     S
+``ahb_hwrite``          in     S
+``ahb_hsize[2:0]``      in     S
+``ahb_hwdata[31:0]``    in     S
+``ahb_hready``          in     S
+``ahb_hrdata[31:0]``    out    S
+``ahb_hreadyout``       out    S
+``ahb_hresp``           out    S
+``trk_X_i[47:0]``       in     X     routing tracks from the neighbor, X in
+                                     n, e, s, w
+``trk_X_o[47:0]``       out    X     routing tracks to the neighbor
+======================= ====== ===== =============================================
 
 On each edge bits 23:0 of ``trk_X_*`` belong to the west tile (north and south
 edges) or the south tile (east and west edges), and bits 47:24 to the other.

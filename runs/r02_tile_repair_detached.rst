@@ -25,13 +25,13 @@ The worst path after repair::
     15.646 xnor2, o21ai, nand2 into copy_b of a voted register
     12.418 required (setup 0.515 ns)
 
-====================== ========= ========= =========
+====================== ========= ========== =========
 Figure                 R01       R02 before R02 after
-====================== ========= ========= =========
-WNS func ss (ns)       -5.09     -7.54     -3.23
-TNS func ss (ns)       -449      -831      -339
-repair time (s)        884 (8C)  --        143
-====================== ========= ========= =========
+====================== ========= ========== =========
+WNS func ss (ns)       -5.09     -7.54      -3.23
+TNS func ss (ns)       -449      -831       -339
+repair time (s)        884 (8C)  --         143
+====================== ========= ========== =========
 
 Diagnosis: sizing alone cannot bring a 17-gate path into 6.4 ns. The crossbar,
 the LUT and the carry need fewer levels, with the late inputs entering last.

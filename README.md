@@ -20,14 +20,14 @@ next work. Figures below come from commit FIGURES_COMMIT unless a row names anot
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV; placed WNS no worse than -0.67 ns | tile placed WNS -0.80 ns, TNS -47.7 ns; sector placed WNS +0.15 ns | R05, R06 |
-| Hold at ff | closes | tile -0.21 ns before hold repair; sector +0.15 ns | R05, R06 |
-| Scan shift clock | 20 MHz | tile placed WNS 0.00 ns, sector +12.63 ns | R05, R06 |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV; placed WNS no worse than -0.67 ns | tile placed WNS -0.60 ns, TNS -44.1 ns; sector placed WNS +0.15 ns | R09, R06 |
+| Hold at ff | closes | tile +0.10 ns after the clock tree and hold repair; sector +0.15 ns at placement | R07, R06 |
+| Scan shift clock | 20 MHz | tile placed WNS 0.00 ns, sector +12.63 ns | R09, R06 |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` |
 | Tile size | about 17,000 cells, 6 to 10 clusters | 16,467 cells at 6 clusters (20,654 at 8 in the first synthesis) | synthesis |
 | Sector control size | about 12,000 cells | 10,794 cells | synthesis |
-| Tile outline | near square, 48% utilization | 627.44 x 628.32 um, 42.7% after placement, before the clock tree and hold repair | R05 |
+| Tile outline | near square, 48% utilization | 627.44 x 628.32 um (aspect 1.00), 43.2% after placement, 46.9% after the clock tree and hold repair | R09, R07 |
 | Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R06 |
 | Sector outline | about 1.29 x 2.7 mm in the plan | 1305.48 x 2700.96 um | R06 |
 | Routing layers | tile met1 to met4, top met1 to met5 | set in the flow, not routed yet | |
@@ -38,8 +38,17 @@ next work. Figures below come from commit FIGURES_COMMIT unless a row names anot
 
 ## Open items
 
-- The tile's critical path (track input, crossbar, LUT, carry lookahead, voted register) misses the
-  placed target of -0.67 ns at ss by 0.13 ns (R05). Repair after the clock tree is the next step.
+- The tile does not route on met1 to met4: global route needs 117% of the capacity (R08). Cluster
+  placement regions, a lower density or a larger tile come first in the next pass. No routed
+  database, GDS, hand-off view from a routed tile or whole sign-off run exists yet.
+- After the clock tree the tile's worst setup path is -0.99 ns at ss with placement parasitics (R07).
+  The readback output registers sit 0.28 to 0.38 ns before the mean clock arrival, beyond the 300 ps
+  that sign-off allows at a port register.
+- Flat timing on the first clock trees finds a 0.05 ns hold miss at ff from the sector control's
+  lane registers into the south tiles, because the control's clock arrives 0.46 ns early: the sector
+  tree must balance the tile pins with the tile's insertion delay.
+- Sign-off's equivalence check finds the tile's track outputs different between the placed netlist
+  and the synthesized one in a trial run; the cause is not yet known.
 - OpenSTA breaks the fabric's loops at gates of its own choosing and ignores `set_disable_timing` on
   the switch-box cut cells, so sign-off's `constrained` check lists 668 loop arcs in the tile. This
   is a tool item in `signoff/pending`; `scripts/check_loop_cuts.tcl` shows that every loop passes a
