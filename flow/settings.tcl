@@ -90,13 +90,14 @@ set sector_met5_width 3.2
 set sector_met5_pitch 54.4                ;# target, fitted to the channel and the north ring
 
 # PLACEMENT
-set place_density(tile) 0.56
+set place_density(tile) 0.50                ;# at 0.56 the cells packed into three quarters of the core
 set place_density(sector) 0.60
 
 set global_placement_options(tile) {-timing_driven}
 set global_placement_options(sector) {-timing_driven}
 set tie_padding_sites 1
 set setup_repair_margin 0.1
+set setup_repair_margin_second 0.3
 set max_repair_utilization 70
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
