@@ -1,7 +1,7 @@
 R04: sector placement on the placed tile's views
 ================================================
 
-Commit of this record, ``make tile-views sector-place sector-reports
+Commit a500f58 (views.tcl as in 374b7ef), ``make tile-views sector-place sector-reports
 sector-check``. The tile's abstract and its three timing views come from the
 R03 placement, each corner in a session of its own, with the loop cuts
 detached so that the views carry no arc from a track input to a track output.

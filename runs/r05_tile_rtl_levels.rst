@@ -1,7 +1,7 @@
 R05: tile critical path in fewer levels
 =======================================
 
-Commit of the restructured tile RTL, ``make tile-place`` on the restructured tile RTL,
+Commit d96b3d2, ``make tile-place`` on the restructured tile RTL,
 start utilization 35.5%.
 
 Cause. ABC sees no input arrival times. To ABC the outgoing tracks, which pass

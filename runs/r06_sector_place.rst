@@ -1,7 +1,7 @@
 R06: sector placement on the restructured tile
 ==============================================
 
-``make tile-views sector-place sector-reports sector-check`` after R05. The
+Commit d96b3d2, ``make tile-views sector-place sector-reports sector-check`` after R05. The
 tile grew to 627.44 x 628.32 um, so the pitch is 646.76 x 647.36 um
 (703 x 0.92 and 238 x 2.72) and the sector 1305.48 x 2700.96 um. All 75
 floorplan checks pass, with channels of 19.32 and 19.04 um.

@@ -1,7 +1,7 @@
 R07: tile clock tree
 ====================
 
-``make tile-cts`` (``flow/tile/cts.tcl``) on the R05 placement. The tree is
+Commit 006a58d with the settings of 5cc3a2e, ``make tile-cts`` (``flow/tile/cts.tcl``) on the R05 placement. The tree is
 built with the loop cuts detached, the SDC is read again with
 ``::clock_tree_built`` set, setup is repaired with no margin and hold with
 0.1 ns at ss and ff together.

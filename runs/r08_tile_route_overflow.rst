@@ -1,7 +1,7 @@
 R08: tile global route overflows on met1 to met4
 ================================================
 
-``make tile-route`` (``flow/tile/route.tcl``) on the R07 database, and trials on
+Commit 006a58d with the settings of 5cc3a2e, ``make tile-route`` (``flow/tile/route.tcl``) on the R07 database, and trials on
 the density-0.50 placement.
 
 The tile does not route on met1 to met4 at its present size. With the layer

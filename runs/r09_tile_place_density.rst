@@ -1,7 +1,7 @@
 R09: tile placement at a density of 0.50 with a second repair pass
 ==================================================================
 
-``make tile-place tile-reports`` in a clean clone, with the placement density
+Commit 839d01c, ``make tile-place tile-reports`` in a clean clone, with the placement density
 of the tile lowered from 0.56 to 0.50 and a second ``repair_timing`` pass
 (``-repair_tns 100``, 0.3 ns margin) after the first.
 

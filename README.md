@@ -16,7 +16,7 @@ the check SRAM and the control logic.
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through
 placement are in place for both levels. Clock trees, routing, GDS and the whole sign-off run are the
-next work. Figures below come from commit FIGURES_COMMIT unless a row names another.
+next work. Each figure names the run that made it, and each run record in `runs/` names its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
