@@ -18,6 +18,7 @@ R06 sector placement    +0.15    0        +0.15     --       --  1305.5 x 2701.0
 R07 tile   clock tree   -0.99    -79      +0.10     --       --  46.9% of core      ``r07_tile_cts.rst``
 R08 tile   global route --       --       --        53,485   --  --                 ``r08_tile_route_overflow.rst``
 R09 tile   placement    -0.60    -44      -0.21     --       --  43.2% of core      ``r09_tile_place_density.rst``
+R10 sector global route -1.09    -245     -0.77     0        --  1305.5 x 2701.0 um ``r10_sector_cts_global_route.rst``
 === ====== ============ ======== ======== ========= ======== === ================== ================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make

@@ -1,0 +1,287 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+source $root_dir/flow/checks.tcl
+set_thread_count 4
+
+read_db $build_dir/4_place.odb
+define_corners ss ff
+foreach corner {ss ff} {
+  read_liberty -corner $corner $cell_lib($corner)
+  read_liberty -corner $corner $views_dir/tile_$corner_name($corner).lib
+  foreach cell $sram_cells {
+    read_liberty -corner $corner $build_dir/sram/$cell.lib
+  }
+}
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $sector_routing_layers -clock $sector_clock_layers
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+proc centre {box} {
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CLOCK SINKS
+# The tree builder puts SRAMs and tiles on a macro tree of its own, which it clocks well ahead of the
+# registers. The SRAM clock pins come off the net here and join the register tree's leaves once it is
+# built, and each tile pin gets a branch of its own.
+set sram_clock_pins {}
+set tiles {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "tile"} {
+    lappend tiles [$inst getName]
+  } elseif {$master in $sram_cells} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] eq "clk"} {
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+set tiles [lsort $tiles]
+puts "clock sinks: [llength $tiles] tiles, [llength $sram_clock_pins] SRAM clock pins"
+
+# JUNCTION
+# The trunk ends at the foot of the vertical channel, where corridor B meets the tile array. The
+# north branch continues up that channel to the crossing of the channels and turns along the
+# horizontal one, the south branches turn along the top of the strip.
+set south_west [[$block findInst u_tile_sw] getBBox]
+set south_east [[$block findInst u_tile_se] getBBox]
+set north_west [[$block findInst u_tile_nw] getBBox]
+set channel_x [um [expr {([$south_west xMax] + [$south_east xMin]) / 2}]]
+set strip_top [um [$south_west yMin]]
+set crossing_y [um [expr {([$south_west yMax] + [$north_west yMin]) / 2}]]
+set junction [list $channel_x [expr {$strip_top - 4.0}]]
+set root [centre [[$block findBTerm clk] getBBox]]
+puts [format "clock root %.2f %.2f, junction %.2f %.2f" {*}$root {*}$junction]
+
+# insert_buffer appends a number to the names it is given, so callers take the names from here.
+proc add_buffer {net loads cell point name} {
+  if {$loads eq ""} {
+    set buffer [insert_buffer -net $net -buffer_cell $cell -location $point -buffer_name $name -net_name $name]
+  } else {
+    set buffer [insert_buffer -net $net -load_pins $loads -buffer_cell $cell -location $point \
+      -buffer_name $name -net_name $name]
+  }
+  set buffer [get_full_name $buffer]
+  list $buffer [get_full_name [get_nets -of_objects [get_pins $buffer/X]]]
+}
+
+# Buffers go along a path of straight legs, one every sector_clock_spacing and one at the end, so
+# that no leg of wire is longer than that.
+proc path_points {points} {
+  global sector_clock_spacing
+  set result {}
+  set carried 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x1 y1
+    lassign $end x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set along [expr {$sector_clock_spacing - $carried}]
+    while {$along < $length} {
+      set fraction [expr {$along / $length}]
+      lappend result [list [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}]]
+      set along [expr {$along + $sector_clock_spacing}]
+    }
+    set carried [expr {$length - ($along - $sector_clock_spacing)}]
+  }
+  lappend result [lindex $points end]
+  return $result
+}
+
+# TRUNK
+set trunk_points [concat [list [list [lindex $root 0] 4.0]] \
+  [path_points [list [list [lindex $root 0] 4.0] [list [lindex $root 0] [lindex $junction 1]] $junction]]]
+set net clk
+set index 0
+foreach point $trunk_points {
+  lassign [add_buffer $net {} $sector_clock_buffer $point clk_trunk_$index] buffer net
+  incr index
+}
+set junction_net $net
+puts "trunk: $index buffers, ending on $junction_net"
+
+# CONTROL TAP
+# The tree builder skips a net that a clock buffer already drives, so the tap is a plain buffer.
+set register_pins {}
+foreach iterm [[$block findNet $junction_net] getITerms] {
+  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+    lappend register_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+lassign [add_buffer $junction_net $register_pins $sector_clock_tap $junction clk_control] control_tap control_net
+set branch_head(control) [get_pins $control_tap/A]
+set branch_buffers(control) {}
+puts "control tap: [llength $register_pins] registers on $control_net"
+
+# TILE BRANCHES
+foreach tile $tiles {
+  set pin [centre [[[$block findInst $tile] findITerm clk] getBBox]]
+  lassign $pin pin_x pin_y
+  if {$pin_y < $crossing_y} {
+    set points [list $junction [list $pin_x [lindex $junction 1]] [list $pin_x [expr {$pin_y - 3.0}]]]
+  } else {
+    set points [list $junction [list $channel_x $crossing_y] [list $pin_x $crossing_y] [list $pin_x [expr {$pin_y - 3.0}]]]
+  }
+  set net $junction_net
+  set index 0
+  foreach point [concat [list $junction] [path_points $points]] {
+    lassign [add_buffer $net [get_pins $tile/clk] $sector_clock_buffer $point clk_${tile}_$index] buffer net
+    if {$index == 0} {
+      set branch_head($tile) [get_pins $buffer/A]
+    }
+    lappend branch_buffers($tile) $buffer
+    incr index
+  }
+  puts "branch $tile: $index buffers"
+}
+
+# REGISTER TREE
+clock_tree_synthesis -clk_nets $control_net -root_buf $sector_clock_buffer -buf_list $sector_clock_buffers \
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+
+# Each SRAM clock pin joins the leaf net of the register nearest to it.
+set register_clock_pins {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend register_clock_pins [list {*}[centre [$iterm getBBox]] [$iterm getNet]]
+  }
+}
+foreach iterm $sram_clock_pins {
+  lassign [centre [$iterm getBBox]] x y
+  set nearest 1e9
+  foreach entry $register_clock_pins {
+    lassign $entry register_x register_y net
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set leaf $net
+    }
+  }
+  $iterm connect $leaf
+  puts [format "%s/%s on %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $nearest]
+}
+
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+
+# BALANCE
+# A tile's registers are clocked tile_clock_insertion after its pin, so each tile branch must reach
+# its pin that much ahead of the control registers' mean arrival. Branches that arrive early get
+# clock buffers at their head.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+proc branch_arrivals {{legalize 1}} {
+  global tiles tile_clock_insertion
+  if {$legalize} {
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  set arrivals [dict create control [mean_clock_arrival clk ss]]
+  foreach tile $tiles {
+    set vertex [lindex [[sta::find_pin $tile/clk] vertices] 0]
+    set time [dict get [::clock_arrival::at_vertex $vertex rise] clk ss]
+    dict set arrivals $tile [expr {[sta::time_sta_ui $time] + $tile_clock_insertion}]
+  }
+  return $arrivals
+}
+
+proc report_arrivals {arrivals} {
+  dict for {branch time} $arrivals {
+    puts [format "  %-10s %.3f ns" $branch $time]
+  }
+}
+
+set arrivals [branch_arrivals]
+puts "arrivals at ss before balancing (tiles with their insertion delay):"
+report_arrivals $arrivals
+
+# The latest branch sets the target, and the others take whole pads while they are more than half a
+# pad short of it. The target stays fixed, since chasing a moving latest branch only adds latency.
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set pads 0
+while {$pads < 40} {
+  set worst ""
+  set need [expr {$sector_clock_pad_delay / 2}]
+  dict for {branch time} $arrivals {
+    if {$target - $time > $need} {
+      set worst $branch
+      set need [expr {$target - $time}]
+    }
+  }
+  if {$worst eq ""} break
+  set head $branch_head($worst)
+  lassign [add_buffer [get_full_name [get_nets -of_objects $head]] $head [lindex $sector_clock_pads 0] \
+    $junction clk_pad_$pads] pad
+  set branch_head($worst) [get_pins $pad/A]
+  set branch_buffers($worst) [linsert $branch_buffers($worst) 0 $pad]
+  incr pads
+  set arrivals [branch_arrivals]
+}
+
+# Then each buffer of a branch that is still off, from its head outwards, takes the size that
+# brings the branch closest. Trials skip legalization, which moves a buffer by a few microns only.
+dict for {branch time} $arrivals {
+  set error [expr {abs($target - [dict get [branch_arrivals 0] $branch])}]
+  foreach buffer $branch_buffers($branch) {
+    if {$error <= $sector_clock_tolerance} break
+    set best [get_name [get_lib_cells -of_objects [get_cells $buffer]]]
+    foreach cell [concat $sector_clock_pads $sector_clock_buffer] {
+      replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+      set trial [expr {abs($target - [dict get [branch_arrivals 0] $branch])}]
+      if {$trial < $error} {
+        set best $cell
+        set error $trial
+      }
+    }
+    replace_cell $buffer [lindex [get_lib_cells */$best] 0]
+  }
+  puts [format "%s: %.3f ns from the target" $branch $error]
+}
+set arrivals [branch_arrivals]
+puts "arrivals at ss after $pads pads:"
+report_arrivals $arrivals
+set tile_times {}
+foreach tile $tiles {
+  lappend tile_times [dict get $arrivals $tile]
+}
+puts [format "skew between tiles at ss: %.3f ns" \
+  [expr {[tcl::mathfunc::max {*}$tile_times] - [tcl::mathfunc::min {*}$tile_times]}]]
+
+# PORT BUDGETS
+# The SDC is read again now that the tree is built, so the port delays count from the mean arrival.
+read_constraints $sdc_file
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $sector_repair_utilization
+repair_timing -hold -hold_margin $sector_hold_margin -max_utilization $sector_repair_utilization
+
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_latency -include_internal_latency
+write_db $build_dir/5_cts.odb

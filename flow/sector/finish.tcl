@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+source $root_dir/flow/checks.tcl
+set_thread_count 4
+
+read_db $build_dir/6_route.odb
+
+# FILL
+filler_placement $sector_filler_cells
+check_placement -verbose
+check_supplies
+
+# FINAL DATABASE
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v

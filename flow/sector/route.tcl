@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+source $root_dir/flow/checks.tcl
+set_thread_count 4
+
+read_db $build_dir/5_cts.odb
+define_corners ss ff
+foreach corner {ss ff} {
+  read_liberty -corner $corner $cell_lib($corner)
+  read_liberty -corner $corner $views_dir/tile_$corner_name($corner).lib
+  foreach cell $sram_cells {
+    read_liberty -corner $corner $build_dir/sram/$cell.lib
+  }
+}
+set ::clock_tree_built 1
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $sector_routing_layers -clock $sector_clock_layers
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+file mkdir $report_dir
+
+# GLOBAL ROUTE
+# Global routing stops on any overflow, so nothing reaches the detailed router congested.
+foreach {layer adjustment} $sector_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/6_1_congestion.rpt -congestion_iterations 100 -verbose
+
+# ANTENNAS
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+repair_antennas $sector_diode_cell -iterations $sector_antenna_iterations -ratio_margin $sector_antenna_ratio_margin
+check_antennas -report_file $report_dir/6_1_antennas.rpt
+check_placement -verbose
+check_supplies
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+foreach {label scene side} {"setup ss" ss max "hold ff" ff min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+  puts [format "global route, %s: WNS %.3f TNS %.3f" $label $worst $total]
+}
+report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_1_setup_ss.txt
+report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 > $report_dir/6_1_hold_ff.txt
+write_db $build_dir/6_1_global.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
+set markers [regexp -all -line {^\s*violation type:} [read [open $report_dir/6_route_drc.rpt]]]
+puts "detailed route: $markers violations"
+
+check_antennas -report_file $report_dir/6_route_antennas.rpt
+write_db $build_dir/6_route.odb
