@@ -68,7 +68,8 @@
       "+test=collide",
       "+test=reset",
       "+test=fabric",
-      "+test=bad_reference"
+      "+test=bad_reference",
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,9 @@ SECTOR_BITS = 192
 
 
 class CombinationalLoop(Exception):
-    pass
+    def __init__(self, nodes):
+        super().__init__("loop through " + ", ".join(map(str, nodes)))
+        self.nodes = nodes
 
 
 # SOURCE FORMULAS
@@ -172,10 +174,20 @@ class Sector:
         names = {number: key for key, number in self.index.items()}
         order = []
         state = {}
+        consumer = {}
+
+        def loop(first, last):
+            # The nodes still open form the path from the root, so the consumers lead back.
+            nodes = [names[last]]
+            while last != first:
+                last = consumer[last]
+                nodes.append(names[last])
+            return CombinationalLoop(nodes)
+
         for root in roots:
-            stack = [(root, False)]
+            stack = [(root, False, None)]
             while stack:
-                node, done = stack.pop()
+                node, done, parent = stack.pop()
                 if done:
                     state[node] = 2
                     order.append(node)
@@ -183,18 +195,19 @@ class Sector:
                 if state.get(node) == 2:
                     continue
                 if state.get(node) == 1:
-                    raise CombinationalLoop(f"loop through {names[node]}")
+                    raise loop(node, parent)
                 state[node] = 1
-                stack.append((node, True))
+                consumer[node] = parent
+                stack.append((node, True, None))
                 operation = self.operations.get(node)
                 if operation is None:
                     continue
                 sources = operation[2:] if operation[0] == "lut" else operation[1:]
                 for source in sources:
                     if state.get(source) == 1:
-                        raise CombinationalLoop(f"loop through {names[source]}")
+                        raise loop(source, node)
                     if state.get(source) != 2:
-                        stack.append((source, False))
+                        stack.append((source, False, node))
         self.order = [node for node in order if node in self.operations]
         self.output_nodes = [self.index[("sb", tile, track)]
                              for tile, track in map(sector_track, range(SECTOR_BITS))]

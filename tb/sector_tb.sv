@@ -813,6 +813,31 @@ module sector_tb;
     $display("cycle %0d: loaded %s, %0d beats from cycle %0d", cycle, name, stream_beats, start);
   endtask
 
+  // Loads only the frames of a case that differ from the image in place
+  task automatic load_changes(string name);
+    logic [31:0] previous [4][MAX_FRAMES][4] = golden;
+    logic [15:0] previous_reference [4][MAX_FRAMES] = reference;
+    int start = cycle;
+    int changed = 0;
+    if (!read_case(name, 1)) return;
+    for (int t = 0; t < 4; t++) begin
+      for (int f = 0; f < frames; f++) begin
+        bit differs = previous_reference[t][f] != reference[t][f];
+        for (int w = 0; w < 4; w++) differs |= previous[t][f][w] != golden[t][f][w];
+        if (differs) begin
+          int first = 1 + 5 * (t * frames + f);
+          send_stream(first, first + 4);
+          changed++;
+        end
+      end
+    end
+    tick(10);
+    if (expected_values.exists("frames_changed") && expected_values["frames_changed"].atoi() != changed)
+      error($sformatf("%s: %0d frames differ from the image in place, expect.txt gives %s", name, changed,
+                      expected_values["frames_changed"]));
+    $display("cycle %0d: loaded %0d changed frames of %s from cycle %0d", cycle, changed, name, start);
+  endtask
+
   // FABRIC VECTORS
   // Line k is driven in cycle start + 4 + k, where start is the data phase of the CTRL write that sets RUN.
   task automatic run_vectors(int start, int lines, track_mode_t after);
@@ -915,6 +940,7 @@ module sector_tb;
       "reset":         test_reset();
       "fabric":        test_fabric();
       "bad_reference": test_bad_reference();
+      "dense":         test_dense();
       default:         error($sformatf("unknown test %s", test));
     endcase
     tick(4);

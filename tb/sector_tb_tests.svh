@@ -295,6 +295,121 @@ task automatic test_scrub();
   expect_counters("end of scrub", 6, 3, 0, 0, 0, 0);
 endtask
 
+// DOUBLE ERRORS IN REFERENCES
+// With the golden scrub off, a double error in a reference is logged once over 40 sweeps. Every other
+// reference gets one during those sweeps, and then a lone reference beat of each frame clears its mark.
+function automatic logic [31:0] double_mask(int index, output logic [7:0] check_mask);
+  int first = index % 16;
+  int second = (first + 1 + index / 16) % 16;
+  check_mask = 8'h00;
+  case (index % 3)
+    0: return (32'h1 << first) | (32'h1 << second);
+    1: begin
+      check_mask = (8'h1 << (index % 8)) | (8'h1 << ((index + 3) % 8));
+      return 32'h0;
+    end
+    default: begin
+      check_mask = 8'h1 << (index % 8);
+      return 32'h1 << first;
+    end
+  endcase
+endfunction
+
+// Reads LOG until it is empty, keeping the entries
+task automatic collect_log(ref logic [31:0] collected[$]);
+  logic [31:0] value;
+  for (int i = 0; i <= LOG_DEPTH; i++) begin
+    ahb_read(REG_LOG, value);
+    if (value == 0) return;
+    collected.push_back(value);
+  end
+endtask
+
+task automatic double_references();
+  int first_tile = 0;
+  int first_frame = 6;
+  int sweeps = 40;
+  logic [31:0] injected_at;
+  logic [31:0] now;
+  logic [31:0] counts[6];
+  logic [31:0] collected[$];
+  entry_t expected[$];
+  bit streaming = 1;
+
+  ahb_write(REG_CTRL, SWEEP_EN);
+  tick(8);
+  read_counters(counts);
+  for (int t = 0; t < 4; t++) expect_marks("before the double errors", t, 32'h0);
+
+  // One double error, seen by the sweep alone
+  ahb_read(REG_SWEEP_COUNT, injected_at);
+  inject(first_tile, 128 + first_frame, 32'h0000_0011, 8'h00);
+  wait_sweeps(2);
+  expected = '{entry(GOLDEN_DOUBLE, first_tile, first_frame)};
+  expect_log("double error in a reference", expected);
+  expect_marks("double error in a reference", first_tile, 32'h1 << first_frame);
+
+  // Then one in every other reference, with the log read after each injection
+  for (int f = 0; f < frames; f++) begin
+    for (int t = 0; t < 4; t++) begin
+      logic [7:0] check_mask;
+      logic [31:0] data_mask = double_mask(4 * f + t, check_mask);
+      if (t == first_tile && f == first_frame) continue;
+      inject(t, 128 + f, data_mask, check_mask);
+      collect_log(collected);
+    end
+  end
+
+  // The rest of the 40 sweeps
+  forever begin
+    ahb_read(REG_SWEEP_COUNT, now);
+    if (now >= injected_at + sweeps) break;
+    collect_log(collected);
+    tick(60);
+  end
+  collect_log(collected);
+  $display("cycle %0d: %0d sweeps since the first double error", cycle, now - injected_at);
+
+  // Each reference logged once
+  expected = {};
+  for (int f = 0; f < frames; f++) begin
+    for (int t = 0; t < 4; t++) begin
+      if (!(t == first_tile && f == first_frame)) expected.push_back(entry(GOLDEN_DOUBLE, t, f));
+    end
+  end
+  compare_log("double errors in every reference", collected, expected, 0);
+  expect_counters("double errors in every reference", counts[0], counts[1], -1, counts[3] + 4 * frames, counts[4], counts[5]);
+  for (int t = 0; t < 4; t++) expect_marks("double errors in every reference", t, marks_all());
+
+  // A lone reference beat is a LOAD_CRC, rewrites the reference and clears the mark
+  collected = {};
+  fork
+    begin
+      beat_t beats[$];
+      for (int t = 0; t < 4; t++) begin
+        for (int f = 0; f < frames; f++) beats.push_back(bad_reference(t, f));
+      end
+      send_beats(beats);
+      tick(6);
+      streaming = 0;
+    end
+    while (streaming) begin
+      ahb_op_t ops[$];
+      logic [31:0] reads[$];
+      repeat (8) ops.push_back(op_read(REG_LOG));
+      ahb_burst(ops, reads);
+      foreach (reads[i]) if (reads[i] != 0) collected.push_back(reads[i]);
+    end
+  join
+  expected = {};
+  for (int t = 0; t < 4; t++) begin
+    for (int f = 0; f < frames; f++) expected.push_back(entry(LOAD_CRC, t, f));
+  end
+  compare_log("lone reference beats", collected, expected, 1);
+  for (int t = 0; t < 4; t++) expect_marks("lone reference beats", t, 32'h0);
+  expect_counters("lone reference beats", counts[0], counts[1], -1, counts[3] + 4 * frames, counts[4] + 4 * frames, counts[5]);
+endtask
+
 // SEC-DED AND GOLDEN SCRUB
 int gscrub_start = 0;
 
@@ -353,8 +468,11 @@ task automatic test_secded();
   expect_latch("repair that meets a double error", 1, behind_frame, 0, golden[1][behind_frame][0] ^ behind_flip);
   expect_marks("repair that meets a double error", 1, 32'h1 << behind_frame);
 
-  // The reference is rebuilt when the golden scrub reaches it, and never logged again
+  // The reference is rebuilt when the golden scrub reaches it, which counts once, and never logged again.
+  // The next single error in tile 0 waits for the following pass, so the count holds for a while.
   wait_at_least("reference rebuilt", REG_CNT_GCORRECTED, 3, 24 * frames + 200);
+  tick(24);
+  expect_register("CNT_GCORRECTED after the reference is rebuilt", REG_CNT_GCORRECTED, 3);
   wait_sweeps(1);
   ahb_read(REG_SWEEP_COUNT, now);
   $display("cycle %0d: the double error in a reference has been in place for %0d sweeps", cycle, now - injected_at);
@@ -363,11 +481,18 @@ task automatic test_secded();
   wait_sweeps(1);
   expect_log_empty("rebuilt reference");
 
+  // A single error in the rebuilt reference is corrected on the fly for the comparison
+  inject(3, 128 + reference_frame, 32'h1 << $urandom_range(15), 8'h00);
+  wait_sweeps(2);
+  expect_log_empty("single error in the rebuilt reference");
+
   reload_frame(2, double_frame);
   reload_frame(1, behind_frame);
   expect_marks("frames loaded again", 1, 32'h0);
   expect_marks("frames loaded again", 2, 32'h0);
   expect_counters("end of secded", 1, 0, -1, 3, 0, 0);
+
+  double_references();
 endtask
 
 // AHB-LITE REGISTERS
@@ -816,8 +941,33 @@ task automatic test_collide();
     reference[0][frame] = crc16(words);
     wait_sweeps(1);
     expect_log_empty("after the open frame is closed");
-    expect_counters("end of collide", repairs, 0, -1, 4, 0, 0);
   end
+
+  // Readback window while loader beats hold the lane of its column: the read waits for the lane
+  for (int column = 0; column < 2; column++) begin
+    beat_t beats[$];
+    int word = any_full_word();
+    frame = any_cluster_frame();
+    send_frame(column, frame, random_frame(frame));
+    tick(4);
+    for (int f = 1; f <= 2; f++) begin
+      int loaded = (frame + f) % (3 * clusters);
+      frame_beats(beats, column + 2, loaded, golden_frame(column + 2, loaded), reference[column + 2][loaded]);
+    end
+    fork
+      send_beats(beats);
+      begin
+        tick(1);
+        ahb_write(REG_RDBK_ADDR, latch_address(column, frame, word));
+      end
+    join
+    wait_status_clear(STATUS_READBACK, 40, "readback during loader beats");
+    expect_register($sformatf("RDBK_DATA of tile %0d read during loader beats to tile %0d", column, column + 2),
+                    REG_RDBK_DATA, golden[column][frame][word]);
+  end
+  wait_sweeps(1);
+  expect_log_empty("end of collide");
+  expect_counters("end of collide", repairs, 0, -1, 4, 0, 0);
 endtask
 
 // RESET
@@ -948,13 +1098,14 @@ task automatic test_reset();
 endtask
 
 // FABRIC
+// The carry configuration sets every LE, with arith everywhere and initial values of both kinds.
 task automatic test_fabric();
   int start;
   int stop;
 
-  if (!read_fabric("workload")) return;
+  if (!read_fabric("carry")) return;
   track_mode = TRACKS_RANDOM;
-  load_sector("workload");
+  load_sector("carry");
   track_mode = TRACKS_ZERO;
   tick(2);
 
@@ -1052,3 +1203,29 @@ task automatic test_bad_reference();
     end
   end
 endtask
+
+// DENSE FABRIC
+// Every LE, crossbar mux and switch-box output of the four tiles is set, and every track output is
+// checked in every cycle. The later configurations keep the LUTs and initial values of the one
+// before, and only the frames that change are loaded. The sweep runs once the first configuration
+// is in, so the latches are checked too.
+task automatic test_dense();
+  string names[$] = '{"dense_1", "dense_2", "dense_3"};
+  int start;
+  int stop;
+
+  foreach (names[i]) begin
+    if (!read_fabric(names[i])) return;
+    if (i == 0) load_sector(names[i]);
+    else load_changes(names[i]);
+    write_ctrl(SWEEP_EN | RUN_ALL, start);
+    run_vectors(start, vector_count, TRACKS_ZERO);
+    write_ctrl(SWEEP_EN, stop);
+    tick(8);
+  end
+
+  wait_sweeps(1);
+  expect_log_empty("after the dense configurations");
+  expect_counters("after the dense configurations", 0, 0, 0, 0, 0, 0);
+endtask
+

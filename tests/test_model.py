@@ -15,7 +15,8 @@ from model.crc import crc16_bytes, crc16_words
 from model.fabric import EAST, NORTH, SOUTH, WEST, CombinationalLoop, Sector
 from model.framebus import assemble, decode_header, encode_header, forward
 from model.loader import Loader, Store
-from model.make_cases import CASES, generate
+from model.dense import dense_family, lively, observed, targets
+from model.make_cases import CASES, DENSE_CASES, DENSE_PLAN, DENSE_SEED, generate
 from model.place import build_workload, five_input_function, pass_select, tile2_function
 from model.registers import CNT_DROPPED, CNT_LOAD, ID, LOG, MARKS0, Registers
 from model.scrubber import GOLDEN_DOUBLE, PERSISTENT, REPAIRED, golden_scrub, inject, sweep
@@ -213,6 +214,33 @@ def test_tracks_low_until_run():
     assert sector.step(ones) != 0
 
 
+def test_dense_family():
+    carry = DENSE_CASES.index("carry")
+    family = dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
+    for configs in family:
+        wanted = targets(configs)
+        assert len(observed(Sector(configs)) & set(wanted)) >= 0.9 * len(wanted)
+    for tile in range(4):
+        covered = 0
+        for cluster in range(6):
+            assert {configs[tile].clock_enable[cluster] for configs in family} == {0, 1}
+            for mux in range(33):
+                groups = {configs[tile].crossbar[cluster][mux] >> 2 for configs in family}
+                covered += sum(group in groups or group ^ 1 << bit in groups
+                               for group in range(8) for bit in range(3))
+        assert covered >= 0.85 * 6 * 33 * 24
+        outputs = [{configs[tile].switch_box[output] for configs in family} for output in range(96)]
+        assert sum(bool(selects & {1, 2, 3}) for selects in outputs) >= 60
+        assert sum(0 in selects for selects in outputs) >= 40
+        for element in range(48):
+            assert any(configs[tile].clock_enable[element // 8] and not configs[tile].dsel[element]
+                       for configs in family)
+        config = family[carry][tile]
+        assert all(config.arith)
+        assert all(lively(tile, config, cluster, 32, config.crossbar[cluster][32], set())[0]
+                   for cluster in range(6))
+
+
 # GENERATED CASES
 
 
@@ -266,7 +294,7 @@ def test_cases_reproducible(tmp_path):
     clusters = int(read_expect(CASES / "workload")["clusters"])
     generate(tmp_path / "first", clusters)
     generate(tmp_path / "second", clusters)
-    for case in ("workload", "bad_reference"):
+    for case in ("workload", "bad_reference") + DENSE_CASES:
         comparison = filecmp.dircmp(tmp_path / "first" / case, tmp_path / "second" / case)
         assert comparison.left_list == comparison.right_list
         assert not comparison.diff_files and not comparison.funny_files

@@ -1,0 +1,314 @@
+import copy
+import random
+
+from .config import CARRY_MUX, CROSSBAR_MUXES, TRACKS, TileConfig
+from .fabric import (OPPOSITE, CombinationalLoop, Sector, crossbar_source, neighbor, sector_bit,
+                     switch_box_source)
+
+MAX_REPAIRS = 5000
+
+
+# SOURCES AS MODEL NODES
+
+def resolve(tile, source):
+    """Node key of the model that a crossbar or switch-box source reads."""
+    kind, value = source
+    if kind == "const":
+        return "const", value
+    if kind == "in":
+        edge, index = divmod(value, 24)
+        other = neighbor(tile, edge)
+        if other is None:
+            return "pin", sector_bit(tile, value)
+        return "sb", other, 24 * OPPOSITE[edge] + index
+    if kind == "out":
+        return "sb", tile, value
+    if kind == "carry":
+        return "cout", tile, 8 * value + 7
+    return kind, tile, value
+
+
+def combinational(key):
+    return key[0] not in ("const", "pin", "q")
+
+
+def quiet_crossbar_selects(tile, cluster, mux):
+    return [select for select in range(32)
+            if not combinational(resolve(tile, crossbar_source(cluster, mux, select)))]
+
+
+def quiet_switch_selects(tile, output, clusters):
+    return [select for select in range(16)
+            if not combinational(resolve(tile, switch_box_source(output, select, clusters)))]
+
+
+# RANDOM TILES
+
+class Rotation:
+    """Per-mux orders of selects, so that a family of configurations uses different ones.
+
+    Configuration n takes group order[n] of every crossbar mux (the top three select bits) and
+    select order[n] of every switch-box output. The first four groups of a crossbar mux are the
+    groups of even or of odd parity, so that for any group and any one of its bits, either the
+    group or the group with that bit inverted comes up. The first four selects of a switch-box
+    output hold the constant, a track of another edge and two pool signals. Every LE takes its
+    register input from in[3] (dsel) in one configuration of the family and from o in the others.
+    """
+
+    def __init__(self, generator, clusters, count):
+        self.crossbar = [[[self.groups(generator) for _ in range(CROSSBAR_MUXES)]
+                          for _ in range(clusters)] for _ in range(4)]
+        self.switch_box = [[self.selects(generator) for _ in range(TRACKS)] for _ in range(4)]
+        self.register_input = [[generator.randrange(count) for _ in range(8 * clusters)]
+                               for _ in range(4)]
+
+    @staticmethod
+    def groups(generator):
+        parity = generator.getrandbits(1)
+        first = [group for group in range(8) if bin(group).count("1") % 2 == parity]
+        rest = [group for group in range(8) if group not in first]
+        return generator.sample(first, 4) + generator.sample(rest, 4)
+
+    @staticmethod
+    def selects(generator):
+        pool = generator.sample(range(4, 16), 12)
+        first = [0, generator.randrange(1, 4)] + pool[:2]
+        rest = [select for select in range(16) if select not in first]
+        return generator.sample(first, 4) + generator.sample(rest, 12)
+
+
+PARITY = 0x6996
+
+
+def draw_elements(generator, config):
+    for element in range(config.elements):
+        # Parity with a few addresses flipped, so that most input changes reach the output
+        flips = sum(1 << bit for bit in range(16) if generator.random() < 0.2)
+        config.lut[element] = PARITY ^ flips
+        config.init[element] = generator.getrandbits(1)
+
+
+def draw_modes(generator, tile, config, rotation, number, arith=None):
+    for element in range(config.elements):
+        config.arith[element] = generator.getrandbits(1) if arith is None else arith
+        config.dsel[element] = int(rotation.register_input[tile][element] == number)
+
+
+def draw_crossbar(generator, tile, config, rotation, number):
+    for cluster in range(config.clusters):
+        for mux in range(CROSSBAR_MUXES):
+            group = rotation.crossbar[tile][cluster][mux][number % 8]
+            config.crossbar[cluster][mux] = 4 * group + generator.randrange(4)
+    spread_inputs(generator, tile, config)
+
+
+def draw_switch_box(tile, config, rotation, number):
+    config.switch_box = [rotation.switch_box[tile][output][number % 16] for output in range(TRACKS)]
+
+
+def lively(tile, config, cluster, mux, select, taken):
+    """A LUT input or carry-in that can change: no constant, no register that is never clocked, no repeat."""
+    source = resolve(tile, crossbar_source(cluster, mux, select))
+    frozen = source[0] == "q" and not config.clock_enable[source[2] // 8]
+    return source[0] != "const" and not frozen and source not in taken, source
+
+
+def spread_inputs(generator, tile, config):
+    """Redraw crossbar selects that would give an LE a fixed or repeated input.
+
+    The other selects of the same group are tried first, and then those of the groups of the
+    same parity, so that the rotation of groups holds as far as it can.
+    """
+    for cluster in range(config.clusters):
+        selects = config.crossbar[cluster]
+        for k in range(8):
+            taken = set()
+            for mux in [4 * k + j for j in range(4)] + ([CARRY_MUX] if k == 0 else []):
+                group = selects[mux] >> 2
+                parity = bin(group).count("1") % 2
+                alike = [select for select in range(32) if bin(select >> 2).count("1") % 2 == parity]
+                order = [selects[mux]] + generator.sample(range(4 * group, 4 * group + 4), 4)
+                order += generator.sample(alike, len(alike)) + generator.sample(range(32), 32)
+                for select in order:
+                    fits, source = lively(tile, config, cluster, mux, select,
+                                          taken if mux != CARRY_MUX else set())
+                    if fits:
+                        selects[mux] = select
+                        break
+                taken.add(source)
+
+
+# LOOP BREAKING
+
+def crossbar_edges(tile, element, feeder, config):
+    """Crossbar muxes of an LE, carry-in included, whose source is the node feeder."""
+    cluster, k = divmod(element, 8)
+    muxes = list(range(4 * k, 4 * k + 4))
+    if k == 0:
+        muxes.append(CARRY_MUX)
+    selects = config.crossbar[cluster]
+    return [("crossbar", tile, cluster, mux) for mux in muxes
+            if resolve(tile, crossbar_source(cluster, mux, selects[mux])) == feeder]
+
+
+def loop_edges(nodes, configs):
+    """Settings that can cut a loop; nodes[k] feeds nodes[k + 1] and the last feeds the first."""
+    edges = []
+    for position, consumer in enumerate(nodes):
+        feeder = nodes[position - 1]
+        if consumer[0] == "sb":
+            edges.append(("switch", consumer[1], consumer[2]))
+        elif consumer[0] in ("f", "cout", "o") and feeder[0] == "sb":
+            edges.extend(crossbar_edges(consumer[1], consumer[2], feeder, configs[consumer[1]]))
+    return edges
+
+
+def cut(generator, edge, configs):
+    config = configs[edge[1]]
+    if edge[0] == "switch":
+        _, tile, output = edge
+        config.switch_box[output] = generator.choice(quiet_switch_selects(tile, output, config.clusters))
+    else:
+        _, tile, cluster, mux = edge
+        quiet = quiet_crossbar_selects(tile, cluster, mux)
+        moving = [select for select in quiet if lively(tile, config, cluster, mux, select, set())[0]]
+        config.crossbar[cluster][mux] = generator.choice(moving or quiet)
+
+
+def break_loops(generator, configs):
+    """Redraw one select of each loop found until the sector has none; returns the count."""
+    for repairs in range(MAX_REPAIRS):
+        try:
+            Sector(configs)
+            return repairs
+        except CombinationalLoop as loop:
+            edges = loop_edges(loop.nodes, configs)
+            if not edges:
+                raise
+            cut(generator, generator.choice(edges), configs)
+    raise RuntimeError("loops remain after the repair limit")
+
+
+# OBSERVABILITY
+
+def observed(sector):
+    """Keys of the nodes that have a path to a sector track pin, through registers that are clocked."""
+    names = {number: key for key, number in sector.index.items()}
+    registers = {}
+    for q_node, d_node, tile, element in sector.register_nodes:
+        if q_node is not None and sector.configs[tile].clock_enable[element // 8]:
+            registers[q_node] = d_node
+    seen = set(sector.output_nodes)
+    stack = list(seen)
+    while stack:
+        node = stack.pop()
+        operation = sector.operations.get(node)
+        sources = []
+        if operation is not None:
+            sources = list(operation[2:] if operation[0] == "lut" else operation[1:])
+        if node in registers:
+            sources.append(registers[node])
+        for source in sources:
+            if source not in seen:
+                seen.add(source)
+                stack.append(source)
+    return {names[node] for node in seen}
+
+
+def targets(configs):
+    """Signals whose faults a test must see: every o, q, cluster carry-out and switch-box output."""
+    keys = []
+    for tile, config in enumerate(configs):
+        keys += [("o", tile, element) for element in range(config.elements)]
+        keys += [("q", tile, element) for element in range(config.elements)]
+        keys += [("cout", tile, 8 * cluster + 7) for cluster in range(config.clusters)]
+        keys += [("sb", tile, output) for output in range(TRACKS)]
+    return keys
+
+
+def edge_outputs(tile):
+    return [output for output in range(TRACKS) if sector_bit(tile, output) is not None]
+
+
+def exposures(key, configs):
+    """Settings (tile, output, select) that put a signal straight onto a sector track pin."""
+    kind, tile, number = key
+    clusters = configs[0].clusters
+    found = []
+    if kind == "sb":
+        edge, index = divmod(number, 24)
+        other = neighbor(tile, edge)
+        if other is None:
+            return found
+        for output in edge_outputs(other):
+            for select in range(1, 4):
+                if resolve(other, switch_box_source(output, select, clusters)) == key:
+                    found.append((other, output, select))
+        return found
+    for output in edge_outputs(tile):
+        for select in range(4, 16):
+            if resolve(tile, switch_box_source(output, select, clusters)) == key:
+                found.append((tile, output, select))
+    return found
+
+
+def expose(generator, configs):
+    """Move sector-edge outputs onto signals that no pin sees, as long as the pins then see more."""
+    wanted = targets(configs)
+    seen = observed(Sector(configs)) & set(wanted)
+    hidden = [key for key in wanted if key not in seen]
+    generator.shuffle(hidden)
+    # An o or a carry-out reaches nothing but the switch box, while a q also feeds its own crossbar
+    hidden.sort(key=lambda key: key[0] == "q")
+    for key in hidden:
+        if key in seen:
+            continue
+        options = exposures(key, configs)
+        generator.shuffle(options)
+        for tile, output, select in options:
+            old = configs[tile].switch_box[output]
+            configs[tile].switch_box[output] = select
+            try:
+                trial = observed(Sector(configs)) & set(wanted)
+            except CombinationalLoop:
+                trial = set()
+            if len(trial) > len(seen):
+                seen = trial
+                break
+            configs[tile].switch_box[output] = old
+
+
+# SECTOR CONFIGURATIONS
+
+def dense_family(seed, clusters, plan):
+    """Sector configurations without a combinational loop, with rotated selects.
+
+    plan lists the kind of each configuration. A "full" one draws every field, and a "carry" one
+    does the same with arith in every LE, so that every carry of each chain reaches an output. A
+    "selects" one keeps the LUTs and initial values of the one before
+    it and draws the rest again, so that its LUT and tile frames need no loading. The clusters
+    are shared out among the configurations, and each closes the clock gates of its own share,
+    shifted by t in tile t, so that every cluster is closed exactly once.
+    """
+    generator = random.Random(seed)
+    count = len(plan)
+    rotation = Rotation(generator, clusters, count)
+    family = []
+    for number, kind in enumerate(plan):
+        if kind == "selects":
+            configs = copy.deepcopy(family[-1])
+        else:
+            configs = [TileConfig(clusters) for _ in range(4)]
+        share = range(clusters * number // count, clusters * (number + 1) // count)
+        for tile, config in enumerate(configs):
+            closed = {(cluster + tile) % clusters for cluster in share}
+            config.clock_enable = [int(cluster not in closed) for cluster in range(clusters)]
+            if kind != "selects":
+                draw_elements(generator, config)
+            draw_modes(generator, tile, config, rotation, number, 1 if kind == "carry" else None)
+            draw_crossbar(generator, tile, config, rotation, number)
+            draw_switch_box(tile, config, rotation, number)
+        break_loops(generator, configs)
+        expose(generator, configs)
+        family.append(configs)
+    return family
