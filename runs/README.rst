@@ -1,25 +1,19 @@
 Runs
-====
-
-One row per run that decided something. Times are at ss with 0.4 ns setup
-uncertainty and 5% derates, hold at ff, from the flow's own reports (ideal clock
-and placement parasitics unless the stage says otherwise). A dash means the
-figure does not exist at that stage.
-
-=== ====== ============ ======== ======== ========= ======== === ================== ================================
-Run Level  Stage        WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area               Record
-=== ====== ============ ======== ======== ========= ======== === ================== ================================
-R01 tile   placement    -5.09    -449     -0.21     --       --  46.1% of core      ``r01_tile_first_place.rst``
-R02 tile   placement    -3.23    -339     --        --       --  --                 ``r02_tile_repair_detached.rst``
-R03 tile   placement    -3.08    -295     -0.21     --       --  47.9% of core      ``r03_tile_place_repair.rst``
-R04 sector placement    -2.33    -318     +0.16     --       --  1281.6 x 2679.2 um ``r04_sector_place.rst``
-R05 tile   placement    -0.80    -48      -0.21     --       --  42.7% of core      ``r05_tile_rtl_levels.rst``
-R06 sector placement    +0.15    0        +0.15     --       --  1305.5 x 2701.0 um ``r06_sector_place.rst``
-R07 tile   clock tree   -0.99    -79      +0.10     --       --  46.9% of core      ``r07_tile_cts.rst``
-R08 tile   global route --       --       --        53,485   --  --                 ``r08_tile_route_overflow.rst``
-R09 tile   placement    -0.60    -44      -0.21     --       --  43.2% of core      ``r09_tile_place_density.rst``
-R10 sector global route -1.09    -245     -0.77     0        --  1305.5 x 2701.0 um ``r10_sector_cts_global_route.rst``
-=== ====== ============ ======== ======== ========= ======== === ================== ================================
+=== ====== ============== ======== ======== ========= ======== ===== ================== ===================================
+Run Level  Stage          WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area               Record
+=== ====== ============== ======== ======== ========= ======== ===== ================== ===================================
+R01 tile   placement      -5.09    -449     -0.21     --       --    46.1% of core      ``r01_tile_first_place.rst``
+R02 tile   placement      -3.23    -339     --        --       --    --                 ``r02_tile_repair_detached.rst``
+R03 tile   placement      -3.08    -295     -0.21     --       --    47.9% of core      ``r03_tile_place_repair.rst``
+R04 sector placement      -2.33    -318     +0.16     --       --    1281.6 x 2679.2 um ``r04_sector_place.rst``
+R05 tile   placement      -0.80    -48      -0.21     --       --    42.7% of core      ``r05_tile_rtl_levels.rst``
+R06 sector placement      +0.15    0        +0.15     --       --    1305.5 x 2701.0 um ``r06_sector_place.rst``
+R07 tile   clock tree     -0.99    -79      +0.10     --       --    46.9% of core      ``r07_tile_cts.rst``
+R08 tile   global route   --       --       --        53,485   --    --                 ``r08_tile_route_overflow.rst``
+R09 tile   placement      -0.60    -44      -0.21     --       --    43.2% of core      ``r09_tile_place_density.rst``
+R10 sector global route   -1.09    -245     -0.77     0        --    1305.5 x 2701.0 um ``r10_sector_cts_global_route.rst``
+R11 sector detailed route -2.38    -549     -2.06     --       3,708 1305.5 x 2701.0 um ``r11_sector_route.rst``
+=== ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
 pictures`` from the databases of the latest rows.

@@ -31,11 +31,13 @@ overflow                     --                --           0
 antenna violations           --                --           477
 ============================ ================= ============ ===============
 
-Diagnosis. The hold misses at global route are on paths between the control
-and the tiles, whose clock pins were balanced without the tile's own insertion
-delay (about 2.3 ns at ss and 1 ns at ff from the pin). Flat timing on the
-first trees showed the same, a 0.46 ns early control clock at ff. The sector
-tree must take the insertion from the routed tile's views before its timing
-means anything. Detailed routing was started on this database and had not
-finished when this record was written. Not run: detailed route result, GDS,
-sign-off of the sector.
+Diagnosis. The worst hold paths at global route are between registers of one
+leaf net, ``clknet_leaf_16``, whose sinks lie on both sides of golden_sw: two
+flops near y = 975 um and ``merged_wdata[6]_reg`` near y = 1397 um. The routed
+detour adds about 0.7 ns of clock wire on that leaf alone. The tree needs a
+smaller sink-clustering diameter, or a split of every leaf whose sinks lie on
+both sides of a macro. The tile pins were balanced with no tile insertion
+delay, which is right only while the tile views carry an ideal clock; once the
+views come from the tile after its tree, the setting must take the tile's mean
+arrival (2.63 ns at ss in R07). Flat timing on the first trees showed the
+control's clock 0.46 ns early at ff against the tiles' registers.

@@ -15,8 +15,10 @@ the check SRAM and the control logic.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through
-placement are in place for both levels. Clock trees, routing, GDS and the whole sign-off run are the
-next work. Each figure names the run that made it, and each run record in `runs/` names its commit.
+placement are in place for both levels, and both levels have a first clock tree. The sector has a
+first routed database (3,708 DRC markers, R11) and a GDS without the tile's layout; the tile does not
+route yet. GDS, hand-off views of a routed tile and the
+whole sign-off run are the next work. Each figure names the run that made it, and each run record in `runs/` names its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +35,7 @@ next work. Each figure names the run that made it, and each run record in `runs/
 | Routing layers | tile met1 to met4, top met1 to met5 | set in the flow, not routed yet | |
 | Static IR drop | 3% per rail (2% sector, 1% tile) | not run yet | |
 | Facing-pin misalignment | zero | zero for every facing tile and sector pin pair (floorplan check) | R06 |
-| Testbench | passes | 9 of 9 runs pass | `signoff --only bench` |
+| Testbench | passes | 10 of 10 runs pass, at both levels | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | `signoff --only mutants` |
 
 ## Open items
