@@ -28,7 +28,8 @@ First review
      - Each crossbar also sees a subset of the tile's own outgoing tracks.
        Loops still pass a switch-box input.
      - Model places the counter (clusters 0 and 1 of tile 0) and a
-       five-input function; bench ``fabric`` and ``workload`` check them. At
+       five-input function; bench ``workload`` checks them, and ``dense`` uses
+       every element and multiplexer of the four tiles. At
        six clusters the carry of cluster 0 reaches the carry-in multiplexer
        of cluster 1 over an own outgoing track. At eight clusters no such
        track exists, and the model adds the carry in an LE of cluster 1
