@@ -245,9 +245,9 @@ Two rules keep the register tree's wires short:
 
 The tile branches are then balanced against the control registers' mean arrival. A tile's registers
 sit ``tile_clock_insertion`` after its pin, and each branch takes clkbuf_1 pads at its head and then
-buffer sizes until it is within 25 ps of the target. The setting is 0 while the tile's views come
-from the placed tile, whose clock is ideal, and must take the tile's mean arrival once the views come
-from the routed tile.
+buffer sizes until it is within 25 ps of the target. The insertion delay is the mean clock arrival
+at the tile's registers after its clock pin at ss, which the run that writes the tile's ss timing
+view measures on the routed, extracted tile and writes beside the view.
 
 Port budgets
 ------------

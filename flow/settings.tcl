@@ -121,12 +121,8 @@ set tile_clock_cluster_size 20
 set tile_clock_cluster_diameter 60      ;# um
 set tile_tree_setup_margin 0.0          ;# borrowing latches sit at zero slack
 set tile_hold_margin 0.1
-set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}
-set tile_diode_cell sky130_fd_sc_hd__diode_2
-set tile_antenna_iterations 1
-set tile_antenna_ratio_margin 30
-set tile_detail_route_iterations 64
-set tile_route_threads 8                 ;# the routing stage; every other stage runs on 4
+# The routing stage keeps its own settings at the head of flow/tile/route.tcl, so that tuning
+# them reruns that stage alone.
 set tile_filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set tile_extraction_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set tile_extraction_rules(ss) $tile_extraction_dir/rules.openrcx.sky130A.max.calibre

@@ -12,8 +12,8 @@ sector-final: $(B)/sector/final.odb
 sector-gds: $(B)/sector/final.gds
 sector-timing: $(SECTOR_TIMING)
 
-$(B)/sector/cts.sig: $(B)/sector/4_place.odb FORCE
-	@$(SIGN) $@ $< $(TILE_VIEWS) flow/sector/cts.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
+$(B)/sector/cts.sig: $(B)/sector/4_place.odb $(TILE_CLOCK_INSERTION) FORCE
+	@$(SIGN) $@ $< $(TILE_VIEWS) $(TILE_CLOCK_INSERTION) flow/sector/cts.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/5_cts.odb: $(B)/sector/cts.sig
 	$(call run,cts,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/cts.tcl)
 

@@ -339,6 +339,12 @@ set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_pa
 detailed_placement
 
 # BALANCE
+# The tile's insertion delay at ss, from the clock pin to the mean arrival at its registers, as the
+# run that wrote the tile's ss view measured it.
+set input [open $tile_clock_insertion_file]
+set tile_clock_insertion [string trim [read $input]]
+close $input
+puts "tile clock insertion at ss: $tile_clock_insertion ns"
 # A tile's registers are clocked tile_clock_insertion after its pin, so each tile branch must reach
 # its pin that much ahead of the control registers' mean arrival. Branches that arrive early get
 # clock buffers at their head.

@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
 source $root_dir/flow/loops.tcl
+
+# SETTINGS OF THIS STAGE
+set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}
+set tile_diode_cell sky130_fd_sc_hd__diode_2
+set tile_antenna_iterations 1
+set tile_antenna_ratio_margin 30
+set tile_detail_route_iterations 64
+set tile_route_threads 8                 ;# every other stage runs on 4
 set_thread_count $tile_route_threads
 
 read_db $build_dir/5_cts.odb

@@ -47,6 +47,12 @@ if {$::env(VIEW) eq "abstract"} {
   read_sdc $sdc_file
   read_spef $spef
 
+  # The sector's clock tree cannot see inside the view, so it balances each tile pin against this
+  # figure: the mean clock arrival at the tile's registers after its clock pin.
+  set output [open $views_dir/tile_clock_insertion_$corner_name($corner).txt w]
+  puts $output [format %.4f [mean_clock_arrival clk]]
+  close $output
+
   # With the cut cells detached the view has no arc from a track input to a track output, and the
   # timer cuts no real path to build it.
   write_timing_model -library_name tile_$corner_name($corner) -cell_name tile \
