@@ -148,13 +148,32 @@ cases-check:
 	diff -r -x README.txt tests/cases $(B)/cases
 
 # OWN CHECKS
-.PHONY: check-triplicated check-four-state
+.PHONY: check-triplicated check-triplicated-final check-four-state
 check-triplicated: $(B)/tile/1_synth.v $(B)/sector/1_synth.v
 	python3 scripts/count_triplicated.py tile $(B)/tile/1_synth.v
 	python3 scripts/count_triplicated.py sector $(B)/sector/1_synth.v
 
+# The same count on the final netlists, after scan, repair and the clock tree.
+check-triplicated-final: $(B)/tile/final.v $(B)/sector/final.v
+	python3 scripts/count_triplicated.py tile $(B)/tile/final.v
+	python3 scripts/count_triplicated.py sector $(B)/sector/final.v
+
 check-four-state:
 	scripts/four_state_reset.sh
+
+# SIGN-OFF, WHOLE RUNS
+# Each level's whole run, in both modes, with its figures written to runs/signoff.csv. The sector's
+# run reads the tile's report under build/signoff/tile as its level, so the tile goes first: run
+# 'make -k signoff' without -j, and the rest still runs where one fails.
+.PHONY: signoff tile-signoff sector-signoff checks
+signoff: tile-signoff sector-signoff checks
+tile-signoff: tile-handoff
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --record --out $(B)/signoff/tile
+sector-signoff: sector-gds tile-handoff
+	signoff run signoff/sector.toml -j $(SIGNOFF_JOBS) --record --out $(B)/signoff/sector
+
+# The project's own measurements on the final databases of both levels.
+checks: check-alignment check-outline check-scan check-flat-timing check-loop-cuts check-triplicated-final check-four-state
 
 # SIGN-OFF, PARTIAL RUNS
 SIGNOFF_JOBS ?= 4
@@ -179,20 +198,22 @@ ci-loop-cuts: $(B)/tile/4_1_gpl.odb
 	ODB=$(B)/tile/4_1_gpl.odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl
 
 # PICTURES
-# Placement pictures for the run records, from a DEF of each level's database.
+# Layout pictures for the run records, from a DEF of each level's database: placement by default,
+# routing with PICTURE_STAGE=final.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 PICTURE_STAGE ?= 4_place
+PICTURE_NAME := $(if $(filter final,$(PICTURE_STAGE)),route,place)
 .PHONY: pictures
 pictures: $(B)/tile/$(PICTURE_STAGE).odb $(B)/sector/$(PICTURE_STAGE).odb
-	mkdir -p runs/pictures
-	ODB=$(B)/tile/$(PICTURE_STAGE).odb DEF=$(B)/tile/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl
-	ODB=$(B)/sector/$(PICTURE_STAGE).odb DEF=$(B)/sector/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def=$(B)/tile/$(PICTURE_STAGE).def -rd size=600 \
+	mkdir -p runs/pictures $(B)/pictures
+	ODB=$(B)/tile/$(PICTURE_STAGE).odb DEF=$(B)/pictures/tile_$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl
+	ODB=$(B)/sector/$(PICTURE_STAGE).odb DEF=$(B)/pictures/sector_$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(B)/pictures/tile_$(PICTURE_STAGE).def -rd size=600 \
 	  -rd lefs="$(PLATFORM_LEF)" -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
-	  -rd out=runs/pictures/tile_place.png
-	klayout -zz -r scripts/layout_picture.py -rd def=$(B)/sector/$(PICTURE_STAGE).def -rd size=500 \
+	  -rd out=runs/pictures/tile_$(PICTURE_NAME).png
+	klayout -zz -r scripts/layout_picture.py -rd def=$(B)/pictures/sector_$(PICTURE_STAGE).def -rd size=500 \
 	  -rd lefs="$(PLATFORM_LEF) $(abspath $(SRAM_LEFS)) $(abspath $(B)/tile/views/tile.lef)" \
-	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd out=runs/pictures/sector_place.png
+	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd out=runs/pictures/sector_$(PICTURE_NAME).png
 
 # BACK END
 # Clock tree, routing, GDS and hand-off views of each level.

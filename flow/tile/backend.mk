@@ -3,7 +3,7 @@ TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TILE_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TILE_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-handoff tile-signoff
+.PHONY: tile-cts tile-route tile-final tile-gds tile-handoff
 tile-cts: $(B)/tile/5_cts.odb
 tile-route: $(B)/tile/6_route.odb
 tile-final: $(B)/tile/final.odb
@@ -35,5 +35,3 @@ $(B)/tile/views/tile.v: $(B)/tile/views.sig
 	$(call run,views_netlist,LEVEL=tile VIEW=netlist $(OPENROAD) flow/tile/views.tcl)
 $(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef): $(B)/tile/views/tile_%.spef: $(B)/tile/views/tile_%.lib ;
 
-tile-signoff: $(B)/tile/final.gds
-	signoff run signoff/tile.toml -j 4 --out $(B)/signoff/tile
