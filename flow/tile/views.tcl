@@ -6,16 +6,45 @@ read_db $build_dir/final.odb
 file mkdir $views_dir
 
 # ABSTRACT
-# OpenROAD writes no antenna values into an abstract, so every input gets a gate area, and the
-# sector's antenna repair then protects the nets that reach the tile.
+# OpenROAD writes no antenna values into an abstract. Every input gets a gate area, so that the
+# sector's antenna repair protects the nets that reach the tile, and every output the diffusion area
+# of the cell that drives it inside the tile, so that a hop wire between facing pins counts the
+# driver's protection as it does in the merged layout.
 if {$::env(VIEW) eq "abstract"} {
+  set diff_area [dict create]
+  set input [open $cell_lef]
+  set macro ""
+  set pin ""
+  foreach line [split [read $input] \n] {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} continue
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} {
+      dict set diff_area $macro/$pin $area
+    }
+  }
+  close $input
+  set driver_area [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && [dict exists $diff_area $key]} {
+        dict set driver_area [$bterm getName] [dict get $diff_area $key]
+      }
+    }
+  }
+  puts "abstract: [dict size $driver_area] outputs with the diffusion area of their driver"
+
   write_abstract_lef -bloat_occupied_layers $views_dir/tile_raw.lef
   set input [open $views_dir/tile_raw.lef]
   set output [open $views_dir/tile.lef w]
   foreach line [split [read $input] \n] {
     puts $output $line
+    regexp {^\s*PIN (\S+)} $line -> pin
     if {[string match "*DIRECTION INPUT ;*" $line]} {
       puts $output "      ANTENNAGATEAREA $antenna_gate_area ;"
+    } elseif {[string match "*DIRECTION OUTPUT ;*" $line] && [dict exists $driver_area $pin]} {
+      puts $output "      ANTENNADIFFAREA [dict get $driver_area $pin] ;"
     }
   }
   close $input
