@@ -8,6 +8,7 @@ set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_antenna_iterations 1
 set tile_antenna_ratio_margin 30
 set tile_detail_route_iterations 64
+set tile_antenna_route_rounds 2          ;# repair and route again while antenna nets remain
 set tile_route_threads 8                 ;# every other stage runs on 4
 set_thread_count $tile_route_threads
 
@@ -66,14 +67,25 @@ check_placement -verbose
 write_db $build_dir/6_1_global.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
-set markers 0
-if {[file exists $report_dir/6_route_drc.rpt]} {
-  set input [open $report_dir/6_route_drc.rpt]
+# Detailed routing can still leave long nets over the antenna ratio. While some remain, diodes are
+# added on the routed wires and the router routes the changed nets again.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set input [open $report]
   set markers [regexp -all -line {^\s*violation type:} [read $input]]
   close $input
+  return $markers
 }
-puts "detailed route: $markers violations"
-
-check_antennas -report_file $report_dir/6_route_antennas.rpt
+detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
+set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
+puts "detailed route: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+for {set round 1} {$round <= $tile_antenna_route_rounds && $antenna_nets > 0} {incr round} {
+  repair_antennas $tile_diode_cell -iterations 1 -ratio_margin $tile_antenna_ratio_margin
+  check_placement -verbose
+  detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
+  set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
+  puts "antenna round $round: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+}
 write_db $build_dir/6_route.odb
