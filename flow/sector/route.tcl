@@ -31,7 +31,7 @@ global_route -congestion_report_file $report_dir/6_1_congestion.rpt -congestion_
 # Slew, capacitance and both corners' setup and hold are repaired on the global route's parasitics.
 # Only the nets that repair or legalization change are routed again.
 estimate_parasitics -global_routing
-repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin
+repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin -max_wire_length $sector_max_wire_length
 global_route -start_incremental
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
@@ -49,6 +49,16 @@ global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 repair_antennas $sector_diode_cell -iterations $sector_antenna_iterations -ratio_margin $sector_antenna_ratio_margin
 check_antennas -report_file $report_dir/6_1_antennas.rpt
+
+# A net that needed many diodes can now miss its slew limit, and is buffered again; the diodes'
+# load on the clock leaves moves hold, which is repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin -max_wire_length $sector_max_wire_length
+repair_timing -hold -hold_margin $sector_hold_margin -max_utilization $sector_repair_utilization
+global_route -start_incremental
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_antennas.rpt
 check_placement -verbose
 check_supplies
 
@@ -65,9 +75,27 @@ report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 >
 write_db $build_dir/6_1_global.odb
 
 # DETAILED ROUTE
+# While antenna nets remain after detailed routing, diodes are added on the routed wires and the
+# router routes the changed nets again.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set input [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $input]]
+  close $input
+  return $markers
+}
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
-set markers [regexp -all -line {^\s*violation type:} [read [open $report_dir/6_route_drc.rpt]]]
-puts "detailed route: $markers violations"
-
-check_antennas -report_file $report_dir/6_route_antennas.rpt
+set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
+puts "detailed route: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+for {set round 1} {$round <= $sector_antenna_route_rounds && $antenna_nets > 0} {incr round} {
+  set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+  repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
+  check_placement -verbose
+  check_supplies
+  detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
+  set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
+  puts "antenna round $round: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+}
 write_db $build_dir/6_route.odb
