@@ -19,6 +19,7 @@ R20 sector placement      -0.73    -62      +0.08     0        --    1305.5 x 27
 R21 sector detailed route -0.92    -23.6    +0.016    0        0     1305.5 x 2701.0 um ``r21_sector_route_clean.rst``
 R22 sector ECO            -1.94    -60.8    -0.007    --       1     1305.5 x 2701.0 um ``r22_sector_eco.rst``
 R23 sector detailed route -1.65    -34.3    -0.056    0        0     1546.5 x 2940.3 um ``r23_sector_route_tile_r13.rst``
+R24 sector detailed route --       --       --        0        0     1546.5 x 2940.3 um ``r24_sector_route_rounds.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
