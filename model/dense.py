@@ -321,3 +321,30 @@ def dense_family(seed, clusters, plan):
         expose(generator, configs)
         family.append(configs)
     return family
+
+
+# TARGETED SELECTS
+
+def targeted(configs, selects):
+    """A copy of a sector configuration with the given crossbar selects, as (tile, cluster, mux, select).
+
+    The LE that reads each of them takes the parity LUT, so that every change of that input reaches its
+    output. A track from a neighbor tile is fed from a sector input pin through that tile's switch box,
+    and a register source has its cluster clocked, so that the input changes.
+    """
+    configs = copy.deepcopy(configs)
+    for tile, cluster, mux, select in selects:
+        assert mux != CARRY_MUX
+        config = configs[tile]
+        config.crossbar[cluster][mux] = select
+        config.lut[8 * cluster + mux // 4] = PARITY
+        source = resolve(tile, crossbar_source(cluster, mux, select))
+        if source[0] == "sb" and source[1] != tile:
+            _, other, output = source
+            pins = [choice for choice in range(1, 4)
+                    if resolve(other, switch_box_source(output, choice, config.clusters))[0] == "pin"]
+            configs[other].switch_box[output] = pins[0]
+        elif source[0] == "q":
+            config.clock_enable[source[2] // 8] = 1
+    Sector(configs)
+    return configs

@@ -3,7 +3,7 @@ import random
 from pathlib import Path
 
 from .config import frame_count
-from .dense import dense_family, observed, targets
+from .dense import dense_family, observed, targeted, targets
 from .fabric import SECTOR_BITS, Sector, sector_bit, track_name
 from .framebus import assemble
 from .loader import REFERENCE_BASE, Loader, Store
@@ -20,6 +20,12 @@ DENSE_SEED = 0xDE05
 DENSE_PLAN = (("dense_1", "full"), ("dense_2", "selects"), ("dense_3", "selects"), ("carry", "carry"))
 DENSE_CASES = tuple(name for name, _ in DENSE_PLAN)
 DENSE_LINES = 96
+
+# Crossbar selects that the family leaves out, as (tile, cluster, mux, select). A stuck input or a
+# wrong select decode at one of them changed no output of the other cases in a mutation run.
+TARGETED_BASE = "dense_3"
+TARGETED_CASE = "dense_4"
+TARGETED_SELECTS = ((0, 0, 15, 12), (0, 1, 9, 16), (0, 1, 13, 17), (0, 3, 4, 3), (0, 5, 2, 7))
 
 BAD_REFERENCE = (2, 5)
 BAD_REFERENCE_MASK = 0x8001
@@ -123,11 +129,14 @@ def add_log_expect(expect, load_log, first_sweep):
 
 
 def dense_cases(output, clusters):
-    """One case per configuration of the dense family."""
+    """One case per configuration of the dense family, and the targeted one over its base."""
     frames = frame_count(clusters)
     family = dense_family(DENSE_SEED, clusters, [kind for _, kind in DENSE_PLAN])
+    base = family[DENSE_CASES.index(TARGETED_BASE)]
+    plan = DENSE_PLAN + ((TARGETED_CASE, "targeted"),)
+    family.append(targeted(base, TARGETED_SELECTS))
     previous = None
-    for number, ((name, kind), configs) in enumerate(zip(DENSE_PLAN, family)):
+    for number, ((name, kind), configs) in enumerate(zip(plan, family)):
         images = [config.to_frames() for config in configs]
         beats = assemble(images)
         store = Store(clusters)
@@ -145,6 +154,11 @@ def dense_cases(output, clusters):
         if kind == "selects":
             expect["based_on"] = previous[0]
             expect["frames_changed"] = sum(images[tile][frame] != previous[1][tile][frame]
+                                           for tile in range(4) for frame in range(frames))
+        if kind == "targeted":
+            before = [config.to_frames() for config in base]
+            expect["based_on"] = TARGETED_BASE
+            expect["frames_changed"] = sum(images[tile][frame] != before[tile][frame]
                                            for tile in range(4) for frame in range(frames))
         add_log_expect(expect, loader.log, sweep(store)[0])
         write_case(output / name, beats, store, rows, expect)

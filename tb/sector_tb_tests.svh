@@ -1308,10 +1308,11 @@ endtask
 // DENSE FABRIC
 // Every LE, crossbar mux and switch-box output of the four tiles is set, and every track output is
 // checked in every cycle. The later configurations keep the LUTs and initial values of the one
-// before, and only the frames that change are loaded. The sweep runs once the first configuration
-// is in, so the latches are checked too.
+// before, and only the frames that change are loaded. The last one gives a few crossbar muxes
+// selects that the others leave out, with parity LUTs behind them. The sweep runs once the first
+// configuration is in, so the latches are checked too.
 task automatic test_dense();
-  string names[$] = '{"dense_1", "dense_2", "dense_3"};
+  string names[$] = '{"dense_1", "dense_2", "dense_3", "dense_4"};
   int start;
   int stop;
 

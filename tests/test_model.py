@@ -15,8 +15,9 @@ from model.crc import crc16_bytes, crc16_words
 from model.fabric import EAST, NORTH, SOUTH, WEST, CombinationalLoop, Sector
 from model.framebus import assemble, decode_header, encode_header, forward
 from model.loader import Loader, Store
-from model.dense import dense_family, lively, observed, targets
-from model.make_cases import CASES, DENSE_CASES, DENSE_PLAN, DENSE_SEED, generate
+from model.dense import dense_family, lively, observed, targeted, targets
+from model.make_cases import (CASES, DENSE_CASES, DENSE_PLAN, DENSE_SEED, TARGETED_BASE, TARGETED_SELECTS,
+                              generate)
 from model.place import build_workload, five_input_function, pass_select, tile2_function
 from model.registers import CNT_DROPPED, CNT_LOAD, ID, LOG, MARKS0, Registers
 from model.scrubber import GOLDEN_DOUBLE, PERSISTENT, REPAIRED, golden_scrub, inject, sweep
@@ -239,6 +240,18 @@ def test_dense_family():
         assert all(config.arith)
         assert all(lively(tile, config, cluster, 32, config.crossbar[cluster][32], set())[0]
                    for cluster in range(6))
+
+
+def test_targeted_selects():
+    family = dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
+    configs = targeted(family[DENSE_CASES.index(TARGETED_BASE)], TARGETED_SELECTS)
+    seen = observed(Sector(configs))
+    for tile, cluster, mux, select in TARGETED_SELECTS:
+        config = configs[tile]
+        assert all(earlier[tile].crossbar[cluster][mux] != select for earlier in family)
+        assert config.crossbar[cluster][mux] == select
+        assert lively(tile, config, cluster, mux, select, set())[0]
+        assert ("f", tile, 8 * cluster + mux // 4) in seen
 
 
 # GENERATED CASES
