@@ -22,6 +22,13 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 
+# The sector reads rdbk_own_valid only to enable captures whose cycle is fixed, so a wrong valid shows
+# only at the tile's own pins. This bench checks the lane timing there.
+[[extra_bench]]
+top = "tile_lane_tb"
+files = ["tb/sector_tb_pkg.sv", "tb/tile_lane_tb.sv"]
+plusargs = ["+test=lanes"]
+
 # PORT BUDGETS
 # Derived in the floorplan notes for every tile position: a sector edge takes the sector's share plus
 # the wire and port buffer to the tile pin, a hop takes what the facing tile and the channel leave.
