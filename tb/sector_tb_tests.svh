@@ -431,9 +431,23 @@ task automatic test_secded();
   int behind_frame;
   int upset_word = any_full_word();
   logic [31:0] behind_flip;
+  int pair_address;
+  int changes[$];
+  logic [31:0] last;
 
   load_sector("workload");
   write_ctrl(SWEEP_EN | GSCRUB_EN, gscrub_start);
+
+  // Single errors in two consecutive words of tile 0, while the sweep reads check port 1 in every
+  // cycle. Each write-back displaces the read of tile 3, so tile 0 reads the second word in its next slot.
+  pair_address = golden_ahead(24);
+  inject(0, pair_address, 32'h1 << single_bit, 8'h00);
+  inject(0, pair_address + 1, 32'h1 << other_bit(single_bit), 8'h00);
+  watch_register(REG_CNT_GCORRECTED, 4 * 24 + 40, changes, last);
+  if (changes.size() != 2 || last != 2)
+    error($sformatf("two single errors in consecutive words: CNT_GCORRECTED changed %0d times, to %0d", changes.size(), last));
+  else if (changes[1] - changes[0] != 4)
+    error($sformatf("write-backs of consecutive words of tile 0 %0d cycles apart, expected one slot of 4", changes[1] - changes[0]));
 
   // Double error in a reference of tile 3, found by the sweep long before the golden scrub gets there
   ahb_read(REG_SWEEP_COUNT, injected_at);
@@ -445,7 +459,7 @@ task automatic test_secded();
   inject(1, golden_ahead(14), 32'h0, 8'h1 << $urandom_range(7));
   double_frame = golden_ahead(14) / 4;
   inject(2, 4 * double_frame + 3, 32'h8000_0001, 8'h00);
-  wait_at_least("two single errors corrected", REG_CNT_GCORRECTED, 2, 24 * frames + 100);
+  wait_at_least("two single errors corrected", REG_CNT_GCORRECTED, 4, 24 * frames + 100);
   wait_at_least("two double errors", REG_CNT_GDOUBLE, 2, 24 * frames + 100);
   expected = '{entry(GOLDEN_DOUBLE, 3, reference_frame), entry(GOLDEN_DOUBLE, 2, double_frame)};
   expect_log("double errors in a reference and in a word", expected, 0);
@@ -470,9 +484,9 @@ task automatic test_secded();
 
   // The reference is rebuilt when the golden scrub reaches it, which counts once, and never logged again.
   // The next single error in tile 0 waits for the following pass, so the count holds for a while.
-  wait_at_least("reference rebuilt", REG_CNT_GCORRECTED, 3, 24 * frames + 200);
+  wait_at_least("reference rebuilt", REG_CNT_GCORRECTED, 5, 24 * frames + 200);
   tick(24);
-  expect_register("CNT_GCORRECTED after the reference is rebuilt", REG_CNT_GCORRECTED, 3);
+  expect_register("CNT_GCORRECTED after the reference is rebuilt", REG_CNT_GCORRECTED, 5);
   wait_sweeps(1);
   ahb_read(REG_SWEEP_COUNT, now);
   $display("cycle %0d: the double error in a reference has been in place for %0d sweeps", cycle, now - injected_at);
