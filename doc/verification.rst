@@ -15,7 +15,8 @@ Reference model
 
 The model (``model/``) covers the frame bus, the loader, CRC-16, SEC-DED, the
 sweep and repair, the golden scrub, the AHB-Lite register map and the fabric's
-logic. Its tests are in ``tests/test_model.py`` and run under pytest in under a second.
+logic. Its tests are in ``tests/test_model.py`` and run under pytest in about 45 s,
+most of it in building the dense family.
 
 * CRC-16 check value and word order, SEC-DED columns, every single error
   corrected and double errors detected.
@@ -37,6 +38,16 @@ logic. Its tests are in ``tests/test_model.py`` and run under pytest in under a 
 bytes, references and 200 fabric vectors. The case ``bad_reference`` is a
 bitstream with broken frames and wrong references, and the ``LOAD_CRC`` entries
 that the model expects.
+
+The dense cases ``dense_1`` to ``dense_3`` and ``carry`` are one family of full
+sector configurations, in which each crossbar multiplexer takes a different
+group of sources in each where it can. ``dense_4`` is ``dense_3`` with a few
+crossbar selects of tile 0 that the family leaves out (``TARGETED_SELECTS`` in
+``model/make_cases.py``). Each LE behind one of them takes the parity LUT, a
+track from a neighbor tile behind one is fed from a sector input pin through
+that tile's switch box, and a register behind one has its cluster clocked, so
+every change of that input reaches a track. Only its 12 changed frames are
+loaded.
 
 Sector testbench
 ----------------
@@ -74,7 +85,10 @@ Run                 What it covers
 ``secded``          Single and double errors in golden words and references,
                     a double error in a reference over many sweeps (logged
                     once), a repair through a corrected word, a repair that
-                    meets a double error, and the reference rebuild.
+                    meets a double error, and the reference rebuild. Two
+                    single errors in consecutive words of tile 0 must be
+                    written back exactly one slot (4 cycles) apart while the
+                    sweep reads check port 1 in every cycle.
 ``ahb``             Reset values, a write in reset, read after write, other
                     sizes, SEQ, transfers not taken, unmapped, read-only and
                     W1C addresses, the readback window, injection, STATUS,
@@ -99,6 +113,9 @@ Run                 What it covers
                     at a time, and ``scan_en`` high while the tiles run.
 ``bad_reference``   The ``bad_reference`` case against the loader rules and
                     the model's expected log.
+``dense``           The dense cases ``dense_1`` to ``dense_4`` in turn, each
+                    loaded over the one before and checked on every track in
+                    every cycle, with the sweep on.
 =================== ==========================================================
 
 The ``workload`` run gives the figures below at six clusters.
@@ -111,6 +128,28 @@ Figure                 Value    Specification
 ``fb_latency_cycles``  3        three cycles south to north
 ``gscrub_cycles``      380      about 4 x 5F cycles
 ====================== ======== ==============================================
+
+Tile lane testbench
+-------------------
+
+The sector's scrubber uses ``rdbk_own_valid`` of a south tile only to enable
+its capture register, and every read that it judges returns on a fixed cycle,
+so a tile whose valid is wrong still passes the sector bench. The lane timing
+of the Interface specification (Tile ports) is therefore also checked at the
+pins of one tile. ``tb/tile_lane_tb.sv`` is an extra bench of the tile's
+sign-off configuration, with one run of 400 cycles. Sign-off counts it for
+coverage and mutants, but not in ``bench`` or at a release.
+
+* Random beats on the configuration, readback and frame-bus lanes in every
+  cycle, with the tile's own RUN bit clear. A third of the beats name words 0
+  to 7, so that reads meet earlier writes.
+* Reset pulses of one and of three cycles in the traffic. A beat is dropped
+  when ``rst_n`` was low in the cycle before it, since the tile registers its
+  reset once.
+* Every cycle: ``cfg_out_*`` one cycle after ``cfg_in_*`` with the strobes
+  shifted down, ``rdbk_pass_*`` and ``fb_out_*`` one cycle after their inputs,
+  ``rdbk_own_valid`` exactly three cycles after a read, the word read back with
+  the writes of the same and earlier beats, and every track low.
 
 Sign-off checks
 ---------------
@@ -243,7 +282,7 @@ Time limit cut to 3 s                        FAIL, no result within the limit
 What was run
 ------------
 
-* The model tests pass (24 tests).
+* The model tests pass (25 tests).
 * The testbench runs pass on the RTL through ``signoff run --only design,bench``
   at both levels (the tile through its four instances in the sector bench).
 * ``gatesim`` ran in the sector's whole sign-off run of R23 and failed every
@@ -255,6 +294,8 @@ What was run
   the tile's ten runs on its synthesized netlist and the sector's twenty on
   its synthesized and routed netlists. The tile's routed netlist does not
   exist yet.
+* The tile lane run passes on the RTL in the tile's mutation runs. It has not
+  yet run in ``gatesim`` on the tile's netlists.
 * ``coverage`` passes at both levels, with the exclusions given above.
 
   ====== ===================== =====================
@@ -271,6 +312,37 @@ What was run
   held one value in every dense configuration, so the carry configuration
   takes LUTs of the opposite polarity to the full one before it. The current
   figure is in the README.
+* After RTL freeze the mutation runs left five survivors at the tile and two
+  at the sector. Each now has a test that fails on it.
+
+  ======================================== =========================================
+  Survivor                                 Caught by
+  ======================================== =========================================
+  tile 0, 13, 16, 30: a crossbar source    ``dense``, where ``dense_4`` sets those
+  bit stuck at a select that no dense      selects
+  case used
+  sector 5: bit 2 of a crossbar select     ``dense``, where ``dense_4`` gives that
+  inverted in the decode of group 2        multiplexer group 2
+  sector 10: the check SRAM hold with      ``secded``, write-backs in consecutive
+  its address compare inverted             words one slot apart
+  tile 100: ``rdbk_own_valid`` stuck at 1  the tile lane bench
+  ======================================== =========================================
+
+  The crossbar survivors come from the size of the crossbar. Each of its
+  6,336 source pins per tile is seen only at its own select, and the dense
+  family gives each multiplexer four of its 32 selects, so such
+  mutants will keep turning up in new draws and are answered one at a time.
+  The check SRAM hold never acts in the design, but with its compare inverted
+  it holds every golden-scrub write-back that meets a sweep read of another
+  address and refuses the next port-0 request, which costs the golden scrub
+  one slot. ``rdbk_own_valid`` stuck at 1 changes no sector pin, because the
+  scrubber uses it only to enable captures whose cycle is fixed, so it is
+  caught at the tile's own pins. The sector bench alone catches 19 of the 20
+  control mutants of the tile, which is what counts at a release.
+
+  The sector bench grows by 381 cycles (2.5%), 233 in ``dense`` and 148 in
+  ``secded``, about 5 s of its 115 to 130 s on the loaded build machine. The
+  tile lane run takes 0.1 s.
 * The three-copy count passes on the synthesized tile (51 voted bits, 153
   flops) and sector (110 bits, 330 flops), and on the placed tile after scan
   insertion. It has not yet run on the final netlists.

@@ -37,9 +37,9 @@ run. Each figure names the run that made it, and each run record in `runs/` name
 | Routing layers | tile met1 to met4, top met1 to met5 | sector routed on met1 to met5 with 0 markers; tile not yet routed | R23 |
 | Static IR drop | 3% per rail (2% sector, 1% tile) | not run: needs the tile's GDS | |
 | Facing-pin misalignment | zero | zero for every facing tile and sector pin pair on the placed R06 sector; not yet run on R23 | R06 |
-| Testbench | passes | 10 of 10 runs pass, at both levels | `make ci` at 4b7010c |
+| Testbench | passes | 10 of 10 runs pass at both levels, and the tile lane run at the tile | `signoff run --only lock,design,bench,mutants` at 9a238bc |
 | Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 4b7010c |
-| Mutants | 26 of 30, 14 of 20 in control | sector 29 of 30 and 20 of 20 (933e09d); tile 26 of 30 and 19 of 20 (a80a0d3) | `make signoff-function` |
+| Mutants | 26 of 30, 14 of 20 in control | sector 30 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 (19 of 20 in control without the tile lane bench, which a release does not count) | `signoff run --only lock,design,bench,mutants` at 9a238bc |
 | Equivalence | passes | tile placed netlist against synthesis passes (equiv and rtl); sector passes | trial at eff4cb0, R23 |
 
 ## Open items
