@@ -97,6 +97,11 @@ The tile routes on met1 to met4. Its supply is met1 rails under the rows and met
 wide every 27.6 um, which run to the die edge and are the tile's supply pins. The tile has nothing on
 met5, so the sector's met5 straps cross it and drop vias onto those pins.
 
+Global routing uses about 80% of the met1 to met4 capacity and ends a few gcells over, which the
+detailed router absorbs. The tile gets its antenna diodes after detailed routing, in up to three
+rounds of repair and routing. Repair at global route spent over an hour rerouting the changed nets
+on one thread (R13).
+
 Scan
 ~~~~
 
@@ -208,6 +213,10 @@ where the SRAM buses leave the strip:
 The two channels hold the west goldens' port-0 pins. Global routing holds back 30% of met1, 25% of
 met2 and 10% of met3 and met4 for pin access, and uses met5 in full. With those settings and this
 placement it ends without overflow (R20).
+
+Repair buffers every net longer than 800 um, so that few nets need many diodes. The antenna
+iterations at global route add most diodes, repair then mends the slew and hold that their load
+costs, and up to two rounds after detailed routing add diodes on the routed wires (R24).
 
 Power
 ~~~~~

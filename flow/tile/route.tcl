@@ -5,11 +5,11 @@ source $root_dir/flow/loops.tcl
 # SETTINGS OF THIS STAGE
 set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}
 set tile_diode_cell sky130_fd_sc_hd__diode_2
-set tile_antenna_iterations 1
+set tile_incremental_congestion_iterations 5
 set tile_antenna_ratio_margin 30
 set tile_detail_route_iterations 64
-set tile_antenna_route_rounds 2          ;# repair and route again while antenna nets remain
-set tile_route_threads 8                 ;# every other stage runs on 4
+set tile_antenna_route_rounds 3
+set tile_route_threads 6                 ;# every other stage runs on 4
 set_thread_count $tile_route_threads
 
 read_db $build_dir/5_cts.odb
@@ -31,11 +31,15 @@ foreach {layer adjustment} $tile_layer_adjustments {
 }
 global_route -congestion_report_file $report_dir/6_1_congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
 
+# The few gcells left over cannot be cleared, so the incremental routes after repair take few
+# overflow iterations.
+grt::set_congestion_iterations $tile_incremental_congestion_iterations
+
 proc report_slack {label} {
   foreach {name scene side} {"setup ss" ss max "hold ff" ff min} {
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
-    puts [format "%s, %s: WNS %.3f TNS %.3f" $label $name $worst $total]
+    puts [format "%s, %s: WNS %.3f TNS %.3f (%s)" $label $name $worst $total [clock format [clock seconds] -format %T]]
   }
 }
 
@@ -61,14 +65,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_repair.rpt
 
 # ANTENNAS
-repair_antennas $tile_diode_cell -iterations $tile_antenna_iterations -ratio_margin $tile_antenna_ratio_margin
+# Diodes are added after detailed routing. Antenna repair at global route spent over an hour
+# rerouting the changed nets on one thread, and with five overflow iterations it had still not
+# finished after ten minutes.
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 check_placement -verbose
 write_db $build_dir/6_1_global.odb
 
 # DETAILED ROUTE
-# Detailed routing can still leave long nets over the antenna ratio. While some remain, diodes are
-# added on the routed wires and the router routes the changed nets again.
+# While antenna nets remain, diodes are added on the routed wires and the changed nets are routed
+# again.
 proc route_markers {report} {
   if {![file exists $report]} {
     return 0
@@ -78,12 +84,14 @@ proc route_markers {report} {
   close $input
   return $markers
 }
+puts "detailed route start [clock format [clock seconds] -format %T]"
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
 set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
 puts "detailed route: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
 for {set round 1} {$round <= $tile_antenna_route_rounds && $antenna_nets > 0} {incr round} {
   repair_antennas $tile_diode_cell -iterations 1 -ratio_margin $tile_antenna_ratio_margin
   check_placement -verbose
+  puts "detailed route start [clock format [clock seconds] -format %T]"
   detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
   set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
   puts "antenna round $round: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
