@@ -4,12 +4,9 @@ source $root_dir/flow/loops.tcl
 
 # SETTINGS OF THIS STAGE
 set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}
-set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_incremental_congestion_iterations 5
-set tile_antenna_ratio_margin 30
 set tile_detail_route_iterations 64
-set tile_antenna_route_rounds 3
-set tile_route_threads 6                 ;# every other stage runs on 4
+set tile_route_threads 10                ;# every other stage runs on 4
 set_thread_count $tile_route_threads
 
 read_db $build_dir/5_cts.odb
@@ -65,35 +62,23 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_repair.rpt
 
 # ANTENNAS
-# Diodes are added after detailed routing. Antenna repair at global route spent over an hour
-# rerouting the changed nets on one thread, and with five overflow iterations it had still not
-# finished after ten minutes.
+# Antenna repair at global route spent over an hour rerouting the changed nets on one thread, and
+# with five overflow iterations it had still not finished after ten minutes.
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 check_placement -verbose
 write_db $build_dir/6_1_global.odb
 
 # DETAILED ROUTE
-# While antenna nets remain, diodes are added on the routed wires and the changed nets are routed
-# again.
-proc route_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set input [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $input]]
-  close $input
-  return $markers
-}
+# Diodes added on the routed wires need an incremental global route, whose guides came out congested
+# and stopped the next detailed route (DRT-0352), so the antenna nets are left to an ECO.
 puts "detailed route start [clock format [clock seconds] -format %T]"
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
-set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
-puts "detailed route: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
-for {set round 1} {$round <= $tile_antenna_route_rounds && $antenna_nets > 0} {incr round} {
-  repair_antennas $tile_diode_cell -iterations 1 -ratio_margin $tile_antenna_ratio_margin
-  check_placement -verbose
-  puts "detailed route start [clock format [clock seconds] -format %T]"
-  detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
-  set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
-  puts "antenna round $round: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
-}
 write_db $build_dir/6_route.odb
+set markers 0
+if {[file exists $report_dir/6_route_drc.rpt]} {
+  set input [open $report_dir/6_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $input]]
+  close $input
+}
+set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
+puts "detailed route: $markers violations, $antenna_nets antenna nets"
