@@ -20,9 +20,12 @@ R21 sector detailed route -0.92    -23.6    +0.016    0        0     1305.5 x 27
 R22 sector ECO            -1.94    -60.8    -0.007    --       1     1305.5 x 2701.0 um ``r22_sector_eco.rst``
 R23 sector detailed route -1.65    -34.3    -0.056    0        0     1546.5 x 2940.3 um ``r23_sector_route_tile_r13.rst``
 R24 sector detailed route --       --       --        0        0     1546.5 x 2940.3 um ``r24_sector_route_rounds.rst``
+R25 tile   detailed route -1.47    -206     +0.10     33       0     748.0 x 748.0 um   ``r25_tile_detailed_route.rst``
+R26 sector detailed route -4.31    -125.9   +0.021    0        0     1546.5 x 2940.3 um ``r26_sector_route_cts_views.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
-pictures`` from the databases of the latest rows, and ``sector_route.png`` shows
-the routed R23 sector, made by ``make pictures PICTURE_STAGE=final`` once the
-tile is routed too (this one by the same klayout command on the sector alone).
+pictures`` from the databases of the latest rows. ``sector_route.png`` shows
+the routed R26 sector, made by the klayout command of ``make pictures
+PICTURE_STAGE=final`` on the sector alone, since the tile has no routed
+database yet.

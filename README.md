@@ -9,38 +9,43 @@ error counters and a 16-entry error log.
 
 <img src="runs/pictures/sector_route.png" width="300" alt="Routed sector: four tiles above the control strip with its five SRAMs">
 
-The routed sector (run R23): four tiles on top, the control strip below with the four golden SRAMs,
+The routed sector (run R26): four tiles on top, the control strip below with the four golden SRAMs,
 the check SRAM and the control logic. The tiles are drawn as their abstracts.
 
 ## Status
 
-The design is **not signed off**. This is the first full pass of both levels. The RTL is frozen
-(specification, RTL freeze). The sector routes to zero DRC markers on the enlarged tile (R23). Its
-whole sign-off run ends SIGNOFF FAIL, and `signoff/pending` lists every item that fails with its
-figure. The tile reached global routing and repair (R13), but its antenna repair and detailed routing
-did not finish in this pass, so the tile has no routed database, no GDS and no whole sign-off run yet,
-and the sector's layout checks that need the tile's GDS (DRC, LVS, power, IR drop, levels) could not
-run. Each figure names the run that made it, and each run record in `runs/` names its commit.
+The design is **not signed off**. This is the first full pass of both levels, and the figures below
+come from the checkout at 86c2b40 and the runs they name. The RTL is frozen (specification, RTL freeze).
+
+* The sector routes to zero DRC markers with 17 antenna nets left (R26), on tile views written from
+  the tile's clock-tree database. Its whole sign-off run ends SIGNOFF FAIL. The checks that need the
+  tile's GDS (DRC, LVS, power, IR drop, levels) cannot run yet.
+* The tile routes to zero DRC markers in 2 h 04 min with 613 antenna nets left (R25), but that run
+  ended without a database when its first antenna round stopped (DRT-0352). The route stage now
+  writes the database straight after detailed routing, and its rerun had not finished in this pass,
+  so the tile has no GDS, no hand-off views from routing and no whole sign-off run yet.
+* `signoff/pending` lists every item that fails, with its figure. Each run record in `runs/` names
+  its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.47 ns (TNS -206 ns) at global route after repair; sector -1.65 ns on paths into the tiles, -0.31 ns at `ahb_hrdata` (sign-off, on the placed tile's views) | R13, R23 |
-| Hold at ff | closes | tile +0.10 ns at global route; sector -0.056 ns on `fb_in_addr` (sign-off) | R13, R23 |
-| Scan shift clock | 20 MHz | sector +12.20 ns (routed, extracted); tile 0.00 ns at placement | R23, R09 |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.47 ns (TNS -206 ns) at global route after repair; sector -4.31 ns from `scan_in[2]` and -1.87 ns on track inputs into the tiles, -0.46 ns at `scan_out[2]` (sign-off, on the tile's clock-tree views) | R25, R26 |
+| Hold at ff | closes | tile +0.10 ns at global route; sector +0.021 ns (sign-off) | R25, R26 |
+| Scan shift clock | 20 MHz | sector passes in shift mode (sign-off); tile 0.00 ns at placement | R26, R09 |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` |
 | Tile size | about 17,000 cells, 6 to 10 clusters | 16,563 kit cells at 6 clusters | synthesis |
 | Sector control size | about 12,000 cells | 10,794 cells | synthesis |
 | Tile outline | near square, 48% utilization | 747.96 x 748.00 um (aspect 1.00), about 31% after placement: **missed**, since the tile does not route at 48% (R12) | R12, R13 |
 | Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R23 |
-| Sector outline | about 1.29 x 2.7 mm in the plan | 1546.52 x 2940.32 um, larger with the tile | R23 |
-| Routing layers | tile met1 to met4, top met1 to met5 | sector routed on met1 to met5 with 0 markers; tile not yet routed | R23 |
+| Sector outline | about 1.29 x 2.7 mm in the plan | 1546.52 x 2940.32 um, larger with the tile | R26 |
+| Routing layers | tile met1 to met4, top met1 to met5 | both levels route to 0 markers on those layers | R25, R26 |
 | Static IR drop | 3% per rail (2% sector, 1% tile) | not run: needs the tile's GDS | |
-| Facing-pin misalignment | zero | zero for every facing tile and sector pin pair on the placed R06 sector; not yet run on R23 | R06 |
-| Testbench | passes | 10 of 10 runs pass at both levels, and the tile lane run at the tile | `signoff run --only lock,design,bench,mutants` at 9a238bc |
-| Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 4b7010c |
-| Mutants | 26 of 30, 14 of 20 in control | sector 30 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 (19 of 20 in control without the tile lane bench, which a release does not count) | `signoff run --only lock,design,bench,mutants` at 9a238bc |
-| Equivalence | passes | tile placed netlist against synthesis passes (equiv and rtl); sector passes | trial at eff4cb0, R23 |
+| Facing-pin misalignment | zero | zero for every facing tile and sector pin pair on the placed R06 sector; not yet run on a routed sector | R06 |
+| Testbench | passes | 10 of 10 runs pass at both levels, and the tile lane run at the tile | sector sign-off run at 86c2b40; `make ci` at 3003afa |
+| Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 3003afa |
+| Mutants | 26 of 30, 14 of 20 in control | sector 30 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 (19 of 20 in control without the tile lane bench, which a release does not count) | `make ci` at 3003afa |
+| Equivalence | passes | tile placed netlist against synthesis passes (equiv and rtl); sector routed netlist passes | trial at eff4cb0, R26 |
 
 ## Open items
 
@@ -49,27 +54,22 @@ run. Each figure names the run that made it, and each run record in `runs/` name
   The core is sized for the router (31% after placement). Reaching 48% needs crossbar multiplexers
   that each see fewer tracks, or tracks that reach only some clusters, which is an RTL and
   specification change after the freeze, with R12 as its reason.
-- The tile misses setup by about 1.5 ns at ss (R13). The worst paths run from a south track input
-  through the crossbar, a LUT and the carry chain, and the cells of one cluster are spread over the
-  enlarged core.
-- The tile's route stage spent over an hour in incremental global routing inside antenna repair
-  (five iterations on a congested design). It now keeps one iteration (7a5f89f), and its next start
-  had not reached detailed routing when this pass ended.
-- Sign-off's gate-level runs failed from all ones in the R23 sign-off run: the fabric's loops do not
-  settle in zero-delay simulation before reset clears the run register. The switch-box cut cells now
-  take a simulation delay (a delay setting for the tile's netlists, a buffer model at the sector,
-  where the tiles are RTL). With it the tile's ten runs pass on its synthesized netlist and the
-  sector's twenty pass on its synthesized and routed netlists (trial gatesim runs); the whole runs
-  have not been repeated.
-- Sector: 204 antenna nets after three repair iterations, slew misses on nets with many diodes, and
-  8 met1 rail shorts at the tiles' top and bottom edges (fixed in the floorplan script, db69bab, not
-  yet rerun). The ECO stage of R22 does not yet improve the routed database.
-- The flat timing, alignment, outline and scan-shift checks have not run on routed databases.
+- The tile misses setup by about 1.5 ns at ss (R13, R25). The worst paths run from a south track
+  input through the crossbar, a LUT and the carry chain, and the cells of one cluster are spread over
+  the enlarged core.
+- The tile's antenna nets (613 after routing, R25) need an ECO stage on the routed database. Diodes
+  at global route took over an hour of single-threaded rerouting, and diodes after detailed routing
+  left congested guides that stopped the next detailed route.
+- Sector: the clkbuf_1 pad that delays the control's clock tap to match the tiles' insertion
+  overloads (161 fF against 81 fF, 2.94 ns slew at ss), port registers sit up to 0.549 ns from the
+  mean clock arrival, and 17 antenna nets remain (R26). Its timing rests on the tile's clock-tree
+  views until the tile's routed views exist.
+- The flat timing, alignment, outline, scan-shift and final three-copy checks have not run on routed
+  databases of both levels, since the tile has none.
 - OpenSTA breaks the fabric's loops at gates of its own choosing and ignores `set_disable_timing` on
   the switch-box cut cells, so sign-off's `constrained` check lists loop arcs in the tile. This is a
   tool item in `signoff/pending`; `scripts/check_loop_cuts.tcl` shows that every loop passes a cut
   cell, and the flow times the tile with the cut cells detached so that no real path is hidden.
-- `signoff/pending` lists every item that fails today.
 
 ## Using the repository
 
@@ -83,7 +83,7 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 | `make -j 4 ci` | The test command (what `.ci/run` calls): model tests, generated cases, `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
 | `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
 | `make tile-gds tile-handoff`, `make sector-gds` | Clock tree, routing, fill and GDS of a level, and the tile's hand-off views (LEF, Liberty and SPEF per corner, netlist) |
-| `make tile-signoff`, `signoff run signoff/sector.toml` | The whole sign-off run of a level |
+| `make -k signoff` | The whole sign-off run of each level (`tile-signoff`, `sector-signoff`, recorded in `runs/signoff.csv`) and the project's own checks on the final databases (`checks`); run it without `-j`, since the sector's run reads the tile's |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make check-four-state`, `make check-triplicated` | The four-state reset simulation and the three-copy count |
 
