@@ -43,3 +43,32 @@ antenna nets after routing   204          13           17
 ============================ ============ ============ ============
 
 Sign-off on this database is in the run table and in the README.
+
+Sign-off
+--------
+
+``signoff run signoff/sector.toml -j 4 --record --out build/signoff/sector``,
+the whole run in both modes, at 86c2b40 on this database (51 minutes)::
+
+    SIGNOFF FAIL sector (not signed off): 20 passed; failed: routing, clocks;
+      open: antenna, power, ir, drc, lvs, slack, electrical, levels
+    fail setup/func/ss_100C_1v60: -4.3077 ns, scan_in[2] to u_tile_nw/scan_in;
+      190 of 5721 endpoints miss, by 125.9 ns in all
+    fail output_setup/func/ss_100C_1v60: -0.45699 ns, u_tile_nw/scan_out to scan_out[2]
+    fail slew/func/ss_100C_1v60: 14 pins over; worst clk_control8485/A 2.941 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst clk_pad_08497/X 160.7 fF (at most 81.49)
+    fail port_skew/func/ss_100C_1v60/clk: 0.54933 ns (at most 0.5), fb_stage_addr[0]_reg/CLK
+    fail nets: 17 nets break an antenna rule
+    fail pending/shorts: nothing fails under the pending row sector:routing:shorts
+
+Hold passes at every corner (+0.021 ns at ff), as do gatesim (20 runs on the
+routed netlist), equiv, rtl, bench, coverage, mutants, crossings, grid,
+placement, corners and parasitics. DRC, LVS, power, IR drop and levels could
+not run without the tile's GDS. The rail shorts of R23 are gone, so their
+pending row is removed, and the other misses stand in ``signoff/pending``.
+
+The worst setup paths end at the tile pins and come from the tile's view,
+which was written from placement parasitics. The slew and capacitance misses
+are one clkbuf_1 pad that the tree puts ahead of the control's clock tap, to
+delay the control registers to the tiles' insertion, and that pad drives the
+tap buffer's input and its wire alone.
