@@ -292,8 +292,9 @@ What was run
   delay setting for the tile's netlists and a buffer model, tb/cut_buffer.v,
   at the sector, where the tiles are RTL). Trial ``gatesim`` runs then passed
   the tile's ten runs on its synthesized netlist and the sector's twenty on
-  its synthesized and routed netlists. The tile's routed netlist does not
-  exist yet.
+  its synthesized and routed netlists. In the sector's whole run of R26,
+  ``gatesim`` passed all twenty runs on the synthesized and routed netlists.
+  The tile's routed netlist does not exist yet.
 * The tile lane run passes on the RTL in the tile's mutation runs. It has not
   yet run in ``gatesim`` on the tile's netlists.
 * ``coverage`` passes at both levels, with the exclusions given above.
