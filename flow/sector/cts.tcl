@@ -390,9 +390,12 @@ while {$pads < 40} {
     }
   }
   if {$worst eq ""} break
+  # A pad goes beside the head of its branch, so that it drives the head's pin and not the wire to
+  # it: the control's tap sits among the control registers, far from the junction.
   set head $branch_head($worst)
+  set head_point [centre [[$block findInst [get_full_name [get_cells -of_objects $head]]] getBBox]]
   lassign [add_buffer [get_full_name [get_nets -of_objects $head]] $head [lindex $sector_clock_pads 0] \
-    $junction clk_pad_$pads] pad
+    $head_point clk_pad_$pads] pad
   set branch_head($worst) [get_pins $pad/A]
   set branch_buffers($worst) [linsert $branch_buffers($worst) 0 $pad]
   incr pads
