@@ -173,7 +173,7 @@ sector-signoff: sector-gds tile-handoff
 	signoff run signoff/sector.toml -j $(SIGNOFF_JOBS) --record --out $(B)/signoff/sector
 
 # The project's own measurements on the final databases of both levels.
-checks: check-alignment check-outline check-scan check-flat-timing check-loop-cuts check-triplicated-final check-four-state
+checks: check-alignment check-outline check-scan check-scan-inputs check-flat-timing check-loop-cuts check-triplicated-final check-four-state
 
 # SIGN-OFF, PARTIAL RUNS
 SIGNOFF_JOBS ?= 4
@@ -226,7 +226,7 @@ CHECK_STAGE ?= final
 DIE_CHANNEL_X := 60.72
 DIE_CHANNEL_Y := 59.84
 FLAT_DIR := $(B)/checks/flat/$(CHECK_STAGE)
-.PHONY: check-alignment check-outline check-scan check-flat-timing check-loop-cuts
+.PHONY: check-alignment check-outline check-scan check-scan-inputs check-flat-timing check-loop-cuts
 check-alignment: $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb $(B)/tile/views/tile.lef
 	$(OPENROAD) -python scripts/check_alignment.py $(B)/sector/$(CHECK_STAGE).odb $(B)/checks/alignment/$(CHECK_STAGE).txt \
 	  --tile-abstract $(B)/tile/views/tile.lef --tile-layout $(B)/tile/$(CHECK_STAGE).odb \
@@ -237,6 +237,11 @@ check-outline: $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb
 
 check-scan: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
 	scripts/scan_shift.sh $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
+
+# The proof of the functional mode's false path from the scan inputs, at both levels.
+check-scan-inputs: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
+	LEVEL=tile ODB=$(B)/tile/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_scan_inputs.tcl
+	LEVEL=sector ODB=$(B)/sector/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_scan_inputs.tcl
 
 check-flat-timing: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
 	LEVEL=tile FLAT_ODB=$(B)/tile/$(CHECK_STAGE).odb FLAT_DIR=$(FLAT_DIR) $(OPENROAD) scripts/flat_views.tcl

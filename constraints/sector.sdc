@@ -71,3 +71,14 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
 }
+
+# SCAN DATA IN FUNCTIONAL MODE
+# With the scan enable held at 0, every scan flop takes its functional input, so no value on a scan
+# input is ever captured. The tile views carry their scan_in arc whatever the enable, since they are
+# written in shift mode, which would otherwise time each chain's wire from the south edge to the
+# farthest tile within the functional period. scripts/check_scan_inputs.tcl proves the path false on
+# the final databases of both levels (make check-scan-inputs): each scan input reaches, through
+# buffers and inverters only, scan-data pins and tile scan inputs whose enables are then 0.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+}

@@ -484,6 +484,15 @@ clock arrival with the control's. It fails on a negative slack, on more than
 0.1 ns between the tiles' means, or on a loop left in the flat design. The
 SRAM views are typical-only, so its figures are estimates.
 
+``scripts/check_scan_inputs.tcl`` (OpenROAD) is the proof of the functional
+mode's false path from the scan inputs (sector constraints, section SCAN DATA IN
+FUNCTIONAL MODE). With ``scan_en`` held at 0, it follows each scan input through
+buffers and inverters only, and fails on any other pin that the input reaches
+unless it is the ``SCD`` pin of a scan flop whose ``SCE`` is then 0, or a tile's
+``scan_in`` whose ``scan_en`` is then 0. It runs at both levels, so the tile's run
+covers what lies behind a tile's ``scan_in``. It fails on a port that a scan
+input reaches, and on a missing database or port.
+
 Seen to fail
 ~~~~~~~~~~~~
 
@@ -517,6 +526,9 @@ Tile netlist with one latch gate on ``clk``  FAIL, ``GATE`` is 1 during shift
 Tile netlist with ``trk_n_o[0]`` driven from FAIL, ``trk_n_o[0]`` is 1 during shift
 ``scan_in``
 Scan time limit cut to 3 s                   FAIL, no result within the limit
+Scan-input proof on the placed tile with     FAIL, ``scan_in`` reaches
+``scan_en`` left free (``HOLD_SCAN_EN=0``)   ``rdbk_own_data[2]_reg/SCD``, whose ``SCE`` is
+                                             not held at 0
 Missing netlist, database or SPEF            FAIL, the check could not run
 ============================================ =================================================
 
