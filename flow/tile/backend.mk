@@ -3,9 +3,10 @@ TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TILE_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TILE_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-handoff
+.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff
 tile-cts: $(B)/tile/5_cts.odb
 tile-route: $(B)/tile/6_route.odb
+tile-eco: $(B)/tile/6_eco.odb
 tile-final: $(B)/tile/final.odb
 tile-gds: $(B)/tile/final.gds
 tile-handoff: $(B)/tile/final.gds $(TILE_VIEWS) $(B)/tile/views/tile.v \
@@ -21,7 +22,13 @@ $(B)/tile/route.sig: $(B)/tile/5_cts.odb FORCE
 $(B)/tile/6_1_global.odb $(B)/tile/6_route.odb &: $(B)/tile/route.sig
 	$(call run,route,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/route.tcl)
 
-$(B)/tile/final.sig: $(B)/tile/6_route.odb FORCE
+# The antenna ECO adds diodes on the routed wires and routes the changed nets again.
+$(B)/tile/eco.sig: $(B)/tile/6_route.odb FORCE
+	@$(SIGN) $@ $< flow/tile/eco.tcl flow/checks.tcl $(SETTINGS)
+$(B)/tile/6_eco.odb: $(B)/tile/eco.sig
+	$(call run,eco,LEVEL=tile $(OPENROAD) flow/tile/eco.tcl)
+
+$(B)/tile/final.sig: $(B)/tile/6_eco.odb FORCE
 	@$(SIGN) $@ $< flow/tile/finish.tcl flow/checks.tcl $(SETTINGS)
 $(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v &: $(B)/tile/final.sig
 	$(call run,finish,LEVEL=tile $(OPENROAD) flow/tile/finish.tcl)
