@@ -214,7 +214,8 @@ The two channels hold the west goldens' port-0 pins. Global routing holds back 3
 met2 and 10% of met3 and met4 for pin access, and uses met5 in full. With those settings and this
 placement it ends without overflow (R20).
 
-Repair buffers every net longer than 800 um, so that few nets need many diodes. The antenna
+Repair buffers every net longer than 500 um, so that few nets need many diodes (at 800 um, one
+SRAM data net gathered eleven diodes and missed its slew limit, R26). The antenna
 iterations at global route add most diodes, repair then mends the slew and hold that their load
 costs, and up to two rounds after detailed routing add diodes on the routed wires (R24).
 
@@ -254,7 +255,9 @@ Two rules keep the register tree's wires short:
 
 The tile branches are then balanced against the control registers' mean arrival. A tile's registers
 sit ``tile_clock_insertion`` after its pin, and each branch takes clkbuf_1 pads at its head and then
-buffer sizes until it is within 25 ps of the target. The insertion delay is the mean clock arrival
+buffer sizes until it is within 25 ps of the target. The pads stand beside the head they drive: the
+control's tap sits among the control registers, far from the junction, and a pad at the junction
+drove that wire with 161 fF and 2.9 ns of slew at ss (R26). The insertion delay is the mean clock arrival
 at the tile's registers after its clock pin at ss, which the run that writes the tile's ss timing
 view measures on the routed, extracted tile and writes beside the view.
 
