@@ -226,6 +226,13 @@ CHECK_STAGE ?= final
 DIE_CHANNEL_X := 60.72
 DIE_CHANNEL_Y := 59.84
 FLAT_DIR := $(B)/checks/flat/$(CHECK_STAGE)
+# On the final databases flat timing reads extracted parasitics: the tile's from its hand-off views,
+# the sector's from its whole sign-off run, which 'make signoff' runs first.
+ifeq ($(CHECK_STAGE),final)
+FLAT_SPEF := TILE_SPEF_SS=$(B)/tile/views/tile_ss_100C_1v60.spef TILE_SPEF_FF=$(B)/tile/views/tile_ff_n40C_1v95.spef \
+  SECTOR_SPEF_SS=$(B)/signoff/sector/parasitics/ss_100C_1v60.spef \
+  SECTOR_SPEF_FF=$(B)/signoff/sector/parasitics/ff_n40C_1v95.spef
+endif
 .PHONY: check-alignment check-outline check-scan check-scan-inputs check-flat-timing check-loop-cuts
 check-alignment: $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb $(B)/tile/views/tile.lef
 	$(OPENROAD) -python scripts/check_alignment.py $(B)/sector/$(CHECK_STAGE).odb $(B)/checks/alignment/$(CHECK_STAGE).txt \
@@ -246,6 +253,8 @@ check-scan-inputs: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
 check-flat-timing: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
 	LEVEL=tile FLAT_ODB=$(B)/tile/$(CHECK_STAGE).odb FLAT_DIR=$(FLAT_DIR) $(OPENROAD) scripts/flat_views.tcl
 	LEVEL=sector FLAT_ODB=$(B)/sector/$(CHECK_STAGE).odb FLAT_DIR=$(FLAT_DIR) $(OPENROAD) scripts/flat_views.tcl
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/tile_port_slack.tcl
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/tile_port_slack.tcl
 	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl
 	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl
 

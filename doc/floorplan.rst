@@ -98,9 +98,12 @@ wide every 27.6 um, which run to the die edge and are the tile's supply pins. Th
 met5, so the sector's met5 straps cross it and drop vias onto those pins.
 
 Global routing uses about 80% of the met1 to met4 capacity and ends a few gcells over, which the
-detailed router absorbs. The tile gets its antenna diodes after detailed routing, in up to three
-rounds of repair and routing. Repair at global route spent over an hour rerouting the changed nets
-on one thread (R13).
+detailed router absorbs. Antenna repair at global route spent over an hour rerouting the changed
+nets on one thread (R13), and diodes added on the routed wires within the route stage left congested
+guides that stopped the next detailed route (R25). The tile therefore gets its diodes in an ECO stage
+on the routed database (``flow/tile/eco.tcl``): each round adds diodes on the routed wires, takes
+the wires off every net whose pins changed or moved, routes globally afresh with congestion allowed
+and routes the bare nets in detail, while the other wires stay.
 
 Scan
 ~~~~

@@ -475,14 +475,29 @@ disconnected, as the flow does while it times, because OpenSTA ignores
 cuts are disconnected, so the cut nets keep their wire.
 
 ``scripts/flat_timing.tcl`` (OpenSTA) links the sector with the tile's netlist
-in all four instances, reads the sector's SPEF and the tile's with ``-path`` for
-each instance, and the sector constraints in the mode that ``SIGNOFF_MODE``
-names. Extracted SPEF is used when ``TILE_SPEF_SS``, ``TILE_SPEF_FF``,
-``SECTOR_SPEF_SS`` and ``SECTOR_SPEF_FF`` name it, else the estimate. It reports
-the setup and hold WNS and TNS at ss and ff, and each tile's mean register
-clock arrival with the control's. It fails on a negative slack, on more than
-0.1 ns between the tiles' means, or on a loop left in the flat design. The
-SRAM views are typical-only, so its figures are estimates.
+in all four instances, and reads each corner's parasitics into one named set:
+the sector's SPEF and the tile's with ``-path`` for each instance. Each corner
+is a scene on its own set. It then reads the sector constraints in the mode
+that ``SIGNOFF_MODE`` names. Extracted SPEF is used when ``TILE_SPEF_SS``,
+``TILE_SPEF_FF``, ``SECTOR_SPEF_SS`` and ``SECTOR_SPEF_FF`` name it (``make
+checks`` names the tile's hand-off SPEF and the SPEF of the sector's whole
+sign-off run), else the estimate. It reports the setup and hold WNS and TNS at
+ss and ff, and each tile's mean register clock arrival with the control's. It
+fails on a negative slack, on more than 0.1 ns between the tiles' means, on a
+loop left in the flat design, and on any driver with loads that has no
+parasitics (the loop cut cells' open outputs, tie cells and unread SRAM outputs
+drive nothing). The SRAM views are typical-only, so its figures are estimates.
+
+For DR-10 it also sets the worst setup slack at ss through each hop between
+facing tiles (south row, column, lanes) and from the south edge's track inputs
+beside the slack of the same port groups in the tile alone, which
+``scripts/tile_port_slack.tcl`` times in the tile's own constraints first.
+
+Until this pass the script read each SPEF with ``-corner``. In this OpenSTA
+every such read replaces the one before, so the tiles were timed without their
+wires. The tile's internal clock delay in the flat design then came out 0.6 ns
+shorter than in the tile alone, which showed the fault. The figures that the
+script gave before are withdrawn.
 
 ``scripts/check_scan_inputs.tcl`` (OpenROAD) is the proof of the functional
 mode's false path from the scan inputs (sector constraints, section SCAN DATA IN
@@ -529,6 +544,8 @@ Scan time limit cut to 3 s                   FAIL, no result within the limit
 Scan-input proof on the placed tile with     FAIL, ``scan_in`` reaches
 ``scan_en`` left free (``HOLD_SCAN_EN=0``)   ``rdbk_own_data[2]_reg/SCD``, whose ``SCE`` is
                                              not held at 0
+Flat timing with the sector's SPEF read     FAIL, 882 drivers with loads have no
+again alone after the constraints            parasitics at ss
 Missing netlist, database or SPEF            FAIL, the check could not run
 ============================================ =================================================
 
@@ -549,22 +566,24 @@ Outline, ``5_cts``         PASS, core 616.40 x 617.44 um (0.998), utilization 46
 Outline, ``4_place``       FAIL, utilization 42.7% before the tree
 Scan shift                 PASS on both stages, tile chain 367 flops, sector chains
                            367 (four) and 599 (four), about 100 s
-Flat timing, ``5_cts``     FAIL, estimated parasitics, the same in both modes
+Flat timing, ``5_cts``     FAIL in func (setup), PASS in shift, estimated parasitics
 ========================== =========================================================
 
-Flat timing at ``5_cts`` gives the figures below. Setup sits at zero because
-the configuration latches borrow.
+Flat timing at ``5_cts``, with both levels' wires estimated from placement,
+on the sector's clock tree after the balancing pads were moved beside their
+heads (commit 63e6a2c, tile views from the tile's clock-tree database):
 
 ============= ========== ========== ===================================================
 Corner        Setup WNS  Hold WNS   Mean register clock arrival (ns)
 ============= ========== ========== ===================================================
-ss            0.000      0.025      tiles 4.319 to 4.385, skew 0.066, control 3.482
-ff            0.000      -0.051     tiles 1.699 to 1.770, skew 0.072, control 1.440
+ss, func      -1.300     0.251      tiles 5.454 to 5.461, skew 0.007, control 5.331
+ff, func      0.000      0.082      tiles 2.164 to 2.232, skew 0.068, control 2.113
+ss, shift     0.000      0.251      as in func
 ============= ========== ========== ===================================================
 
-The hold failures at ff (TNS -0.241 ns) run from the control's lane registers
-into the lane input registers of ``u_tile_sw`` (worst from ``lane_addr[5]`` to
-``cfg_out_addr[5]``). At ff the control's register sees the clock 0.46 ns
-before the tile's lane register, while the lane inputs' minimum delay allows
-for 0.2 ns, because the control and the tiles are not balanced to one latency
-as planned.
+The worst functional path runs inside ``u_tile_ne``, from a configuration latch
+through a crossbar, a LUT and the carry chain to an element register. Every
+track hop also misses by 0.6 to 1.1 ns across both levels,
+about as much as the tile alone misses at the groups that the hop joins (south
+row sw to se: flat -0.966 ns, tile alone ``trk_e_o`` -0.692 and ``trk_w_i``
+-0.920 ns); the lane hops pass with over 8 ns.

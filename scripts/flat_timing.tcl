@@ -20,6 +20,9 @@ proc spef_for {level corner} {
   return [list $flat_dir/${level}_estimated_$corner.spef "estimated from placement"]
 }
 
+# A run that stops leaves no report of an earlier one behind.
+file delete $flat_dir/flat_$mode.txt
+
 # LIBRARIES
 set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner_file(ss) $cell_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -32,12 +35,8 @@ foreach file [list $corner_file(ss) $corner_file(ff) $flat_dir/tile.v $flat_dir/
   if {![file exists $file]} { give_up "missing $file" }
 }
 
-define_corners ss ff
-foreach corner {ss ff} {
-  read_liberty -corner $corner $corner_file($corner)
-  foreach file $sram_libs {
-    read_liberty -corner $corner $file
-  }
+foreach file [concat $corner_file(ss) $corner_file(ff) $sram_libs] {
+  read_liberty $file
 }
 
 # DESIGN
@@ -48,7 +47,11 @@ read_verilog $flat_dir/sector.v
 link_design sector
 if {![sta::network_is_linked]} { give_up "the sector does not link" }
 
-# The SPEF of a tile names the cut cells' outputs, which the netlist leaves open (warning 1651).
+# PARASITICS
+# Each corner's files go into one named set, the sector's and each tile instance's (-path), and each
+# corner is a scene on its own set. Read with -corner instead, every file replaced the one before, so
+# the tiles were timed without wires. The SPEF of a tile names the cut cells' outputs, which the
+# netlist leaves open (warning 1651).
 suppress_msg 1651
 proc read_parasitics {levels} {
   global tiles
@@ -57,23 +60,56 @@ proc read_parasitics {levels} {
       lassign [spef_for $level $corner] file source
       if {![file exists $file]} { give_up "missing $file" }
       if {$level eq "sector"} {
-        read_spef -corner $corner $file
+        read_spef -name parasitics_$corner $file
       } else {
         foreach tile $tiles {
-          read_spef -corner $corner -path $tile $file
+          read_spef -name parasitics_$corner -path $tile $file
         }
       }
     }
   }
 }
 read_parasitics {sector tile}
+foreach corner {ss ff} {
+  define_scene $corner -mode default -liberty [concat $corner_file($corner) $sram_libs] -spef parasitics_$corner
+}
+
+# Every driver with loads must have its wires. The loop cut cells' outputs are open in the tile
+# netlist, and tie cells and unread SRAM outputs drive nothing.
+proc check_annotation {} {
+  foreach corner {ss ff} {
+    set text [sta::redirect_string_begin; report_parasitic_annotation -name parasitics_$corner -report_unannotated; sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> total]} { give_up "no parasitic annotation report at $corner" }
+    set missing {}
+    foreach line [split $text \n] {
+      if {![regexp {^ (\S+)$} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        give_up "unannotated driver $name not found"
+      }
+      if {$net eq ""} continue
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads]} { lappend missing $name }
+    }
+    if {[llength $missing]} {
+      give_up "[llength $missing] drivers with loads have no parasitics at $corner, first [lrange $missing 0 4]"
+    }
+    puts "parasitics at $corner: $total drivers unannotated, none with a load"
+  }
+}
+check_annotation
 
 # The SDC takes its port budgets from the mean clock arrival, so it is read with the parasitics in.
-# Its output loads replace the parasitics' pin loads until the sector's SPEF is read again.
+# Its output loads replace the parasitics' pin loads until the parasitics are read again.
 set ::clock_tree_built 1
 set sta_crpr_enabled 1
 read_sdc $root_dir/constraints/sector.sdc
-read_parasitics sector
+read_parasitics {sector tile}
+check_annotation
 
 # RESULTS
 set report $flat_dir/flat_$mode.txt
@@ -122,6 +158,44 @@ foreach corner {ss ff} {
   puts $output $line
   lappend checks [expr {$spread <= $skew_limit}] $line
 }
+
+# HOPS AGAINST THE TILE ALONE (DR-10)
+# The worst setup slack at ss through each hop between facing tiles, and from the south edge's track
+# inputs, beside the tile-level slack of the groups that the hop joins (tile_port_slack.tcl, run
+# first). A hop that is worse across both levels than either end alone shows what the tile's port
+# budgets miss. The driving pins are listed for the reader.
+set tile_ports_file $flat_dir/tile_ports_$mode.txt
+if {![file exists $tile_ports_file]} { give_up "missing $tile_ports_file" }
+set tile_port_slack [dict create]
+set channel [open $tile_ports_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^#} $line] || [string trim $line] eq ""} continue
+  if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> group slack]} { give_up "unparsed line in $tile_ports_file: $line" }
+  dict set tile_port_slack $group $slack
+}
+close $channel
+set hops {
+  "south row, track hop sw to se"  {u_tile_sw/trk_e_o*}                  {u_tile_se/trk_w_i*}   {trk_e_o trk_w_i}
+  "south row, track hop se to sw"  {u_tile_se/trk_w_o*}                  {u_tile_sw/trk_e_i*}   {trk_w_o trk_e_i}
+  "column, track hop sw to nw"     {u_tile_sw/trk_n_o*}                  {u_tile_nw/trk_s_i*}   {trk_n_o trk_s_i}
+  "column, track hop nw to sw"     {u_tile_nw/trk_s_o*}                  {u_tile_sw/trk_n_i*}   {trk_s_o trk_n_i}
+  "lane hop sw to nw"              {u_tile_sw/fb_out_* u_tile_sw/cfg_out_*} {u_tile_nw/fb_in_* u_tile_nw/cfg_in_*} {fb_out fb_in cfg_out cfg_in}
+  "lane hop se to ne"              {u_tile_se/cfg_out_*}                 {u_tile_ne/cfg_in_*}   {cfg_out cfg_in}
+  "lane hop nw to sw, readback"    {u_tile_nw/rdbk_own_* u_tile_nw/rdbk_pass_*} {u_tile_sw/rdbk_in_*} {rdbk_own rdbk_pass rdbk_in}
+}
+foreach {label from to groups} $hops {
+  # Each receiving group is driven by the facing tile alone, so its pins name the hop. A second
+  # -through on the driving pins finds nothing where both pins sit on one wire.
+  set paths [find_timing_paths -through [get_pins $to] -path_delay max -corner ss -group_path_count 1]
+  if {[llength $paths] == 0} { give_up "no timed path for $label" }
+  set flat [get_property [lindex $paths 0] slack]
+  set alone [lmap group $groups {format "%s %.3f" $group [dict get $tile_port_slack $group]}]
+  puts $output [format "%s: flat %.3f ns; tile alone %s" $label $flat [join $alone ", "]]
+}
+set paths [find_timing_paths -from [get_ports trk_s_i*] -path_delay max -corner ss -group_path_count 1]
+if {[llength $paths] == 0} { give_up "no timed path from the south track inputs" }
+puts $output [format "south edge, track inputs into the south tiles: flat %.3f ns; tile alone trk_s_i %.3f" \
+  [get_property [lindex $paths 0] slack] [dict get $tile_port_slack trk_s_i]]
 
 # The cut cells removed from the tile must leave no loop for the timer to break.
 set loop_file $flat_dir/loops_$mode.txt
