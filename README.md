@@ -82,7 +82,7 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 |---|---|
 | `make -j 4 ci` | The test command (what `.ci/run` calls): model tests, generated cases, `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
 | `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
-| `make tile-gds tile-handoff`, `make sector-gds` | Clock tree, routing, fill and GDS of a level, and the tile's hand-off views (LEF, Liberty and SPEF per corner, netlist) |
+| `make tile-gds tile-handoff`, `make sector-gds` | Clock tree, routing, the tile's antenna ECO, fill and GDS of a level, and the tile's hand-off views (LEF, Liberty and SPEF per corner, netlist) |
 | `make -k signoff` | The whole sign-off run of each level (`tile-signoff`, `sector-signoff`, recorded in `runs/signoff.csv`) and the project's own checks on the final databases (`checks`); run it without `-j`, since the sector's run reads the tile's |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make check-four-state`, `make check-triplicated` | The four-state reset simulation and the three-copy count |
