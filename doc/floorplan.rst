@@ -217,8 +217,9 @@ The two channels hold the west goldens' port-0 pins. Global routing holds back 3
 met2 and 10% of met3 and met4 for pin access, and uses met5 in full. With those settings and this
 placement it ends without overflow (R20).
 
-Repair buffers every net longer than 500 um, so that few nets need many diodes (at 800 um, one
-SRAM data net gathered eleven diodes and missed its slew limit, R26). The antenna
+Repair buffers every net longer than 800 um, so that few nets need many diodes. At 500 um repair
+added twice the buffers (1,296), and global routing overflowed once the diodes were in (GRT-0232,
+R28). The antenna
 iterations at global route add most diodes, repair then mends the slew and hold that their load
 costs, and up to two rounds after detailed routing add diodes on the routed wires (R24).
 

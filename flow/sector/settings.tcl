@@ -16,7 +16,7 @@ set sector_hold_margin 0.02
 set sector_repair_utilization 95        ;# the macros alone cover 73% of the sector
 set sector_slew_margin 50               ;# percent, so that the diodes added after repair break no limit
 set sector_cap_margin 20                ;# percent
-set sector_max_wire_length 500          ;# um, so that no net gathers many diodes and their load
+set sector_max_wire_length 800          ;# um, so that no net gathers many diodes and their load
 set sector_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1 met5 0.0}  ;# held back for pin access and the detailed router
 set sector_diode_cell sky130_fd_sc_hd__diode_2
 set sector_antenna_iterations 3
