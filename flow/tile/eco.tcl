@@ -40,9 +40,38 @@ proc count_markers {report} {
   return $markers
 }
 
+# NPC SPACING
+# An and2_0 abutting a buf_1 breaks npc.2 in the GDS (11 markers in R27's). Every and2_0 takes the
+# and2_1 of the same size, and the nets on its pins lose their wires, since the pins differ.
+set swaps 0
+set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} continue
+  $inst swapMaster $and2_1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr swaps
+}
+puts "npc spacing: $swaps and2_0 cells take and2_1"
+
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_before.rpt]
 puts "routed: $antenna_nets antenna nets"
-for {set round 1} {$round <= $tile_eco_antenna_rounds && $antenna_nets > 0} {incr round} {
+for {set round 1} {$round <= $tile_eco_antenna_rounds && ($antenna_nets > 0 || [unrouted_nets] > 0)} {incr round} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -78,7 +107,8 @@ for {set round 1} {$round <= $tile_eco_antenna_rounds && $antenna_nets > 0} {inc
       incr touched
     }
   }
-  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] diodes, $touched nets routed again"
+  # Antenna repair takes the wires off the nets that get diodes itself.
+  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] diodes, $touched nets with moved pins, [unrouted_nets] nets to route"
 
   foreach {layer adjustment} $tile_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -88,13 +118,6 @@ for {set round 1} {$round <= $tile_eco_antenna_rounds && $antenna_nets > 0} {inc
   puts "detailed route start [clock format [clock seconds] -format %T]"
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
   set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, $unrouted unrouted nets, $antenna_nets antenna nets"
+  puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, [unrouted_nets] unrouted nets, $antenna_nets antenna nets"
 }
 write_db $build_dir/6_eco.odb
