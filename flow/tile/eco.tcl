@@ -8,6 +8,8 @@ set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_antenna_ratio_margin 30
 set tile_eco_antenna_rounds 2
 set tile_detail_route_iterations 64
+set tile_eco_slew_margin 20              ;# percent
+set tile_eco_cap_margin 20               ;# percent
 set tile_route_threads 10                ;# as in the route stage
 set_thread_count $tile_route_threads
 
@@ -29,6 +31,49 @@ set block [ord::get_db_block]
 # the bare nets in detail while the other wires stay.
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+# The cells' masters and places and each net's pins, so that the nets that an edit touches can be
+# found and lose their wires.
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  list $cells $pins
+}
+proc unwire_changed {state} {
+  lassign $state before pins_before
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $before [$inst getName]]} {
+          set changed 1
+          break
+        }
+        set old [dict get $before [$inst getName]]
+        if {[lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  return $touched
 }
 proc count_markers {report} {
   if {![file exists $report]} {
@@ -58,6 +103,25 @@ foreach inst [$block getInsts] {
 }
 puts "npc spacing: $swaps and2_0 cells take and2_1"
 
+# SLEW AND CAPACITANCE
+# The stages before time the tile with the loop cut cells detached, so the nets that the cut cells
+# drive were never repaired (R27's sign-off: 182 capacitance and 505 slew misses at ss, worst at a
+# cut cell's output). Slew and capacitance need no loop-free timing graph, so they are repaired here
+# with the cut cells attached, against the constraints' 1.5 ns transition limit, on the routed wires
+# as the hand-off views extracted them (placement estimates found only 130 of the slew misses).
+set state [snapshot]
+set_max_transition 1.5 [current_design]
+foreach corner {ss ff} {
+  read_spef -corner $corner $views_dir/tile_$corner_name($corner).spef
+}
+repair_design -slew_margin $tile_eco_slew_margin -cap_margin $tile_eco_cap_margin
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+detailed_placement
+check_placement -verbose
+check_supplies
+puts "slew repair: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] buffers, [unwire_changed $state] nets lose their wires"
+
 proc unrouted_nets {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -72,43 +136,13 @@ proc unrouted_nets {} {
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_before.rpt]
 puts "routed: $antenna_nets antenna nets"
 for {set round 1} {$round <= $tile_eco_antenna_rounds && ($antenna_nets > 0 || [unrouted_nets] > 0)} {incr round} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
-
+  set state [snapshot]
   repair_antennas $tile_diode_cell -iterations 1 -ratio_margin $tile_antenna_ratio_margin
   check_placement -verbose
   check_supplies
+  set touched [unwire_changed $state]
 
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set old [dict get $before [$inst getName]]
-        if {[lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation]} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-  # Antenna repair takes the wires off the nets that get diodes itself.
-  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] diodes, $touched nets with moved pins, [unrouted_nets] nets to route"
+  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] diodes, $touched nets with moved pins, [unrouted_nets] nets to route"
 
   foreach {layer adjustment} $tile_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
