@@ -33,9 +33,6 @@ global_route -congestion_report_file $report_dir/6_1_congestion.rpt -congestion_
 estimate_parasitics -global_routing
 repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin -max_wire_length $sector_max_wire_length
 global_route -start_incremental
-# An and2_0 abutting a buf_1 on its left breaks npc.2 in the GDS (the tile's R27 layout had 11 such
-# pairs), so every and2_0 keeps one site free on its left from here on.
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
 global_route -end_incremental
