@@ -15,3 +15,19 @@ sector,setup_slack_ns,-4.3077
 sector,synth_cells,10794
 sector,timed_endpoints,14404
 sector,wire_length_um,1.52194e+06
+tile,bench_fb_latency_cycles,3
+tile,bench_gscrub_cycles,380
+tile,bench_sweep_cycles,76
+tile,bench_sweep_frames,19
+tile,cell_area_um2,189010
+tile,core_area_um2,543198
+tile,die_area_um2,559474
+tile,excepted_endpoints,0
+tile,exceptions,4
+tile,hold_slack_ns,0.067228
+tile,period_ns,13.333
+tile,power_mw,8.08579
+tile,setup_slack_ns,-2.58018
+tile,synth_cells,16563
+tile,timed_endpoints,7093
+tile,wire_length_um,2.20843e+06
