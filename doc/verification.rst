@@ -506,7 +506,9 @@ buffers and inverters only, and fails on any other pin that the input reaches
 unless it is the ``SCD`` pin of a scan flop whose ``SCE`` is then 0, or a tile's
 ``scan_in`` whose ``scan_en`` is then 0. It runs at both levels, so the tile's run
 covers what lies behind a tile's ``scan_in``. It fails on a port that a scan
-input reaches, and on a missing database or port.
+input reaches, and on a missing database or port. Antenna diodes, which have
+no output, are passed over: its first run on the routed sector failed on the
+diodes of the scan nets (96 of 104 endpoints), before it knew them.
 
 Seen to fail
 ~~~~~~~~~~~~

@@ -23,6 +23,8 @@ R24 sector detailed route --       --       --        0        0     1546.5 x 29
 R25 tile   detailed route -1.47    -206     +0.10     33       0     748.0 x 748.0 um   ``r25_tile_detailed_route.rst``
 R26 sector detailed route -4.31    -125.9   +0.021    0        0     1546.5 x 2940.3 um ``r26_sector_route_cts_views.rst``
 R27 tile   detailed route -1.47    -206     +0.10     33       0     748.0 x 748.0 um   ``r27_tile_route_views.rst``
+R28 sector detailed route -1.86    -142.6   +0.02     0        0     1546.5 x 2940.3 um ``r28_sector_routed_views.rst``
+R29 tile   ECO            --       --       --        --       --    748.0 x 748.0 um   ``r29_tile_eco.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make

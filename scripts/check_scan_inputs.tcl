@@ -74,6 +74,11 @@ foreach port $scan_inputs {
       set inst [[$iterm getInst] getName]
       set master [[[$iterm getInst] getMaster] getName]
       set pin_name [[$iterm getMTerm] getName]
+      # An antenna diode has no output and takes part in no logic.
+      set outputs [lmap mterm [[[$iterm getInst] getMaster] getMTerms] {
+        expr {[$mterm getIoType] eq "OUTPUT" ? 1 : [continue]}
+      }]
+      if {[llength $outputs] == 0 && $master ne "tile"} continue
       if {[passes $master]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal]} {

@@ -73,6 +73,15 @@ name = ["scan_en"]
 modes = ["shift"]
 input_pct = [0, 20]
 
+# Functional mode holds scan_en at 0, and the sector constraints declare the scan inputs false there
+# (section SCAN DATA IN FUNCTIONAL MODE), which makes them asynchronous inputs to this check.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_ne.scan_in", "u_tile_nw.scan_in", "u_tile_se.scan_in", "u_tile_sw.scan_in"]
+modes = ["func"]
+reason = "scan data is captured only while scan_en is 1; in functional mode scan_en is held at 0, so each scan input reaches only deselected scan-data pins and tile scan inputs, which scripts/check_scan_inputs.tcl shows on the final databases"
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
