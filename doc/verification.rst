@@ -554,22 +554,45 @@ Missing netlist, database or SPEF            FAIL, the check could not run
 Results on the layout so far
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks ran on the placed databases and on those after the clock tree
-(``5_cts``). None has run on routed or final databases.
+``make -k checks`` on the final databases of this pass (tile R27, sector R28,
+checkout at 1d7698c, the flat timing's shift mode run by hand with the same
+command after the func mode failed, since the recipe then stopped; it now runs
+both):
 
 ========================== =========================================================
 Check                      Result
 ========================== =========================================================
-Alignment                  PASS, 687 pairs at zero offset on equal layers and on
-                           track, sector pitch 1366.20 x 2760.80 um
-Outline, ``5_cts``         PASS, core 616.40 x 617.44 um (0.998), utilization 46.9%
-                           (tree 10,735 um2), channels 19.32 and 19.04 um, pitch
-                           646.76 um (703 x 0.92) and 647.36 um (238 x 2.72)
-Outline, ``4_place``       FAIL, utilization 42.7% before the tree
-Scan shift                 PASS on both stages, tile chain 367 flops, sector chains
-                           367 (four) and 599 (four), about 100 s
-Flat timing, ``5_cts``     FAIL in func (setup), PASS in shift, estimated parasitics
+Alignment, final           PASS, 687 pairs at zero offset on equal layers and on
+                           track, sector pitch 1607.24 x 3000.16 um
+Outline, final             FAIL, tile utilization 36.5% against 48%; core 736.92 x
+                           737.12 um (1.000), channels 19.32 and 19.04 um
+Scan shift, final          PASS, tile chain 367 flops, sector chains 367 (four) and
+                           599 (four), no SRAM select or latch gate opens (94 s)
+Scan-input proof, final    PASS at both levels (8 sector inputs, 8 endpoints)
+Loop cuts, final tile      PASS, 150 cut cells, no loop without them
+Three-copy count, final    PASS, tile 51 bits (153 flops), sector 110 bits (330)
+Four-state reset           PASS
+Flat timing, final         FAIL in both modes, extracted parasitics (below)
 ========================== =========================================================
+
+Flat timing on the final databases (both levels' extracted SPEF; the sector
+database is R28's, routed on the tile's clock-tree views):
+
+============= ========== ========== ===================================================
+Corner        Setup WNS  Hold WNS   Mean register clock arrival (ns)
+============= ========== ========== ===================================================
+ss, func      -2.898     0.228      tiles 6.156 to 6.655, skew 0.499, control 5.477
+ff, func      0.000      0.017      tiles 2.251 to 2.451, skew 0.201, control 2.030
+ss, shift     0.000      0.228      as in func
+ff, shift     0.000      0.017      as in func
+============= ========== ========== ===================================================
+
+Setup TNS at ss in func is -1,162 ns. The tiles' clocks miss the 0.1 ns bound:
+the sector's tree was balanced on the clock-tree views (insertion 2.231 ns at
+ss) and on placement estimates, and the routed tile's insertion is 2.477 ns;
+``u_tile_nw``'s branch comes out 0.45 ns later than the others once routed.
+Track hops miss by 2.4 to 2.7 ns across both levels (tile alone: 0.8 to 2.7 ns
+at the groups that a hop joins); lane hops pass with 7.5 ns or more.
 
 Flat timing at ``5_cts``, with both levels' wires estimated from placement,
 on the sector's clock tree after the balancing pads were moved beside their
