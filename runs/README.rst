@@ -22,13 +22,14 @@ R23 sector detailed route -1.65    -34.3    -0.056    0        0     1546.5 x 29
 R24 sector detailed route --       --       --        0        0     1546.5 x 2940.3 um ``r24_sector_route_rounds.rst``
 R25 tile   detailed route -1.47    -206     +0.10     33       0     748.0 x 748.0 um   ``r25_tile_detailed_route.rst``
 R26 sector detailed route -4.31    -125.9   +0.021    0        0     1546.5 x 2940.3 um ``r26_sector_route_cts_views.rst``
-R27 tile   detailed route -1.47    -206     +0.10     33       0     748.0 x 748.0 um   ``r27_tile_route_views.rst``
-R28 sector detailed route -1.86    -142.6   +0.02     0        0     1546.5 x 2940.3 um ``r28_sector_routed_views.rst``
+R27 tile   sign-off       -2.58    -201.4   +0.067    33       0     748.0 x 748.0 um   ``r27_tile_route_views.rst``
+R28 sector sign-off       -1.86    -142.6   +0.017    0        0     1546.5 x 2940.3 um ``r28_sector_routed_views.rst``
 R29 tile   ECO            --       --       --        --       --    748.0 x 748.0 um   ``r29_tile_eco.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
-pictures`` from the databases of the latest rows. ``sector_route.png`` shows
-the routed R26 sector, made by the klayout command of ``make pictures
-PICTURE_STAGE=final`` on the sector alone, since the tile has no routed
-database yet.
+pictures`` from the databases of the latest rows. ``tile_route.png`` and
+``sector_route.png`` show the final databases of R27 and R28, made by the
+commands of ``make pictures PICTURE_STAGE=final``. Sign-off rows give the whole
+run's setup WNS and TNS at ss in func, its hold WNS at ff, and the router's
+markers; the overflow is that of the global route.

@@ -36,3 +36,26 @@ tt           1.283 ns                       1.387 ns
 The antenna ECO (R28) started from the same database at the same time. Until it
 ends, the stage database that finishing reads is a copy of the routed one, so
 these views carry the 613 antenna nets' wires without diodes.
+
+Whole sign-off run
+------------------
+
+``make tile-signoff`` at commit 76da4f3 (three jobs, 38 minutes), both modes,
+on the final database from these views' run: SIGNOFF FAIL, 19 checks pass.
+Among them are the bench, gate simulation of the synthesised and the final
+netlist, coverage (100% of lines and branches), mutants (100%, 100% in
+control), crossings, placement, routing (0 opens, shorts and rule violations),
+grid, power (8.09 mW on the workload at tt) and IR drop (0.015% on VDD, 0.007%
+on VSS). The rest, each now a row in ``signoff/pending``::
+
+    drc         rule/npc.2: 11 markers, where an and2_0 abuts a buf_1
+    antenna     613 nets (worst ratio 634 on met4)
+    slack       setup -2.58 ns at ss, trk_s_i[14] to an element register; output setup -1.59 ns
+    electrical  182 capacitance and 505 slew misses at ss, worst 515 fF at a loop cut cell;
+                184 ports reach logic with no buffer between
+    clocks      11 configuration latch gates at 430 ps slew at tt (limit 150 ps)
+    equiv, rtl  5 loop-cut nets in cluster 2 cut differently from the synthesised netlist and the RTL
+    constrained the timer's own loop arcs (tool row)
+
+Hold passes at every corner (+0.067 ns at ff), and port registers sit within
+0.25 ns of the mean clock arrival (limit 0.3 ns).

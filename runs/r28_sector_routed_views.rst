@@ -65,3 +65,26 @@ tile's route stage does), let the rounds go on past a padding miss that only a
 diode makes, and keep the tile's met1 off its east and west edges (a routing
 blockage in the tile's last microns, or a halo in its abstract), so that the
 hop nets can pass.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/sector.toml --record`` at commit 3c6a4e3 (four jobs, 55
+minutes), both modes, on the trial's database with the routed tile's GDS and
+views: SIGNOFF FAIL, 22 checks pass, among them the bench, gate simulation,
+coverage (100% of lines, 99.3% of branches), mutants (100%), equivalence and
+RTL, routing, grid, power (57.2 mW) and IR drop (0.15% on VDD, 0.17% on VSS).
+Hold passes (+0.017 ns at ff). The rest::
+
+    slack       setup -1.86 ns at ss on a column track hop; output setup -2.94 ns at scan_out[2]
+    electrical  55 pins over 1.5 ns slew at ss, worst 1.89 ns on a net with antenna diodes
+    crossings   the scan inputs, made asynchronous by the functional false path (now listed;
+                crossings alone then passes on this database)
+    drc         14 npc.2 markers among the sector's own cells
+    antenna     8 nets
+    clocks      port skew 0.516 ns at ss (limit 0.5 ns)
+    lvs, levels the tile's own run ends SIGNOFF FAIL, so nothing shows it clean
+
+The electrical misses are new against the trial's partial run on the clock-tree
+views, where every limit passed: the same database reads slower slews with the
+routed tile's views.
