@@ -36,9 +36,10 @@ the sector's at 3c6a4e3, and flat timing and the project's other checks (`make -
 * The tile's antenna, npc and slew ECO (`make tile-eco`, R29) stands beside the chain: its detailed
   route redoes the whole tile, and none of its four starts finished in this pass.
 * `signoff/pending` lists every item that fails, with its figure. `make ci` (`.ci/run` in a clean
-  clone) passed at 3c6a4e3; the commits after it change no file that CI runs but the README and
-  `scripts/check_scan_inputs.tcl`, `signoff/sector.toml` (a crossing entry that only the whole run
-  reads) and the flat-timing recipe.
+  clone, empty HOME) passed at 3c6a4e3. Of what CI reads, the later commits change only
+  `signoff/sector.toml` (a crossing entry that only the whole run reads; the configuration still
+  loads), rows of `signoff/pending` for whole runs, and the Makefile's flat-timing recipe, which CI
+  does not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -104,7 +105,8 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 |---|---|
 | `make -j 4 ci` | The test command (what `.ci/run` calls): model tests, generated cases, `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
 | `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
-| `make tile-gds tile-handoff`, `make sector-gds` | Clock tree, routing, the tile's antenna ECO, fill and GDS of a level, and the tile's hand-off views (LEF, Liberty and SPEF per corner, netlist) |
+| `make tile-gds tile-handoff`, `make sector-gds` | Clock tree, routing, fill and GDS of a level, and the tile's hand-off views (LEF, Liberty and SPEF per corner, netlist) |
+| `make tile-eco` | The tile's ECO on its routed database (npc swaps, slew repair, antenna diodes); beside the chain, not yet converged (R29) |
 | `make -k signoff` | The whole sign-off run of each level (`tile-signoff`, `sector-signoff`, recorded in `runs/signoff.csv`) and the project's own checks on the final databases (`checks`); run it without `-j`, since the sector's run reads the tile's |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make check-four-state`, `make check-triplicated` | The four-state reset simulation and the three-copy count |
