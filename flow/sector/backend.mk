@@ -18,13 +18,13 @@ $(B)/sector/5_cts.odb: $(B)/sector/cts.sig
 	$(call run,cts,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/cts.tcl)
 
 $(B)/sector/route.sig: $(B)/sector/5_cts.odb FORCE
-	@$(SIGN) $@ $< flow/sector/route.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
+	@$(SIGN) $@ $< flow/sector/route.tcl flow/checks.tcl flow/reroute.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/6_1_global.odb $(B)/sector/6_route.odb &: $(B)/sector/route.sig
 	$(call run,route,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/route.tcl)
 
 # The ECO reads the parasitics that the routed database's timing run extracts.
 $(B)/sector/eco.sig: $(B)/sector/6_route.odb $(B)/sector/reports/6_route_func.txt FORCE
-	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
+	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/6_eco.odb: $(B)/sector/eco.sig
 	$(call run,eco,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/eco.tcl)
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
+source $root_dir/flow/reroute.tcl
 set_thread_count 4
 
 read_db $build_dir/6_route.odb
@@ -36,19 +37,8 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 # Every cell and every net's pins are recorded, so that only what the repair touches moves or is
 # routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+set state [snapshot]
+set before [lindex $state 0]
 
 # REPAIR
 repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin
@@ -75,26 +65,7 @@ check_placement -verbose
 check_supplies
 
 # Nets whose pins changed or moved lose their wires and are routed again.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set old [dict get $before [$inst getName]]
-      if {[lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
+set touched [unwire_changed $state]
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets routed again"
 
 # GLOBAL ROUTE
@@ -114,15 +85,7 @@ global_route -congestion_report_file $report_dir/6_eco_congestion.rpt -congestio
 for {set round 1} {$round <= $sector_eco_antenna_rounds} {incr round} {
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
   set violations [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read [open $report_dir/6_eco_drc.rpt]]]
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  puts "eco round $round: $markers routing violations, $unrouted unrouted nets, $violations antenna nets"
+  puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, [unrouted_nets] unrouted nets, $violations antenna nets"
   write_db $build_dir/6_eco.odb
   if {$violations == 0} break
   set diodes [dict create]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
+source $root_dir/flow/reroute.tcl
 set_thread_count 4
 
 read_db $build_dir/5_cts.odb
@@ -77,18 +78,9 @@ write_db $build_dir/6_1_global.odb
 # DETAILED ROUTE
 # While antenna nets remain after detailed routing, diodes are added on the routed wires and the
 # router routes the changed nets again.
-proc route_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set input [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $input]]
-  close $input
-  return $markers
-}
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
 set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
-puts "detailed route: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+puts "detailed route: [count_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
 for {set round 1} {$round <= $sector_antenna_route_rounds && $antenna_nets > 0} {incr round} {
   set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
   repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
@@ -96,6 +88,6 @@ for {set round 1} {$round <= $sector_antenna_route_rounds && $antenna_nets > 0} 
   check_supplies
   detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
   set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
-  puts "antenna round $round: [route_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+  puts "antenna round $round: [count_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
 }
 write_db $build_dir/6_route.odb

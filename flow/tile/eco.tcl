@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
+source $root_dir/flow/reroute.tcl
 
 # SETTINGS OF THIS STAGE
 set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}  ;# as in the route stage
@@ -28,62 +29,7 @@ set block [ord::get_db_block]
 # database, in rounds: each round adds diodes, takes the wires off every net whose pins changed or
 # moved, routes globally afresh with congestion allowed (an incremental global route marks the few
 # overflowing gcells' guides congested, and the detailed router then stops with DRT-0352), and routes
-# the bare nets in detail while the other wires stay.
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-# The cells' masters and places and each net's pins, so that the nets that an edit touches can be
-# found and lose their wires.
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set pins [$net getName] [net_pins $net]
-    }
-  }
-  list $cells $pins
-}
-proc unwire_changed {state} {
-  lassign $state before pins_before
-  set touched 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $before [$inst getName]]} {
-          set changed 1
-          break
-        }
-        set old [dict get $before [$inst getName]]
-        if {[lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation]} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-  return $touched
-}
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set input [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $input]]
-  close $input
-  return $markers
-}
+# in detail. The detailed router reroutes the whole tile from these guides (R29).
 
 # NPC SPACING
 # An and2_0 abutting a buf_1 breaks npc.2 in the GDS (11 markers in R27's). Every and2_0 takes the
@@ -122,16 +68,6 @@ check_placement -verbose
 check_supplies
 puts "slew repair: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] buffers, [unwire_changed $state] nets lose their wires"
 
-proc unrouted_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
 
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_before.rpt]
 puts "routed: $antenna_nets antenna nets"
