@@ -38,8 +38,8 @@ the sector's at 3c6a4e3, and flat timing and the project's other checks (`make -
 * `signoff/pending` lists every item that fails, with its figure. `make ci` (`.ci/run` in a clean
   clone, empty HOME) passed at 3c6a4e3. Of what CI reads, the later commits change only
   `signoff/sector.toml` (a crossing entry that only the whole run reads; the configuration still
-  loads), rows of `signoff/pending` for whole runs, and the Makefile's flat-timing recipe, which CI
-  does not run.
+  loads), rows of `signoff/pending` for whole runs, the Makefile's flat-timing recipe and the
+  back-end stages after placement (route, ECO), none of which CI runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
