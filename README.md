@@ -17,8 +17,8 @@ the check SRAM and the control logic. The tiles are drawn as their abstracts.
 The design is **not signed off**. This is the first full pass of both levels. Both have a routed GDS
 and a whole sign-off run in both modes, and both runs end SIGNOFF FAIL. The figures below come from
 the runs they name (tile R27, sector R28; `runs/`): the tile's whole run at the checkout at 76da4f3,
-the sector's at 3c6a4e3, and flat timing and the project's other checks (`make -k checks`) at
-1d7698c. The RTL is frozen (specification, RTL freeze).
+the sector's at 3c6a4e3, and flat timing and the project's other checks (`make -k checks`) with
+the scripts of 1d7698c. The RTL is frozen (specification, RTL freeze).
 
 * Tile (R27): routed to zero DRC markers in the router with 613 antenna nets left. Its whole run
   passes 19 checks, among them the bench and gate simulation of the final netlist, coverage,
