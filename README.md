@@ -36,10 +36,7 @@ the scripts of 1d7698c. The RTL is frozen (specification, RTL freeze).
 * The tile's antenna, npc and slew ECO (`make tile-eco`, R29) stands beside the chain: its detailed
   route redoes the whole tile, and none of its four starts finished in this pass.
 * `signoff/pending` lists every item that fails, with its figure. `make ci` (`.ci/run` in a clean
-  clone, empty HOME) passed at 3c6a4e3. Of what CI reads, the later commits change only
-  `signoff/sector.toml` (a crossing entry that only the whole run reads; the configuration still
-  loads), rows of `signoff/pending` for whole runs, the Makefile's flat-timing recipe and the
-  back-end stages after placement (route, ECO), none of which CI runs.
+  clone, empty HOME) passed at e3b6665; the later commits change only the README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
