@@ -35,3 +35,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 50.0               # scan shift clock, 20 MHz
 uncertainty_ns = [0.05, 0.4]
+
+# Near-square outline at 48% utilization: 189,010 um2 of placed cells over 0.48, plus the die margin
+[[goal]]
+figure = "die_area_um2"
+max = 408000
