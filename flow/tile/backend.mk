@@ -3,8 +3,9 @@ TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TILE_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TILE_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff
+.PHONY: tile-cts tile-global tile-route tile-eco tile-final tile-gds tile-handoff
 tile-cts: $(B)/tile/5_cts.odb
+tile-global: $(B)/tile/6_1_global.odb
 tile-route: $(B)/tile/6_route.odb
 tile-eco: $(B)/tile/6_eco.odb
 tile-final: $(B)/tile/final.odb
@@ -17,10 +18,15 @@ $(B)/tile/cts.sig: $(B)/tile/4_place.odb FORCE
 $(B)/tile/5_cts.odb: $(B)/tile/cts.sig
 	$(call run,cts,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/cts.tcl)
 
-$(B)/tile/route.sig: $(B)/tile/5_cts.odb FORCE
-	@$(SIGN) $@ $< flow/tile/route.tcl flow/checks.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
-$(B)/tile/6_1_global.odb $(B)/tile/6_route.odb &: $(B)/tile/route.sig
-	$(call run,route,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/route.tcl)
+$(B)/tile/global.sig: $(B)/tile/5_cts.odb FORCE
+	@$(SIGN) $@ $< flow/tile/global_route.tcl flow/checks.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
+$(B)/tile/6_1_global.odb: $(B)/tile/global.sig
+	$(call run,global_route,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/global_route.tcl)
+
+$(B)/tile/route.sig: $(B)/tile/6_1_global.odb FORCE
+	@$(SIGN) $@ $< flow/tile/route.tcl flow/checks.tcl $(SETTINGS)
+$(B)/tile/6_route.odb: $(B)/tile/route.sig
+	$(call run,route,LEVEL=tile $(OPENROAD) flow/tile/route.tcl)
 
 # The ECO swaps the cells that break npc.2 and adds antenna diodes on the routed wires, then routes
 # the changed nets again. It stands beside the chain until one of its runs has routed clean: its

@@ -1,72 +1,16 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
-source $root_dir/flow/loops.tcl
 
 # SETTINGS OF THIS STAGE
-set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}
-set tile_incremental_congestion_iterations 5
 set tile_detail_route_iterations 64
 set tile_route_threads 10                ;# every other stage runs on 4
 set_thread_count $tile_route_threads
 
-read_db $build_dir/5_cts.odb
-define_corners ss ff
-read_liberty -corner ss $cell_lib(ss)
-read_liberty -corner ff $cell_lib(ff)
+read_db $build_dir/6_1_global.odb
+read_liberty $cell_lib(ss)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $tile_routing_layers -clock $tile_clock_layers
-foreach pattern $dont_use_cells {
-  set_dont_use [get_lib_cells */$pattern]
-}
 file mkdir $report_dir
-
-# GLOBAL ROUTE
-# The router ends with a few gcells one track over (33 of 391,000 edges at the last run, GRT-0704),
-# which detailed routing absorbs, so congestion is allowed here and reported.
-foreach {layer adjustment} $tile_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $report_dir/6_1_congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
-
-# The few gcells left over cannot be cleared, so the incremental routes after repair take few
-# overflow iterations.
-grt::set_congestion_iterations $tile_incremental_congestion_iterations
-
-proc report_slack {label} {
-  foreach {name scene side} {"setup ss" ss max "hold ff" ff min} {
-    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
-    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
-    puts [format "%s, %s: WNS %.3f TNS %.3f (%s)" $label $name $worst $total [clock format [clock seconds] -format %T]]
-  }
-}
-
-# REPAIR AT GLOBAL ROUTE
-# The loop cuts stay attached while the router works, since their outputs are real nets, and the
-# constraints are read only once they are detached, so that the timer never sees the loops.
-detach_loop_cuts
-set ::clock_tree_built 1
-read_constraints $sdc_file
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_slack "global route"
-repair_design
-repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -max_utilization $max_repair_utilization
-repair_timing -hold -hold_margin $tile_hold_margin -max_utilization $max_repair_utilization
-report_slack "after repair"
-report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_1_setup_ss.txt
-report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 > $report_dir/6_1_hold_ff.txt
-attach_loop_cuts
-global_route -start_incremental
-set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_repair.rpt
-
-# ANTENNAS
-# Antenna repair at global route spent over an hour rerouting the changed nets on one thread, and
-# with five overflow iterations it had still not finished after ten minutes.
-check_antennas -report_file $report_dir/6_1_antennas.rpt
-check_placement -verbose
-write_db $build_dir/6_1_global.odb
 
 # DETAILED ROUTE
 # Diodes added on the routed wires need an incremental global route, whose guides came out congested
