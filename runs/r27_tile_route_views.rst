@@ -59,3 +59,58 @@ on VSS). The rest, each now a row in ``signoff/pending``::
 
 Hold passes at every corner (+0.067 ns at ff), and port registers sit within
 0.25 ns of the mean clock arrival (limit 0.3 ns).
+
+Loop rows of equiv and rtl
+--------------------------
+
+Every net that the two checks found different is a load of one crossbar
+output, ``g_cluster[2].u_cluster.u_crossbar.g_mux[16].u_output`` (nand3_4),
+which drives element 4's LUT input net
+``g_cluster[2].u_cluster.g_element[4].u_element.carry_generate``::
+
+    differs loops _04697_/Y
+    differs loops g_cluster[2].u_cluster.g_element[4].u_element.g_lut_1[3].u_mux/Y
+    differs loops g_cluster[2].u_cluster.g_element[4].u_element.g_lut_1[5].u_mux/Y
+    differs loops g_cluster[2].u_cluster.g_element[4].u_element.g_lut_1[6].u_mux/Y
+    differs loops g_cluster[2].u_cluster.u_carry.u_group_43_n/Y
+
+The first setup repair of the placement stage cloned that gate, the only
+clone of a logic gate in the run (place log)::
+
+    [INFO RSZ-0049] Cloned 1 instances.
+
+In ``4_1_gpl.odb`` all five loads still hang on ``carry_generate``, directly or
+behind the buffer ``place3705``. From ``4_place.odb`` on, and in ``final.v``,
+they hang on the clone instead::
+
+    sky130_fd_sc_hd__nand3_4 clone6025 (.A(net6029), .B(...g_mux[16].late_n[1]), .C(net3820), .Y(net6023));
+    lut_1[3], lut_1[5], lut_1[6] /S <- net6023
+    _04697_/A, u_group_43_n/A0 <- net3704 <- place3705 <- net5997 <- rebuffer5999 <- net6025 <- rebuffer6027 <- net6023
+
+The clone computes the same function, but the loop through element 4 no longer
+passes ``carry_generate``, the net with the same name in both designs at which
+the checks cut it. The five loads then read a fresh copy of the crossbar
+instead of the cut, so they differ. In the RTL check the inverter ``_04697_``
+has no counterpart and its load ``u_group_43`` is reported in its place.
+The checks behave as documented, so this is a fault of the flow.
+
+Every setup repair of the tile now runs with ``-skip_gate_cloning``
+(placement, clock tree and global route). Buffering and load splitting keep the
+loads behind the named net. The placement repair was run again on this run's
+``4_1_gpl.odb``, two threads, with and without the option:
+
+======================== ============================ ==============================
+Placement repair          As in R27                     Without gate cloning
+======================== ============================ ==============================
+Cloned gates              1 (clone6025)                 0
+First pass                391 resized, 92 buffers       381 resized, 92 buffers
+                                                        (1 to split loads)
+Second pass               338 resized, 64 buffers       363 resized, 70 buffers
+Setup WNS at ss           -1.025 ns                     -1.025 ns
+TNS at ss (start, end)    -64.2, -97.9 ns               -62.8, -97.8 ns
+Five loads driven from    clone6025                     ``split`` (buf_8) on
+                                                        ``carry_generate``
+======================== ============================ ==============================
+
+The run as in R27 reproduced the log's figures and the clone exactly. Neither
+check has been run again, since that needs a full build through routing.

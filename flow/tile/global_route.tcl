@@ -48,7 +48,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_design
-repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -max_utilization $max_repair_utilization
+repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -skip_gate_cloning \
+  -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $tile_hold_margin -max_utilization $max_repair_utilization
 report_slack "after repair"
 report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_1_setup_ss.txt

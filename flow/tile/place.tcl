@@ -43,12 +43,14 @@ estimate_parasitics -placement
 repair_design
 
 # Buffer removal stays off to keep the track port buffers from synthesis. A track port left on the
-# switch-box gate's own net fails the equivalence check.
-repair_timing -setup -setup_margin $setup_repair_margin -skip_buffer_removal -max_utilization $max_repair_utilization
+# switch-box gate's own net fails the equivalence check. Gate cloning stays off in every stage, since
+# a cloned fabric gate takes loads off the named net at which the equivalence check cuts a loop.
+repair_timing -setup -setup_margin $setup_repair_margin -skip_buffer_removal -skip_gate_cloning \
+  -max_utilization $max_repair_utilization
 
 # A second pass with the total slack in view recovers another 0.1 ns on the track-input paths.
 repair_timing -setup -setup_margin $setup_repair_margin_second -repair_tns 100 -skip_buffer_removal \
-  -max_utilization $max_repair_utilization
+  -skip_gate_cloning -max_utilization $max_repair_utilization
 
 # The timer's graph goes stale when the cut cells drive their nets again, so no timing command
 # follows in this session.
