@@ -190,12 +190,18 @@ signoff-early: $(B)/tile/4_1_gpl.odb $(B)/sector/1_synth.v
 
 # CI
 .PHONY: ci
-ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state ci-loop-cuts
+ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state ci-loop-cuts ci-loop-ring
 
 # The timer's own loop arcs are a tool item of sign-off, and this check stands in for it.
 .PHONY: ci-loop-cuts
 ci-loop-cuts: $(B)/tile/4_1_gpl.odb
 	ODB=$(B)/tile/4_1_gpl.odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl
+
+# The cause of that tool item on a ring of three cells. It passes while OpenSTA keeps its own loop
+# arc beside the disabled one, and fails once a release behaves otherwise.
+.PHONY: ci-loop-ring
+ci-loop-ring:
+	sta -no_init -exit scripts/sta_loop_ring.tcl
 
 # PICTURES
 # Layout pictures for the run records, from a DEF of each level's database: placement by default,

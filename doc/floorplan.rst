@@ -336,3 +336,14 @@ The tile constraints disable the A to X arc of every switch-box cut cell (``g_cu
 output and cluster carry into the switch box, so every combinational loop of the fabric passes one
 of them. The tile's timing views then have no arc from an input pin to an output pin, and the sector
 has no loop.
+
+OpenSTA 3.1.0 still breaks each such loop at a gate of its own choosing, and ``check_setup`` still
+reports the loop, whichever arc of the ring the constraints disable. ``scripts/sta_loop_ring.tcl``
+(``make ci-loop-ring``) shows this on a ring of a nand2, a cut buffer and an inverter, and fails once
+a release behaves otherwise. The flow therefore times and repairs the tile with the cut cells'
+outputs detached.
+
+Setup repair runs without gate cloning in every tile stage. A clone of a gate inside a loop takes
+loads off the gate's named net, while sign-off's equivalence check cuts each loop at a net that has
+the same name in both netlists. One such clone in R27's placement left five loop nets of cluster 2
+different from the synthesized netlist.

@@ -546,8 +546,11 @@ Scan time limit cut to 3 s                   FAIL, no result within the limit
 Scan-input proof on the placed tile with     FAIL, ``scan_in`` reaches
 ``scan_en`` left free (``HOLD_SCAN_EN=0``)   ``rdbk_own_data[2]_reg/SCD``, whose ``SCE`` is
                                              not held at 0
-Flat timing with the sector's SPEF read     FAIL, 882 drivers with loads have no
+Flat timing with the sector's SPEF read      FAIL, 882 drivers with loads have no
 again alone after the constraints            parasitics at ss
+Loop ring with the nand's B pin on ``start`` FAIL, disabled edges changed (no loop arc)
+Loop ring without the cut buffer             FAIL, disabled edges changed (``u_cut`` not
+                                             found)
 Missing netlist, database or SPEF            FAIL, the check could not run
 ============================================ =================================================
 
