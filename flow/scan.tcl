@@ -30,20 +30,51 @@ proc swap_scan_flops {flop_map scan_enable_net} {
 
 # STITCH
 # The flops of one chain are ordered by location, in horizontal bands that are walked in alternate
-# directions, so that each scan hop is short.
+# directions, so that each scan hop is short. The walk starts in the band farthest from the scan
+# output pin and ends beside it, so the chain's last flop drives a short wire to the pin.
 proc stitch_scan_chain {flops scan_in_net scan_out_net band_height} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  lassign [scan_pin_location $scan_out_net] pin_x pin_y
+  set pin_band [expr {int($pin_y / ($band_height * $dbu))}]
+
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr {int($y / ($band_height * $dbu))}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $key $inst]
+    lappend keyed [list [expr {abs($band - $pin_band)}] $band $x $inst]
   }
+
+  # The last band runs toward the pin, and each band before it in the other direction.
+  set bands [lsort -integer -unique [lmap entry $keyed {lindex $entry 1}]]
+  set order [lsort -integer -decreasing -index 0 [lmap band $bands {list [expr {abs($band - $pin_band)}] $band}]]
+  set mean_x 0.0
+  foreach entry $keyed {
+    set mean_x [expr {$mean_x + [lindex $entry 2]}]
+  }
+  set mean_x [expr {$mean_x / max(1, [llength $keyed])}]
+  set toward_low [expr {$pin_x < $mean_x}]
+  set direction [dict create]
+  set count [llength $order]
+  set rank 0
+  foreach entry $order {
+    set from_end [expr {$count - 1 - $rank}]
+    dict set direction [lindex $entry 1] [expr {($from_end % 2 == 0) == $toward_low ? -1 : 1}]
+    incr rank
+  }
+
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  set bands_walked [lmap entry $order {lindex $entry 1}]
+  foreach band $bands_walked {
+    set members {}
+    foreach entry $keyed {
+      if {[lindex $entry 1] == $band} {
+        lappend members [list [expr {[dict get $direction $band] * [lindex $entry 2]}] [lindex $entry 3]]
+      }
+    }
+    foreach member [lsort -integer -index 0 $members] {
+      lappend ordered [lindex $member 1]
+    }
   }
 
   set previous $scan_in_net
@@ -76,6 +107,15 @@ proc stitch_scan_chain {flops scan_in_net scan_out_net band_height} {
     $buffer setPlacementStatus PLACED
   }
   return $ordered
+}
+
+# Location of the port on a scan output net, in database units
+proc scan_pin_location {net} {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "scan output net [$net getName] has no port"
 }
 
 proc remove_unread_drivers {net} {

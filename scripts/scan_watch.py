@@ -111,9 +111,12 @@ def watch_list(level, tile_cells, sector_cells):
             raise CheckError(f"{len(plain)} sector flops without scan, for example {plain[0]}")
         if not own:
             raise CheckError("sector netlist holds no scan flops")
-        # Placement stitches the control's flops into four quarters: ceil(N/4) each, the last takes the rest.
-        quarter = math.ceil(len(own) / 4)
-        lengths = [len(flops)] * 4 + [quarter] * 3 + [len(own) - 3 * quarter]
+        # Placement ends each tile's chain in a tail of four sector flops and stitches the control's other
+        # flops into four quarters: ceil(N/4) each, the last takes the rest.
+        tail = 4
+        rest = len(own) - 4 * tail
+        quarter = math.ceil(rest / 4)
+        lengths = [len(flops) + tail] * 4 + [quarter] * 3 + [rest - 3 * quarter]
         srams = instances(sector_cells, SRAM)
         if len(srams) != 5:
             raise CheckError(f"sector netlist holds {len(srams)} SRAMs, not 5")

@@ -36,21 +36,60 @@ set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_pa
 global_placement {*}$global_placement_options(sector) -density $place_density(sector)
 
 # SCAN CHAINS
-# Chains 0 to 3 pass through the tiles. The sector control's flops form chains 4 to 7, one for each
-# quarter of them taken from west to east.
+# Chains 0 to 3 pass through the tiles and end in a tail of sector flops next to their scan_out
+# pins. A tile's scan output otherwise crosses up to two tiles' height to the south edge, which
+# missed the output budget in functional mode. The sector control's other flops form chains 4 to 7,
+# one for each quarter of them taken from west to east.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdfxtp_* [[$inst getMaster] getName]]} {
-    lappend flops [list [lindex [$inst getLocation] 0] $inst]
+    lappend flops $inst
   }
 }
-set flops [lsort -integer -index 0 $flops]
-set per_chain [expr {int(ceil([llength $flops] / 4.0))}]
+
+set tail_length 4
+for {set chain 0} {$chain < 4} {incr chain} {
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  lassign [scan_pin_location $port_net] pin_x pin_y
+  set by_distance {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+  }
+  set tail {}
+  foreach entry [lrange [lsort -integer -index 0 $by_distance] 0 [expr {$tail_length - 1}]] {
+    lappend tail [lindex $entry 1]
+  }
+  set rest {}
+  foreach inst $flops {
+    if {$inst ni $tail} {
+      lappend rest $inst
+    }
+  }
+  set flops $rest
+
+  # The port buffer takes the tail's last flop, and the tile's scan output feeds the first.
+  set tile_net ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tile_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set stitched [stitch_scan_chain $tail $tile_net $port_net $scan_band_height]
+  puts "scan chain $chain: tile chain and [llength $stitched] sector flops"
+}
+
+set located {}
+foreach inst $flops {
+  lappend located [list [lindex [$inst getLocation] 0] $inst]
+}
+set located [lsort -integer -index 0 $located]
+set per_chain [expr {int(ceil([llength $located] / 4.0))}]
 for {set chain 4} {$chain < 8} {incr chain} {
   set first [expr {($chain - 4) * $per_chain}]
   set members {}
-  foreach entry [lrange $flops $first [expr {$first + $per_chain - 1}]] {
+  foreach entry [lrange $located $first [expr {$first + $per_chain - 1}]] {
     lappend members [lindex $entry 1]
   }
   set stitched [stitch_scan_chain $members [[$block findBTerm "scan_in\[$chain\]"] getNet] [[$block findBTerm "scan_out\[$chain\]"] getNet] $scan_band_height]
