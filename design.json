@@ -2,6 +2,7 @@
   "top": "sector",
   "files": [
     "rtl/common/voted_register.sv",
+    "rtl/tile/fabric_pattern_pkg.sv",
     "rtl/tile/carry_lookahead.sv",
     "rtl/tile/clock_gate.sv",
     "rtl/tile/cluster.sv",

@@ -90,7 +90,37 @@ A cluster holds eight LEs (k = 0 to 7), an input crossbar and one clock gate.
 * The clock gate is ``sky130_fd_sc_hd__sdlclkp`` behind a wrapper. Its enable
   is ``cg_enable | ~run`` and its scan enable is ``scan_en``.
 
-Crossbar select s of multiplexer m in cluster c:
+Tracks are numbered 0 to 95 as 24e + t, where t is the index on the edge and e
+is 0 for north, 1 east, 2 south and 3 west. An incoming track is ``trk_X_i[t]``
+and an outgoing track is the tile's own ``trk_X_o[t]``, so clusters of one tile
+reach each other without leaving the tile.
+
+Home edges
+~~~~~~~~~~
+
+Each cluster has a set of home edges, the pin groups that it sits beside. The
+N and S track pins lie at the west end of their edges (the S-N pin band), so
+three of the four pin groups are on the west side of the tile. The last two
+clusters serve the east pins. The other C - 2 clusters form a chain along the
+west side, from the S end of the band over the W pins to the N end. Chain
+cluster c (c = 0 to C - 3) takes the groups g with
+floor(2c / (C - 3)) <= g <= ceil(2c / (C - 3)), where group 0 is S, 1 is W and
+2 is N.
+
+======= ============ ====================================================
+Cluster Home edges   Place in the tile
+======= ============ ====================================================
+0       S            beside the S end of the band
+1       S, W         between the band's S end and the W pins
+2       W, N         between the W pins and the band's N end
+3       N            beside the N end of the band
+4, 5    E            beside the E pins
+======= ============ ====================================================
+
+The table holds for C = 6. Let T(E, n) be track n mod 24|E| of the tracks
+of the edges in the set E, counted in edge order (north, east, south, west)
+and by index within an edge. With H the home edges of cluster c and ~H the
+other edges, crossbar select s of multiplexer m in cluster c is:
 
 ============ =================================================================
 s            Source
@@ -98,14 +128,14 @@ s            Source
 0            constant 0
 1            constant 1
 2 to 9       ``q`` of LE 8c + (s - 2), the cluster's own registers
-10 to 20     incoming track (7m + 9(s - 10) + 13c) mod 96
-21 to 31     outgoing track (5m + 9(s - 21) + 13c + 4) mod 96
+10 to 19     incoming track T(H, 7m + 5(s - 10) + 11c)
+20           incoming track T(~H, 7m + 3c), one of another edge
+21 to 31     outgoing track T(H, 5m + 7(s - 21) + 3c + 4)
 ============ =================================================================
 
-Tracks are numbered 0 to 95 as 24e + t, where t is the index on the edge and e
-is 0 for north, 1 east, 2 south and 3 west. An incoming track is ``trk_X_i[t]``
-and an outgoing track is the tile's own ``trk_X_o[t]``, so clusters of one tile
-reach each other without leaving the tile.
+Every incoming track feeds the crossbars of the clusters whose home holds its
+edge, so it reaches a crossbar without a turn in the switch box. Select 20
+gives every crossbar some tracks of every edge.
 
 Switch box
 ~~~~~~~~~~
@@ -119,12 +149,15 @@ s            Source
 0            constant 0
 1 to 3       the incoming track of index t on the other three edges, in the
              order north, east, south, west with edge e left out
-4 to 15      pool signal (11x + 23(s - 4)) mod P
+4 to 11      ``q`` of LE (5x + 7(s - 4)) mod L, registers of the whole tile
+12 to 15     local signal (5t + 7(s - 12) + e) mod 9K of edge e
 ============ =================================================================
 
-The pool has P = 2L + C signals: ``q`` of LE i at i, ``o`` of LE i at L + i,
-and the carry-out of cluster c at 2L + c (P = 102 at six clusters). The
-output pin is ``trk_X_o[t] = mux & run & ~scan_en``. It is low while the tile
+The local signals of edge e belong to the K clusters whose home holds e (K = 2
+at six clusters). Local signal 9r + k is ``o`` of LE k of the r-th such
+cluster (in cluster order) for k < 8, and its carry-out for k = 8. So every
+cluster's registers reach every edge, while a combinational output or a carry
+leaves only through the edges beside its cluster. The output pin is ``trk_X_o[t] = mux & run & ~scan_en``. It is low while the tile
 does not run, in tile reset, and during scan shift whatever the run register
 holds. Each pin is driven through its own ``sky130_fd_sc_hd__buf_4``
 (``g_port[x].u_buffer``), while the crossbars read the gate's output ahead of
@@ -162,10 +195,16 @@ B + 128 + 5m ... +4  crossbar select m      m = 0 to 32
 B + 293 + 2k         ``arith`` of LE k
 B + 294 + 2k         ``dsel`` of LE k
 B + 309              ``cg_enable``
-B + 310 + 4n ... +3  switch-box select      output x = nC + c, for every
-                                            x < 96 with x mod C = c
-384C + i             ``init`` of LE i       tile frame, i = 0 to L - 1
+B + 310 + 4n ... +3  switch-box select      see below, n = 0 to 11
+B + 374 + k          ``init`` of LE 8c + k
+384C + 4t ... +3     switch-box select      of W output t, tile frame
 ==================== ====================== ==================================
+
+Each switch-box select sits in latches beside the multiplexer that it drives.
+The select of W output t fills bits 4t to 4t + 3 of the tile frame. For an
+output on edge e of N, E or S, let K be the clusters whose home holds e, in
+cluster order (two at six clusters). Output t of edge e has its select in
+cluster K[t mod |K|] at n = floor(t / |K|).
 
 All other bits are unused. The bitstream must write them as 0, since a 1 there
 reads back as 0 and fails the frame's check. At six clusters 2,292 of the

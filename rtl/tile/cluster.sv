@@ -1,6 +1,7 @@
 // Cluster of eight logic elements with its crossbar and clock gate.
 module cluster #(
-  parameter int INDEX = 0               // cluster number
+  parameter int INDEX = 0,              // cluster number
+  parameter int CLUSTERS = 6
 ) (
   input  logic         clk,
   input  logic         scan_en,
@@ -33,7 +34,8 @@ module cluster #(
   logic        carry_in;
 
   crossbar #(
-    .INDEX(INDEX)
+    .INDEX   (INDEX),
+    .CLUSTERS(CLUSTERS)
   ) u_crossbar (
     .select   (select),
     .q        (q),

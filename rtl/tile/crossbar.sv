@@ -1,6 +1,9 @@
 // Input crossbar of one cluster, built as decoded AND-OR multiplexers.
-module crossbar #(
-  parameter int INDEX = 0               // cluster number
+module crossbar
+  import fabric_pattern_pkg::*;
+#(
+  parameter int INDEX = 0,              // cluster number
+  parameter int CLUSTERS = 6
 ) (
   input  logic [164:0] select,          // 5 bits per multiplexer
   input  logic [7:0]   q,
@@ -25,11 +28,11 @@ module crossbar #(
     end
 
     for (genvar s = 10; s < 21; s++) begin : g_incoming
-      assign source[s] = track_in[(7 * m + 9 * (s - 10) + 13 * INDEX) % 96];
+      assign source[s] = track_in[incoming_track(INDEX, m, s, CLUSTERS)];
     end
 
     for (genvar s = 21; s < 32; s++) begin : g_outgoing
-      assign source[s] = track_out[(5 * m + 9 * (s - 21) + 13 * INDEX + 4) % 96];
+      assign source[s] = track_out[outgoing_track(INDEX, m, s, CLUSTERS)];
     end
 
     // SELECT DECODE

@@ -1,5 +1,7 @@
 // Switch box driving the 96 outgoing tracks, with the cells that cut the fabric's loops.
-module switch_box #(
+module switch_box
+  import fabric_pattern_pkg::*;
+#(
   parameter int CLUSTERS = 6,
   parameter int ELEMENTS = 8 * CLUSTERS
 ) (
@@ -69,7 +71,7 @@ module switch_box #(
     end
 
     for (genvar s = 4; s < 16; s++) begin : g_pool
-      assign source[s] = pool[(11 * x + 23 * (s - 4)) % POOL];
+      assign source[s] = pool[pool_index(x, s, CLUSTERS)];
     end
 
     // SELECT DECODE

@@ -1,5 +1,7 @@
 // Logic tile of the fabric sector, hardened once and placed four times.
-module tile #(
+module tile
+  import fabric_pattern_pkg::*;
+#(
   parameter int CLUSTERS = 6
 ) (
   input  logic        clk,
@@ -48,33 +50,29 @@ module tile #(
   localparam int ELEMENTS = 8 * CLUSTERS;
   localparam int FRAMES = 3 * CLUSTERS + 1;
   localparam int CONFIG_BITS = 128 * FRAMES;
-  localparam int TRACKS = 96;
 
   // CONFIGURATION BIT MAP
-  localparam int CLUSTER_BITS = 384;   // three frames per cluster
+  // cluster fields at CLUSTER_BITS * c, switch-box selects and initial values as placed by the pattern
   localparam int LUT_BASE = 0;
   localparam int SELECT_BASE = 128;
   localparam int MODE_BASE = 293;
   localparam int CG_ENABLE_BIT = 309;
-  localparam int ROUTE_BASE = 310;
-  localparam int INIT_BASE = CLUSTER_BITS * CLUSTERS;
 
-  // switch-box outputs x with x mod CLUSTERS = c
-  function automatic int routes(int c);
-    return (TRACKS - 1 - c) / CLUSTERS + 1;
-  endfunction
-
-  // The cluster fields are packed from bit 0 up, so a cluster uses every bit below the end of its route selects.
   function automatic logic [CONFIG_BITS-1:0] used_bits();
     logic [CONFIG_BITS-1:0] used;
     used = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
-      for (int b = 0; b < ROUTE_BASE + 4 * routes(c); b++) begin
+      for (int b = 0; b < ROUTE_BASE; b++) begin
         used[CLUSTER_BITS*c + b] = 1'b1;
       end
+      for (int k = 0; k < 8; k++) begin
+        used[CLUSTER_BITS*c + INIT_BASE + k] = 1'b1;
+      end
     end
-    for (int i = 0; i < ELEMENTS; i++) begin
-      used[INIT_BASE + i] = 1'b1;
+    for (int x = 0; x < TRACKS; x++) begin
+      for (int b = 0; b < 4; b++) begin
+        used[route_bit(x, CLUSTERS) + b] = 1'b1;
+      end
     end
     return used;
   endfunction
@@ -180,7 +178,8 @@ module tile #(
     localparam int BASE = CLUSTER_BITS * c;
 
     cluster #(
-      .INDEX(c)
+      .INDEX   (c),
+      .CLUSTERS(CLUSTERS)
     ) u_cluster (
       .clk      (clk),
       .scan_en  (scan_en),
@@ -189,7 +188,7 @@ module tile #(
       .select   (config_bits[BASE + SELECT_BASE +: 165]),
       .mode     (config_bits[BASE + MODE_BASE +: 16]),
       .cg_enable(config_bits[BASE + CG_ENABLE_BIT]),
-      .init     (config_bits[INIT_BASE + 8*c +: 8]),
+      .init     (config_bits[BASE + INIT_BASE +: 8]),
       .track_in (track_in),
       .track_out(track_out),
       .q        (q[8*c +: 8]),
@@ -199,11 +198,10 @@ module tile #(
   end
 
   // SWITCH BOX
-  // the select of output x sits in cluster x mod CLUSTERS
   logic [4*TRACKS-1:0] route_select;
 
   for (genvar x = 0; x < TRACKS; x++) begin : g_route
-    assign route_select[4*x +: 4] = config_bits[CLUSTER_BITS * (x % CLUSTERS) + ROUTE_BASE + 4 * (x / CLUSTERS) +: 4];
+    assign route_select[4*x +: 4] = config_bits[route_bit(x, CLUSTERS) +: 4];
   end
 
   switch_box #(
