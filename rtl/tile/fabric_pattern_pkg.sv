@@ -4,8 +4,8 @@ package fabric_pattern_pkg;
   localparam int TRACKS = 96;
   localparam int WEST = 3;
   localparam int CLUSTER_BITS = 384;
-  localparam int ROUTE_BASE = 310;
-  localparam int INIT_BASE = 374;
+  localparam int INIT_BASE = 310;
+  localparam int ROUTE_BASE = 320;        // word 2 of the cluster's last frame
 
   // HOME EDGES
   // The last two clusters serve the east pins. The others form a chain along the west side, from the
@@ -58,16 +58,8 @@ package fabric_pattern_pkg;
   endfunction
 
   // CROSSBAR
-  // Selects 10 to 19 take incoming tracks of the home edges. Select 20 takes one track of another
-  // edge, so every crossbar sees every edge.
   function automatic int incoming_track(int cluster, int mux, int select, int clusters);
-    logic [3:0] edges;
-
-    edges = home_edges(cluster, clusters);
-    if (select == 20) begin
-      return edge_track(~edges, 7 * mux + 3 * cluster);
-    end
-    return edge_track(edges, 7 * mux + 5 * (select - 10) + 11 * cluster);
+    return edge_track(home_edges(cluster, clusters), 7 * mux + 5 * (select - 10) + 11 * cluster);
   endfunction
 
   function automatic int outgoing_track(int cluster, int mux, int select, int clusters);
@@ -95,7 +87,7 @@ package fabric_pattern_pkg;
       edges = home_edges(c, clusters);
       local_count = local_count + (edges[edge_index] ? 9 : 0);
     end
-    position = (5 * (output_track % 24) + 7 * (select - 12) + edge_index) % local_count;
+    position = (11 * (output_track % 24) + 7 * (select - 12) + edge_index) % local_count;
     holder = -1;
     for (int c = 0; c < clusters; c++) begin
       edges = home_edges(c, clusters);

@@ -62,7 +62,7 @@ module tile
     logic [CONFIG_BITS-1:0] used;
     used = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
-      for (int b = 0; b < ROUTE_BASE; b++) begin
+      for (int b = 0; b < INIT_BASE; b++) begin
         used[CLUSTER_BITS*c + b] = 1'b1;
       end
       for (int k = 0; k < 8; k++) begin
