@@ -41,6 +41,15 @@ set_disable_timing -from A -to X [get_cells {u_switch_box.g_cut_out[*].u_cut}]
 # Cluster carry outputs: the carry chain routed back to a carry input through the tracks.
 set_disable_timing -from A -to X [get_cells {u_switch_box.g_cut_carry[*].u_cut}]
 
+# CONFIGURATION WRITE-THROUGH
+# A configuration latch is transparent while its word is written, so a write while the tile runs
+# reaches the fabric in the same cycle. The specification gives the fabric two cycles to see a
+# rewritten latch (Configuration store), so paths from the latches take two cycles. The bench case
+# config_rewrite checks the outputs against the model only from the second cycle on.
+set config_latches [get_cells -hierarchical *u_latch]
+set_multicycle_path -setup 2 -from $config_latches
+set_multicycle_path -hold 1 -from $config_latches
+
 # PORT BUDGETS
 # The budgets hold in all four tile positions. Each is the part of the period spent outside the tile,
 # counted from the mean clock arrival at the tile's registers.

@@ -186,3 +186,125 @@ was fixed in the specification before the RTL was written.
        the run register holds.
      - Bench ``fabric`` (``scan_en`` high while running); scan shift
        simulation with random latch contents in the first full pass.
+
+Review of the connection patterns
+---------------------------------
+
+The first full pass left the tile at 36.5% utilization against 48% and its
+track-input path 2.6 ns short at ss (R12, R27), because every track reached all
+six crossbars and every switch-box output drew from clusters across the tile.
+The first proposal for shorter connections, plain locality by edge, was
+reviewed against the requirements and the plan (DR-19 to DR-23). The variant
+that was built (home edges, R30) was then reviewed afresh by a reader who had
+only the requirements and the changed sections of the specification
+(DR-24 to DR-29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-19
+     - high
+     - With crossbars fed only by their own edges, ``trk_e_i[5]`` reaches a
+       west-middle cluster only by a turn through the W switch-box output (a
+       cut cell, four multiplexer gates, about 600 um), which is untimed and
+       also takes ``trk_w_o[5]``.
+     - Every incoming track feeds the crossbars of the clusters whose home
+       holds its edge. A track of another edge in every crossbar (select 20)
+       was tried and cost 7% of routing usage and four times the overflow
+       (R30), so the home edges keep all eleven track selects.
+     - Model rule (every incoming track feeds a crossbar directly); bench
+       ``dense`` and ``fabric``.
+   * - DR-20
+     - high
+     - With switch-box pools local to an edge, a one-edge cluster's registers
+       cannot reach the other edges, and 7 of 15 cluster pairs share no edge,
+       so a 16-bit counter over such a pair cannot be placed inside the tile.
+     - Selects 4 to 11 of every switch-box output take registers of the whole
+       tile. Every ordered cluster pair keeps a link through the tile's own
+       outgoing tracks.
+     - Model rules (registers reach every edge, every ordered pair linked);
+       DR-1 counter in ``fabric``.
+   * - DR-21
+     - high
+     - The N and S track pins all sit in the first 22 um of their edges, so
+       clusters beside the N or S edge still put the critical track net
+       (``trk_s_i[14]``) across about 600 um with 15 to 30 loads.
+     - Tracks are assigned by pin group: the band's S tracks feed the cluster
+       at the band's S end, its N tracks the cluster at its N end.
+     - Global-route trials at the 48% outline with placed timing at ss (R30).
+   * - DR-22
+     - high
+     - R12 at the 48% core needed about 20% less wire, and locality alone
+       plausibly removes about half of that; fenced regions made the wire
+       longer.
+     - Each variant was judged at global route before it landed (R30). The
+       even split of clusters between the west and east sides removed the
+       crowding that pushed the switch box into the far corner, so fewer
+       track inputs per multiplexer were not needed.
+     - R30: usage and overflow of four variants.
+   * - DR-23
+     - medium
+     - Switch-box selects of output x lived in cluster x mod 6 and the tile
+       frame's initial values of 32 elements shared one word, so 224 of 384
+       select bits and the initial-value gates crossed the tile (11 latch gates
+       at 430 ps slew).
+     - Selects sit in the cluster that holds their edge, or in a tile-frame
+       word of that edge, and each cluster's initial values sit in its own
+       frame (bit map change).
+     - Clock slew of the latch gates in the tile's sign-off run; model and
+       bench on the new bit map.
+   * - DR-24
+     - medium
+     - At nine clusters the local pool index (5t + 7(s - 12) + e) mod 45 can
+       only be 0, 2, 3 or 4 mod 5 on the W edge, so ``o`` of LE 27 and the
+       carry-out of cluster 3 reach no switch-box output.
+     - The index steps by 11t, which reaches every local signal at six to ten
+       clusters.
+     - Model rule (every ``o`` and carry-out leaves the tile) at every
+       accepted cluster count.
+   * - DR-25
+     - medium
+     - The specification did not say when the write data register loads, so a
+       design that loads it with the strobe writes word w + 1 into word w's
+       latches on back-to-back writes.
+     - The register loads on the edge that opens the word's gate and holds
+       until the tile's next write (Configuration store).
+     - Bench ``workload`` and ``frame_bus`` load every frame as back-to-back
+       words and read them back.
+   * - DR-26
+     - medium
+     - The specification did not say whether a crossbar reads a track before
+       or after its cut cell. After the cut every path from a track pin
+       through a crossbar would be untimed.
+     - Crossbars read the track at the pin, ahead of the cut cell.
+     - ``scripts/check_loop_cuts.tcl``; the tile's setup paths from
+       ``trk_*_i`` in every run record.
+   * - DR-27
+     - low
+     - Word 1 of a cluster's last frame mixed switch-box selects with cluster
+       fields, and two selects spanned two words, so one gated clock served
+       both the cluster and the switch box.
+     - Initial values move to B + 310 and the selects to B + 320 + 4n, so
+       words 2 and 3 of that frame hold selects alone and none spans two
+       words.
+     - Bit-map test in the model; clock slew of the latch gates.
+   * - DR-28
+     - low
+     - A tile-frame word without a used bit would still get a gate that
+       clocks no latch.
+     - A word without a used bit has neither gate nor latch (Configuration
+       store).
+     - Synthesized netlist of R30's last variant: 72 word gates for the 72 words
+       with used bits.
+   * - DR-29
+     - low
+     - L, F and the holder lists were used without definition, and K was both
+       a count and a list.
+     - L = 8C, F = 3C + 1, K_e and J_e are defined where they are used.
+     - None needed.

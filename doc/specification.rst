@@ -100,27 +100,28 @@ Home edges
 
 Each cluster has a set of home edges, the pin groups that it sits beside. The
 N and S track pins lie at the west end of their edges (the S-N pin band), so
-three of the four pin groups are on the west side of the tile. The last two
-clusters serve the east pins. The other C - 2 clusters form a chain along the
-west side, from the S end of the band over the W pins to the N end. Chain
-cluster c (c = 0 to C - 3) takes the groups g with
-floor(2c / (C - 3)) <= g <= ceil(2c / (C - 3)), where group 0 is S, 1 is W and
-2 is N.
+three of the four pin groups are on the west side of the tile. The last
+floor(C/2) clusters serve the east pins. The other n = C - floor(C/2)
+clusters form a chain along the west side, from the S end of the band over the
+W pins to its N end. Chain cluster c takes the groups g with
+floor(2c / (n - 1)) <= g <= ceil(2c / (n - 1)), where group 0 is S, 1 is W
+and 2 is N. Splitting the clusters evenly between the two sides keeps the
+west side, which also holds three quarters of the switch box and the
+configuration port, from crowding the east.
 
 ======= ============ ====================================================
 Cluster Home edges   Place in the tile
 ======= ============ ====================================================
 0       S            beside the S end of the band
-1       S, W         between the band's S end and the W pins
-2       W, N         between the W pins and the band's N end
-3       N            beside the N end of the band
-4, 5    E            beside the E pins
+1       W            beside the W pins
+2       N            beside the N end of the band
+3 to 5  E            beside the E pins
 ======= ============ ====================================================
 
 The table holds for C = 6. Let T(E, n) be track n mod 24|E| of the tracks
 of the edges in the set E, counted in edge order (north, east, south, west)
-and by index within an edge. With H the home edges of cluster c and ~H the
-other edges, crossbar select s of multiplexer m in cluster c is:
+and by index within an edge. With H the home edges of cluster c, crossbar
+select s of multiplexer m in cluster c is:
 
 ============ =================================================================
 s            Source
@@ -128,14 +129,13 @@ s            Source
 0            constant 0
 1            constant 1
 2 to 9       ``q`` of LE 8c + (s - 2), the cluster's own registers
-10 to 19     incoming track T(H, 7m + 5(s - 10) + 11c)
-20           incoming track T(~H, 7m + 3c), one of another edge
+10 to 20     incoming track T(H, 7m + 5(s - 10) + 11c)
 21 to 31     outgoing track T(H, 5m + 7(s - 21) + 3c + 4)
 ============ =================================================================
 
 Every incoming track feeds the crossbars of the clusters whose home holds its
-edge, so it reaches a crossbar without a turn in the switch box. Select 20
-gives every crossbar some tracks of every edge.
+edge, so it reaches a crossbar without a turn in the switch box. The crossbars
+read the track at the pin, ahead of its cut cell in the switch box.
 
 Switch box
 ~~~~~~~~~~
@@ -150,16 +150,20 @@ s            Source
 1 to 3       the incoming track of index t on the other three edges, in the
              order north, east, south, west with edge e left out
 4 to 11      ``q`` of LE (5x + 7(s - 4)) mod L, registers of the whole tile
-12 to 15     local signal (5t + 7(s - 12) + e) mod 9K of edge e
+12 to 15     local signal (11t + 7(s - 12) + e) mod 9|K_e| of edge e
 ============ =================================================================
 
-The local signals of edge e belong to the K clusters whose home holds e (K = 2
-at six clusters). Local signal 9r + k is ``o`` of LE k of the r-th such
-cluster (in cluster order) for k < 8, and its carry-out for k = 8. So every
-cluster's registers reach every edge, while a combinational output or a carry
-leaves only through the edges beside its cluster. The output pin is ``trk_X_o[t] = mux & run & ~scan_en``. It is low while the tile
-does not run, in tile reset, and during scan shift whatever the run register
-holds. Each pin is driven through its own ``sky130_fd_sc_hd__buf_4``
+L = 8C is the number of LEs. K_e is the list of clusters whose home holds edge
+e, in cluster order (one cluster for S, W and N and three for E at C = 6),
+and the local signals of edge e
+belong to these clusters. Local signal 9r + k is ``o`` of LE 8K_e[r] + k for
+k < 8, and the carry-out of cluster K_e[r] for k = 8. So every cluster's
+registers reach every edge, while a combinational output or a carry leaves
+only through the edges beside its cluster.
+
+The output pin is ``trk_X_o[t] = mux & run & ~scan_en``. It is low while the
+tile does not run, in tile reset, and during scan shift whatever the run
+register holds. Each pin is driven through its own ``sky130_fd_sc_hd__buf_4``
 (``g_port[x].u_buffer``), while the crossbars read the gate's output ahead of
 it. The buffer keeps the pin off the loop net that the gate drives, so the
 netlist keeps the same loop cut points through placement and repair.
@@ -173,12 +177,24 @@ the switch box). These cells are where timing cuts the fabric's loops. A
 Configuration store
 ~~~~~~~~~~~~~~~~~~~
 
-The store holds F frames of four words. Each word has one
-``sky130_fd_sc_hd__dlclkp`` gate and its used bits are
-``sky130_fd_sc_hd__dlxtp`` latches, both behind a wrapper. The gate enable is
-the decoded write strobe AND NOT ``scan_en``. The write data register holds the
-word across the latch's closing edge. Unused bits have no latch and read back
-as 0.
+The store holds F = 3C + 1 frames of four words. Each word with a used bit
+has one ``sky130_fd_sc_hd__dlclkp`` gate, and its used bits are
+``sky130_fd_sc_hd__dlxtp`` latches, both behind a wrapper. A word without a
+used bit has neither gate nor latch. Unused bits read back as 0.
+
+A write beat at the tile pins in cycle 0 is registered at the end of cycle 0.
+The gate samples the decoded strobe AND NOT ``scan_en`` while the clock is low
+in cycle 1 and opens the word's latches in the high phase of cycle 2. The
+write data register loads the word on the rising edge that starts cycle 2,
+only for a write to this tile, and holds it until the next such write, so the
+latches close on a stable word.
+
+A latch changes value while its tile runs only when its frame is written
+again: a scrub repair writes the golden word back, which changes only bits that
+an upset had flipped, and the latch-only command can plant an upset. The
+fabric sees the new value from the end of cycle 3 on. At the end of cycle 2,
+while the latch is open, a register or track output fed by it may take either
+value. Timing therefore gives every path from a latch two cycles.
 
 Configuration bit map
 ~~~~~~~~~~~~~~~~~~~~~
@@ -195,16 +211,19 @@ B + 128 + 5m ... +4  crossbar select m      m = 0 to 32
 B + 293 + 2k         ``arith`` of LE k
 B + 294 + 2k         ``dsel`` of LE k
 B + 309              ``cg_enable``
-B + 310 + 4n ... +3  switch-box select      see below, n = 0 to 11
-B + 374 + k          ``init`` of LE 8c + k
-384C + 4t ... +3     switch-box select      of W output t, tile frame
+B + 310 + k          ``init`` of LE 8c + k
+B + 320 + 4n ... +3  switch-box select      see below, n = 0 to 15
+384C + 32e + ...     switch-box select      of outputs beyond 16 per edge
 ==================== ====================== ==================================
 
 Each switch-box select sits in latches beside the multiplexer that it drives.
-The select of W output t fills bits 4t to 4t + 3 of the tile frame. For an
-output on edge e of N, E or S, let K be the clusters whose home holds e, in
-cluster order (two at six clusters). Output t of edge e has its select in
-cluster K[t mod |K|] at n = floor(t / |K|).
+A cluster holds the selects of one edge, the first of its home edges in the
+order S, W, N (E for an east cluster). Let J_e be the list of clusters that
+hold edge e, in cluster order. Output t of edge e has its select in cluster
+J_e[t mod |J_e|] at n = floor(t / |J_e|) while n < 16, and otherwise at bits
+32e + 4(t - 16) to 32e + 4(t - 16) + 3 of the tile frame. At six clusters the
+S, W and N edges each have one holder, so their outputs 16 to 23 fill words 2,
+3 and 0 of the tile frame, and word 1 has no gate.
 
 All other bits are unused. The bitstream must write them as 0, since a 1 there
 reads back as 0 and fails the frame's check. At six clusters 2,292 of the

@@ -108,6 +108,15 @@ check_annotation
 set ::clock_tree_built 1
 set sta_crpr_enabled 1
 read_sdc $root_dir/constraints/sector.sdc
+
+# The tiles' configuration latches take two cycles to reach the fabric, as in the tile's own
+# constraints. The sector's constraints see the tiles as views and cannot name them.
+set config_latches [get_cells -hierarchical *u_latch]
+if {![llength $config_latches]} {
+  give_up "no configuration latch found in the tile netlists"
+}
+set_multicycle_path -setup 2 -from $config_latches
+set_multicycle_path -hold 1 -from $config_latches
 read_parasitics {sector tile}
 check_annotation
 

@@ -83,7 +83,9 @@ if {$::env(VIEW) eq "abstract"} {
   close $output
 
   # With the cut cells detached the view has no arc from a track input to a track output, and the
-  # timer cuts no real path to build it.
+  # timer cuts no real path to build it. The view cannot carry the two-cycle paths from the
+  # configuration latches, so their arcs are left out here and flat timing checks them.
+  set_disable_timing [get_cells -hierarchical *u_latch]
   write_timing_model -library_name tile_$corner_name($corner) -cell_name tile \
     $views_dir/tile_$corner_name($corner).lib
 }

@@ -2,36 +2,46 @@
 package fabric_pattern_pkg;
 
   localparam int TRACKS = 96;
-  localparam int WEST = 3;
   localparam int CLUSTER_BITS = 384;
   localparam int INIT_BASE = 310;
   localparam int ROUTE_BASE = 320;        // word 2 of the cluster's last frame
 
   // HOME EDGES
-  // The last two clusters serve the east pins. The others form a chain along the west side, from the
-  // south end of the S-N pin band over the west pins to its north end, and each takes the pin groups
-  // nearest its place in the chain.
+  // Three of the four pin groups lie on the west side: the S and N ends of the S-N pin band and the W
+  // pins. The last C/2 clusters serve the east pins. The others form a chain along the west side,
+  // from the band's S end over the W pins to its N end, and each takes the pin groups nearest its
+  // place in the chain.
+  function automatic int chain_length(int clusters);
+    return clusters - clusters / 2;
+  endfunction
+
+  function automatic int chain_group(int cluster, int clusters, int rounding);
+    return (2 * cluster + rounding * (chain_length(clusters) - 2)) / (chain_length(clusters) - 1);
+  endfunction
+
+  function automatic logic [3:0] group_edges(int group);
+    return group == 0 ? 4'b0100 : group == 1 ? 4'b1000 : 4'b0001;
+  endfunction
+
   function automatic logic [3:0] home_edges(int cluster, int clusters);
     logic [3:0] edges;
-    int chain;
-    int lower;
-    int upper;
-    logic [3:0] group_edge [3];
 
-    group_edge[0] = 4'b0100;
-    group_edge[1] = 4'b1000;
-    group_edge[2] = 4'b0001;
-    chain = clusters - 2;
-    if (cluster >= chain) begin
+    if (cluster >= chain_length(clusters)) begin
       return 4'b0010;
     end
-    lower = (2 * cluster) / (chain - 1);
-    upper = (2 * cluster + chain - 2) / (chain - 1);
     edges = '0;
-    for (int g = lower; g <= upper; g++) begin
-      edges = edges | group_edge[g];
+    for (int g = chain_group(cluster, clusters, 0); g <= chain_group(cluster, clusters, 1); g++) begin
+      edges = edges | group_edges(g);
     end
     return edges;
+  endfunction
+
+  // the one edge whose switch-box selects a cluster holds: its first home group
+  function automatic logic [3:0] select_edge(int cluster, int clusters);
+    if (cluster >= chain_length(clusters)) begin
+      return 4'b0010;
+    end
+    return group_edges(chain_group(cluster, clusters, 0));
   endfunction
 
   // track n, counted in edge order over the edges of a mask and wrapped
@@ -106,33 +116,36 @@ package fabric_pattern_pkg;
   endfunction
 
   // SELECT LOCATION
-  // A switch-box select sits in a cluster whose home holds the output's edge, and the west outputs'
-  // selects fill the tile frame, so each latch word stays beside the multiplexers that it drives.
+  // A switch-box select sits in latches beside the multiplexer that it drives: in a cluster that
+  // holds the output's edge, sixteen selects at most, and the rest of an edge in its own word of the
+  // tile frame.
   function automatic int route_bit(int output_track, int clusters);
     int edge_index;
     int index;
     int holders;
     int rank;
+    int slot;
     int location;
     logic [3:0] edges;
 
     edge_index = output_track / 24;
     index = output_track % 24;
-    if (edge_index == WEST) begin
-      return CLUSTER_BITS * clusters + 4 * index;
-    end
     holders = 0;
     for (int c = 0; c < clusters; c++) begin
-      edges = home_edges(c, clusters);
+      edges = select_edge(c, clusters);
       holders = holders + (edges[edge_index] ? 1 : 0);
+    end
+    slot = index / holders;
+    if (slot >= 16) begin
+      return CLUSTER_BITS * clusters + 32 * edge_index + 4 * (index - 16);
     end
     rank = index % holders;
     location = 0;
     for (int c = 0; c < clusters; c++) begin
-      edges = home_edges(c, clusters);
+      edges = select_edge(c, clusters);
       if (edges[edge_index]) begin
         if (rank == 0) begin
-          location = CLUSTER_BITS * c + ROUTE_BASE + 4 * (index / holders);
+          location = CLUSTER_BITS * c + ROUTE_BASE + 4 * slot;
         end
         rank = rank - 1;
       end
