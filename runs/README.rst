@@ -25,6 +25,7 @@ R26 sector detailed route -4.31    -125.9   +0.021    0        0     1546.5 x 29
 R27 tile   sign-off       -2.58    -201.4   +0.067    33       0     748.0 x 748.0 um   ``r27_tile_route_views.rst``
 R28 sector sign-off       -1.86    -142.6   +0.017    0        0     1546.5 x 2940.3 um ``r28_sector_routed_views.rst``
 R29 tile   ECO            --       --       --        --       --    748.0 x 748.0 um   ``r29_tile_eco.rst``
+R30 tile   global route   -0.68    -28.3    +0.104    0        --    636.6 x 636.5 um   ``r30_tile_patterns.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
