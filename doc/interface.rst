@@ -191,15 +191,43 @@ Bits      Field
 ========= ====================================================================
 
 A read of LOG returns the oldest entry and removes it. An empty log reads 0.
-A push to a full log is lost and increments CNT_DROPPED.
+A push to a full log is lost and increments CNT_DROPPED. The sweep makes its
+entries for a frame after judging it, so the entries of frame F - 1 carry the
+count that this judgement completed.
 
 Latch readback
 ~~~~~~~~~~~~~~
 
-A write to RDBK_ADDR sets STATUS[4]. The read is issued on the tile's lane in
-the next frame slot, which the sweep then leaves out, and RDBK_DATA holds the
-word and STATUS[4] clears at most 16 cycles after the write. A write while
-STATUS[4] is set is ignored.
+A write to RDBK_ADDR sets STATUS[4]. The read is issued on the tile's column
+lane at the start of a frame slot. Slots are four cycles long and start in
+cycles R, R + 4, R + 8 and so on, where R is the first cycle after reset ends
+(the first cycle with ``rst_n`` high). The loader keeps the lane for each of
+its beats, so with the write's data phase in cycle 0 the read is issued at the
+first slot start S (S >= 1) for which no taken word or latch-only beat for a
+tile of the same column was at the south pins in cycle S - 2. The sweep leaves
+out the slot that starts in S.
+
+RDBK_DATA holds the word and STATUS[4] clears in cycle S + 7 for a south tile
+(0 or 1) and in cycle S + 9 for a north tile (2 or 3). The word read includes
+every write to it from beats at the south pins up to cycle S - 2 and none from
+later beats. A write while STATUS[4] is set is ignored.
+
+================================================= ============================
+Write's data phase (cycle 0)                      S
+================================================= ============================
+no word or latch-only beat for the column in      the first slot start from
+cycles -1 to 2                                    cycle 1 (1 to 4)
+first of N word or latch-only beats for the       1 if cycle 1 is a slot start,
+column in consecutive cycles                      else the first slot start
+                                                  from cycle N + 2
+last of those beats                               the first slot start from
+                                                  cycle 3
+within a stream of whole frames for the column    at most 20
+================================================= ============================
+
+Without loader beats the word is therefore ready in cycle 8 to 11 (south row)
+or 10 to 13 (north row). A reference beat does not use the lane, so a stream of
+whole frames leaves a free lane cycle every five cycles.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -243,6 +271,10 @@ Check SRAM port-0 write and port-1 read of   the read returns the old byte,
 one address                                  the write lands one cycle later
 Readback window and the sweep                the sweep leaves one frame slot
                                              out
+RDBK_ADDR write and loader beats on the      the loader keeps the lane and
+tile's column lane                           the read is issued at the next
+                                             slot start with a free lane
+                                             cycle (Latch readback)
 Lane beat with ``cfg_in_rd[0]`` and          the read returns the new word
 ``cfg_in_wr[0]`` of one word
 ============================================ =================================
@@ -252,6 +284,13 @@ Observable rates
 
 * Sweep: with SWEEP_EN set, no loader beat and no failing frame, SWEEP_COUNT
   increments once every 4F cycles (76 at six clusters).
+* Sweep over an uncorrectable reference: a judgement that finds the reference
+  of a frame uncorrectable in one or more tiles where the frame is not marked,
+  with no tile of the frame failing, drops the frames in flight and issues
+  again from the next frame. Every later SWEEP_COUNT increment comes 16 cycles
+  later, however many tiles are involved. The sweep that judges the frame therefore takes
+  4F + 16 cycles (92 at six clusters), or the sweep after it when the frame is
+  F - 1. The frame is then marked, so the sweeps after that take 4F cycles.
 * Golden scrub: with GSCRUB_EN set and no error, GSCRUB_COUNT increments about
   once every 4 x (4F + F) cycles (380 at six clusters).
 * Frame bus: three cycles from south pins to north pins.

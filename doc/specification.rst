@@ -320,6 +320,12 @@ once. If the CRC now equals the reference the scrubber logs and counts
 uncorrectable, nothing is written and ``GOLDEN_DOUBLE`` is logged, counted and
 marked. The sweep then resumes with frame f + 1.
 
+A judgement that finds an uncorrectable reference and no failing tile stops the
+sweep in the same way. The sweep drops the frames in flight, logs the tiles in
+tile order and resumes with frame f + 1, so it loses time once for each such
+frame (Interface specification, Observable rates). The frame is marked, and
+later sweeps pass over it at full rate.
+
 The sweep counts a completed sweep each time it judges frame F - 1.
 
 Background golden scrub
