@@ -111,3 +111,29 @@ class Registers:
 
     def read(self, offset):
         return self.cycle(read=offset)
+
+
+# LATCH READBACK
+
+SLOT_CYCLES = 4
+READBACK_CYCLES = (7, 7, 9, 9)
+
+
+def readback_slot(written, tile, slot_origin=0, lane_beats=()):
+    """Slot start at which a latch read goes out on its column lane.
+
+    written is the data phase of the RDBK_ADDR write, slot_origin the first cycle after reset,
+    and lane_beats the south-pin cycles of taken word and latch-only beats as (cycle, tile).
+    The loader keeps the lane, so a slot start whose lane cycle carries a beat of the same
+    column is passed over. The read sees every beat up to cycle slot - 2 and none after.
+    """
+    busy = {cycle for cycle, beat_tile in lane_beats if beat_tile % 2 == tile % 2}
+    slot = written + 1
+    while (slot - slot_origin) % SLOT_CYCLES or slot - 2 in busy:
+        slot += 1
+    return slot
+
+
+def readback_ready(written, tile, slot_origin=0, lane_beats=()):
+    """First cycle in which RDBK_DATA holds the word and STATUS[4] is clear."""
+    return readback_slot(written, tile, slot_origin, lane_beats) + READBACK_CYCLES[tile]

@@ -20,6 +20,7 @@ class Report:
     def __init__(self):
         self.entries = []
         self.counts = {}
+        self.restarts = []
 
     def count(self, name):
         self.counts[name] = self.counts.get(name, 0) + 1
@@ -35,17 +36,25 @@ def log_entry(code, tile, frame, sweep_count):
 
 # SCRUBBER SWEEP
 
+SLOT_CYCLES = 4
+RESTART_CYCLES = 16
+
+
 def sweep(store, sweep_count=0, open_frame=None):
     """One sweep over frames 0 to F - 1 at frame level; returns (Report, new sweep count).
 
     A repair writes the corrected golden words into the latches and reads them back once.
-    The count seen by an entry made at the judgement of frame F - 1 is the old one, and
-    entries of repairs after it see the new one.
+    Every entry is made after its judgement, so the entries of frame F - 1 carry the count
+    that the judgement completed. Report.restarts lists the frames whose judgement found
+    an unmarked reference uncorrectable and no frame to repair.
     """
     report = Report()
     for frame in range(store.frames):
         failing = []
         references = {}
+        doubles = False
+        if frame == store.frames - 1:
+            sweep_count = sweep_count + 1 & 0xFFFFFFFF
         for tile in range(4):
             if open_frame == (tile, frame):
                 continue
@@ -56,13 +65,14 @@ def sweep(store, sweep_count=0, open_frame=None):
             if outcome == DOUBLE_ERROR:
                 report.log(GOLDEN_DOUBLE, tile, frame, sweep_count)
                 store.marks[tile].add(frame)
+                doubles = True
                 continue
             latches = [store.read_latch(tile, frame, word) for word in range(4)]
             if crc16_words(latches) != reference & 0xFFFF:
                 failing.append(tile)
                 references[tile] = reference
-        if frame == store.frames - 1:
-            sweep_count = sweep_count + 1 & 0xFFFFFFFF
+        if doubles and not failing:
+            report.restarts.append(frame)
 
         for tile in failing:
             words = [decode(store.golden[tile][4 * frame + word], store.checks[tile][4 * frame + word])
@@ -80,6 +90,20 @@ def sweep(store, sweep_count=0, open_frame=None):
                 report.log(PERSISTENT, tile, frame, sweep_count)
                 store.marks[tile].add(frame)
     return report, sweep_count
+
+
+def sweep_intervals(frames, reports):
+    """Cycles between the SWEEP_COUNT increments of consecutive sweeps with no loader beat and no repair.
+
+    A restart drops the frames in flight and issues again after the judged frame, which puts
+    every later increment 16 cycles later. Interval i ends at the increment of reports[i + 1],
+    so it takes the restarts of frames 0 to F - 2 of that sweep and of frame F - 1 of the one before.
+    """
+    intervals = []
+    for before, report in zip(reports, reports[1:]):
+        restarts = sum(frame < frames - 1 for frame in report.restarts) + (frames - 1 in before.restarts)
+        intervals.append(SLOT_CYCLES * frames + RESTART_CYCLES * restarts)
+    return intervals
 
 
 # GOLDEN SCRUB

@@ -19,8 +19,8 @@ from model.dense import dense_family, lively, observed, targeted, targets
 from model.make_cases import (CASES, DENSE_CASES, DENSE_PLAN, DENSE_SEED, TARGETED_BASE, TARGETED_SELECTS,
                               generate)
 from model.place import build_workload, five_input_function, pass_select, tile2_function
-from model.registers import CNT_DROPPED, CNT_LOAD, ID, LOG, MARKS0, Registers
-from model.scrubber import GOLDEN_DOUBLE, PERSISTENT, REPAIRED, golden_scrub, inject, sweep
+from model.registers import CNT_DROPPED, CNT_LOAD, ID, LOG, MARKS0, Registers, readback_ready, readback_slot
+from model.scrubber import GOLDEN_DOUBLE, PERSISTENT, REPAIRED, golden_scrub, inject, sweep, sweep_intervals
 from model.secded import COLUMNS, DOUBLE_ERROR, check_byte, decode
 
 # CRC-16
@@ -156,6 +156,30 @@ def test_sweep_repairs_and_marks():
     assert report.entries == []
 
 
+def test_sweep_restarts():
+    store = loaded_store()
+    reports = []
+    count = 0
+
+    def run():
+        nonlocal count
+        report, count = sweep(store, count)
+        reports.append(report)
+        return report
+
+    run()
+    inject(store, 1, 128 + 10, 0x00000011, 0)
+    assert run().restarts == [10]
+    assert run().restarts == []
+    inject(store, 0, 128 + 24, 0x00000011, 0)
+    inject(store, 3, 128 + 24, 0x00000300, 0)
+    last = run()
+    assert last.restarts == [24]
+    assert [entry[3] for entry in last.entries] == [4, 4]
+    run()
+    assert sweep_intervals(25, reports) == [116, 100, 100, 116]
+
+
 def test_golden_scrub():
     store = loaded_store()
     inject(store, 1, 17, 0x00400000, 0)
@@ -189,6 +213,24 @@ def test_counters_and_log():
 
     registers.cycle(write=(MARKS0, 1 << 3), marks=[(0, 3)])
     assert registers.read(MARKS0) == 1 << 3
+
+
+def test_readback_timing():
+    for written in range(4):
+        assert 8 <= readback_ready(written, 0) - written <= 11
+        assert 10 <= readback_ready(written, 3) - written <= 13
+
+    # latch-only beats to tile 2 in cycles 8 to 45, slots from cycle 0
+    stream = [(cycle, 2) for cycle in range(8, 46)]
+    assert readback_slot(7, 0, 0, stream) == 8
+    assert [readback_slot(written, 0, 0, stream) for written in range(8, 12)] == [48, 48, 48, 48]
+    assert readback_slot(45, 2, 0, stream) == 48
+    assert readback_ready(46, 2, 0, stream) == 57
+    assert readback_slot(9, 1, 0, stream) == 12
+
+    # whole frames leave the lane free in each reference beat's cycle
+    frames = [(cycle, 0) for cycle in range(200) if cycle % 5 != 4]
+    assert max(readback_slot(written, 2, 0, frames) - written for written in range(180)) == 20
 
 
 # FABRIC
