@@ -68,7 +68,9 @@
       "+test=reset",
       "+test=fabric",
       "+test=bad_reference",
-      "+test=dense"
+      "+test=dense",
+      "+test=readback_stream",
+      "+test=sweep_double"
     ]
   },
   "spec": "doc/specification.rst",

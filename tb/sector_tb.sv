@@ -186,6 +186,12 @@ module sector_tb;
   logic [31:0] marker_data = '0;
   int marker_latency = -1;
 
+  // Frame slots start in cycles origin + 4k, origin being the first cycle after reset
+  localparam int LANE_HISTORY = 256;
+  int slot_origin = 0;
+  bit reset_before = 1;
+  logic [1:0] lane_history [LANE_HISTORY];     // taken word or latch-only beat per column, by pin cycle
+
   // Loader reference, run on every taken beat
   bit model_open = 0;
   int model_tile = 0;
@@ -279,6 +285,12 @@ module sector_tb;
     beat_history[cycle % 8] = beat;
     loader_model(beat);
 
+    if (rst_n && reset_before) slot_origin = cycle;
+    reset_before = !rst_n;
+    lane_history[cycle % LANE_HISTORY] = '0;
+    if (rst_n && fb_in_valid && fb_in_addr[13:10] == 0 && fb_in_addr[15:14] inside {CMD_WORD, CMD_LATCH})
+      lane_history[cycle % LANE_HISTORY][fb_in_addr[8]] = 1'b1;
+
     // CTRL shadow: a write lands at the end of its data phase, and reset clears it
     if (!rst_n) ctrl_shadow = '0;
     else if (ctrl_write_pending) ctrl_shadow = ahb_hwdata & CTRL_BITS;
@@ -308,6 +320,7 @@ module sector_tb;
       run_history[i] = 4'h0;
     end
     for (int t = 0; t < 4; t++) first_drive[t] = -1;
+    for (int i = 0; i < LANE_HISTORY; i++) lane_history[i] = '0;
     // Outputs are sampled at the falling edge. Inputs change only after the rising edge and no output
     // follows the SRAM read data combinationally, so they hold their end-of-cycle values there, and
     // this saves the simulator one evaluation of the fabric per cycle.
@@ -659,6 +672,18 @@ module sector_tb;
     return {22'h0, 2'(tile), 1'b0, 5'(frame), 2'(word)};
   endfunction
 
+  // The read goes out at the first slot start after the write whose lane cycle carries no loader beat of
+  // the tile's column, and the word is in RDBK_DATA 7 cycles later (south row) or 9 (north row).
+  function automatic int readback_slot(int written, int tile);
+    int slot = written + 1;
+    while ((slot - slot_origin) % 4 != 0 || lane_history[(slot - 2) % LANE_HISTORY][tile % 2]) slot++;
+    return slot;
+  endfunction
+
+  function automatic int readback_ready(int written, int tile);
+    return readback_slot(written, tile) + (tile >= 2 ? 9 : 7);
+  endfunction
+
   task automatic read_latch(int tile, int frame, int word, output logic [31:0] value);
     ahb_op_t ops[$];
     logic [31:0] reads[$];
@@ -669,9 +694,11 @@ module sector_tb;
     ops.push_back(op_read(REG_STATUS));
     ahb_burst(ops, reads);
     if (!reads[0][STATUS_READBACK]) error("STATUS[4] not set in the cycle after an RDBK_ADDR write");
-    poll_until(REG_STATUS, 32'h1 << STATUS_READBACK, 32'h0, 24, cleared, status);
+    poll_until(REG_STATUS, 32'h1 << STATUS_READBACK, 32'h0, 40, cleared, status);
     if (cleared < 0) error("STATUS[4] did not clear after an RDBK_ADDR write");
-    else if (cleared > written + 16) error($sformatf("STATUS[4] cleared %0d cycles after an RDBK_ADDR write, at most 16 allowed", cleared - written));
+    else if (cleared != readback_ready(written, tile))
+      error($sformatf("STATUS[4] cleared %0d cycles after an RDBK_ADDR write for tile %0d, expected %0d",
+                      cleared - written, tile, readback_ready(written, tile) - written));
     ahb_read(REG_RDBK_DATA, value);
   endtask
 
@@ -931,17 +958,19 @@ module sector_tb;
     read_identity();
     $display("cycle %0d: test %s, %0d clusters, %0d frames per tile", cycle, test, clusters, frames);
     case (test)
-      "workload":      test_workload();
-      "framebus":      test_framebus();
-      "scrub":         test_scrub();
-      "secded":        test_secded();
-      "ahb":           test_ahb();
-      "collide":       test_collide();
-      "reset":         test_reset();
-      "fabric":        test_fabric();
-      "bad_reference": test_bad_reference();
-      "dense":         test_dense();
-      default:         error($sformatf("unknown test %s", test));
+      "workload":        test_workload();
+      "framebus":        test_framebus();
+      "scrub":           test_scrub();
+      "secded":          test_secded();
+      "ahb":             test_ahb();
+      "collide":         test_collide();
+      "reset":           test_reset();
+      "fabric":          test_fabric();
+      "bad_reference":   test_bad_reference();
+      "dense":           test_dense();
+      "readback_stream": test_readback_stream();
+      "sweep_double":    test_sweep_double();
+      default:           error($sformatf("unknown test %s", test));
     endcase
     tick(4);
     $display("cycle %0d: %0d errors", cycle, errors);

@@ -1345,3 +1345,191 @@ task automatic test_dense();
   expect_counters("after the dense configurations", 0, 0, 0, 0, 0, 0);
 endtask
 
+
+// READBACK AGAINST A LOADER STREAM
+// RDBK_ADDR is written in the first or in the last cycle of a stream of latch-only beats in every
+// cycle, with the write at each of the four places in its frame slot. A stream on the tile's column
+// holds its lane, and one on the other column does not.
+localparam int STREAM_BEATS = 32;
+
+typedef enum int {STREAM_FIRST, STREAM_LAST, STREAM_OTHER_COLUMN} stream_place_t;
+
+// First slot start from cycle `from` on
+function automatic int slot_from(int from);
+  int slot = from;
+  while ((slot - slot_origin) % 4 != 0) slot++;
+  return slot;
+endfunction
+
+// The trial runs twice, reading STATUS in every cycle after the write and then RDBK_DATA. A word of
+// the tile beside it is read first each time, so that RDBK_DATA visibly changes at the read under test.
+task automatic stream_trial(int tile, stream_place_t place, int lead);
+  int frame = any_cluster_frame();
+  int word = any_full_word();
+  int marker_tile = tile ^ 1;
+  int stream_tile = (place == STREAM_OTHER_COLUMN) ? tile ^ 1 : tile;
+  logic [31:0] old_word = $urandom();
+  logic [31:0] new_word = ~old_word;
+  logic [31:0] marker_word = old_word ^ 32'h5A5A_0F0F;
+  string where = "first";
+  string column = "same";
+  beat_t beats[$];
+
+  if (place == STREAM_LAST) where = "last";
+  if (place == STREAM_OTHER_COLUMN) column = "other";
+
+  // Latch-only beats to both tiles of a column, never to the frame under test but once, three beats
+  // from the end
+  for (int k = 0; k < STREAM_BEATS; k++) begin
+    int other_frame = (frame + 1 + k % 5) % (3 * clusters);
+    beats.push_back(make_beat(CMD_LATCH, (k % 2 == 0) ? stream_tile : stream_tile ^ 2, other_frame, k % 3, $urandom()));
+  end
+  if (place != STREAM_OTHER_COLUMN) beats[STREAM_BEATS - 3] = make_beat(CMD_LATCH, tile, frame, word, new_word);
+
+  for (int pass = 0; pass < 2; pass++) begin
+    ahb_op_t ops[$];
+    logic [31:0] reads[$];
+    logic [31:0] value;
+    beat_t preset[$];
+    int written;
+    int start;
+    int slot;
+    int ready;
+    int table_slot;
+    int wrong = -1;
+    logic [31:0] expected_word = old_word;
+
+    preset = '{make_beat(CMD_LATCH, tile, frame, word, old_word), make_beat(CMD_LATCH, marker_tile, frame, word, marker_word)};
+    send_beats(preset);
+    tick(8);
+    read_latch(marker_tile, frame, word, value);
+    expect_value("RDBK_DATA before the stream", marker_word, value);
+
+    // The first slot start after the write's data phase comes lead + 1 cycles after it
+    written = cycle + 4 + (place == STREAM_LAST ? STREAM_BEATS : 0);
+    while ((written + 1 + lead - slot_origin) % 4 != 0) written++;
+    start = place == STREAM_LAST ? written - STREAM_BEATS + 1 : written;
+    ops.push_back(op_write(REG_RDBK_ADDR, latch_address(tile, frame, word)));
+    repeat (STREAM_BEATS + 16) ops.push_back(op_read(pass == 0 ? REG_STATUS : REG_RDBK_DATA));
+    fork
+      begin
+        wait_until(start);
+        send_beats(beats);
+      end
+      begin
+        wait_until(written - 1);
+        ahb_burst(ops, reads);
+      end
+    join
+
+    slot = readback_slot(written, tile);
+    ready = readback_ready(written, tile);
+    case (place)
+      STREAM_FIRST: table_slot = lead == 0 ? written + 1 : slot_from(written + STREAM_BEATS + 2);
+      STREAM_LAST: table_slot = slot_from(written + 3);
+      default: table_slot = written + 1 + lead;
+    endcase
+    if (slot != table_slot)
+      error($sformatf("testbench: the readback rule gives slot start %0d, the table %0d", slot - written, table_slot - written));
+    foreach (beats[k]) begin
+      if (start + k <= slot - 2 && beats[k].addr == header(CMD_LATCH, 0, tile, frame, word)) expected_word = beats[k].data;
+    end
+
+    for (int i = 0; i < reads.size() && wrong < 0; i++) begin
+      int data_phase = written + 1 + i;
+      if (pass == 0 && reads[i][STATUS_READBACK] !== (data_phase < ready)) wrong = i;
+      if (pass == 1 && reads[i] !== (data_phase < ready ? marker_word : expected_word)) wrong = i;
+    end
+    if (wrong >= 0) begin
+      string register_name = "RDBK_DATA";
+      string outcome = $sformatf("0x%08h", expected_word);
+      if (pass == 0) begin
+        register_name = "STATUS";
+        outcome = "STATUS[4] clear";
+      end
+      error($sformatf("tile %0d, RDBK_ADDR written in the %s cycle of a stream on the %s column, next slot start in cycle %0d: %s is 0x%08h in cycle %0d after the write, expected %s from cycle %0d",
+                      tile, where, column, lead + 1, register_name, reads[wrong], wrong + 1, outcome, ready - written));
+    end
+    if (pass == 1) begin
+      string source = expected_word == new_word ? "written by the stream" : "from before the stream";
+      $display("cycle %0d: tile %0d, RDBK_ADDR written in the %s cycle of a %0d-beat stream on the %s column, next slot start in cycle %0d: read at slot start %0d, word ready in cycle %0d (%s)",
+               cycle, tile, where, STREAM_BEATS, column, lead + 1, slot - written, ready - written, source);
+    end
+  end
+endtask
+
+task automatic test_readback_stream();
+  for (int lead = 0; lead < 4; lead++) begin
+    stream_trial(lead, STREAM_FIRST, lead);
+    stream_trial((lead + 2) % 4, STREAM_LAST, lead);
+  end
+  stream_trial(1, STREAM_OTHER_COLUMN, 2);
+  stream_trial(2, STREAM_OTHER_COLUMN, 3);
+  expect_log_empty("after the streams");
+  expect_counters("after the streams", 0, 0, 0, 0, 0, 0);
+endtask
+
+// SWEEP WITH AN UNCORRECTABLE REFERENCE
+// Right after a sweep completes, double errors are injected into the references of one frame, and
+// SWEEP_COUNT is read in every cycle over the next three sweeps. Interval `restarted` (0 is the one
+// under way at the injection) must take 4F + 16 cycles and the others 4F. The golden scrub stays off,
+// so the sweep is the one that finds the errors.
+task automatic restart_trial(string what, int tiles[$], int frame, int restarted);
+  logic [31:0] start_count;
+  logic [31:0] value;
+  int completion;
+  int changes[$];
+  int intervals[$];
+  int previous;
+  logic [31:0] got[$];
+  entry_t expected[$];
+
+  ahb_read(REG_SWEEP_COUNT, start_count);
+  poll_until(REG_SWEEP_COUNT, 32'hFFFF_FFFF, start_count + 1, 4 * frames + 20, completion, value);
+  if (completion < 0) begin
+    error($sformatf("%s: SWEEP_COUNT does not advance", what));
+    return;
+  end
+  foreach (tiles[i]) inject(tiles[i], 128 + frame, 32'h0000_0011, 8'h00);
+  watch_register(REG_SWEEP_COUNT, completion + 3 * 4 * frames + 16 + 8 - cycle, changes, value);
+
+  if (changes.size() != 3) error($sformatf("%s: %0d sweeps completed in the three intervals watched", what, changes.size()));
+  previous = completion;
+  foreach (changes[i]) begin
+    int expected_cycles = 4 * frames + (i == restarted ? 16 : 0);
+    intervals.push_back(changes[i] - previous);
+    if (changes[i] - previous != expected_cycles)
+      error($sformatf("%s: sweep %0d after the injection took %0d cycles, expected %0d", what, i, changes[i] - previous, expected_cycles));
+    previous = changes[i];
+  end
+  begin
+    string listed = "";
+    foreach (intervals[i]) listed = i == 0 ? $sformatf("%0d", intervals[i]) : $sformatf("%s, %0d", listed, intervals[i]);
+    $display("cycle %0d: %s, sweeps of %s cycles from the completion before the injection", cycle, what, listed);
+  end
+
+  // One entry per tile, in tile order, with the count that the lengthened interval started from
+  foreach (tiles[i]) expected.push_back(entry(GOLDEN_DOUBLE, tiles[i], frame));
+  drain_log(got);
+  compare_log(what, got, expected, 1);
+  foreach (got[i]) begin
+    if (got[i][15:0] != 16'(start_count + 1 + restarted))
+      error($sformatf("%s: entry %s, expected sweep %0d", what, entry_text(got[i]), 16'(start_count + 1 + restarted)));
+  end
+  foreach (tiles[i]) expect_marks(what, tiles[i], 32'h1 << frame);
+
+  foreach (tiles[i]) reload_frame(tiles[i], frame);
+  wait_sweeps(1);
+endtask
+
+task automatic test_sweep_double();
+  int one[$] = '{1};
+  int two[$] = '{0, 3};
+  load_sector("workload");
+  ahb_write(REG_CTRL, SWEEP_EN);
+  wait_sweeps(1);
+  restart_trial("double error in one reference of frame 10", one, 10, 0);
+  restart_trial("double errors in two references of frame F - 1", two, frames - 1, 1);
+  expect_log_empty("end of sweep_double");
+  expect_counters("end of sweep_double", 0, 0, 0, 3, 0, 0);
+endtask
