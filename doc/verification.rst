@@ -26,6 +26,11 @@ most of it in building the dense family.
 * The loader logging a broken frame and a wrong reference, the sweep repairing
   and marking, and the golden scrub correcting words and rebuilding a
   reference.
+* The sweep's restarts over uncorrectable references, the intervals between
+  SWEEP_COUNT increments around them, and the count that entries of frame F - 1
+  carry.
+* The latch readback's slot start and ready cycle, alone and against streams
+  of beats on either column.
 * Counter saturation and clear, the full log and CNT_DROPPED, and MARKS.
 * A combinational loop through four tiles is rejected, and tracks stay low
   until run and during scan shift.
@@ -68,6 +73,11 @@ Monitors check every cycle of every run at the falling edge:
   forwarded from reset.
 * A tile whose RUN bit was clear four cycles earlier, or any tile while
   ``scan_en`` is high, drives no track.
+
+The testbench also records the taken word and latch-only beats of each column
+and the first cycle after every reset. Every latch read through RDBK_ADDR, in
+any run, must clear STATUS[4] in exactly the cycle that the readback rule of
+the Interface specification gives from them.
 
 =================== ==========================================================
 Run                 What it covers
@@ -116,6 +126,25 @@ Run                 What it covers
 ``dense``           The dense cases ``dense_1`` to ``dense_4`` in turn, each
                     loaded over the one before and checked on every track in
                     every cycle, with the sweep on.
+``readback_stream`` RDBK_ADDR written in the first and in the last cycle of a
+                    stream of 32 latch-only beats on the tile's column, with
+                    the write at each of the four places in its frame slot and
+                    every tile read twice, and twice with the stream on the
+                    other column. Each trial reads STATUS and then RDBK_DATA
+                    in every cycle after the write. STATUS[4] must clear and
+                    the word arrive in exactly the cycle that the Interface
+                    specification gives, and the word must be the one from
+                    before the stream or from the stream as the rule says.
+                    Its checks fail on an RTL copy that issues the read at
+                    the next slot start whatever the lane carries.
+``sweep_double``    Double errors injected right after a sweep completes, in
+                    the reference of frame 10 of one tile and then of frame
+                    F - 1 of two tiles, with the golden scrub off. SWEEP_COUNT
+                    is read in every cycle over the next three sweeps. The
+                    sweep that judges the frame must take 4F + 16 cycles and
+                    the others 4F, and the entries must carry the count at
+                    the start of the longer sweep. Its checks fail on an RTL
+                    copy that resumes at the judged frame instead of the next.
 =================== ==========================================================
 
 The ``workload`` run gives the figures below at six clusters.
@@ -158,7 +187,7 @@ The command ``signoff`` is configured for the tile and the sector in
 ``signoff/``. Its function checks are the ones that judge verification.
 
 * ``design`` holds ``design.json`` to the sources and the portable forms.
-* ``bench`` runs the ten testbench runs on the RTL.
+* ``bench`` runs the twelve testbench runs on the RTL.
 * ``coverage`` measures the lines, branches or toggles that the runs reach.
 * ``mutants`` plants mutants in the RTL and counts those that a run catches.
 * ``gatesim`` runs the testbench on the synthesized and the final netlists,
@@ -282,7 +311,7 @@ Time limit cut to 3 s                        FAIL, no result within the limit
 What was run
 ------------
 
-* The model tests pass (25 tests).
+* The model tests pass (27 tests).
 * The testbench runs pass on the RTL through ``signoff run --only design,bench``
   at both levels (the tile through its four instances in the sector bench).
 * ``gatesim`` ran in the sector's whole sign-off run of R23 and failed every
@@ -297,6 +326,14 @@ What was run
   The tile's routed netlist does not exist yet.
 * The tile lane run passes on the RTL in the tile's mutation runs. It has not
   yet run in ``gatesim`` on the tile's netlists.
+* The runs ``readback_stream`` and ``sweep_double`` came after the whole runs
+  of R27 and R28 and belong to the sector's bench alone. All twelve runs pass
+  on the RTL in ``signoff run --only bench,coverage``, where the two new runs
+  take 10 s and 7 s, and the sector's coverage stays as below. They have not
+  yet run in ``gatesim`` or ``mutants``. On an RTL copy with both faults named
+  in the runs table, ``readback_stream`` failed in the five trials whose next
+  slot start finds the lane busy and passed the five where it is free, and
+  ``sweep_double`` failed in both trials.
 * ``coverage`` passes at both levels, with the exclusions given above.
 
   ====== ===================== =====================
@@ -546,7 +583,7 @@ Scan time limit cut to 3 s                   FAIL, no result within the limit
 Scan-input proof on the placed tile with     FAIL, ``scan_in`` reaches
 ``scan_en`` left free (``HOLD_SCAN_EN=0``)   ``rdbk_own_data[2]_reg/SCD``, whose ``SCE`` is
                                              not held at 0
-Flat timing with the sector's SPEF read     FAIL, 882 drivers with loads have no
+Flat timing with the sector's SPEF read      FAIL, 882 drivers with loads have no
 again alone after the constraints            parasitics at ss
 Missing netlist, database or SPEF            FAIL, the check could not run
 ============================================ =================================================
