@@ -80,7 +80,7 @@ $(B)/tile/reports/4_place_%.txt: $(B)/tile/report.sig
 
 # One corner per session, so that no view takes another corner's delays.
 $(B)/tile/views.sig: $(B)/tile/final.odb FORCE
-	@$(SIGN) $@ $< flow/tile/views.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
+	@$(SIGN) $@ $< flow/tile/views.tcl flow/abstract.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
 $(B)/tile/views/tile.lef: $(B)/tile/views.sig
 	$(call run,views_abstract,LEVEL=tile VIEW=abstract $(OPENROAD) flow/tile/views.tcl)
 TILE_CLOCK_INSERTION := $(B)/tile/views/tile_clock_insertion_ss_100C_1v60.txt

@@ -2,6 +2,7 @@
 TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TILE_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TILE_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+TILE_SPEFS := $(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef)
 
 .PHONY: tile-cts tile-global tile-route tile-eco tile-final tile-gds tile-handoff
 tile-cts: $(B)/tile/5_cts.odb
@@ -10,8 +11,8 @@ tile-route: $(B)/tile/6_route.odb
 tile-eco: $(B)/tile/6_eco.odb
 tile-final: $(B)/tile/final.odb
 tile-gds: $(B)/tile/final.gds
-tile-handoff: $(B)/tile/final.gds $(TILE_VIEWS) $(B)/tile/views/tile.v \
-              $(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef)
+tile-handoff: $(B)/tile/final.gds $(TILE_VIEWS) $(B)/tile/views/tile.v $(B)/tile/views/tile_pg.v $(TILE_SPEFS) \
+              $(B)/tile/views/tile_func.sdc $(B)/tile/views/tile_shift.sdc
 
 $(B)/tile/cts.sig: $(B)/tile/4_place.odb FORCE
 	@$(SIGN) $@ $< flow/tile/cts.tcl flow/checks.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
@@ -46,7 +47,11 @@ $(B)/tile/final.gds: $(B)/tile/final.def flow/stream_gds.py
 	  $(TILE_CELL_GDS) $@ $(PLATFORM_LEF))
 
 # The timing views write the extracted parasitics of their corner on the way.
-$(B)/tile/views/tile.v: $(B)/tile/views.sig
+$(B)/tile/views/tile.v $(B)/tile/views/tile_pg.v &: $(B)/tile/views.sig
 	$(call run,views_netlist,LEVEL=tile VIEW=netlist $(OPENROAD) flow/tile/views.tcl)
-$(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef): $(B)/tile/views/tile_%.spef: $(B)/tile/views/tile_%.lib ;
+$(TILE_SPEFS): $(B)/tile/views/tile_%.spef: $(B)/tile/views/tile_%.lib ;
+
+# The constraints of each mode as the timer reads them, with every corner's parasitics in.
+$(B)/tile/views/tile_func.sdc $(B)/tile/views/tile_shift.sdc: $(B)/tile/views/tile_%.sdc: $(B)/tile/views.sig $(TILE_SPEFS)
+	$(call run,views_sdc_$*,LEVEL=tile VIEW=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/tile/views.tcl)
 

@@ -1,58 +1,37 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/loops.tcl
-set_thread_count 4
+source $root_dir/flow/abstract.tcl
+set_thread_count 2
 
 read_db $build_dir/final.odb
 file mkdir $views_dir
 
-# ABSTRACT
-# OpenROAD writes no antenna values into an abstract. Every input gets a gate area, so that the
-# sector's antenna repair protects the nets that reach the tile, and every output the diffusion area
-# of the cell that drives it inside the tile, so that a hop wire between facing pins counts the
-# driver's protection as it does in the merged layout.
 if {$::env(VIEW) eq "abstract"} {
-  set diff_area [dict create]
-  set input [open $cell_lef]
-  set macro ""
-  set pin ""
-  foreach line [split [read $input] \n] {
-    if {[regexp {^MACRO (\S+)} $line -> macro]} continue
-    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
-    if {[regexp {ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} {
-      dict set diff_area $macro/$pin $area
-    }
-  }
-  close $input
-  set driver_area [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal] && [dict exists $diff_area $key]} {
-        dict set driver_area [$bterm getName] [dict get $diff_area $key]
-      }
-    }
-  }
-  puts "abstract: [dict size $driver_area] outputs with the diffusion area of their driver"
-
-  write_abstract_lef -bloat_occupied_layers $views_dir/tile_raw.lef
-  set input [open $views_dir/tile_raw.lef]
-  set output [open $views_dir/tile.lef w]
-  foreach line [split [read $input] \n] {
-    puts $output $line
-    regexp {^\s*PIN (\S+)} $line -> pin
-    if {[string match "*DIRECTION INPUT ;*" $line]} {
-      puts $output "      ANTENNAGATEAREA $antenna_gate_area ;"
-    } elseif {[string match "*DIRECTION OUTPUT ;*" $line] && [dict exists $driver_area $pin]} {
-      puts $output "      ANTENNADIFFAREA [dict get $driver_area $pin] ;"
-    }
-  }
-  close $input
-  close $output
-  file delete $views_dir/tile_raw.lef
+  # ABSTRACT
+  write_block_abstract $views_dir/tile.lef [list $cell_lef] {met4}
 } elseif {$::env(VIEW) eq "netlist"} {
-  # NETLIST
+  # NETLISTS
   write_verilog $views_dir/tile.v
+  write_verilog -include_pwr_gnd $views_dir/tile_pg.v
+} elseif {$::env(VIEW) eq "sdc"} {
+  # CONSTRAINTS AS READ
+  # One file for each mode, read with every corner's parasitics in, so that the port budgets take the
+  # register nearest the mean clock arrival at every corner as their reference pin.
+  set mode $::env(SIGNOFF_MODE)
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $cell_lib($corner)
+  }
+  detach_loop_cuts
+  foreach corner $corners {
+    read_spef -corner $corner $views_dir/tile_$corner_name($corner).spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  foreach corner $corners {
+    read_spef -corner $corner $views_dir/tile_$corner_name($corner).spef
+  }
+  write_sdc -no_timestamp $views_dir/tile_$mode.sdc
 } else {
   # TIMING MODEL
   # One corner per session, and the shift mode so that the scan arcs are in the view. The sector's own
