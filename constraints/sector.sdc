@@ -31,7 +31,11 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # DRIVE, LOAD AND SLEW
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views are written without a driving cell, since write_timing_model would fold the clock
+# port's driver into every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # The SRAM views limit the address and mask pins to 0.04 ns, which no driver meets at ss. The flow

@@ -1,16 +1,21 @@
 # SECTOR BACK END
 SECTOR_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SECTOR_SRAM_GDS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
-SECTOR_TILE_GDS := $(wildcard $(B)/tile/final.gds)
+SECTOR_TILE_GDS := $(B)/tile/final.gds
 SECTOR_TIMING := $(foreach stage,5_cts 6_route 6_eco,$(foreach mode,func shift,$(B)/sector/reports/$(stage)_$(mode).txt))
 
-.PHONY: sector-cts sector-route sector-eco sector-final sector-gds sector-timing sector-signoff-timing
+SECTOR_SPEFS := $(foreach corner,$(TILE_CORNERS),$(B)/sector/views/sector_$(corner).spef)
+SECTOR_VIEWS := $(addprefix $(B)/sector/views/,sector.lef sector.v sector_pg.v sector_func.sdc sector_shift.sdc \
+                  $(foreach corner,$(TILE_CORNERS),sector_$(corner).lib sector_$(corner).spef sector_clock_$(corner).txt))
+
+.PHONY: sector-cts sector-route sector-eco sector-final sector-gds sector-timing sector-signoff-timing sector-handoff
 sector-cts: $(B)/sector/5_cts.odb
 sector-route: $(B)/sector/6_route.odb
 sector-eco: $(B)/sector/6_eco.odb
 sector-final: $(B)/sector/final.odb
 sector-gds: $(B)/sector/final.gds
 sector-timing: $(SECTOR_TIMING)
+sector-handoff: $(B)/sector/final.gds $(SECTOR_VIEWS)
 
 $(B)/sector/cts.sig: $(B)/sector/4_place.odb $(TILE_CLOCK_INSERTION) FORCE
 	@$(SIGN) $@ $< $(TILE_VIEWS) $(TILE_CLOCK_INSERTION) flow/sector/cts.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
@@ -40,9 +45,9 @@ $(B)/sector/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(SRAM_LEF
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(PLATFORM_LEF) $(SRAM_LEFS) $(B)/tile/views/tile.lef --reference-dir $(B)/sector
 
-# Until the tile has a GDS of its own, the sector streams with the tile as an empty cell.
+# The tile's own GDS is merged in, and the stream stops if a cell has no layout.
 $(B)/sector/final.gds: $(B)/sector/final.def $(B)/sector/klayout.lyt $(SECTOR_TILE_GDS)
-	$(call run,gds,GDS_ALLOW_EMPTY=$(if $(SECTOR_TILE_GDS),,tile) klayout -zz -rd design_name=sector \
+	$(call run,gds,klayout -zz -rd design_name=sector \
 	  -rd in_def=$< -rd in_files="$(SECTOR_CELL_GDS) $(SECTOR_SRAM_GDS) $(SECTOR_TILE_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(B)/sector/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py)
@@ -56,3 +61,18 @@ $(B)/sector/reports/6_eco_%.txt: $(B)/sector/6_eco.odb flow/sector/timing.tcl co
 
 sector-signoff-timing: $(B)/sector/final.odb $(B)/sector/final.gds
 	signoff run signoff/sector.toml --only timing -j 4 --out $(B)/sector_signoff/timing
+
+# VIEWS
+# One corner per session, in shift mode so that the scan arcs are in the view, each extracting its
+# own parasitics on the way.
+$(B)/sector/views.sig: $(B)/sector/final.odb $(TILE_VIEWS) $(SRAM_VIEWS) FORCE
+	@$(SIGN) $@ $< $(TILE_VIEWS) $(SRAM_VIEWS) flow/sector/views.tcl flow/abstract.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
+$(B)/sector/views/sector.lef: $(B)/sector/views.sig
+	$(call run,views_abstract,LEVEL=sector VIEW=abstract $(OPENROAD) flow/sector/views.tcl)
+$(B)/sector/views/sector.v $(B)/sector/views/sector_pg.v &: $(B)/sector/views.sig
+	$(call run,views_netlist,LEVEL=sector VIEW=netlist $(OPENROAD) flow/sector/views.tcl)
+$(B)/sector/views/sector_%.lib $(B)/sector/views/sector_%.spef $(B)/sector/views/sector_clock_%.txt: $(B)/sector/views.sig
+	$(call run,views_$(word 1,$(subst _, ,$*)),LEVEL=sector VIEW=timing CORNER=$(word 1,$(subst _, ,$*)) \
+	  SIGNOFF_MODE=shift TIMING_VIEW=1 $(OPENROAD) flow/sector/views.tcl)
+$(B)/sector/views/sector_func.sdc $(B)/sector/views/sector_shift.sdc: $(B)/sector/views/sector_%.sdc: $(B)/sector/views.sig $(SECTOR_SPEFS)
+	$(call run,views_sdc_$*,LEVEL=sector VIEW=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/sector/views.tcl)
