@@ -220,6 +220,12 @@ pictures: $(B)/tile/$(PICTURE_STAGE).odb $(B)/sector/$(PICTURE_STAGE).odb
 -include flow/tile/backend.mk
 -include flow/sector/backend.mk
 
+# HAND-OFF
+# Layout, abstract, Liberty, SPEF and constraints of each level, its netlists and its pin order, in
+# build/handoff/tile and build/handoff/sector (integration notes, Hand-off views).
+.PHONY: handoff
+handoff: tile-handoff sector-handoff
+
 # LAYOUT, SCAN AND FLAT TIMING CHECKS
 # The die channel keeps the sector pitch on the 0.92 x 2.72 um grid (integration notes).
 CHECK_STAGE ?= final

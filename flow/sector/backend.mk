@@ -5,8 +5,10 @@ SECTOR_TILE_GDS := $(B)/tile/final.gds
 SECTOR_TIMING := $(foreach stage,5_cts 6_route 6_eco,$(foreach mode,func shift,$(B)/sector/reports/$(stage)_$(mode).txt))
 
 SECTOR_SPEFS := $(foreach corner,$(TILE_CORNERS),$(B)/sector/views/sector_$(corner).spef)
-SECTOR_VIEWS := $(addprefix $(B)/sector/views/,sector.lef sector.v sector_pg.v sector_func.sdc sector_shift.sdc \
-                  $(foreach corner,$(TILE_CORNERS),sector_$(corner).lib sector_$(corner).spef sector_clock_$(corner).txt))
+SECTOR_HANDOFF_VIEWS := sector.lef sector.v sector_pg.v sector_func.sdc sector_shift.sdc \
+                        $(foreach corner,$(TILE_CORNERS),sector_$(corner).lib sector_$(corner).spef sector_clock_$(corner).txt)
+SECTOR_HANDOFF := $(B)/handoff/sector/sector.gds $(addprefix $(B)/handoff/sector/,$(SECTOR_HANDOFF_VIEWS)) \
+                  $(B)/handoff/sector/sector_pins.txt
 
 .PHONY: sector-cts sector-route sector-eco sector-final sector-gds sector-timing sector-signoff-timing sector-handoff
 sector-cts: $(B)/sector/5_cts.odb
@@ -15,7 +17,7 @@ sector-eco: $(B)/sector/6_eco.odb
 sector-final: $(B)/sector/final.odb
 sector-gds: $(B)/sector/final.gds
 sector-timing: $(SECTOR_TIMING)
-sector-handoff: $(B)/sector/final.gds $(SECTOR_VIEWS)
+sector-handoff: $(SECTOR_HANDOFF)
 
 $(B)/sector/cts.sig: $(B)/sector/4_place.odb $(TILE_CLOCK_INSERTION) FORCE
 	@$(SIGN) $@ $< $(TILE_VIEWS) $(TILE_CLOCK_INSERTION) flow/sector/cts.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
@@ -76,3 +78,13 @@ $(B)/sector/views/sector_%.lib $(B)/sector/views/sector_%.spef $(B)/sector/views
 	  SIGNOFF_MODE=shift TIMING_VIEW=1 $(OPENROAD) flow/sector/views.tcl)
 $(B)/sector/views/sector_func.sdc $(B)/sector/views/sector_shift.sdc: $(B)/sector/views/sector_%.sdc: $(B)/sector/views.sig $(SECTOR_SPEFS)
 	$(call run,views_sdc_$*,LEVEL=sector VIEW=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/sector/views.tcl)
+
+# HAND-OFF
+$(B)/handoff/sector/sector.gds: $(B)/sector/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(addprefix $(B)/handoff/sector/,$(SECTOR_HANDOFF_VIEWS)): $(B)/handoff/sector/%: $(B)/sector/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(B)/handoff/sector/sector_pins.txt: $(B)/sector/final.odb $(B)/sector/views/sector.lef scripts/pin_order.py
+	$(OPENROAD) -python scripts/pin_order.py $(B)/sector/final.odb $(B)/sector/views/sector.lef $@ || (rm -f $@; exit 1)

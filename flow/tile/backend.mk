@@ -3,6 +3,10 @@ TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TILE_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TILE_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 TILE_SPEFS := $(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef)
+TILE_HANDOFF_VIEWS := tile.lef tile.v tile_pg.v tile_func.sdc tile_shift.sdc \
+                      $(foreach corner,$(TILE_CORNERS),tile_$(corner).lib tile_$(corner).spef)
+TILE_HANDOFF := $(B)/handoff/tile/tile.gds $(addprefix $(B)/handoff/tile/,$(TILE_HANDOFF_VIEWS)) \
+                $(B)/handoff/tile/tile_pins.txt
 
 .PHONY: tile-cts tile-global tile-route tile-eco tile-final tile-gds tile-handoff
 tile-cts: $(B)/tile/5_cts.odb
@@ -11,8 +15,7 @@ tile-route: $(B)/tile/6_route.odb
 tile-eco: $(B)/tile/6_eco.odb
 tile-final: $(B)/tile/final.odb
 tile-gds: $(B)/tile/final.gds
-tile-handoff: $(B)/tile/final.gds $(TILE_VIEWS) $(B)/tile/views/tile.v $(B)/tile/views/tile_pg.v $(TILE_SPEFS) \
-              $(B)/tile/views/tile_func.sdc $(B)/tile/views/tile_shift.sdc
+tile-handoff: $(TILE_HANDOFF)
 
 $(B)/tile/cts.sig: $(B)/tile/4_place.odb FORCE
 	@$(SIGN) $@ $< flow/tile/cts.tcl flow/checks.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
@@ -55,3 +58,14 @@ $(TILE_SPEFS): $(B)/tile/views/tile_%.spef: $(B)/tile/views/tile_%.lib ;
 $(B)/tile/views/tile_func.sdc $(B)/tile/views/tile_shift.sdc: $(B)/tile/views/tile_%.sdc: $(B)/tile/views.sig $(TILE_SPEFS)
 	$(call run,views_sdc_$*,LEVEL=tile VIEW=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/tile/views.tcl)
 
+# HAND-OFF
+# Copies of the final layout and views, and the pin order checked against the abstract. A pin order
+# that differs from the abstract is not kept.
+$(B)/handoff/tile/tile.gds: $(B)/tile/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(addprefix $(B)/handoff/tile/,$(TILE_HANDOFF_VIEWS)): $(B)/handoff/tile/%: $(B)/tile/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(B)/handoff/tile/tile_pins.txt: $(B)/tile/final.odb $(B)/tile/views/tile.lef scripts/pin_order.py
+	$(OPENROAD) -python scripts/pin_order.py $(B)/tile/final.odb $(B)/tile/views/tile.lef $@ || (rm -f $@; exit 1)
