@@ -6,7 +6,8 @@ TILE_SPEFS := $(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).sp
 TILE_HANDOFF_VIEWS := tile.lef tile.v tile_pg.v tile_func.sdc tile_shift.sdc \
                       $(foreach corner,$(TILE_CORNERS),tile_$(corner).lib tile_$(corner).spef)
 TILE_HANDOFF := $(B)/handoff/tile/tile.gds $(addprefix $(B)/handoff/tile/,$(TILE_HANDOFF_VIEWS)) \
-                $(B)/handoff/tile/tile_pins.txt
+                $(B)/handoff/tile/tile_pins.txt \
+                $(foreach corner,$(TILE_CORNERS),$(B)/handoff/tile/tile_segments_$(corner).txt)
 
 .PHONY: tile-cts tile-global tile-route tile-eco tile-final tile-gds tile-handoff
 tile-cts: $(B)/tile/5_cts.odb
@@ -59,8 +60,8 @@ $(B)/tile/views/tile_func.sdc $(B)/tile/views/tile_shift.sdc: $(B)/tile/views/ti
 	$(call run,views_sdc_$*,LEVEL=tile VIEW=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/tile/views.tcl)
 
 # HAND-OFF
-# Copies of the final layout and views, and the pin order checked against the abstract. A pin order
-# that differs from the abstract is not kept.
+# Copies of the final layout and views, the pin order checked against the abstract, and the fabric
+# segment delays of each corner. A pin order that differs from the abstract is not kept.
 $(B)/handoff/tile/tile.gds: $(B)/tile/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -69,3 +70,6 @@ $(addprefix $(B)/handoff/tile/,$(TILE_HANDOFF_VIEWS)): $(B)/handoff/tile/%: $(B)
 	cp $< $@
 $(B)/handoff/tile/tile_pins.txt: $(B)/tile/final.odb $(B)/tile/views/tile.lef scripts/pin_order.py
 	$(OPENROAD) -python scripts/pin_order.py $(B)/tile/final.odb $(B)/tile/views/tile.lef $@ || (rm -f $@; exit 1)
+$(B)/handoff/tile/tile_segments_%.txt: $(B)/tile/final.odb $(B)/tile/views/tile_%.spef scripts/segment_delays.tcl
+	$(call run,segments_$*,LEVEL=tile CORNER=$(word 1,$(subst _, ,$*)) OUT=$@ $(OPENROAD) scripts/segment_delays.tcl)
+
