@@ -8,7 +8,7 @@ SECTOR_SPEFS := $(foreach corner,$(TILE_CORNERS),$(B)/sector/views/sector_$(corn
 SECTOR_HANDOFF_VIEWS := sector.lef sector.v sector_pg.v sector_func.sdc sector_shift.sdc \
                         $(foreach corner,$(TILE_CORNERS),sector_$(corner).lib sector_$(corner).spef sector_clock_$(corner).txt)
 SECTOR_HANDOFF := $(B)/handoff/sector/sector.gds $(addprefix $(B)/handoff/sector/,$(SECTOR_HANDOFF_VIEWS)) \
-                  $(B)/handoff/sector/sector_pins.txt
+                  $(B)/handoff/sector/sector_pins.txt $(B)/handoff/sector/sector_budgets.txt
 
 .PHONY: sector-cts sector-route sector-eco sector-final sector-gds sector-timing sector-signoff-timing sector-handoff
 sector-cts: $(B)/sector/5_cts.odb
@@ -88,3 +88,8 @@ $(addprefix $(B)/handoff/sector/,$(SECTOR_HANDOFF_VIEWS)): $(B)/handoff/sector/%
 	cp $< $@
 $(B)/handoff/sector/sector_pins.txt: $(B)/sector/final.odb $(B)/sector/views/sector.lef scripts/pin_order.py
 	$(OPENROAD) -python scripts/pin_order.py $(B)/sector/final.odb $(B)/sector/views/sector.lef $@ || (rm -f $@; exit 1)
+
+# What the views leave of each period for the die wire between facing sectors
+$(B)/handoff/sector/sector_budgets.txt: $(B)/sector/views/sector_ss_100C_1v60.lib $(B)/sector/views/sector_ff_n40C_1v95.lib \
+                                        $(B)/sector/views/sector_func.sdc scripts/sector_budgets.py
+	python3 scripts/sector_budgets.py $(wordlist 1,3,$^) $@
