@@ -4,14 +4,16 @@ source $root_dir/flow/loops.tcl
 source /opt/signoff/sdc.tcl
 set_thread_count 2
 
+proc give_up {text} {
+  puts "segment delays: $text"
+  puts "FAIL segment delays: the script could not run"
+  exit 1
+}
+
 set corner $::env(CORNER)
 set spef $views_dir/tile_$corner_name($corner).spef
 foreach file [list $build_dir/final.odb $spef] {
-  if {![file exists $file]} {
-    puts "segment delays: missing $file"
-    puts "FAIL segment delays: the script could not run"
-    exit 1
-  }
+  if {![file exists $file]} { give_up "missing $file" }
 }
 
 read_db $build_dir/final.odb
@@ -22,7 +24,7 @@ detach_loop_cuts
 # CONSTRAINTS
 # Plain delays at the corner: no uncertainty, derate or driving cell, the functional mode, and the
 # same 10 fF on every output as in the views. Every start takes the clock's edge at the tile's clk pin.
-set period 13.333
+set period 13.333                       ;# the functional period
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
@@ -33,11 +35,7 @@ set element_registers [get_cells *u_element.u_register.copy_*_reg]
 set element_outputs [get_pins {u_switch_box.g_cut_out[*].u_cut/A}]
 set carry_outputs [get_pins {u_switch_box.g_cut_carry[*].u_cut/A}]
 foreach {name objects} [list "element registers" $element_registers "element outputs" $element_outputs "carry outputs" $carry_outputs] {
-  if {[llength $objects] == 0} {
-    puts "segment delays: no $name found"
-    puts "FAIL segment delays: the script could not run"
-    exit 1
-  }
+  if {[llength $objects] == 0} { give_up "no $name found" }
 }
 set_input_delay -clock clk 0 $track_inputs
 set_output_delay -clock clk 0 $track_outputs
@@ -65,11 +63,7 @@ proc measure {label kind args} {
   global rows
   set longest [endpoint_figures max $kind {*}$args]
   set shortest [endpoint_figures min $kind {*}$args]
-  if {[llength $longest] == 0 || [llength $shortest] == 0} {
-    puts "segment delays: no path for $label"
-    puts "FAIL segment delays: the script could not run"
-    exit 1
-  }
+  if {[llength $longest] == 0 || [llength $shortest] == 0} { give_up "no path for $label" }
   set middle [lindex $longest [expr {[llength $longest] / 2}]]
   lappend rows [format "%-34s %6d %10.3f %10.3f %10.3f" $label [llength $longest] \
     [lindex $longest end] $middle [lindex $shortest 0]]
@@ -104,8 +98,7 @@ read_spef $spef
 set loops [sta::redirect_string_begin; check_setup -loops; sta::redirect_string_end]
 if {[regexp -line {loop} $loops]} {
   puts $loops
-  puts "FAIL segment delays: the track cuts close a loop within the tile"
-  exit 1
+  give_up "the track cuts close a loop within the tile"
 }
 measure "switch-box turn" arrival -from $track_inputs -to $track_outputs
 
