@@ -239,7 +239,7 @@ FLAT_SPEF := TILE_SPEF_SS=$(B)/tile/views/tile_ss_100C_1v60.spef TILE_SPEF_FF=$(
   SECTOR_SPEF_SS=$(B)/signoff/sector/parasitics/ss_100C_1v60.spef \
   SECTOR_SPEF_FF=$(B)/signoff/sector/parasitics/ff_n40C_1v95.spef
 endif
-.PHONY: check-alignment check-outline check-scan check-scan-inputs check-flat-timing check-loop-cuts
+.PHONY: check-alignment check-outline check-scan check-scan-inputs check-flat-timing check-loop-cuts views-vs-flat
 check-alignment: $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb $(B)/tile/views/tile.lef
 	$(OPENROAD) -python scripts/check_alignment.py $(B)/sector/$(CHECK_STAGE).odb $(B)/checks/alignment/$(CHECK_STAGE).txt \
 	  --tile-abstract $(B)/tile/views/tile.lef --tile-layout $(B)/tile/$(CHECK_STAGE).odb \
@@ -265,6 +265,12 @@ check-flat-timing: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
 	  FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl || status=1; \
 	  FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl || status=1; \
 	  exit $$status
+
+# The sector on the tile's Liberty views, group by group beside the last flat timing run, with the
+# same sector netlist and parasitics.
+views-vs-flat: $(TILE_VIEWS) $(SRAM_VIEWS)
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/views_timing.tcl
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/views_timing.tcl
 
 check-loop-cuts: $(B)/tile/$(CHECK_STAGE).odb
 	ODB=$(B)/tile/$(CHECK_STAGE).odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl

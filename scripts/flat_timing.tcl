@@ -21,7 +21,7 @@ proc spef_for {level corner} {
 }
 
 # A run that stops leaves no report of an earlier one behind.
-file delete $flat_dir/flat_$mode.txt
+file delete $flat_dir/flat_$mode.txt $flat_dir/groups_flat_$mode.txt
 
 # LIBRARIES
 set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -196,6 +196,15 @@ set paths [find_timing_paths -from [get_ports trk_s_i*] -path_delay max -corner 
 if {[llength $paths] == 0} { give_up "no timed path from the south track inputs" }
 puts $output [format "south edge, track inputs into the south tiles: flat %.3f ns; tile alone trk_s_i %.3f" \
   [get_property [lindex $paths 0] slack] [dict get $tile_port_slack trk_s_i]]
+
+# PATH GROUPS
+# The worst slack of each port and tile pin group, which views_timing.tcl sets beside the same
+# groups timed on the tile's Liberty views.
+source $root_dir/scripts/timing_groups.tcl
+if {[catch {write_group_slacks $flat_dir/groups_flat_$mode.txt \
+    "flat timing, mode $mode, sector parasitics $sector_source, tile parasitics $tile_source"} message]} {
+  give_up $message
+}
 
 # The cut cells removed from the tile must leave no loop for the timer to break.
 set loop_file $flat_dir/loops_$mode.txt

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $root_dir/flow/loops.tcl
-set_thread_count 4
+set_thread_count 2
 
 set database $::env(FLAT_ODB)
 set flat_dir $::env(FLAT_DIR)
