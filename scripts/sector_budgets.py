@@ -119,7 +119,8 @@ def main():
         "constraint of the facing group, both from the sector's clk pin. Left is what remains of the period",
         "for the die wire and the clock skew between the two sectors. At the fast corner, Early is the",
         "shortest clock-to-output arc and Hold the largest hold constraint; their margin must cover the",
-        "skew the other way.",
+        "skew the other way. A view has one delay table for each arc, taken from the latest path, so",
+        "the hold margin is an upper bound until flat timing confirms it.",
         "",
         f"{'Output':<14}{'Input':<13}{'Output':>9}{'Setup':>9}{'Left':>9}{'Early':>9}{'Hold':>9}{'Margin':>9}",
     ]
