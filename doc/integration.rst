@@ -1,11 +1,12 @@
 Integration notes
 =================
 
-The sector is a hard block of 1281.56 x 2679.20 um with one clock, ``clk``, and
-one synchronous reset, ``rst_n``. The die carries 48 of them in columns, each
-column fed from below by its column controller. These notes give what the die
-must provide around a sector. Port timing and behaviour are in the Interface
-specification.
+The sector is a hard block with one clock, ``clk``, and one synchronous reset,
+``rst_n``. Its outline is the size given in its abstract (1546.52 x 2940.32 um
+in run R28). The die carries 48 of them in columns, each column fed from below
+by its column controller. These notes give what the die must provide around a
+sector and what the hand-off views contain. Port timing and behaviour are in
+the Interface specification.
 
 Placement in the die
 --------------------
@@ -24,47 +25,370 @@ Placement in the die
   would put the next sector's pins off the grid. The channel between rows holds
   about 105 wires per sector (AHB-Lite 86, clock, reset and 17 scan wires) on
   met3 and met5, while the facing track and frame-bus pins cross it on met2
-  and met4. A straight crossing adds about 10 ps, which the sectors' 40% budgets
-  absorb. The alignment report (``make check-alignment``) checks every facing
-  pair across both channels.
+  and met4. A straight crossing adds about 10 ps.
+* The alignment report (``make check-alignment``) checks every facing pair
+  across both channels: N against S for ``trk_n_*`` and ``fb_out_*``, and E
+  against W for the tracks, each pair on one layer, at zero offset and on a
+  track, and the sector pitch with both die channels on the grid. The same
+  report covers the pairs between the four tiles inside the sector.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their final databases
+into ``build/handoff/tile`` and ``build/handoff/sector``. Nothing in these
+folders is edited by hand, and every file comes from a committed script.
+
+=============================== ===============================================
+File (LEVEL is tile or sector)  Content
+=============================== ===============================================
+``LEVEL.gds``                   final layout; the sector's has the tile's own
+                                layout merged in, and streaming stops on any
+                                cell without layout
+``LEVEL.lef``                   abstract with pins, supply pins and antenna
+                                values; the block is obstructed on every layer
+                                it uses
+``LEVEL_CORNER.lib``            timing model at ``ss_100C_1v60``,
+                                ``tt_025C_1v80`` and ``ff_n40C_1v95``
+``LEVEL_CORNER.spef``           parasitics extracted with the kit's rules of
+                                the corner (max, nominal, min)
+``LEVEL.v``, ``LEVEL_pg.v``     final netlist without and with supply pins
+``LEVEL_func.sdc``,             constraints of each mode as the timer reads
+``LEVEL_shift.sdc``             them
+``LEVEL_pins.txt``              pin order (pin, side, layer, track, offset)
+``tile_segments_CORNER.txt``    fabric segment delays
+``sector_clock_CORNER.txt``     clock arrival at the sector's registers and
+                                tiles
+``sector_budgets.txt``          sector to sector budgets at the pins
+=============================== ===============================================
+
+* The supply pins are the tile's met4 straps and the sector's met5 straps. The
+  sector's met1 rails are left out of its supply pins, since the die mesh
+  joins only the met5 straps.
+* The sector's rows reach its north and south edges, so the supply rails of
+  the outer rows and the vias up to the met4 straps on them stand up to
+  0.24 um past the outline (met1 to met4). The sector's obstructions cover
+  them, and the die must keep its own wires that far away.
+* Every input carries an antenna gate area of 0.06 um2 and every output the
+  diffusion area of the cell that drives it inside the block (for a sector
+  track output, the tile's own driver).
+* Each timing model is written in an OpenROAD session of its own, one corner
+  per session. With several corners loaded, the fast model would take the
+  slow corner's clock-to-output delays and hide hold misses.
+* The models are written in shift mode, so they carry the scan arcs, among
+  them ``scan_en`` to every track output. In functional mode the die holds
+  ``scan_en`` at 0 by case analysis, which removes them.
+* The tile's models are written with the loop cut cells' outputs detached
+  (``flow/loops.tcl``), so no tile model has an arc from a track input to a
+  track output. A sector on these models has no combinational loop, and the
+  sector's own model session stops if it finds one.
+* The models are written without a driving cell on the inputs, because
+  ``write_timing_model`` would add the clock port's driver to every arc.
+* The SDC files are written by the timer from the committed constraints
+  (``constraints/LEVEL.sdc`` with ``SIGNOFF_MODE`` set), with the three
+  corners' parasitics loaded. The port budgets then stand as plain delays with
+  a ``-reference_pin`` on the register nearest the mean clock arrival at every
+  corner, and the files need none of the helpers that the committed SDC
+  sources.
+* ``scripts/pin_order.py`` writes the pin order from the final database and
+  compares it with the level's LEF. ``make`` stops on any difference in a pin's
+  direction, side, layer, track or offset, or in the outline or supply pins,
+  so a pin order in the folder always matches its abstract.
+
+Tile port budgets
+-----------------
+
+One tile layout serves all four positions, so each tile port group has one
+budget, which the worst position and neighbour set. A budget is the part of
+the period spent outside the tile, counted from the mean clock arrival at the
+tile's registers, and the tile is closed against it (``constraints/tile.sdc``,
+``signoff/tile.toml``). The floorplan notes derive the terms:
+
+* ring 0.3 ns (port buffer and wire across the sector's ring),
+* corridor 1.2 ns (port buffer, repeater and wire from the sector's south
+  pins up a corridor),
+* south pins to north tiles 1.5 ns (through the corridor and the channels),
+* hop, where the budgets of a tile's output and of the facing tile's input
+  must add up to at least T - 0.4 + 0.05 + 0.1 + 0.2 ns. Both tiles' own
+  parts, the channel wire (0.05 ns), the skew between tiles (0.1 ns) and the
+  unshared clock paths (0.2 ns) then fit one period with its 0.4 ns of
+  uncertainty. That is 13.283 ns at T = 13.333 ns and 49.95 ns in shift mode
+  (T = 50 ns).
+
+Inputs take all the time that their sector edge allows, since a track input
+through the crossbar, a LUT and the carry chain is the tile's critical path.
+Each output then takes what its facing input leaves at the hop.
+
+============================= ===== ======== ======== ============================ ==========================
+Port group                    Dir   Func     Shift    Bound by                     Derivation
+============================= ===== ======== ======== ============================ ==========================
+``trk_s_i``                   in    6.533    21.2     south tiles at the sector's  0.4T + corridor
+                                                      south pins
+``trk_n_i``                   in    5.633    20.3     north tiles at the north     0.4T + ring
+                                                      edge
+``trk_e_i``                   in    5.633    20.3     east tiles at the east edge  0.4T + ring
+``trk_w_i``                   in    5.633    20.3     west tiles at the west edge  0.4T + ring
+``trk_n_o``                   out   6.750    28.75    south tile to the north      hop - ``trk_s_i``
+                                                      tile above it
+``trk_s_o``                   out   7.650    29.65    north tile to the south      hop - ``trk_n_i``
+                                                      tile below it
+``trk_e_o``                   out   7.650    29.65    west tile to the east tile   hop - ``trk_w_i``
+``trk_w_o``                   out   7.650    29.65    east tile to the west tile   hop - ``trk_e_i``
+``fb_in``, ``cfg_in``,        in    6.642    24.975   lane hop between the two     hop / 2
+``rdbk_in``                                           tiles of a column
+``fb_out``, ``cfg_out``,      out   6.642    24.975   lane hop between the two     hop / 2
+``rdbk_own``, ``rdbk_pass``                           tiles of a column
+``rst_n``, ``scan_in``        in    8.167    26.5     north tiles, farthest from   0.5T + south pins to
+                                                      the south pins               north tiles
+``scan_en``                   in    8.167    11.5     north tiles                  0.5T + 1.5, in shift
+                                                                                   0.2T + 1.5
+``scan_out``                  out   8.167    26.5     north tiles                  0.5T + 1.5
+============================= ===== ======== ======== ============================ ==========================
+
+Budgets are in ns. At a sector edge a track input takes the sector's 40% and
+the wire from the sector pin to the tile pin. The same input at a hop takes the
+same figure, and its facing output takes the rest of the hop. An output's own
+sector edge (``trk_s_o`` 6.533 ns, the others 5.633 ns) always asks for less
+than its hop. The lanes are registered at both ends, so the hop is split
+evenly, and the frame bus at the north edge (0.4T + ring) fits within that
+half.
+
+For hold, every track and lane input carries a minimum delay of -0.2 ns (the
+skew between tiles and the clock variation at ff), so the tile's own input
+paths cover a hop. Outputs and the reset and scan inputs have a minimum delay
+of 0.
 
 Timing at the ports
 -------------------
 
 * Frame bus and tracks: each sector takes 60% of the period inside and leaves
-  40% outside on each side. A sector-to-sector path therefore closes at die
-  level with both sectors' actual delays and the channel wire, not with the two
-  budgets added, which exceed the period. The flat timing of a sector reports
-  the actual figures to use.
+  40% outside on each side. The two budgets of a sector-to-sector path add up
+  to more than the period, so the die closes those paths with both sectors'
+  actual delays and the channel wire (see below).
 * AHB-Lite, reset and scan: 50% outside, from the controller at the foot of the
   column. The wire from the controller up the column to a sector and the
   controller's own clock-to-output must fit 6.67 ns at ss, so sectors high in
   a column need repeaters on that route.
-* The frame bus crosses a sector in exactly three cycles, so the column
-  controller can count a fixed delay per sector.
-* ``clk`` must reach every sector with a skew that the die's own budget
-  allows. The sector's insertion delay is reported with its clock tree.
+* Every input is timed with a ``sky130_fd_sc_hd__buf_4`` driving it and every
+  output with 10 fF of load.
 
-Reset and loading
------------------
+Sector to sector
+----------------
 
-* Hold ``rst_n`` low for at least four cycles.
-* The column controller holds its stream while any sector of the column is in
-  reset, and resends the frames of beats sent in the two cycles before a reset
-  began.
+Two sectors meet at the frame bus (north to south) and at the tracks (on all
+four edges). Each such path is one sector's output, the die wire across the
+channel and the neighbour's input, within one period. The sector's own
+constraints give each side 40%, which together exceed what the period leaves,
+so the die must close these paths with the sectors' actual delays.
+``scripts/sector_budgets.py`` reads them from the sector's timing views and
+``make handoff`` writes them to ``sector_budgets.txt``. All figures are counted
+from the sector's ``clk`` pin, for 10 fF on each output.
+
+========================= ========== ========== ========== ========== ==========
+Output to input           Output ss  Setup ss   Left ss    Early ff   Hold
+                                                                      margin ff
+========================= ========== ========== ========== ========== ==========
+``trk_n_o`` to            13.403     3.237      -3.707     3.885      2.856
+``trk_s_i``
+``trk_s_o`` to            13.378     2.326      -2.771     4.016      2.356
+``trk_n_i``
+``trk_e_o`` to            11.810     2.121      -0.998     3.640      1.982
+``trk_w_i``
+``trk_w_o`` to            12.679     2.380      -2.126     3.710      2.346
+``trk_e_i``
+``fb_out_data`` to        7.931      -3.875     8.877      2.711      0.918
+``fb_in_data``
+``fb_out_addr`` to        7.722      -1.817     7.028      2.716      0.986
+``fb_in_addr``
+``fb_out_valid`` to       7.606      -3.556     8.883      2.741      0.984
+``fb_in_valid``
+========================= ========== ========== ========== ========== ==========
+
+*Placeholder figures.* These come from the R27 tile and R28 sector databases
+and are to be replaced from the final run's ``sector_budgets.txt``. Left is
+the period less 0.4 ns of uncertainty, the latest output and the largest setup
+of the facing input. It is what remains for the die wire and the clock skew
+between the two sectors. The hold margin (the output arc at ff, less the
+largest hold and 50 ps) must cover the skew the other way. A view has one
+delay table for each arc, taken from the latest path, so this margin is an
+upper bound until flat timing confirms it.
+
+* The frame bus leaves 7.0 to 8.9 ns for the die at ss, and its hold margin at
+  ff is about 0.9 ns.
+* The tracks do not yet close between sectors. Their latest arcs are the
+  tiles' own paths to the track outputs, which miss inside the sector as well,
+  so the die can plan only with the frame-bus figures until the final run.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-vs-flat`` times the sector on the tile's Liberty views beside the
+last flat timing run (``make check-flat-timing``), group by group for the
+sector ports and the tile pins at ss and ff in both modes. It takes out the
+shift of the port budgets' reference first, since flat timing counts the
+tiles' registers in the mean clock arrival and the views do not. On the R27
+and R28 databases (*placeholder*, to be repeated on the final run):
+
+* Setup into a tile's track inputs reads 0.4 to 1.9 ns better on the views at
+  ss. The views' setup arcs are single values that do not follow the slew at
+  the pin, which is slow after a hop wire.
+* Hold out of a tile's track outputs reads about 2 ns better at ss and 0.6 to
+  0.8 ns better at ff, because each output arc has one table, taken from the
+  latest path.
+* The lanes read up to 0.4 ns better, and hold on ``fb_out``, ``rdbk_pass`` and
+  ``scan_out`` up to 0.22 ns worse. Paths that stay in the control come out
+  equal.
+
+The sector's own views are written the same way. Views are therefore no
+sign-off for hold at the tracks at either level, and hold across a tile or
+sector edge is judged on flat timing.
+
+Frame bus
+---------
+
+The frame bus crosses a sector in exactly three cycles, from ``fb_in_*`` at the
+south pins to ``fb_out_*`` at the north pins, whatever the beat holds. The
+column controller counts three cycles per sector. The testbench's workload run
+measures the three cycles at the sector pins.
+
+Clock
+-----
+
+``clk`` enters at the south edge and must reach every sector with a skew that
+the die's own budget allows. The sector's tree balances the tile clock pins
+against the control registers, using the tile's insertion delay from its own
+timing view. The figures below are the clock arrival after the sector's
+``clk`` pin, from ``sector_clock_CORNER.txt``, which the sector's model
+session writes with the routed tree and its extracted parasitics.
+
+================================= =========== =========== ===========
+Arrival after ``clk`` (ns)        ss          tt          ff
+================================= =========== =========== ===========
+Control registers, mean           5.399       3.006       2.002
+Control registers, earliest       5.182       2.883       1.924
+Control registers, latest         5.908       3.300       2.181
+Tile registers, earliest tile     5.887       3.304       2.196
+Tile registers, latest tile       6.385       3.627       2.395
+Tile insertion (pin to registers) 2.477       1.387       0.913
+================================= =========== =========== ===========
+
+*Placeholder figures* from the R27 tile and R28 sector. A tile's figure is its
+clock pin's arrival plus the tile's mean insertion delay. The latest tile is
+``u_tile_nw`` at every corner, 0.50 ns after the earliest at ss, which misses
+the 0.1 ns between tiles that the tiles' port budgets assume, an open item of
+this run. Flat timing (``make check-flat-timing``) measures the same spread on
+the tiles' own registers.
+
+Reset and scan
+--------------
+
+``rst_n``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` sit on the south
+edge and come from the column controller, timed like AHB-Lite (50% of the
+period outside the sector).
+
+* ``rst_n`` is synchronous and active low. Hold it low for at least four cycles,
+  so that both tile rows are reset. The column controller holds its stream
+  while any sector of the column is in reset, and resends the frames of beats
+  sent in the two cycles before a reset began.
 * Set the RUN bits of a sector only after all its frames are loaded.
+* Each tile registers ``rst_n`` in three voted flops, so one upset cannot reset
+  a tile.
+* ``scan_en`` high forces every track output low and holds every SRAM select
+  and configuration write off. The die holds it at 0 in functional mode. Shift
+  runs at 20 MHz, and ``scan_en`` must arrive within 20% of that period,
+  since it also gates the track outputs.
+
+=========== ================================== =========
+Chain       Runs through                       Flops
+=========== ================================== =========
+0           ``u_tile_sw``                      367
+1           ``u_tile_se``                      367
+2           ``u_tile_nw``                      367
+3           ``u_tile_ne``                      367
+4 to 7      the sector control, in quarters    599 each
+            from west to east
+=========== ================================== =========
+
+The lengths are those that ``make check-scan`` shifts through on the R27 and
+R28 databases. Every chain starts at ``scan_in[c]`` and ends at
+``scan_out[c]``.
 
 Power
 -----
 
-The sector grid is met4 and met5. The die mesh must continue at the
-sector-edge ends of the met5 straps, where the sector is fed. The sector grid
-takes 2% of static drop per rail and each tile 1%, so the die must deliver the
-supply at those points within its own share of the 3% budget.
+The sector's supply pins are its met5 straps, 3.2 um wide, with a strap of each
+net every 54.69 um, running across the whole sector from west to east. The die
+mesh feeds the sector at both ends of every met5 strap, where it crosses the
+east and west edges. ``scripts/power_sources.tcl`` writes these feed points,
+1 um inside the edge on each strap's centre line, and sign-off's IR drop run
+uses them. Under met5 the sector has met4 straps 1.6 um wide about every
+54.7 um and met1 rails. The tiles' supply pins are their own met4 straps, and
+the sector's met5 straps join them by via4.
 
-Scan
-----
+The specification's 3% of static drop per rail is shared between the levels,
+since their drops add.
 
-Eight chains: chains 0 to 3 run through tiles 0 to 3 and chains 4 to 7 through
-the sector control. ``scan_en`` high forces every track output low and holds
-every SRAM select and configuration write off.
+================ ======== ====================== ===========
+Level            Share    Measured (VDD, VSS)    Run
+================ ======== ====================== ===========
+Sector grid      2%       0.15%, 0.17%           R28
+Tile             1%       0.015%, 0.007%         R27
+================ ======== ====================== ===========
+
+The sector's figure counts from the feed points, so the die's own drop up to
+the met5 strap ends comes on top.
+
+SRAM figures are estimates
+--------------------------
+
+The five SRAM macros have only a typical Liberty model. The sector's models at
+ss and ff take that model with a 10% derate on the macros in each direction,
+as the sector constraints set, so every arc of the sector's views that passes
+an SRAM is an estimate. The IR drop figures rest on the specification's 4 mW
+per macro and are estimates too.
+
+Fabric segment delays
+---------------------
+
+The figures below are the delays of the fabric's basic segments inside one
+tile, for timing a configured design across tiles and sectors.
+``scripts/segment_delays.tcl`` measures them on the tile's final database with
+the parasitics of its timing view of each corner, in functional mode and with
+no uncertainty or derate (``make tile-handoff`` writes
+``tile_segments_CORNER.txt``). A clock figure counts from the edge at the
+tile's ``clk`` pin, the others from the segment's start.
+
+* Track in to register: the setup time at a track input pin for an element
+  register, through the crossbar, the LUT and the carry gate.
+* Register to track out: an element register's clock pin to a track output
+  pin, through the switch-box multiplexer.
+* Switch-box turn: a track input pin through its cut buffer and the output
+  multiplexer to a track output pin.
+* Crossbar and LUT: a track input pin through the crossbar and the LUT to the
+  element output that enters the switch box.
+* Carry in to carry out: a cluster's carry input (its crossbar's last
+  multiplexer) through the eight elements to the cluster's carry output.
+
+Each entry is the longest path, with the median over all ends of the segment in
+parentheses. Run: R27 (*placeholder*, to be replaced by the final tile run).
+
+=========================== ================= ================= =================
+Segment (ns)                ss                tt                ff
+=========================== ================= ================= =================
+Track in to register        5.604 (5.020)     3.039 (2.627)     1.881 (1.584)
+Register to track out       9.205 (7.511)     4.773 (3.985)     3.029 (2.496)
+Switch-box turn             6.538 (5.094)     3.385 (2.607)     2.058 (1.562)
+Crossbar and LUT            22.194 (7.208)    11.030 (3.879)    6.881 (2.400)
+Carry in to carry out       3.250 (3.217)     1.710 (1.685)     1.039 (0.995)
+Tile clock insertion, mean  2.477             1.387             0.913
+=========================== ================= ================= =================
+
+* The longest crossbar and LUT path is one element's, where the LUT output
+  passes a chain of 76 repair buffers in R27 (cluster 1, element 0). Plan with
+  the median until the final run.
+* Register to track out includes the tile's clock insertion, and track in to
+  register subtracts it.
+* Track in to register has a hold margin of -0.52 ns at ss and -0.32 ns at ff
+  with the data changing at the clock edge, so data at a track input must hold
+  that long after the edge at the tile's ``clk`` pin. A neighbour's
+  clock-to-output and wire give more.

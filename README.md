@@ -102,7 +102,9 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 |---|---|
 | `make -j 4 ci` | The test command (what `.ci/run` calls): model tests, generated cases, `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
 | `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
-| `make tile-gds tile-handoff`, `make sector-gds` | Clock tree, routing, fill and GDS of a level, and the tile's hand-off views (LEF, Liberty and SPEF per corner, netlist) |
+| `make tile-gds`, `make sector-gds` | Clock tree, routing, fill and GDS of a level |
+| `make handoff` (`tile-handoff`, `sector-handoff`) | Hand-off views of both levels from their final databases, in `build/handoff/tile` and `build/handoff/sector`: GDS (the sector's with the tile merged), LEF, Liberty and SPEF per corner, SDC per mode, netlists with and without supply pins, and the pin order checked against the LEF |
+| `make views-vs-flat` | After `make check-flat-timing`: the sector on the tile's Liberty views, group by group beside flat timing |
 | `make tile-eco` | The tile's ECO on its routed database (npc swaps, slew repair, antenna diodes); beside the chain, not yet converged (R29) |
 | `make -k signoff` | The whole sign-off run of each level (`tile-signoff`, `sector-signoff`, recorded in `runs/signoff.csv`) and the project's own checks on the final databases (`checks`); run it without `-j`, since the sector's run reads the tile's |
 | `make cases` | Regenerates `tests/cases` from the reference model |
