@@ -34,26 +34,30 @@ Outline
 ~~~~~~~
 
 The outline is sized from the synthesized cell area, with every flop already counted as its scan
-twin. The plan was a start of 35.5% that would end near the 48% target after repair, the clock tree
-and hold repair (run R05 grew the cells by 20% to the repaired netlist). At that size the tile does
-not route on met1 to met4. Global routing needed 116% of the capacity, spread over the whole core,
-and a larger core at the same placement density needed as much, because the tracks reach every
-crossbar and their nets grow with the side of the core (run R12). We therefore size the core for the
-router: placement starts at 25% with a density of 0.35, so the cells cover the whole core, and the
-tile ends well below the 48% target. The target stays open until the crossbar needs less wire. The
-core is square and the die adds a margin of 5.52 um (6 met4 pitches) in x and 5.44 um (2 rows) in y,
-rounded up to the grid.
+twin. Placement, repair and the clock tree add about a third to it, so a start utilization of 34.6%
+ends near the 48% target and keeps the die under the outline goal of 408,000 um2. The core is square
+and the die adds a margin of 5.52 um (6 met4 pitches) in x and 5.44 um (2 rows) in y, rounded up to
+the grid.
+
+The first pass could not route at this size. Every track reached all six crossbars, so its net grew
+with the side of the core, and the tile only routed from a start of 25% (R12, R27). With the
+connection patterns by pin group (Home edges in the specification) the tile routes globally on met1
+to met4 without overflow at 77% usage (R30).
 
 ============================================ ==========================
 Quantity                                     Value
 ============================================ ==========================
-Synthesized cells (kit cells, no tiles)      16,563
-Cell area with scan flops                    135,596 um2
-Core side at 25%                             736.47 um
-Die                                          747.96 x 748.00 um
-Tile pitch in x                              767.28 um (834 x 0.92)
-Tile pitch in y                              767.04 um (282 x 2.72)
+Synthesized cell area with scan flops        135,515 um2
+Core side at 34.6%                           625.56 um
+Die                                          636.64 x 636.48 um
+Die area                                     405,209 um2
+Tile pitch in x                              655.96 um (713 x 0.92)
+Tile pitch in y                              655.52 um (241 x 2.72)
 ============================================ ==========================
+
+The clusters sit where their home edges put them: cluster 0 at the S end of the S-N pin band, 1 at
+the W pins, 2 at the N end of the band and 3 to 5 along the E edge. The switch box, which draws on
+all four pin groups, ends up between them in the middle of the core (R30's pictures).
 
 Pin plan
 ~~~~~~~~
@@ -63,8 +67,9 @@ the horizontal channel, at the same x on met2. The band starts on the first met2
 fills every track, so it is 97.5 um wide. The E and W edges carry the tracks only, on met3, one pin
 every eighth track (5.44 um), centred on the edge. Each E pin sits at the height of the W pin that it
 faces. At every fourth track the wires of these pins turned vertical in a stripe across the core,
-where global routing overflowed. About 250 nets leave each end of the S-N band, so soft placement
-blockages keep cells out of the core's corners there (20 um past the band and 40 um up from the edge).
+where global routing overflowed, so the side pins sit on every eighth track. About 250 nets leave
+each end of the S-N band, so soft placement blockages keep cells out of the core's corners there
+(20 um past the band and 40 um up from the edge).
 
 =============================== ============================== ======= ========
 S pin                           N pin (same x)                 Slots   Order
@@ -97,20 +102,22 @@ The tile routes on met1 to met4. Its supply is met1 rails under the rows and met
 wide every 27.6 um, which run to the die edge and are the tile's supply pins. The tile has nothing on
 met5, so the sector's met5 straps cross it and drop vias onto those pins.
 
-Global routing uses about 80% of the met1 to met4 capacity and ends a few gcells over, which the
-detailed router absorbs. Antenna repair at global route spent over an hour rerouting the changed
-nets on one thread (R13), and diodes added on the routed wires within the route stage left congested
-guides that stopped the next detailed route (R25). The tile therefore gets its diodes in an ECO stage
-on the routed database (``flow/tile/eco.tcl``): each round adds diodes on the routed wires, takes
-the wires off every net whose pins changed or moved, routes globally afresh with congestion allowed
-and routes the bare nets in detail, while the other wires stay.
+Global routing uses about 77% of the met1 to met4 capacity with no overflow (R30). Antenna repair at
+global route spent over an hour rerouting the changed nets on one thread (R13), so the route stage
+adds its diodes on the routed wires instead. After the detailed route it runs antenna rounds: each
+adds diodes to the nets over the ratio, takes the wires off those nets and off every net whose cells
+moved, and routes them again while the other wires stay. Diodes added this way in R25 left congested
+guides that stopped the router, which the tile's overflow-free global route no longer gives. The ECO
+stage (``flow/tile/eco.tcl``) runs the same rounds on whatever the route stage leaves, and finishing
+reads its database.
 
 Scan
 ~~~~
 
 After the floorplan every flop becomes ``sky130_fd_sc_hd__sdfxtp`` under its own name, with SCE on
 ``scan_en``. After global placement the flops are stitched into one chain from ``scan_in`` to
-``scan_out``, ordered in 40 um bands that are walked in alternate directions.
+``scan_out``, ordered in 40 um bands that are walked in alternate directions, from the band farthest
+from the ``scan_out`` pin to the one beside it, so the chain ends next to its pin.
 
 Sector
 ------

@@ -114,6 +114,7 @@ set scan_flop_map {
 
 # TILE BACK END
 set tile_clock_layers met3-met4
+set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}  ;# global route, first and incremental
 set tile_clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set tile_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tile_clock_cluster_size 20

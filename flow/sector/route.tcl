@@ -76,18 +76,29 @@ report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 >
 write_db $build_dir/6_1_global.odb
 
 # DETAILED ROUTE
-# While antenna nets remain after detailed routing, diodes are added on the routed wires and the
-# router routes the changed nets again.
+# While antenna nets remain after detailed routing, diodes are added on the routed wires, the nets
+# whose slew the diodes spoil are buffered, and the router routes the changed nets again. The
+# database is written after every route, so a stopped round keeps the last routed one.
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
+write_db $build_dir/6_route.odb
 set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
 puts "detailed route: [count_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
 for {set round 1} {$round <= $sector_antenna_route_rounds && $antenna_nets > 0} {incr round} {
+  set before [snapshot]
   set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
   repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
+  estimate_parasitics -placement
+  repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin -max_wire_length $sector_max_wire_length
+  detailed_placement
+
+  # The diodes may stand inside a tie cell's padding, which only guards legalization against npc.2,
+  # so the check runs without it (DPL-0033 in R28).
+  set_placement_padding -masters $tie_cell -left 0 -right 0
   check_placement -verbose
   check_supplies
+  puts "antenna round $round: [unwire_changed $before] nets to route again"
   detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
+  write_db $build_dir/6_route.odb
   set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
   puts "antenna round $round: [count_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
 }
-write_db $build_dir/6_route.odb

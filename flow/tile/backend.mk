@@ -29,19 +29,19 @@ $(B)/tile/6_1_global.odb: $(B)/tile/global.sig
 	$(call run,global_route,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/global_route.tcl)
 
 $(B)/tile/route.sig: $(B)/tile/6_1_global.odb FORCE
-	@$(SIGN) $@ $< flow/tile/route.tcl flow/checks.tcl $(SETTINGS)
+	@$(SIGN) $@ $< flow/tile/route.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
 $(B)/tile/6_route.odb: $(B)/tile/route.sig
 	$(call run,route,LEVEL=tile $(OPENROAD) flow/tile/route.tcl)
 
-# The ECO swaps the cells that break npc.2 and adds antenna diodes on the routed wires, then routes
-# the changed nets again. It stands beside the chain until one of its runs has routed clean: its
-# detailed route redoes the whole tile (run records R29), and finishing still reads 6_route.odb.
-$(B)/tile/eco.sig: $(B)/tile/6_route.odb $(B)/tile/views/tile_ss_100C_1v60.spef $(B)/tile/views/tile_ff_n40C_1v95.spef FORCE
-	@$(SIGN) $@ $< $(B)/tile/views/tile_ss_100C_1v60.spef $(B)/tile/views/tile_ff_n40C_1v95.spef flow/tile/eco.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
+# The ECO adds diodes to the nets that the route stage's antenna rounds leave over the ratio and
+# routes those nets again. Finishing reads its database, which equals the routed one when no net is
+# left.
+$(B)/tile/eco.sig: $(B)/tile/6_route.odb FORCE
+	@$(SIGN) $@ $< flow/tile/eco.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
 $(B)/tile/6_eco.odb: $(B)/tile/eco.sig
 	$(call run,eco,LEVEL=tile $(OPENROAD) flow/tile/eco.tcl)
 
-$(B)/tile/final.sig: $(B)/tile/6_route.odb FORCE
+$(B)/tile/final.sig: $(B)/tile/6_eco.odb FORCE
 	@$(SIGN) $@ $< flow/tile/finish.tcl flow/checks.tcl $(SETTINGS)
 $(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v &: $(B)/tile/final.sig
 	$(call run,finish,LEVEL=tile $(OPENROAD) flow/tile/finish.tcl)

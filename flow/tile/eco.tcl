@@ -3,91 +3,41 @@ source $root_dir/flow/checks.tcl
 source $root_dir/flow/reroute.tcl
 
 # SETTINGS OF THIS STAGE
-set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}  ;# as in the route stage
-set tile_eco_congestion_iterations 30
 set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_antenna_ratio_margin 30
 set tile_eco_antenna_rounds 2
 set tile_detail_route_iterations 64
-set tile_eco_slew_margin 20              ;# percent
-set tile_eco_cap_margin 20               ;# percent
 set tile_route_threads 10                ;# as in the route stage
 set_thread_count $tile_route_threads
 
 read_db $build_dir/6_route.odb
-define_corners ss ff
-read_liberty -corner ss $cell_lib(ss)
-read_liberty -corner ff $cell_lib(ff)
+read_liberty $cell_lib(ss)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $tile_routing_layers -clock $tile_clock_layers
 file mkdir $report_dir
-set block [ord::get_db_block]
 
 # ANTENNA ECO
-# Diodes go onto the routed wires of every net over the antenna ratio. Antenna repair at global route
-# never finished on the tile (the route stage's notes), so the diodes come here, on the routed
-# database, in rounds: each round adds diodes, takes the wires off every net whose pins changed or
-# moved, routes globally afresh with congestion allowed (an incremental global route marks the few
-# overflowing gcells' guides congested, and the detailed router then stops with DRT-0352), and routes
-# in detail. The detailed router reroutes the whole tile from these guides (R29).
-
-# NPC SPACING
-# An and2_0 abutting a buf_1 breaks npc.2 in the GDS (11 markers in R27's). Every and2_0 takes the
-# and2_1 of the same size, and the nets on its pins lose their wires, since the pins differ.
-set swaps 0
-set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} continue
-  $inst swapMaster $and2_1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr swaps
+# The route stage's antenna rounds leave few nets over the ratio. Each round here adds diodes on the
+# routed wires of those nets, as the route stage does, and the detailed router routes only the nets
+# that lost their wires.
+foreach {layer adjustment} $tile_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "npc spacing: $swaps and2_0 cells take and2_1"
-
-# SLEW AND CAPACITANCE
-# The stages before time the tile with the loop cut cells detached, so the nets that the cut cells
-# drive were never repaired (R27's sign-off: 182 capacitance and 505 slew misses at ss, worst at a
-# cut cell's output). Slew and capacitance need no loop-free timing graph, so they are repaired here
-# with the cut cells attached, against the constraints' 1.5 ns transition limit, on the routed wires
-# as the hand-off views extracted them (placement estimates found only 130 of the slew misses).
-set state [snapshot]
-set_max_transition 1.5 [current_design]
-foreach corner {ss ff} {
-  read_spef -corner $corner $views_dir/tile_$corner_name($corner).spef
-}
-repair_design -slew_margin $tile_eco_slew_margin -cap_margin $tile_eco_cap_margin
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-detailed_placement
-check_placement -verbose
-check_supplies
-puts "slew repair: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] buffers, [unwire_changed $state] nets lose their wires"
-
-
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_before.rpt]
 puts "routed: $antenna_nets antenna nets"
-for {set round 1} {$round <= $tile_eco_antenna_rounds && ($antenna_nets > 0 || [unrouted_nets] > 0)} {incr round} {
+for {set round 1} {$round <= $tile_eco_antenna_rounds && $antenna_nets > 0} {incr round} {
   set state [snapshot]
+  set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
   repair_antennas $tile_diode_cell -iterations 1 -ratio_margin $tile_antenna_ratio_margin
+  set unwired [unwire_changed $state]
+  set_placement_padding -masters $tie_cell -left 0 -right 0
   check_placement -verbose
   check_supplies
-  set touched [unwire_changed $state]
-
-  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] diodes, $touched nets with moved pins, [unrouted_nets] nets to route"
-
-  foreach {layer adjustment} $tile_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_report_file $report_dir/6_eco_congestion.rpt \
-    -congestion_iterations $tile_eco_congestion_iterations -allow_congestion
-  puts "detailed route start [clock format [clock seconds] -format %T]"
+  puts "eco round $round: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size [lindex $state 0]]}] diodes,\
+    $unwired more nets unwired, [unrouted_nets] nets to route"
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
   set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-  puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, [unrouted_nets] unrouted nets, $antenna_nets antenna nets"
+  puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, [unrouted_nets] unrouted nets,\
+    $antenna_nets antenna nets"
 }
 write_db $build_dir/6_eco.odb

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
 set_thread_count 4
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 
 # FILL
 filler_placement $tile_filler_cells

@@ -3,7 +3,6 @@ source $root_dir/flow/checks.tcl
 source $root_dir/flow/loops.tcl
 
 # SETTINGS OF THIS STAGE
-set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}
 set tile_incremental_congestion_iterations 5
 set_thread_count 4
 

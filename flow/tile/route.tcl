@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
+source $root_dir/flow/reroute.tcl
 
 # SETTINGS OF THIS STAGE
 set tile_detail_route_iterations 64
+set tile_antenna_route_rounds 3
+set tile_diode_cell sky130_fd_sc_hd__diode_2
+set tile_antenna_ratio_margin 30
 set tile_route_threads 10                ;# every other stage runs on 4
 set_thread_count $tile_route_threads
 
@@ -13,16 +17,31 @@ set_routing_layers -signal $tile_routing_layers -clock $tile_clock_layers
 file mkdir $report_dir
 
 # DETAILED ROUTE
-# Diodes added on the routed wires need an incremental global route, whose guides came out congested
-# and stopped the next detailed route (DRT-0352), so the antenna nets are left to an ECO.
 puts "detailed route start [clock format [clock seconds] -format %T]"
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
 write_db $build_dir/6_route.odb
-set markers 0
-if {[file exists $report_dir/6_route_drc.rpt]} {
-  set input [open $report_dir/6_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $input]]
-  close $input
-}
 set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
-puts "detailed route: $markers violations, $antenna_nets antenna nets"
+puts "detailed route: [count_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+
+# ANTENNA ROUNDS
+# Diodes go onto the routed wires of the nets over the antenna ratio. Antenna repair routes the
+# changed nets globally itself and takes their wires off, and the wires of cells that legalization
+# moved come off too, so the detailed router routes only those nets again. Its incremental guides
+# stopped the router on congested gcells before (DRT-0352, R25), and the tile now routes globally
+# without overflow (R30).
+foreach {layer adjustment} $tile_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+for {set round 1} {$round <= $tile_antenna_route_rounds && $antenna_nets > 0} {incr round} {
+  set state [snapshot]
+  set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
+  repair_antennas $tile_diode_cell -iterations 1 -ratio_margin $tile_antenna_ratio_margin
+  unwire_changed $state
+  set_placement_padding -masters $tie_cell -left 0 -right 0
+  check_placement -verbose
+  puts "antenna round $round: [unrouted_nets] nets to route ([clock format [clock seconds] -format %T])"
+  detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
+  write_db $build_dir/6_route.odb
+  set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
+  puts "antenna round $round: [count_markers $report_dir/6_route_drc.rpt] violations, $antenna_nets antenna nets"
+}
