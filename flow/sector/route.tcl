@@ -31,12 +31,15 @@ global_route -congestion_report_file $report_dir/6_1_congestion.rpt -congestion_
 # REPAIR AT GLOBAL ROUTE
 # Slew, capacitance and both corners' setup and hold are repaired on the global route's parasitics.
 # Only the nets that repair or legalization change are routed again.
+# The repair buffers beside the tiles' pin bands leave a few gcells one track over at the tile
+# corners, where the abstract blocks every layer but the pins (25 gcells, GRT-0232 without the
+# allowance, R32). The detailed router absorbs them.
 estimate_parasitics -global_routing
 repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin -max_wire_length $sector_max_wire_length
 global_route -start_incremental
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $sector_repair_utilization
@@ -44,15 +47,15 @@ repair_timing -hold -hold_margin $sector_hold_margin -max_utilization $sector_re
 global_route -start_incremental
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_repair.rpt
 
 # ANTENNAS
-set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-repair_antennas $sector_diode_cell -iterations $sector_antenna_iterations -ratio_margin $sector_antenna_ratio_margin
+# Antenna repair here routes its changed nets incrementally without the congestion allowance, and
+# stopped on the tile corners' few overflowing gcells (GRT-0232, R32). The diodes therefore go onto
+# the routed wires after the detailed route, and the global route only reports the antenna nets.
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 
-# A net that needed many diodes can now miss its slew limit, and is buffered again; the diodes'
-# load on the clock leaves moves hold, which is repaired once more.
+# Slew and hold are repaired once more on the final global routes.
 estimate_parasitics -global_routing
 repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin -max_wire_length $sector_max_wire_length
 repair_timing -hold -hold_margin $sector_hold_margin -max_utilization $sector_repair_utilization
@@ -77,7 +80,7 @@ write_db $build_dir/6_1_global.odb
 
 # DETAILED ROUTE
 # While antenna nets remain after detailed routing, diodes are added on the routed wires, the nets
-# whose slew the diodes spoil are buffered, and the router routes the changed nets again. The
+# whose slew the diodes spoil are buffered, and the sector is routed again. The
 # database is written after every route, so a stopped round keeps the last routed one.
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
 write_db $build_dir/6_route.odb
@@ -97,6 +100,11 @@ for {set round 1} {$round <= $sector_antenna_route_rounds && $antenna_nets > 0} 
   check_placement -verbose
   check_supplies
   puts "antenna round $round: [unwire_changed $before] nets to route again"
+
+  # Antenna repair's own incremental guides came out congested at the tile corners and the router
+  # refused them (DRT-0352, R32). The router starts over on the whole sector anyway, so every net gets
+  # fresh guides, with the corners' overflow allowed as in the first global route.
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $report_dir/6_route_congestion_antennas.rpt
   detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
   write_db $build_dir/6_route.odb
   set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]

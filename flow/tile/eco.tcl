@@ -18,8 +18,9 @@ file mkdir $report_dir
 
 # ANTENNA ECO
 # The route stage's antenna rounds leave few nets over the ratio. Each round here adds diodes on the
-# routed wires of those nets, as the route stage does, and the detailed router routes only the nets
-# that lost their wires.
+# routed wires of those nets, as the route stage does, and routes again. The detailed router starts
+# over on the whole tile from the guides (R29, R31), so each round takes about as long as the first
+# route, and the database is written after every round.
 foreach {layer adjustment} $tile_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -36,6 +37,7 @@ for {set round 1} {$round <= $tile_eco_antenna_rounds && $antenna_nets > 0} {inc
   puts "eco round $round: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size [lindex $state 0]]}] diodes,\
     $unwired more nets unwired, [unrouted_nets] nets to route"
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
+  write_db $build_dir/6_eco.odb
   set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
   puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, [unrouted_nets] unrouted nets,\
     $antenna_nets antenna nets"

@@ -4,7 +4,7 @@ source $root_dir/flow/reroute.tcl
 
 # SETTINGS OF THIS STAGE
 set tile_detail_route_iterations 64
-set tile_antenna_route_rounds 3
+set tile_antenna_route_rounds 2
 set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_antenna_ratio_margin 30
 set tile_route_threads 10                ;# every other stage runs on 4
@@ -26,9 +26,10 @@ puts "detailed route: [count_markers $report_dir/6_route_drc.rpt] violations, $a
 # ANTENNA ROUNDS
 # Diodes go onto the routed wires of the nets over the antenna ratio. Antenna repair routes the
 # changed nets globally itself and takes their wires off, and the wires of cells that legalization
-# moved come off too, so the detailed router routes only those nets again. Its incremental guides
-# stopped the router on congested gcells before (DRT-0352, R25), and the tile now routes globally
-# without overflow (R30).
+# moved come off too. The detailed router then starts over on the whole tile, so a round takes about
+# as long as the first route: one round took 334 antenna nets to 52 with no marker (R31). Antenna
+# repair at global route instead spent over 12 minutes on one thread after its first 947 diodes (R31),
+# and its guides stopped the router on congested gcells in R25.
 foreach {layer adjustment} $tile_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,0 +1,63 @@
+R31: tile with the new patterns, routed and signed off in part
+==============================================================
+
+R30's variant d, continued from its global-route database through detailed
+routing, finishing and the hand-off views, in the trial's worktree at the
+checkout of 86bd17f with the trial's settings (start 34.63%, density 0.45).
+The stage scripts are those of that checkout: repair with the loop cuts
+detached, no port buffers beyond the RTL's, and2_0 allowed, gate cloning in
+setup repair, and no antenna rounds. The flow changes that address those items
+landed beside this run and have not yet been run through routing.
+
+Detailed routing took 1 h 31 min on ten threads and ended with no marker
+(46,681, 37,088, 35,394, 13,198, 6,050 ... 38, 0 over the iterations), against
+2 h on R27's larger tile. The routed wire is 1.58 m against R27's 2.23 m.
+
+Sign-off on the final database (``signoff run signoff/tile.toml --only
+logic,layout,decks,timing``; the function checks wait for the reference model
+of the new patterns)::
+
+    OPEN  slack        setup/func/ss_100C_1v60 -0.84345 ns, trk_s_i[10] to
+                       g_cluster[0]...u_register.copy_c_reg/D; 81 of 3104 endpoints
+                       output_setup/func/ss_100C_1v60 -0.67178 ns, copy_b_reg/Q to
+                       trk_w_o[1]; 26 of 254 endpoints
+    FAIL  clocks       port_skew 0.30625 ns (at most 0.3), cfg_out_addr[0]_reg/CLK;
+                       slew 190.3 ps at tt (at most 150) at the same pin, 1 of 2659
+    OPEN  electrical   213 slew and 101 capacitance pins over at ss, worst at a latch
+                       output (2.44 ns) and a track cut cell (378 fF); 212 ports with
+                       no buffer
+    OPEN  antenna      334 nets
+    OPEN  drc          11 npc.2 markers
+    OPEN  equiv, rtl   5 loop nets in cluster 3, element 4 (a cloned gate, as in R27)
+    OPEN  constrained  the timer's own loop arcs (tool row)
+
+Passed: size, structure, crossings, placement, grid, routing, parasitics,
+corners, lvs, sdc, exceptions. Power and IR drop could not run, since the bench
+on the final netlist still reads the cases of the old patterns.
+
+============================ ================== ==================
+Figure                       R27                R31
+============================ ================== ==================
+Die                          747.96 x 748.00 um 636.64 x 636.48 um
+Utilization (sign-off)       36.5%              46.2%
+Setup at ss, func            -2.58 ns (144)     -0.84 ns (81)
+Output setup at ss, func     -1.59 ns (88)      -0.67 ns (26)
+Hold at ff                   +0.067 ns          +0.090 ns
+Latch gate clock slew at tt  430 ps (11 pins)   within 150 ps
+Antenna nets                 613                334
+Routed wire                  2.23 m             1.58 m
+============================ ================== ==================
+
+The configuration latch gates now drive local words, so their clock slew
+passes. The worst setup path is still a south track input through cluster 0's
+crossbar, LUT and carry chain. The mean clock arrival that the port budgets
+count from is 2.147 ns at ss, and cluster 0's registers see the clock about
+0.4 ns earlier.
+
+A trial of antenna repair at global route on this database inserted 947 diodes
+in its first iteration and then spent over 12 minutes on one thread in the
+incremental global route, so it was stopped. The antenna ECO on the routed
+database (``flow/tile/eco.tcl``) added 1,159 diodes to the 334 nets, and its
+detailed router started over on the whole tile, as in R29.
+
+Not run: the function checks, power, IR drop, levels and the record.
