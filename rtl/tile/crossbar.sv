@@ -27,12 +27,15 @@ module crossbar
       assign source[s] = q[s-2];
     end
 
+    // The indices are constants held in parameters, so that no simulator keeps the calls as code.
     for (genvar s = 10; s < 21; s++) begin : g_incoming
-      assign source[s] = track_in[incoming_track(INDEX, m, s, CLUSTERS)];
+      localparam int TRACK = incoming_track(INDEX, m, s, CLUSTERS);
+      assign source[s] = track_in[TRACK];
     end
 
     for (genvar s = 21; s < 32; s++) begin : g_outgoing
-      assign source[s] = track_out[outgoing_track(INDEX, m, s, CLUSTERS)];
+      localparam int TRACK = outgoing_track(INDEX, m, s, CLUSTERS);
+      assign source[s] = track_out[TRACK];
     end
 
     // SELECT DECODE

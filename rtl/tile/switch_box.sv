@@ -71,7 +71,8 @@ module switch_box
     end
 
     for (genvar s = 4; s < 16; s++) begin : g_pool
-      assign source[s] = pool[pool_index(x, s, CLUSTERS)];
+      localparam int SIGNAL = pool_index(x, s, CLUSTERS);
+      assign source[s] = pool[SIGNAL];
     end
 
     // SELECT DECODE

@@ -201,7 +201,8 @@ module tile
   logic [4*TRACKS-1:0] route_select;
 
   for (genvar x = 0; x < TRACKS; x++) begin : g_route
-    assign route_select[4*x +: 4] = config_bits[route_bit(x, CLUSTERS) +: 4];
+    localparam int BIT = route_bit(x, CLUSTERS);
+    assign route_select[4*x +: 4] = config_bits[BIT +: 4];
   end
 
   switch_box #(
