@@ -26,11 +26,13 @@ R27 tile   sign-off       -2.58    -201.4   +0.067    33       0     748.0 x 748
 R28 sector sign-off       -1.86    -142.6   +0.017    0        0     1546.5 x 2940.3 um ``r28_sector_routed_views.rst``
 R29 tile   ECO            --       --       --        --       --    748.0 x 748.0 um   ``r29_tile_eco.rst``
 R30 tile   global route   -0.68    -28.3    +0.104    0        --    636.6 x 636.5 um   ``r30_tile_patterns.rst``
+R31 tile   sign-off       -0.84    -34.8    +0.090    0        11    636.6 x 636.5 um   ``r31_tile_route_patterns.rst``
+R32 sector sign-off       -2.61    -35.2    -0.013    25       17    1323.9 x 2717.3 um ``r32_sector_route_patterns.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
 pictures`` from the databases of the latest rows. ``tile_route.png`` and
-``sector_route.png`` show the final databases of R27 and R28, made by the
+``sector_route.png`` show the final databases of R31 and R32, made by the
 commands of ``make pictures PICTURE_STAGE=final``. Sign-off rows give the whole
 run's setup WNS and TNS at ss in func, its hold WNS at ff, and the router's
 markers; the overflow is that of the global route.
