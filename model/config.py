@@ -1,15 +1,42 @@
+from functools import cache
+
 TRACKS = 96
 CROSSBAR_MUXES = 33
 CARRY_MUX = 32
+
+NORTH, EAST, SOUTH, WEST = range(4)
+CHAIN_GROUPS = (SOUTH, WEST, NORTH)
 
 
 def frame_count(clusters):
     return 3 * clusters + 1
 
 
+# HOME EDGES
+
+@cache
+def home_edges(cluster, clusters):
+    """Edges beside a cluster, in edge order."""
+    if cluster >= clusters - 2:
+        return (EAST,)
+    chain = clusters - 3
+    low = 2 * cluster // chain
+    high = -(-2 * cluster // chain)
+    return tuple(sorted(CHAIN_GROUPS[group] for group in range(low, high + 1)))
+
+
+@cache
+def edge_clusters(edge, clusters):
+    """Clusters whose home holds an edge, in cluster order."""
+    return tuple(cluster for cluster in range(clusters) if edge in home_edges(cluster, clusters))
+
+
 def switch_box_field(output, clusters):
-    cluster = output % clusters
-    return 384 * cluster + 310 + 4 * (output // clusters)
+    edge, index = divmod(output, 24)
+    if edge == WEST:
+        return 384 * clusters + 4 * index
+    owners = edge_clusters(edge, clusters)
+    return 384 * owners[index % len(owners)] + 310 + 4 * (index // len(owners))
 
 
 class TileConfig:
@@ -36,13 +63,12 @@ class TileConfig:
                 yield base + 16 * k, 16, self.lut[element]
                 yield base + 293 + 2 * k, 1, self.arith[element]
                 yield base + 294 + 2 * k, 1, self.dsel[element]
+                yield base + 374 + k, 1, self.init[element]
             for mux in range(CROSSBAR_MUXES):
                 yield base + 128 + 5 * mux, 5, self.crossbar[cluster][mux]
             yield base + 309, 1, self.clock_enable[cluster]
         for output in range(TRACKS):
             yield switch_box_field(output, self.clusters), 4, self.switch_box[output]
-        for element in range(self.elements):
-            yield 384 * self.clusters + element, 1, self.init[element]
 
     def to_frames(self):
         bits = 0
@@ -70,13 +96,12 @@ class TileConfig:
                 config.lut[element] = field(base + 16 * k, 16)
                 config.arith[element] = field(base + 293 + 2 * k, 1)
                 config.dsel[element] = field(base + 294 + 2 * k, 1)
+                config.init[element] = field(base + 374 + k, 1)
             for mux in range(CROSSBAR_MUXES):
                 config.crossbar[cluster][mux] = field(base + 128 + 5 * mux, 5)
             config.clock_enable[cluster] = field(base + 309, 1)
         for output in range(TRACKS):
             config.switch_box[output] = field(switch_box_field(output, clusters), 4)
-        for element in range(config.elements):
-            config.init[element] = field(384 * clusters + element, 1)
         return config
 
 

@@ -32,9 +32,9 @@ def combinational(key):
     return key[0] not in ("const", "pin", "q")
 
 
-def quiet_crossbar_selects(tile, cluster, mux):
+def quiet_crossbar_selects(tile, cluster, mux, clusters):
     return [select for select in range(32)
-            if not combinational(resolve(tile, crossbar_source(cluster, mux, select)))]
+            if not combinational(resolve(tile, crossbar_source(cluster, mux, select, clusters)))]
 
 
 def quiet_switch_selects(tile, output, clusters):
@@ -51,8 +51,9 @@ class Rotation:
     select order[n] of every switch-box output. The first four groups of a crossbar mux are the
     groups of even or of odd parity, so that for any group and any one of its bits, either the
     group or the group with that bit inverted comes up. The first four selects of a switch-box
-    output hold the constant, a track of another edge and two pool signals. Every LE takes its
-    register input from in[3] (dsel) in one configuration of the family and from o in the others.
+    output hold the constant, a track of another edge, a register and a local signal. Every LE
+    takes its register input from in[3] (dsel) in one configuration of the family and from o in
+    the others.
     """
 
     def __init__(self, generator, clusters, count):
@@ -71,8 +72,7 @@ class Rotation:
 
     @staticmethod
     def selects(generator):
-        pool = generator.sample(range(4, 16), 12)
-        first = [0, generator.randrange(1, 4)] + pool[:2]
+        first = [0, generator.randrange(1, 4), generator.randrange(4, 12), generator.randrange(12, 16)]
         rest = [select for select in range(16) if select not in first]
         return generator.sample(first, 4) + generator.sample(rest, 12)
 
@@ -114,7 +114,7 @@ def draw_switch_box(tile, config, rotation, number):
 
 def lively(tile, config, cluster, mux, select, taken):
     """A LUT input or carry-in that can change: no constant, no register that is never clocked, no repeat."""
-    source = resolve(tile, crossbar_source(cluster, mux, select))
+    source = resolve(tile, crossbar_source(cluster, mux, select, config.clusters))
     frozen = source[0] == "q" and not config.clock_enable[source[2] // 8]
     return source[0] != "const" and not frozen and source not in taken, source
 
@@ -154,7 +154,7 @@ def crossbar_edges(tile, element, feeder, config):
         muxes.append(CARRY_MUX)
     selects = config.crossbar[cluster]
     return [("crossbar", tile, cluster, mux) for mux in muxes
-            if resolve(tile, crossbar_source(cluster, mux, selects[mux])) == feeder]
+            if resolve(tile, crossbar_source(cluster, mux, selects[mux], config.clusters)) == feeder]
 
 
 def loop_edges(nodes, configs):
@@ -176,7 +176,7 @@ def cut(generator, edge, configs):
         config.switch_box[output] = generator.choice(quiet_switch_selects(tile, output, config.clusters))
     else:
         _, tile, cluster, mux = edge
-        quiet = quiet_crossbar_selects(tile, cluster, mux)
+        quiet = quiet_crossbar_selects(tile, cluster, mux, config.clusters)
         moving = [select for select in quiet if lively(tile, config, cluster, mux, select, set())[0]]
         config.crossbar[cluster][mux] = generator.choice(moving or quiet)
 
@@ -236,30 +236,43 @@ def edge_outputs(tile):
     return [output for output in range(TRACKS) if sector_bit(tile, output) is not None]
 
 
+def turns(tile, output, configs):
+    """Settings (tile, output, select) of the neighbor that turn an output onto a sector track pin."""
+    edge, index = divmod(output, 24)
+    other = neighbor(tile, edge)
+    if other is None:
+        return []
+    key = "sb", tile, output
+    return [(other, turn, select) for turn in edge_outputs(other) for select in range(1, 4)
+            if resolve(other, switch_box_source(turn, select, configs[other].clusters)) == key]
+
+
 def exposures(key, configs):
-    """Settings (tile, output, select) that put a signal straight onto a sector track pin."""
+    """Lists of settings (tile, output, select) that put a signal onto a sector track pin, as the
+    direct ones and those that take two steps.
+
+    A signal that leaves its tile only on an inner edge, such as the o of a cluster beside it, is
+    turned onto a pin by the neighbor's switch box.
+    """
     kind, tile, number = key
     clusters = configs[0].clusters
-    found = []
     if kind == "sb":
-        edge, index = divmod(number, 24)
-        other = neighbor(tile, edge)
-        if other is None:
-            return found
-        for output in edge_outputs(other):
-            for select in range(1, 4):
-                if resolve(other, switch_box_source(output, select, clusters)) == key:
-                    found.append((other, output, select))
-        return found
-    for output in edge_outputs(tile):
+        return [[setting] for setting in turns(tile, number, configs)], []
+    direct = []
+    turned = []
+    for output in range(TRACKS):
         for select in range(4, 16):
-            if resolve(tile, switch_box_source(output, select, clusters)) == key:
-                found.append((tile, output, select))
-    return found
+            if resolve(tile, switch_box_source(output, select, clusters)) != key:
+                continue
+            if sector_bit(tile, output) is not None:
+                direct.append([(tile, output, select)])
+            else:
+                turned += [[(tile, output, select), turn] for turn in turns(tile, output, configs)]
+    return direct, turned
 
 
 def expose(generator, configs):
-    """Move sector-edge outputs onto signals that no pin sees, as long as the pins then see more."""
+    """Move outputs onto signals that no pin sees, as long as the pins then see more."""
     wanted = targets(configs)
     seen = observed(Sector(configs)) & set(wanted)
     hidden = [key for key in wanted if key not in seen]
@@ -269,11 +282,13 @@ def expose(generator, configs):
     for key in hidden:
         if key in seen:
             continue
-        options = exposures(key, configs)
-        generator.shuffle(options)
-        for tile, output, select in options:
-            old = configs[tile].switch_box[output]
-            configs[tile].switch_box[output] = select
+        direct, turned = exposures(key, configs)
+        generator.shuffle(direct)
+        generator.shuffle(turned)
+        for settings in direct + turned:
+            old = [(tile, output, configs[tile].switch_box[output]) for tile, output, _ in settings]
+            for tile, output, select in settings:
+                configs[tile].switch_box[output] = select
             try:
                 trial = observed(Sector(configs)) & set(wanted)
             except CombinationalLoop:
@@ -281,7 +296,8 @@ def expose(generator, configs):
             if len(trial) > len(seen):
                 seen = trial
                 break
-            configs[tile].switch_box[output] = old
+            for tile, output, select in reversed(old):
+                configs[tile].switch_box[output] = select
 
 
 # SECTOR CONFIGURATIONS
@@ -292,9 +308,9 @@ def dense_family(seed, clusters, plan):
     plan lists the kind of each configuration. A "full" one draws every field, and a "carry" one
     does the same with arith in every LE, so that every carry of each chain reaches an output, and
     with LUTs of the opposite polarity to the last full one. A "selects" one keeps the LUTs and
-    initial values of the one before it and draws the rest again, so that its LUT and tile frames need no loading. The clusters
-    are shared out among the configurations, and each closes the clock gates of its own share,
-    shifted by t in tile t, so that every cluster is closed exactly once.
+    initial values of the one before it and draws the rest again, so that its LUT frames need no
+    loading. The clusters are shared out among the configurations, and each closes the clock
+    gates of its own share, shifted by t in tile t, so that every cluster is closed exactly once.
     """
     generator = random.Random(seed)
     count = len(plan)
@@ -338,7 +354,7 @@ def targeted(configs, selects):
         config = configs[tile]
         config.crossbar[cluster][mux] = select
         config.lut[8 * cluster + mux // 4] = PARITY
-        source = resolve(tile, crossbar_source(cluster, mux, select))
+        source = resolve(tile, crossbar_source(cluster, mux, select, config.clusters))
         if source[0] == "sb" and source[1] != tile:
             _, other, output = source
             pins = [choice for choice in range(1, 4)

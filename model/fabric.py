@@ -1,9 +1,11 @@
-from .config import CARRY_MUX, TRACKS
+from .config import CARRY_MUX, EAST, NORTH, SOUTH, TRACKS, WEST, edge_clusters, home_edges
 
-NORTH, EAST, SOUTH, WEST = range(4)
 EDGE_NAMES = "nesw"
 OPPOSITE = [SOUTH, WEST, NORTH, EAST]
 SECTOR_BITS = 192
+
+# Crossbar selects that read incoming tracks of the cluster's home edges
+HOME_SELECTS = range(10, 20)
 
 
 class CombinationalLoop(Exception):
@@ -14,28 +16,35 @@ class CombinationalLoop(Exception):
 
 # SOURCE FORMULAS
 
-def crossbar_source(cluster, mux, select):
+def edge_track(edges, number):
+    """Track T(E, n): number n, wrapped, in the tracks of the given edges in edge order."""
+    edges = sorted(edges)
+    position, index = divmod(number % (24 * len(edges)), 24)
+    return 24 * edges[position] + index
+
+
+def crossbar_source(cluster, mux, select, clusters):
     """Source of crossbar mux m of a cluster: ("const", v), ("q", i), ("in", x) or ("out", x)."""
+    home = home_edges(cluster, clusters)
     if select < 2:
         return "const", select
     if select < 10:
         return "q", 8 * cluster + select - 2
+    if select in HOME_SELECTS:
+        return "in", edge_track(home, 7 * mux + 5 * (select - 10) + 11 * cluster)
     if select < 21:
-        return "in", (7 * mux + 9 * (select - 10) + 13 * cluster) % TRACKS
-    return "out", (5 * mux + 9 * (select - 21) + 13 * cluster + 4) % TRACKS
+        others = [edge for edge in range(4) if edge not in home]
+        return "in", edge_track(others, 7 * mux + 3 * cluster)
+    return "out", edge_track(home, 5 * mux + 7 * (select - 21) + 3 * cluster + 4)
 
 
-def pool_size(clusters):
-    return 2 * 8 * clusters + clusters
-
-
-def pool_signal(index, clusters):
-    elements = 8 * clusters
-    if index < elements:
-        return "q", index
-    if index < 2 * elements:
-        return "o", index - elements
-    return "carry", index - 2 * elements
+def local_signal(edge, number, clusters):
+    """Local signal 9r + k of an edge: o of LE k of the r-th cluster beside it, k = 8 its carry-out."""
+    row, k = divmod(number, 9)
+    cluster = edge_clusters(edge, clusters)[row]
+    if k < 8:
+        return "o", 8 * cluster + k
+    return "carry", cluster
 
 
 def switch_box_source(output, select, clusters):
@@ -46,8 +55,10 @@ def switch_box_source(output, select, clusters):
     if select < 4:
         others = [other for other in range(4) if other != edge]
         return "in", 24 * others[select - 1] + index
-    pool = (11 * output + 23 * (select - 4)) % pool_size(clusters)
-    return pool_signal(pool, clusters)
+    if select < 12:
+        return "q", (5 * output + 7 * (select - 4)) % (8 * clusters)
+    signals = 9 * len(edge_clusters(edge, clusters))
+    return local_signal(edge, (5 * index + 7 * (select - 12) + edge) % signals, clusters)
 
 
 # SECTOR WIRING
@@ -148,10 +159,10 @@ class Sector:
             for element in range(self.elements):
                 cluster, k = divmod(element, 8)
                 selects = config.crossbar[cluster]
-                inputs = [self._resolve(tile, *crossbar_source(cluster, mux, selects[mux]))
+                inputs = [self._resolve(tile, *crossbar_source(cluster, mux, selects[mux], self.clusters))
                           for mux in range(4 * k, 4 * k + 4)]
                 if k == 0:
-                    source = crossbar_source(cluster, CARRY_MUX, selects[CARRY_MUX])
+                    source = crossbar_source(cluster, CARRY_MUX, selects[CARRY_MUX], self.clusters)
                     carry_in = self._resolve(tile, *source)
                 else:
                     carry_in = node(("cout", tile, element - 1))

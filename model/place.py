@@ -10,8 +10,8 @@ class PlacementError(Exception):
     pass
 
 
-def crossbar_selects(cluster, mux, source):
-    return [select for select in range(32) if crossbar_source(cluster, mux, select) == source]
+def crossbar_selects(cluster, mux, source, clusters):
+    return [select for select in range(32) if crossbar_source(cluster, mux, select, clusters) == source]
 
 
 def switch_selects(output, source, clusters):
@@ -120,7 +120,7 @@ def _pick(builder, signals, element, cluster, k, positions, chosen, claims):
     for source, needs in signals[n]:
         if source in taken:
             continue
-        selects = crossbar_selects(cluster, mux, source)
+        selects = crossbar_selects(cluster, mux, source, builder.clusters)
         if not selects:
             continue
         merged = dict(claims)
@@ -208,7 +208,7 @@ def place_counter(tile0, notes):
     # carry from cluster 0 into cluster 1, on a west or south track if one fits
     options = []
     for select in range(21, 32):
-        output = crossbar_source(1, CARRY_MUX, select)[1]
+        output = crossbar_source(1, CARRY_MUX, select, clusters)[1]
         for switch_select in switch_selects(output, ("carry", 0), clusters):
             hidden = output // 24 not in (SOUTH, WEST)
             options.append((hidden, output, switch_select, CARRY_MUX, select))
@@ -221,7 +221,7 @@ def place_counter(tile0, notes):
         # carry-out, so LE 8 becomes a half adder with the carry on a LUT input and cin 0.
         for position in (1, 2, 3):
             for select in range(21, 32):
-                output = crossbar_source(1, position, select)[1]
+                output = crossbar_source(1, position, select, clusters)[1]
                 for switch_select in switch_selects(output, ("carry", 0), clusters):
                     hidden = output // 24 not in (SOUTH, WEST)
                     options.append((hidden, output, switch_select, position, select))

@@ -10,7 +10,7 @@ import pytest
 # The model package sits beside tests/, which plain pytest does not put on the path.
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.config import TileConfig, used_masks
+from model.config import TileConfig, home_edges, switch_box_field, used_masks
 from model.crc import crc16_bytes, crc16_words
 from model.fabric import EAST, NORTH, SOUTH, WEST, CombinationalLoop, Sector
 from model.framebus import assemble, decode_header, encode_header, forward
@@ -111,8 +111,36 @@ def test_bit_map(clusters):
         seen |= bits
     assert max(seen) < 128 * (3 * clusters + 1)
     assert sum(bin(word).count("1") for frame in used_masks(clusters) for word in frame) == len(seen)
-    if clusters == 8:
-        assert len(seen) == 2928
+    assert len(seen) == 318 * clusters + 384
+    if clusters == 6:
+        assert len(seen) == 2292
+
+    # switch-box selects beside their edge, W in the tile frame
+    for output in range(96):
+        edge, index = divmod(output, 24)
+        cluster, offset = divmod(switch_box_field(output, clusters), 384)
+        if edge == WEST:
+            assert (cluster, offset) == (clusters, 4 * index)
+        else:
+            assert edge in home_edges(cluster, clusters)
+            assert 310 <= offset < 374
+
+
+def test_bit_map_round_trip():
+    generator = random.Random(3)
+    config = TileConfig(6)
+    config.lut = [generator.getrandbits(16) for _ in range(48)]
+    config.arith, config.dsel, config.init = ([generator.getrandbits(1) for _ in range(48)] for _ in range(3))
+    config.crossbar = [[generator.getrandbits(5) for _ in range(33)] for _ in range(6)]
+    config.clock_enable = [generator.getrandbits(1) for _ in range(6)]
+    config.switch_box = [generator.getrandbits(4) for _ in range(96)]
+    frames = config.to_frames()
+    assert vars(TileConfig.from_frames(frames, 6)) == vars(config)
+
+    # init of LE 8c + k at B + 374 + k
+    config = TileConfig(6)
+    config.init[8 * 4 + 3] = 1
+    assert config.to_frames()[3 * 4 + 2][3] == 1 << (374 + 3 - 352)
 
 
 # LOADER, SCRUBBER AND GOLDEN SCRUB
@@ -215,17 +243,35 @@ def test_tracks_low_until_run():
     assert sector.step(ones) != 0
 
 
-def test_dense_family():
+# The dense family and the generated cases take most of the run, so each is built once.
+@pytest.fixture(scope="module")
+def family():
+    return dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
+
+
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    output = tmp_path_factory.mktemp("cases")
+    generate(output)
+    return output
+
+
+def test_dense_family(family):
     carry = DENSE_CASES.index("carry")
-    family = dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
+    seen = set()
     for configs in family:
-        wanted = targets(configs)
-        assert len(observed(Sector(configs)) & set(wanted)) >= 0.9 * len(wanted)
+        wanted = set(targets(configs))
+        found = observed(Sector(configs)) & wanted
+        assert len(found) >= 0.9 * len(wanted)
+        seen |= found
+    assert seen == wanted
     for tile in range(4):
         covered = 0
         for cluster in range(6):
             assert {configs[tile].clock_enable[cluster] for configs in family} == {0, 1}
             for mux in range(33):
+                assert any(lively(tile, configs[tile], cluster, mux, configs[tile].crossbar[cluster][mux], set())[0]
+                           for configs in family)
                 groups = {configs[tile].crossbar[cluster][mux] >> 2 for configs in family}
                 covered += sum(group in groups or group ^ 1 << bit in groups
                                for group in range(8) for bit in range(3))
@@ -242,8 +288,7 @@ def test_dense_family():
                    for cluster in range(6))
 
 
-def test_targeted_selects():
-    family = dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
+def test_targeted_selects(family):
     configs = targeted(family[DENSE_CASES.index(TARGETED_BASE)], TARGETED_SELECTS)
     seen = observed(Sector(configs))
     for tile, cluster, mux, select in TARGETED_SELECTS:
@@ -270,10 +315,9 @@ def bit(value, name):
 PATHS = ("west_to_east", "east_to_west", "south_to_north", "north_to_south", "east_to_north")
 
 
-def test_workload_fabric(tmp_path):
-    generate(tmp_path)
-    expect = read_expect(tmp_path / "workload")
-    lines = (tmp_path / "workload" / "fabric.hex").read_text().split("\n")
+def test_workload_fabric(generated):
+    expect = read_expect(generated / "workload")
+    lines = (generated / "workload" / "fabric.hex").read_text().split("\n")
     rows = [[int(field, 16) for field in line.split()] for line in lines[1:] if line]
     assert len(rows) == int(lines[0], 16) == 200
 
@@ -303,13 +347,12 @@ def test_workload_fabric(tmp_path):
         counter = counter + 1 & 0xFFFF
 
 
-def test_cases_reproducible(tmp_path):
-    clusters = int(read_expect(CASES / "workload")["clusters"])
-    generate(tmp_path / "first", clusters)
-    generate(tmp_path / "second", clusters)
+def test_cases_reproducible(generated, tmp_path):
+    assert int(read_expect(CASES / "workload")["clusters"]) == 6
+    generate(tmp_path)
     for case in ("workload", "bad_reference") + DENSE_CASES:
-        comparison = filecmp.dircmp(tmp_path / "first" / case, tmp_path / "second" / case)
+        comparison = filecmp.dircmp(generated / case, tmp_path / case)
         assert comparison.left_list == comparison.right_list
         assert not comparison.diff_files and not comparison.funny_files
-        committed = filecmp.dircmp(tmp_path / "first" / case, CASES / case)
+        committed = filecmp.dircmp(generated / case, CASES / case)
         assert not committed.diff_files and not committed.left_only, "tests/cases is stale"
