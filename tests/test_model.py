@@ -3,6 +3,7 @@ import filecmp
 import random
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -10,9 +11,10 @@ import pytest
 # The model package sits beside tests/, which plain pytest does not put on the path.
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
+from model import fabric
 from model.config import TileConfig, home_edges, switch_box_field, used_masks
 from model.crc import crc16_bytes, crc16_words
-from model.fabric import EAST, NORTH, SOUTH, WEST, CombinationalLoop, Sector
+from model.fabric import EAST, NORTH, OPPOSITE, SOUTH, WEST, CombinationalLoop, Sector
 from model.framebus import assemble, decode_header, encode_header, forward
 from model.loader import Loader, Store
 from model.dense import dense_family, lively, observed, targeted, targets
@@ -130,7 +132,8 @@ def test_bit_map_round_trip():
     generator = random.Random(3)
     config = TileConfig(6)
     config.lut = [generator.getrandbits(16) for _ in range(48)]
-    config.arith, config.dsel, config.init = ([generator.getrandbits(1) for _ in range(48)] for _ in range(3))
+    for field in ("arith", "dsel", "init"):
+        setattr(config, field, [generator.getrandbits(1) for _ in range(48)])
     config.crossbar = [[generator.getrandbits(5) for _ in range(33)] for _ in range(6)]
     config.clock_enable = [generator.getrandbits(1) for _ in range(6)]
     config.switch_box = [generator.getrandbits(4) for _ in range(96)]
@@ -141,6 +144,200 @@ def test_bit_map_round_trip():
     config = TileConfig(6)
     config.init[8 * 4 + 3] = 1
     assert config.to_frames()[3 * 4 + 2][3] == 1 << (374 + 3 - 352)
+
+
+# CONNECTION PATTERNS
+# Each rule runs over every select of the tile at once, and then once more on a pattern broken on
+# purpose, where it must fail.
+
+SIZES = (6, 8, 10)
+
+
+def test_home_edges():
+    assert [home_edges(cluster, 6) for cluster in range(6)] == [
+        (SOUTH,), (SOUTH, WEST), (NORTH, WEST), (NORTH,), (EAST,), (EAST,)]
+    assert fabric.crossbar_source(1, 32, 21, 6) == ("out", 24 * SOUTH + 23)
+    assert fabric.crossbar_source(4, 0, 10, 6) == ("in", 24 * EAST + 20)
+    assert fabric.switch_box_source(24 * SOUTH + 3, 12, 6) == ("carry", 1)
+    assert fabric.switch_box_source(24 * SOUTH + 3, 4, 6) == ("q", 15)
+
+
+def crossbar_sources(clusters):
+    return [(cluster, mux, fabric.crossbar_source(cluster, mux, select, clusters))
+            for cluster in range(clusters) for mux in range(33) for select in range(32)]
+
+
+def switch_sources(clusters):
+    return [(output, fabric.switch_box_source(output, select, clusters))
+            for output in range(96) for select in range(16)]
+
+
+def broken(monkeypatch, name, change):
+    """Replace a source formula of the model by one whose result goes through change."""
+    original = getattr(fabric, name)
+    monkeypatch.setattr(fabric, name, lambda *arguments: change(arguments, original(*arguments)))
+
+
+def unfed_tracks(clusters):
+    """Incoming tracks that reach no crossbar without a turn in the switch box."""
+    return set(range(96)) - {value for _, _, (kind, value) in crossbar_sources(clusters) if kind == "in"}
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_track_feeds_a_crossbar(clusters, monkeypatch):
+    assert not unfed_tracks(clusters)
+    for cluster in range(clusters):
+        read = {value for reader, _, (kind, value) in crossbar_sources(clusters)
+                if reader == cluster and kind == "in"}
+        for edge in home_edges(cluster, clusters):
+            assert set(range(24 * edge, 24 * edge + 24)) <= read
+        for mux in range(33):
+            for select in range(10, 21):
+                _, track = fabric.crossbar_source(cluster, mux, select, clusters)
+                assert (track // 24 in home_edges(cluster, clusters)) == (select in fabric.HOME_SELECTS)
+
+    broken(monkeypatch, "crossbar_source", lambda _, source: ("in", 6) if source == ("in", 5) else source)
+    assert unfed_tracks(clusters) == {5}
+
+
+def registers_off_edge(clusters):
+    """(element, edge) where no output of the edge can take the element's q."""
+    reached = {(value, output // 24) for output, (kind, value) in switch_sources(clusters) if kind == "q"}
+    return {(element, edge) for element in range(8 * clusters) for edge in range(4)} - reached
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_register_reaches_every_edge(clusters, monkeypatch):
+    assert not registers_off_edge(clusters)
+
+    def change(arguments, source):
+        return ("q", 1) if source == ("q", 0) and arguments[0] // 24 == WEST else source
+    broken(monkeypatch, "switch_box_source", change)
+    assert registers_off_edge(clusters) == {(0, WEST)}
+
+
+def unlinked_pairs(clusters):
+    """Ordered pairs of clusters where no q or carry of the first reaches the second's crossbar
+    over the tile's own outgoing tracks."""
+    senders = {}
+    for output, (kind, value) in switch_sources(clusters):
+        if kind == "q":
+            senders.setdefault(output, set()).add(value // 8)
+        elif kind == "carry":
+            senders.setdefault(output, set()).add(value)
+    linked = {(sender, cluster) for cluster, _, (kind, value) in crossbar_sources(clusters)
+              if kind == "out" for sender in senders.get(value, ())}
+    pairs = {(first, second) for first in range(clusters) for second in range(clusters)}
+    return pairs - linked - {(cluster, cluster) for cluster in range(clusters)}
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_cluster_pair_linked(clusters, monkeypatch):
+    assert not unlinked_pairs(clusters)
+
+    def change(arguments, source):
+        return ("const", 0) if arguments[0] == 1 and source[0] == "out" else source
+    broken(monkeypatch, "crossbar_source", change)
+    assert unlinked_pairs(clusters) == {(first, 1) for first in range(clusters) if first != 1}
+
+
+def pattern_sizes(clusters):
+    """Crossbar multiplexers per cluster in the bit map, and the tracks of each edge that the
+    crossbars and switch box name."""
+    muxes = Counter(first // 384 for first, width, _ in TileConfig(clusters).fields() if width == 5)
+    tracks = {value for _, _, (kind, value) in crossbar_sources(clusters) if kind in ("in", "out")}
+    tracks |= {value for _, (kind, value) in switch_sources(clusters) if kind == "in"}
+    return set(muxes.values()), dict(Counter(track // 24 for track in tracks))
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_multiplexer_and_track_counts(clusters, monkeypatch):
+    every_edge = {NORTH: 24, EAST: 24, SOUTH: 24, WEST: 24}
+    assert pattern_sizes(clusters) == ({33}, every_edge)
+
+    monkeypatch.setattr("model.config.CROSSBAR_MUXES", 32)
+    assert pattern_sizes(clusters)[0] == {32}
+    monkeypatch.undo()
+
+    def wide_track(edges, number):
+        position, index = divmod(number % (25 * len(edges)), 25)
+        return 24 * sorted(edges)[position] + index
+    monkeypatch.setattr(fabric, "edge_track", wide_track)
+    assert pattern_sizes(clusters)[1] != every_edge
+
+
+CUT_KINDS = ("in", "o", "carry")
+
+
+def uncut_loop(clusters):
+    """Nodes of a combinational loop that passes no cut, over every select of the tile at once.
+
+    A source of kind in, o or carry enters the switch box through its cut cell, so that connection
+    is left out. Each outgoing track also feeds the incoming track that faces it, as a neighbor tile
+    would pass it on, so loops across tiles are folded into the one tile.
+    """
+    feeds = {}
+
+    def connect(source, node):
+        feeds.setdefault(source, set()).add(node)
+
+    # crossbars and logic elements
+    for cluster, mux, (kind, value) in crossbar_sources(clusters):
+        if kind == "const":
+            continue
+        source = ("sb", value) if kind == "out" else (kind, value)
+        if mux == 32:
+            connect(source, ("cin", 8 * cluster))
+        else:
+            element = 8 * cluster + mux // 4
+            connect(source, ("f", element))
+            if mux % 4 == 0:
+                connect(source, ("cout", element))
+    for element in range(8 * clusters):
+        for source in (("f", element), ("cin", element)):
+            connect(source, ("o", element))
+            connect(source, ("cout", element))
+        if element % 8 < 7:
+            connect(("cout", element), ("cin", element + 1))
+
+    # switch box and facing tracks
+    for output, (kind, value) in switch_sources(clusters):
+        if kind not in CUT_KINDS + ("const",):
+            connect(("cout", 8 * value + 7) if kind == "carry" else (kind, value), ("sb", output))
+    for output in range(96):
+        edge, index = divmod(output, 24)
+        connect(("sb", output), ("in", 24 * OPPOSITE[edge] + index))
+
+    state = {}
+    for root in feeds:
+        if root in state:
+            continue
+        state[root] = 1
+        path = [root]
+        stack = [iter(feeds[root])]
+        while stack:
+            child = next(stack[-1], None)
+            if child is None:
+                state[path.pop()] = 2
+                stack.pop()
+            elif state.get(child) == 1:
+                return path[path.index(child):]
+            elif child not in state:
+                state[child] = 1
+                path.append(child)
+                stack.append(iter(feeds.get(child, ())))
+    return None
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_loops_cut_at_switch_box_inputs(clusters, monkeypatch):
+    assert uncut_loop(clusters) is None
+
+    # A crossbar that reads an o straight from its cluster closes a loop without a cut
+    def change(arguments, source):
+        return ("o", 8 * arguments[0]) if arguments[2] == 2 else source
+    broken(monkeypatch, "crossbar_source", change)
+    assert uncut_loop(clusters)
 
 
 # LOADER, SCRUBBER AND GOLDEN SCRUB
@@ -270,8 +467,9 @@ def test_dense_family(family):
         for cluster in range(6):
             assert {configs[tile].clock_enable[cluster] for configs in family} == {0, 1}
             for mux in range(33):
-                assert any(lively(tile, configs[tile], cluster, mux, configs[tile].crossbar[cluster][mux], set())[0]
-                           for configs in family)
+                choices = [(configs[tile], configs[tile].crossbar[cluster][mux]) for configs in family]
+                assert any(lively(tile, config, cluster, mux, select, set())[0]
+                           for config, select in choices)
                 groups = {configs[tile].crossbar[cluster][mux] >> 2 for configs in family}
                 covered += sum(group in groups or group ^ 1 << bit in groups
                                for group in range(8) for bit in range(3))
