@@ -104,18 +104,43 @@ package sector_tb_pkg;
     return check;
   endfunction
 
+  // Home edges of a cluster over north, east, south and west (bits 0 to 3)
+  function automatic logic [3:0] home_edges(int cluster, int clusters);
+    logic [3:0] chain_edge [3] = '{4'b0100, 4'b1000, 4'b0001};
+    logic [3:0] edges = '0;
+    int chain = clusters - 3;
+    if (cluster >= clusters - 2) return 4'b0010;
+    for (int g = 2 * cluster / chain; g <= (2 * cluster + chain - 1) / chain; g++) edges |= chain_edge[g];
+    return edges;
+  endfunction
+
+  // Switch-box selects held by a cluster: the N, E and S outputs t with t mod K at its place among
+  // the K clusters beside that edge
+  function automatic int held_selects(int cluster, int clusters);
+    int count = 0;
+    for (int e = 0; e < 3; e++) begin
+      int place = -1;
+      int beside = 0;
+      for (int c = 0; c < clusters; c++) begin
+        logic [3:0] edges = home_edges(c, clusters);
+        if (edges[e]) begin
+          if (c == cluster) place = beside;
+          beside++;
+        end
+      end
+      for (int t = 0; t < 24 && place >= 0; t++) if (t % beside == place) count++;
+    end
+    return count;
+  endfunction
+
   // Configuration bits that have a latch; every other bit reads back as 0
   function automatic logic [31:0] used_bits(int clusters, int frame, int word);
     logic [31:0] mask = '0;
+    int selects = frame < 3 * clusters ? held_selects(frame / 3, clusters) : 0;
     for (int b = 0; b < 32; b++) begin
-      int index = 128 * frame + 32 * word + b;
-      if (frame == 3 * clusters) begin
-        mask[b] = (index - 384 * clusters) < 8 * clusters;
-      end else begin
-        int cluster = frame / 3;
-        int outputs = (96 - cluster + clusters - 1) / clusters;
-        mask[b] = (index - 384 * cluster) < 310 + 4 * outputs;
-      end
+      int offset = 128 * (frame % 3) + 32 * word + b;
+      if (frame == 3 * clusters) mask[b] = offset < 4 * 24;
+      else mask[b] = offset < 310 + 4 * selects || (offset >= 374 && offset < 382);
     end
     return mask;
   endfunction
