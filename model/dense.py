@@ -51,15 +51,25 @@ class Rotation:
     select order[n] of every switch-box output. The first four groups of a crossbar mux are the
     groups of even or of odd parity, so that for any group and any one of its bits, either the
     group or the group with that bit inverted comes up. The first four selects of a switch-box
-    output hold the constant, a track of another edge, a register and a local signal. Every LE
-    takes its register input from in[3] (dsel) in one configuration of the family and from o in
-    the others.
+    output hold the constant, a track of another edge, a register and a local signal. Over the
+    four tiles the registers and the local signals each take every value of the two low select
+    bits, and the registers both values of the high ones, since a fault in the decode of an
+    output shows in every tile. Every LE takes its register input from in[3] (dsel) in one
+    configuration of the family and from o in the others.
     """
 
     def __init__(self, generator, clusters, count):
         self.crossbar = [[[self.groups(generator) for _ in range(CROSSBAR_MUXES)]
                           for _ in range(clusters)] for _ in range(4)]
-        self.switch_box = [[self.selects(generator) for _ in range(TRACKS)] for _ in range(4)]
+        self.switch_box = [[None] * TRACKS for _ in range(4)]
+        for output in range(TRACKS):
+            turns = generator.sample(range(1, 4), 3) + [generator.randrange(1, 4)]
+            highs = generator.sample([4, 4, 8, 8], 4)
+            registers = [high + low for high, low in zip(highs, generator.sample(range(4), 4))]
+            signals = generator.sample(range(12, 16), 4)
+            for tile in range(4):
+                first = [0, turns[tile], registers[tile], signals[tile]]
+                self.switch_box[tile][output] = self.selects(generator, first)
         self.register_input = [[generator.randrange(count) for _ in range(8 * clusters)]
                                for _ in range(4)]
 
@@ -71,8 +81,7 @@ class Rotation:
         return generator.sample(first, 4) + generator.sample(rest, 4)
 
     @staticmethod
-    def selects(generator):
-        first = [0, generator.randrange(1, 4), generator.randrange(4, 12), generator.randrange(12, 16)]
+    def selects(generator, first):
         rest = [select for select in range(16) if select not in first]
         return generator.sample(first, 4) + generator.sample(rest, 12)
 

@@ -25,7 +25,8 @@ DENSE_LINES = 96
 # wrong select decode at one of them changed no output of the other cases in a mutation run.
 TARGETED_BASE = "dense_3"
 TARGETED_CASE = "dense_4"
-TARGETED_SELECTS = ((0, 0, 15, 12), (0, 1, 9, 16), (0, 1, 13, 10), (0, 3, 4, 3), (0, 5, 2, 7))
+TARGETED_SELECTS = ((0, 0, 15, 12), (0, 1, 6, 13), (0, 1, 9, 16), (0, 1, 13, 10), (0, 3, 4, 3),
+                    (0, 5, 2, 7))
 
 BAD_REFERENCE = (2, 5)
 BAD_REFERENCE_MASK = 0x8001

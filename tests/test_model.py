@@ -104,7 +104,7 @@ def test_bitstream_order():
 # CONFIGURATION
 
 
-@pytest.mark.parametrize("clusters", [6, 8, 10])
+@pytest.mark.parametrize("clusters", range(6, 11))
 def test_bit_map(clusters):
     seen = set()
     for first, width, _ in TileConfig(clusters).fields():
@@ -150,7 +150,7 @@ def test_bit_map_round_trip():
 # Each rule runs over every select of the tile at once, and then once more on a pattern broken on
 # purpose, where it must fail.
 
-SIZES = (6, 8, 10)
+SIZES = range(6, 11)
 
 
 def test_home_edges():
@@ -455,13 +455,21 @@ def generated(tmp_path_factory):
 
 def test_dense_family(family):
     carry = DENSE_CASES.index("carry")
-    seen = set()
-    for configs in family:
-        wanted = set(targets(configs))
-        found = observed(Sector(configs)) & wanted
-        assert len(found) >= 0.9 * len(wanted)
-        seen |= found
-    assert seen == wanted
+    views = [observed(Sector(configs)) for configs in family]
+    wanted = set(targets(family[0]))
+    for view in views:
+        assert len(view & wanted) >= 0.9 * len(wanted)
+    assert set().union(*views) & wanted == wanted
+
+    # A select line of a switch-box output shows its faults in every tile
+    decoded = 0
+    for output in range(96):
+        used = {configs[tile].switch_box[output] for configs, view in zip(family, views)
+                for tile in range(4) if ("sb", tile, output) in view}
+        lows = {select & 3 for select in used - {0}}
+        decoded += lows == {0, 1, 2, 3} == {select >> 2 for select in used}
+    assert decoded >= 85
+
     for tile in range(4):
         covered = 0
         for cluster in range(6):
