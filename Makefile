@@ -80,7 +80,7 @@ $(B)/tile/reports/4_place_%.txt: $(B)/tile/report.sig
 
 # One corner per session, so that no view takes another corner's delays.
 $(B)/tile/views.sig: $(B)/tile/final.odb FORCE
-	@$(SIGN) $@ $< flow/tile/views.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
+	@$(SIGN) $@ $< flow/tile/views.tcl flow/abstract.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
 $(B)/tile/views/tile.lef: $(B)/tile/views.sig
 	$(call run,views_abstract,LEVEL=tile VIEW=abstract $(OPENROAD) flow/tile/views.tcl)
 TILE_CLOCK_INSERTION := $(B)/tile/views/tile_clock_insertion_ss_100C_1v60.txt
@@ -190,12 +190,18 @@ signoff-early: $(B)/tile/4_1_gpl.odb $(B)/sector/1_synth.v
 
 # CI
 .PHONY: ci
-ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state ci-loop-cuts
+ci: model-test cases-check signoff-function ci-flow signoff-early check-triplicated check-four-state ci-loop-cuts ci-loop-ring
 
 # The timer's own loop arcs are a tool item of sign-off, and this check stands in for it.
 .PHONY: ci-loop-cuts
 ci-loop-cuts: $(B)/tile/4_1_gpl.odb
 	ODB=$(B)/tile/4_1_gpl.odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl
+
+# The cause of that tool item on a ring of three cells. It passes while OpenSTA keeps its own loop
+# arc beside the disabled one, and fails once a release behaves otherwise.
+.PHONY: ci-loop-ring
+ci-loop-ring:
+	sta -no_init -exit scripts/sta_loop_ring.tcl
 
 # PICTURES
 # Layout pictures for the run records, from a DEF of each level's database: placement by default,
@@ -220,6 +226,12 @@ pictures: $(B)/tile/$(PICTURE_STAGE).odb $(B)/sector/$(PICTURE_STAGE).odb
 -include flow/tile/backend.mk
 -include flow/sector/backend.mk
 
+# HAND-OFF
+# Layout, abstract, Liberty, SPEF and constraints of each level, its netlists and its pin order, in
+# build/handoff/tile and build/handoff/sector (integration notes, Hand-off views).
+.PHONY: handoff
+handoff: tile-handoff sector-handoff
+
 # LAYOUT, SCAN AND FLAT TIMING CHECKS
 # The die channel keeps the sector pitch on the 0.92 x 2.72 um grid (integration notes).
 CHECK_STAGE ?= final
@@ -233,7 +245,7 @@ FLAT_SPEF := TILE_SPEF_SS=$(B)/tile/views/tile_ss_100C_1v60.spef TILE_SPEF_FF=$(
   SECTOR_SPEF_SS=$(B)/signoff/sector/parasitics/ss_100C_1v60.spef \
   SECTOR_SPEF_FF=$(B)/signoff/sector/parasitics/ff_n40C_1v95.spef
 endif
-.PHONY: check-alignment check-outline check-scan check-scan-inputs check-flat-timing check-loop-cuts
+.PHONY: check-alignment check-outline check-scan check-scan-inputs check-flat-timing check-loop-cuts views-vs-flat
 check-alignment: $(B)/sector/$(CHECK_STAGE).odb $(B)/tile/$(CHECK_STAGE).odb $(B)/tile/views/tile.lef
 	$(OPENROAD) -python scripts/check_alignment.py $(B)/sector/$(CHECK_STAGE).odb $(B)/checks/alignment/$(CHECK_STAGE).txt \
 	  --tile-abstract $(B)/tile/views/tile.lef --tile-layout $(B)/tile/$(CHECK_STAGE).odb \
@@ -259,6 +271,12 @@ check-flat-timing: $(B)/tile/$(CHECK_STAGE).odb $(B)/sector/$(CHECK_STAGE).odb
 	  FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl || status=1; \
 	  FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/flat_timing.tcl || status=1; \
 	  exit $$status
+
+# The sector on the tile's Liberty views, group by group beside the last flat timing run, with the
+# same sector netlist and parasitics.
+views-vs-flat: $(TILE_VIEWS) $(SRAM_VIEWS)
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/views_timing.tcl
+	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/views_timing.tcl
 
 check-loop-cuts: $(B)/tile/$(CHECK_STAGE).odb
 	ODB=$(B)/tile/$(CHECK_STAGE).odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl

@@ -21,7 +21,7 @@ proc spef_for {level corner} {
 }
 
 # A run that stops leaves no report of an earlier one behind.
-file delete $flat_dir/flat_$mode.txt
+file delete $flat_dir/flat_$mode.txt $flat_dir/groups_flat_$mode.txt
 
 # LIBRARIES
 set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -108,6 +108,15 @@ check_annotation
 set ::clock_tree_built 1
 set sta_crpr_enabled 1
 read_sdc $root_dir/constraints/sector.sdc
+
+# The tiles' configuration latches take two cycles to reach the fabric, as in the tile's own
+# constraints. The sector's constraints see the tiles as views and cannot name them.
+set config_latches [get_cells -hierarchical *u_latch]
+if {![llength $config_latches]} {
+  give_up "no configuration latch found in the tile netlists"
+}
+set_multicycle_path -setup 2 -from $config_latches
+set_multicycle_path -hold 1 -from $config_latches
 read_parasitics {sector tile}
 check_annotation
 
@@ -196,6 +205,15 @@ set paths [find_timing_paths -from [get_ports trk_s_i*] -path_delay max -corner 
 if {[llength $paths] == 0} { give_up "no timed path from the south track inputs" }
 puts $output [format "south edge, track inputs into the south tiles: flat %.3f ns; tile alone trk_s_i %.3f" \
   [get_property [lindex $paths 0] slack] [dict get $tile_port_slack trk_s_i]]
+
+# PATH GROUPS
+# The worst slack of each port and tile pin group, which views_timing.tcl sets beside the same
+# groups timed on the tile's Liberty views.
+source $root_dir/scripts/timing_groups.tcl
+if {[catch {write_group_slacks $flat_dir/groups_flat_$mode.txt \
+    "flat timing, mode $mode, sector parasitics $sector_source, tile parasitics $tile_source"} message]} {
+  give_up $message
+}
 
 # The cut cells removed from the tile must leave no loop for the timer to break.
 set loop_file $flat_dir/loops_$mode.txt

@@ -2,6 +2,12 @@
 TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TILE_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TILE_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+TILE_SPEFS := $(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef)
+TILE_HANDOFF_VIEWS := tile.lef tile.v tile_pg.v tile_func.sdc tile_shift.sdc \
+                      $(foreach corner,$(TILE_CORNERS),tile_$(corner).lib tile_$(corner).spef)
+TILE_HANDOFF := $(B)/handoff/tile/tile.gds $(addprefix $(B)/handoff/tile/,$(TILE_HANDOFF_VIEWS)) \
+                $(B)/handoff/tile/tile_pins.txt \
+                $(foreach corner,$(TILE_CORNERS),$(B)/handoff/tile/tile_segments_$(corner).txt)
 
 .PHONY: tile-cts tile-global tile-route tile-eco tile-final tile-gds tile-handoff
 tile-cts: $(B)/tile/5_cts.odb
@@ -10,8 +16,7 @@ tile-route: $(B)/tile/6_route.odb
 tile-eco: $(B)/tile/6_eco.odb
 tile-final: $(B)/tile/final.odb
 tile-gds: $(B)/tile/final.gds
-tile-handoff: $(B)/tile/final.gds $(TILE_VIEWS) $(B)/tile/views/tile.v \
-              $(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef)
+tile-handoff: $(TILE_HANDOFF)
 
 $(B)/tile/cts.sig: $(B)/tile/4_place.odb FORCE
 	@$(SIGN) $@ $< flow/tile/cts.tcl flow/checks.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
@@ -24,19 +29,19 @@ $(B)/tile/6_1_global.odb: $(B)/tile/global.sig
 	$(call run,global_route,LEVEL=tile SIGNOFF_MODE=flow $(OPENROAD) flow/tile/global_route.tcl)
 
 $(B)/tile/route.sig: $(B)/tile/6_1_global.odb FORCE
-	@$(SIGN) $@ $< flow/tile/route.tcl flow/checks.tcl $(SETTINGS)
+	@$(SIGN) $@ $< flow/tile/route.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
 $(B)/tile/6_route.odb: $(B)/tile/route.sig
 	$(call run,route,LEVEL=tile $(OPENROAD) flow/tile/route.tcl)
 
-# The ECO swaps the cells that break npc.2 and adds antenna diodes on the routed wires, then routes
-# the changed nets again. It stands beside the chain until one of its runs has routed clean: its
-# detailed route redoes the whole tile (run records R29), and finishing still reads 6_route.odb.
-$(B)/tile/eco.sig: $(B)/tile/6_route.odb $(B)/tile/views/tile_ss_100C_1v60.spef $(B)/tile/views/tile_ff_n40C_1v95.spef FORCE
-	@$(SIGN) $@ $< $(B)/tile/views/tile_ss_100C_1v60.spef $(B)/tile/views/tile_ff_n40C_1v95.spef flow/tile/eco.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
+# The ECO adds diodes to the nets that the route stage's antenna rounds leave over the ratio and
+# routes those nets again. Finishing reads its database, which equals the routed one when no net is
+# left.
+$(B)/tile/eco.sig: $(B)/tile/6_route.odb FORCE
+	@$(SIGN) $@ $< flow/tile/eco.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
 $(B)/tile/6_eco.odb: $(B)/tile/eco.sig
 	$(call run,eco,LEVEL=tile $(OPENROAD) flow/tile/eco.tcl)
 
-$(B)/tile/final.sig: $(B)/tile/6_route.odb FORCE
+$(B)/tile/final.sig: $(B)/tile/6_eco.odb FORCE
 	@$(SIGN) $@ $< flow/tile/finish.tcl flow/checks.tcl $(SETTINGS)
 $(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v &: $(B)/tile/final.sig
 	$(call run,finish,LEVEL=tile $(OPENROAD) flow/tile/finish.tcl)
@@ -46,7 +51,25 @@ $(B)/tile/final.gds: $(B)/tile/final.def flow/stream_gds.py
 	  $(TILE_CELL_GDS) $@ $(PLATFORM_LEF))
 
 # The timing views write the extracted parasitics of their corner on the way.
-$(B)/tile/views/tile.v: $(B)/tile/views.sig
+$(B)/tile/views/tile.v $(B)/tile/views/tile_pg.v &: $(B)/tile/views.sig
 	$(call run,views_netlist,LEVEL=tile VIEW=netlist $(OPENROAD) flow/tile/views.tcl)
-$(foreach corner,$(TILE_CORNERS),$(B)/tile/views/tile_$(corner).spef): $(B)/tile/views/tile_%.spef: $(B)/tile/views/tile_%.lib ;
+$(TILE_SPEFS): $(B)/tile/views/tile_%.spef: $(B)/tile/views/tile_%.lib ;
+
+# The constraints of each mode as the timer reads them, with every corner's parasitics in.
+$(B)/tile/views/tile_func.sdc $(B)/tile/views/tile_shift.sdc: $(B)/tile/views/tile_%.sdc: $(B)/tile/views.sig $(TILE_SPEFS)
+	$(call run,views_sdc_$*,LEVEL=tile VIEW=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/tile/views.tcl)
+
+# HAND-OFF
+# Copies of the final layout and views, the pin order checked against the abstract, and the fabric
+# segment delays of each corner. A pin order that differs from the abstract is not kept.
+$(B)/handoff/tile/tile.gds: $(B)/tile/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(addprefix $(B)/handoff/tile/,$(TILE_HANDOFF_VIEWS)): $(B)/handoff/tile/%: $(B)/tile/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(B)/handoff/tile/tile_pins.txt: $(B)/tile/final.odb $(B)/tile/views/tile.lef scripts/pin_order.py
+	$(OPENROAD) -python scripts/pin_order.py $(B)/tile/final.odb $(B)/tile/views/tile.lef $@ || (rm -f $@; exit 1)
+$(B)/handoff/tile/tile_segments_%.txt: $(B)/tile/final.odb $(B)/tile/views/tile_%.spef scripts/segment_delays.tcl
+	$(call run,segments_$*,LEVEL=tile CORNER=$(word 1,$(subst _, ,$*)) OUT=$@ $(OPENROAD) scripts/segment_delays.tcl)
 

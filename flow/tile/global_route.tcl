@@ -3,7 +3,6 @@ source $root_dir/flow/checks.tcl
 source $root_dir/flow/loops.tcl
 
 # SETTINGS OF THIS STAGE
-set tile_layer_adjustments {met1 0.2 met2 0.2 met3 0.15 met4 0.15}
 set tile_incremental_congestion_iterations 5
 set_thread_count 4
 
@@ -48,7 +47,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_slack "global route"
 repair_design
-repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -max_utilization $max_repair_utilization
+repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -skip_gate_cloning \
+  -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $tile_hold_margin -max_utilization $max_repair_utilization
 report_slack "after repair"
 report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_1_setup_ss.txt
