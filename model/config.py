@@ -17,11 +17,11 @@ def frame_count(clusters):
 @cache
 def home_edges(cluster, clusters):
     """Edges beside a cluster, in edge order."""
-    if cluster >= clusters - 2:
+    chain = clusters - clusters // 2
+    if cluster >= chain:
         return (EAST,)
-    chain = clusters - 3
-    low = 2 * cluster // chain
-    high = -(-2 * cluster // chain)
+    low = 2 * cluster // (chain - 1)
+    high = -(-2 * cluster // (chain - 1))
     return tuple(sorted(CHAIN_GROUPS[group] for group in range(low, high + 1)))
 
 
@@ -31,12 +31,25 @@ def edge_clusters(edge, clusters):
     return tuple(cluster for cluster in range(clusters) if edge in home_edges(cluster, clusters))
 
 
+def held_edge(cluster, clusters):
+    """The one edge whose switch-box selects sit in a cluster."""
+    home = home_edges(cluster, clusters)
+    return next(edge for edge in CHAIN_GROUPS + (EAST,) if edge in home)
+
+
+@cache
+def holders(edge, clusters):
+    """Clusters that hold the selects of an edge, in cluster order."""
+    return tuple(cluster for cluster in range(clusters) if held_edge(cluster, clusters) == edge)
+
+
 def switch_box_field(output, clusters):
     edge, index = divmod(output, 24)
-    if edge == WEST:
-        return 384 * clusters + 4 * index
-    owners = edge_clusters(edge, clusters)
-    return 384 * owners[index % len(owners)] + 310 + 4 * (index // len(owners))
+    owners = holders(edge, clusters)
+    slot = index // len(owners)
+    if slot < 16:
+        return 384 * owners[index % len(owners)] + 320 + 4 * slot
+    return 384 * clusters + 32 * edge + 4 * (index - 16)
 
 
 class TileConfig:
@@ -63,7 +76,7 @@ class TileConfig:
                 yield base + 16 * k, 16, self.lut[element]
                 yield base + 293 + 2 * k, 1, self.arith[element]
                 yield base + 294 + 2 * k, 1, self.dsel[element]
-                yield base + 374 + k, 1, self.init[element]
+                yield base + 310 + k, 1, self.init[element]
             for mux in range(CROSSBAR_MUXES):
                 yield base + 128 + 5 * mux, 5, self.crossbar[cluster][mux]
             yield base + 309, 1, self.clock_enable[cluster]
@@ -96,7 +109,7 @@ class TileConfig:
                 config.lut[element] = field(base + 16 * k, 16)
                 config.arith[element] = field(base + 293 + 2 * k, 1)
                 config.dsel[element] = field(base + 294 + 2 * k, 1)
-                config.init[element] = field(base + 374 + k, 1)
+                config.init[element] = field(base + 310 + k, 1)
             for mux in range(CROSSBAR_MUXES):
                 config.crossbar[cluster][mux] = field(base + 128 + 5 * mux, 5)
             config.clock_enable[cluster] = field(base + 309, 1)

@@ -5,7 +5,7 @@ OPPOSITE = [SOUTH, WEST, NORTH, EAST]
 SECTOR_BITS = 192
 
 # Crossbar selects that read incoming tracks of the cluster's home edges
-HOME_SELECTS = range(10, 20)
+HOME_SELECTS = range(10, 21)
 
 
 class CombinationalLoop(Exception):
@@ -32,9 +32,6 @@ def crossbar_source(cluster, mux, select, clusters):
         return "q", 8 * cluster + select - 2
     if select in HOME_SELECTS:
         return "in", edge_track(home, 7 * mux + 5 * (select - 10) + 11 * cluster)
-    if select < 21:
-        others = [edge for edge in range(4) if edge not in home]
-        return "in", edge_track(others, 7 * mux + 3 * cluster)
     return "out", edge_track(home, 5 * mux + 7 * (select - 21) + 3 * cluster + 4)
 
 
@@ -58,7 +55,7 @@ def switch_box_source(output, select, clusters):
     if select < 12:
         return "q", (5 * output + 7 * (select - 4)) % (8 * clusters)
     signals = 9 * len(edge_clusters(edge, clusters))
-    return local_signal(edge, (5 * index + 7 * (select - 12) + edge) % signals, clusters)
+    return local_signal(edge, (11 * index + 7 * (select - 12) + edge) % signals, clusters)
 
 
 # SECTOR WIRING

@@ -7,7 +7,7 @@ from .dense import dense_family, observed, targeted, targets
 from .fabric import SECTOR_BITS, Sector, sector_bit, track_name
 from .framebus import assemble
 from .loader import REFERENCE_BASE, Loader, Store
-from .place import COUNTER_BITS, build_workload
+from .place import build_workload
 from .scrubber import CODE_NAMES, LOAD_CRC, log_entry, sweep
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -16,13 +16,14 @@ FABRIC_LINES = 200
 FABRIC_FIRST_CYCLE = 4
 FABRIC_SEED = 0xDFAB
 
-DENSE_SEED = 0xDE05
+DENSE_SEED = 0xDE09
 DENSE_PLAN = (("dense_1", "full"), ("dense_2", "selects"), ("dense_3", "selects"), ("carry", "carry"))
 DENSE_CASES = tuple(name for name, _ in DENSE_PLAN)
 DENSE_LINES = 96
 
 # Crossbar selects that the family leaves out, as (tile, cluster, mux, select). A stuck input or a
-# wrong select decode at one of them changed no output of the other cases in a mutation run.
+# wrong select decode at one of them changed no output of the other cases in a mutation run on the
+# earlier connection patterns, and the family still leaves each of them out.
 TARGETED_BASE = "dense_3"
 TARGETED_CASE = "dense_4"
 TARGETED_SELECTS = ((0, 0, 15, 12), (0, 1, 6, 13), (0, 1, 9, 16), (0, 1, 13, 10), (0, 3, 4, 3),
@@ -56,7 +57,8 @@ def entry_high(code, tile, frame):
 def workload_expect(clusters, notes):
     expect = {"clusters": clusters, "frames": frame_count(clusters),
               "fabric_lines": FABRIC_LINES, "fabric_first_cycle": FABRIC_FIRST_CYCLE,
-              "counter_tile": 0, "counter_elements": f"0-{COUNTER_BITS - 1}",
+              "counter_tile": 0,
+              "counter_elements": ",".join(str(element) for element in notes["counter_elements"]),
               "counter_init": f"{notes['counter_init']:04x}",
               "counter_carry_track": notes["counter_carry_track"]}
     carry_bit = sector_bit(0, notes["counter_carry_track"])

@@ -196,53 +196,70 @@ COUNTER_BITS = 16
 COUNTER_INIT = 0x7FE0
 
 
-def place_counter(tile0, notes):
-    """16-bit counter in clusters 0 and 1, carry through an own outgoing track."""
+def carry_routes(tile0, first, second):
+    """(hidden, output, switch select, mux, crossbar select) that take the carry-out of cluster first
+    to cluster second, on its carry-in mux or else on a LUT input of its LE 0."""
     clusters = tile0.clusters
-    for bit in range(COUNTER_BITS):
-        cluster, k = divmod(bit, 8)
-        tile0.set_crossbar(cluster, 4 * k, 2 + k)
-        tile0.set_element(bit, 0xAAAA, arith=1, init=COUNTER_INIT >> bit & 1)
-    tile0.set_crossbar(0, CARRY_MUX, 1)
+    options = {}
+    for mux in (CARRY_MUX, 1, 2, 3):
+        for select in range(21, 32):
+            output = crossbar_source(second, mux, select, clusters)[1]
+            for switch_select in switch_selects(output, ("carry", first), clusters):
+                hidden = output // 24 not in (SOUTH, WEST)
+                options.setdefault(mux == CARRY_MUX, []).append((hidden, output, switch_select, mux, select))
+    return options.get(True) or options.get(False) or []
 
-    # carry from cluster 0 into cluster 1, on a west or south track if one fits
-    options = []
-    for select in range(21, 32):
-        output = crossbar_source(1, CARRY_MUX, select, clusters)[1]
-        for switch_select in switch_selects(output, ("carry", 0), clusters):
-            hidden = output // 24 not in (SOUTH, WEST)
-            options.append((hidden, output, switch_select, CARRY_MUX, select))
-    if options:
-        _, carry_track, switch_select, mux, select = min(options)
-        tile0.set_switch(carry_track, switch_select)
-        tile0.set_crossbar(1, CARRY_MUX, select)
-    else:
-        # The carry-in mux of cluster 1 sees no outgoing track that can carry cluster 0's
-        # carry-out, so LE 8 becomes a half adder with the carry on a LUT input and cin 0.
-        for position in (1, 2, 3):
-            for select in range(21, 32):
-                output = crossbar_source(1, position, select, clusters)[1]
-                for switch_select in switch_selects(output, ("carry", 0), clusters):
-                    hidden = output // 24 not in (SOUTH, WEST)
-                    options.append((hidden, output, switch_select, position, select))
-        if not options:
-            raise PlacementError("no track for the counter carry")
-        _, carry_track, switch_select, mux, select = min(options)
-        tile0.set_switch(carry_track, switch_select)
-        tile0.set_crossbar(1, mux, select)
-        tile0.set_crossbar(1, CARRY_MUX, 0)
-        tile0.config.lut[8] = lut_mask(lambda q, carry: q ^ carry, [0, mux])
+
+def counter_clusters(tile0):
+    """The first pair of clusters, next to each other if possible, that can pass the carry."""
+    clusters = tile0.clusters
+    pairs = [(first, first + 1) for first in range(clusters - 1)]
+    pairs += [(first, second) for first in range(clusters) for second in range(clusters)
+              if first != second and (first, second) not in pairs]
+    for first, second in pairs:
+        if carry_routes(tile0, first, second):
+            return first, second
+    raise PlacementError("no track for the counter carry")
+
+
+def place_counter(tile0, notes):
+    """16-bit counter over two clusters, carry through an own outgoing track.
+
+    A carry-out leaves only on the edges beside its cluster and a crossbar reads only the
+    outgoing tracks of its own home edges, so the two clusters must share a home edge.
+    """
+    clusters = tile0.clusters
+    first, second = counter_clusters(tile0)
+    elements = [8 * first + k for k in range(8)] + [8 * second + k for k in range(8)]
+    for bit, element in enumerate(elements):
+        cluster, k = divmod(element, 8)
+        tile0.set_crossbar(cluster, 4 * k, 2 + k)
+        tile0.set_element(element, 0xAAAA, arith=1, init=COUNTER_INIT >> bit & 1)
+    tile0.set_crossbar(first, CARRY_MUX, 1)
+
+    # carry into the second cluster, on a west or south track if one fits
+    _, carry_track, switch_select, mux, select = min(carry_routes(tile0, first, second))
+    tile0.set_switch(carry_track, switch_select)
+    tile0.set_crossbar(second, mux, select)
+    if mux != CARRY_MUX:
+        # No outgoing track reaches the carry-in mux, so LE 0 of the second cluster becomes a
+        # half adder with the carry on a LUT input and cin 0.
+        tile0.set_crossbar(second, CARRY_MUX, 0)
+        tile0.config.lut[elements[8]] = lut_mask(lambda q, carry: q ^ carry, [0, mux])
+    notes["counter_clusters"] = (first, second)
+    notes["counter_elements"] = elements
     notes["counter_carry_track"] = carry_track
     notes["counter_carry_mux"] = mux
 
     # counter bits onto free south and west outputs
     outputs = [output for output in edge_tracks(SOUTH, WEST)
                if output not in tile0.used_switch]
-    candidates = {bit: [output for output in outputs if switch_selects(output, ("q", bit), clusters)]
+    candidates = {bit: [output for output in outputs
+                        if switch_selects(output, ("q", elements[bit]), clusters)]
                   for bit in range(COUNTER_BITS)}
     placed = match(candidates)
     for bit, output in sorted(placed.items()):
-        tile0.set_switch(output, switch_selects(output, ("q", bit), clusters)[0])
+        tile0.set_switch(output, switch_selects(output, ("q", elements[bit]), clusters)[0])
     notes["counter_outputs"] = {bit: sector_bit(0, output) for bit, output in placed.items()}
 
 
@@ -257,10 +274,16 @@ def place_tile0_to_tile2(tile0, tile2, notes):
     # value 1 followed by a toggle. Slower bits come first.
     for bit in [3, 4, 2, 5, 6, 7, 1] + list(range(8, COUNTER_BITS)):
         for track in range(24):
-            selects = switch_selects(track, ("q", bit), clusters)
+            selects = switch_selects(track, ("q", notes["counter_elements"][bit]), clusters)
             if not selects or not tile0.switch_fits(track, selects[0]):
                 continue
-            signals = [west_inputs, west_inputs, [(("in", 24 * SOUTH + track), ())]]
+            # A cluster beside the W pins reads the counter bit after a turn in the own switch box
+            from_tile0 = ("in", 24 * SOUTH + track)
+            turns = [(("out", output), ((output, select),))
+                     for output in edge_tracks(WEST, NORTH)
+                     for select in switch_selects(output, from_tile0, clusters)[:1]
+                     if tile2.switch_fits(output, select)]
+            signals = [west_inputs, west_inputs, [(from_tile0, ())] + turns]
             for solution in lut_solutions(tile2, signals, tile2.free_elements()):
                 element, positions, chosen = solution
                 if positions[2] != 3:
@@ -268,8 +291,8 @@ def place_tile0_to_tile2(tile0, tile2, notes):
                 trial = tile2.fork()
                 commit_lut(trial, tile2_function, solution, dsel=1, init=1)
                 try:
-                    q_output = trial.route_out(("q", element), edge_tracks(NORTH))
-                    o_output = trial.route_out(("o", element), edge_tracks(WEST))
+                    q_output = trial.route_out(("q", element), edge_tracks(NORTH, WEST))
+                    o_output = trial.route_out(("o", element), edge_tracks(WEST, NORTH))
                 except PlacementError:
                     continue
                 tile0.set_switch(track, selects[0])
@@ -296,7 +319,7 @@ def place_five_input(tile1, notes):
             trial_b = trial_a.fork()
             element_b, _ = commit_lut(trial_b, lambda *high: five_input_function(*high, 1), solution_b)
             used = {source for source, _, _ in solution_a[2]}
-            select_inputs = incoming([track for track in edge_tracks(SOUTH)
+            select_inputs = incoming([track for track in edge_tracks(SOUTH, EAST)
                                       if ("in", track) not in used])
             signals = [trial_b.internal_routes(("o", element_a)),
                        trial_b.internal_routes(("o", element_b)),

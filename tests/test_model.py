@@ -117,15 +117,28 @@ def test_bit_map(clusters):
     if clusters == 6:
         assert len(seen) == 2292
 
-    # switch-box selects beside their edge, W in the tile frame
+    # switch-box selects beside their edge, the rest in the tile frame
+    held = {}
     for output in range(96):
         edge, index = divmod(output, 24)
         cluster, offset = divmod(switch_box_field(output, clusters), 384)
-        if edge == WEST:
-            assert (cluster, offset) == (clusters, 4 * index)
+        if cluster == clusters:
+            assert 32 * edge <= offset < 32 * edge + 32
         else:
             assert edge in home_edges(cluster, clusters)
-            assert 310 <= offset < 374
+            assert 320 <= offset < 384
+            assert held.setdefault(cluster, edge) == edge
+    assert held.keys() == set(range(clusters))
+
+
+def test_bit_map_at_six_clusters():
+    tile_frame = {divmod(switch_box_field(output, 6), 32) for output in range(96)
+                  if switch_box_field(output, 6) >= 384 * 6}
+    assert {word - 4 * 3 * 6 for word, _ in tile_frame} == {0, 2, 3}
+    assert used_masks(6)[18][1] == 0
+    assert switch_box_field(24 * EAST + 23, 6) == 384 * 5 + 320 + 4 * 7
+    assert switch_box_field(24 * SOUTH + 15, 6) == 384 * 0 + 320 + 4 * 15
+    assert switch_box_field(24 * SOUTH + 16, 6) == 384 * 6 + 64
 
 
 def test_bit_map_round_trip():
@@ -140,10 +153,10 @@ def test_bit_map_round_trip():
     frames = config.to_frames()
     assert vars(TileConfig.from_frames(frames, 6)) == vars(config)
 
-    # init of LE 8c + k at B + 374 + k
+    # init of LE 8c + k at B + 310 + k
     config = TileConfig(6)
     config.init[8 * 4 + 3] = 1
-    assert config.to_frames()[3 * 4 + 2][3] == 1 << (374 + 3 - 352)
+    assert config.to_frames()[3 * 4 + 2][1] == 1 << (310 + 3 - 288)
 
 
 # CONNECTION PATTERNS
@@ -155,10 +168,14 @@ SIZES = range(6, 11)
 
 def test_home_edges():
     assert [home_edges(cluster, 6) for cluster in range(6)] == [
-        (SOUTH,), (SOUTH, WEST), (NORTH, WEST), (NORTH,), (EAST,), (EAST,)]
-    assert fabric.crossbar_source(1, 32, 21, 6) == ("out", 24 * SOUTH + 23)
+        (SOUTH,), (WEST,), (NORTH,), (EAST,), (EAST,), (EAST,)]
+    assert [home_edges(cluster, 7) for cluster in range(4)] == [
+        (SOUTH,), (SOUTH, WEST), (NORTH, WEST), (NORTH,)]
+    assert fabric.crossbar_source(1, 32, 21, 6) == ("out", 24 * WEST + 23)
     assert fabric.crossbar_source(4, 0, 10, 6) == ("in", 24 * EAST + 20)
-    assert fabric.switch_box_source(24 * SOUTH + 3, 12, 6) == ("carry", 1)
+    assert fabric.crossbar_source(0, 1, 20, 6) == ("in", 24 * SOUTH + 9)
+    assert fabric.switch_box_source(24 * SOUTH + 3, 12, 6) == ("carry", 0)
+    assert fabric.switch_box_source(24 * EAST + 5, 13, 6) == ("o", 8 * 4)
     assert fabric.switch_box_source(24 * SOUTH + 3, 4, 6) == ("q", 15)
 
 
@@ -214,6 +231,22 @@ def test_every_register_reaches_every_edge(clusters, monkeypatch):
         return ("q", 1) if source == ("q", 0) and arguments[0] // 24 == WEST else source
     broken(monkeypatch, "switch_box_source", change)
     assert registers_off_edge(clusters) == {(0, WEST)}
+
+
+def outputs_off_switch_box(clusters):
+    """o and cluster carry-outs that no switch-box output can take."""
+    reached = {(kind, value) for _, (kind, value) in switch_sources(clusters) if kind in ("o", "carry")}
+    wanted = {("o", element) for element in range(8 * clusters)}
+    wanted |= {("carry", cluster) for cluster in range(clusters)}
+    return wanted - reached
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_output_reaches_the_switch_box(clusters, monkeypatch):
+    assert not outputs_off_switch_box(clusters)
+
+    broken(monkeypatch, "switch_box_source", lambda _, source: ("o", 1) if source == ("o", 0) else source)
+    assert outputs_off_switch_box(clusters) == {("o", 0)}
 
 
 def unlinked_pairs(clusters):
@@ -473,12 +506,13 @@ def test_loop_is_rejected():
 
 
 def test_tracks_low_until_run():
-    configs, _ = build_workload(8)
+    configs, notes = build_workload(8)
     sector = Sector(configs)
     ones = (1 << 192) - 1
     assert sector.step(ones, run=False) == 0
     assert sector.step(ones, scan_en=True) == 0
-    assert sector.state[0][:16] == [0x7FE0 >> bit & 1 for bit in range(16)]
+    counter = [sector.state[0][element] for element in notes["counter_elements"]]
+    assert counter == [0x7FE0 >> bit & 1 for bit in range(16)]
     assert sector.step(ones) != 0
 
 
