@@ -27,13 +27,16 @@ First review
        own registers.
      - Each crossbar also sees a subset of the tile's own outgoing tracks.
        Loops still pass a switch-box input.
-     - Model places the counter (clusters 0 and 1 of tile 0) and a
-       five-input function; bench ``workload`` checks them, and ``dense`` uses
-       every element and multiplexer of the four tiles. At
-       six clusters the carry of cluster 0 reaches the carry-in multiplexer
-       of cluster 1 over an own outgoing track. At eight clusters no such
-       track exists, and the model adds the carry in an LE of cluster 1
-       instead, so a tool that maps user designs must allow for it.
+     - Model places the counter and a five-input function; bench
+       ``workload`` checks them, and ``dense`` uses every element and
+       multiplexer of the four tiles. A carry leaves only on its cluster's
+       home edges and a crossbar reads only those of its own, so the two
+       clusters must share a home edge. At six clusters the counter takes
+       clusters 3 and 4 of tile 0, and the carry reaches the carry-in
+       multiplexer over an own E track. At seven to ten clusters it takes
+       clusters 0 and 1, which share the S edge, and the carry reaches only a
+       LUT input of cluster 1, so the model adds it in LE 8. A tool that maps
+       user designs must allow for both.
    * - DR-2
      - high
      - Golden port-1 pins face away from the logic and had no rows; five SRAM

@@ -32,11 +32,16 @@ most of it in building the dense family.
 * The latch readback's slot start and ready cycle, alone and against streams
   of beats on either column.
 * Counter saturation and clear, the full log and CNT_DROPPED, and MARKS.
+* The connection patterns at 6 to 10 clusters: every incoming track feeds a
+  crossbar directly, every register reaches every edge, every o and carry-out
+  reaches some switch-box output, every ordered cluster pair is linked, and
+  every loop passes a cut. Each rule is also run once on a pattern broken on
+  purpose, where it must fail.
 * A combinational loop through four tiles is rejected, and tracks stay low
   until run and during scan shift.
-* The generated fabric workload (a 16-bit counter over two clusters, a
-  five-input function, paths across tiles and sector edges), and that
-  ``tests/cases/`` is what the generator writes today.
+* The generated fabric workload (a 16-bit counter over two clusters that
+  share a home edge, a five-input function, paths across tiles and sector
+  edges), and that ``tests/cases/`` is what the generator writes today.
 
 ``model/make_cases.py`` writes two cases into ``tests/cases/``. The case
 ``workload`` is a full sector image with its bitstream, golden words, check
@@ -51,8 +56,20 @@ crossbar selects of tile 0 that the family leaves out (``TARGETED_SELECTS`` in
 ``model/make_cases.py``). Each LE behind one of them takes the parity LUT, a
 track from a neighbor tile behind one is fed from a sector input pin through
 that tile's switch box, and a register behind one has its cluster clocked, so
-every change of that input reaches a track. Only its 12 changed frames are
-loaded.
+every change of that input reaches a track. Only its 9 changed frames are
+loaded. The family is drawn from seed 0xDE09, the first after the earlier
+seed whose views still cover every target signal and give 40 or more outputs
+of each tile their constant select under the current connection patterns.
+
+The ``carry`` case also holds a configuration rewrite. The generator flips one
+select bit of a switch-box output that is a sector pin and that no crossbar of
+its tile reads, so the flip changes that pin alone and no register can take
+the value that an open latch passes. It writes the rows of the changed
+configuration, from the same inputs, to ``rewrite.hex`` and names the latch
+word, its new value and the vector line of the beat in ``expect.txt``. The bit
+is chosen so that the pin differs between the two configurations in the
+cycles 2 and 3 of the write. At six clusters it is bit 0 of output S0 of tile 0
+(``trk_s_o[0]``), frame 2 word 2.
 
 Sector testbench
 ----------------
@@ -120,7 +137,8 @@ Run                 What it covers
                     beat in the first cycle after each reset.
 ``fabric``          The fabric vectors after RUN, tracks low after RUN is
                     cleared, initial values after RUN is set again, one column
-                    at a time, and ``scan_en`` high while the tiles run.
+                    at a time, and ``scan_en`` high while the tiles run. The
+                    first vectors include the ``config_rewrite`` phase below.
 ``bad_reference``   The ``bad_reference`` case against the loader rules and
                     the model's expected log.
 ``dense``           The dense cases ``dense_1`` to ``dense_4`` in turn, each
@@ -146,6 +164,25 @@ Run                 What it covers
                     the start of the longer sweep. Its checks fail on an RTL
                     copy that resumes at the judged frame instead of the next.
 =================== ==========================================================
+
+The ``config_rewrite`` phase of ``fabric`` checks that a latch written while
+its tile runs reaches the fabric as the Specification (Configuration store)
+states. The latch-only beat of the ``carry`` case is sent at the south pins
+with vector line L, so the tile's lane takes it in cycle L + 4 (south row) or
+L + 5 (north row), which is the tile's cycle 0.
+
+=============== ============================================================
+Tile cycle      Track output checked against
+=============== ============================================================
+0 and 1         the rows of the loaded configuration (``fabric.hex``)
+2               either row, since the latch is open in its high phase
+3 and later     the rows of the changed configuration (``rewrite.hex``)
+=============== ============================================================
+
+Every other track is held to its row in every cycle. Errors of the phase are
+reported as ``config_rewrite vector``. The golden word is written back with a
+second latch-only beat once the vectors end, so the later parts of the run see
+the loaded image.
 
 The ``workload`` run gives the figures below at six clusters.
 
@@ -311,7 +348,7 @@ Time limit cut to 3 s                        FAIL, no result within the limit
 What was run
 ------------
 
-* The model tests pass (27 tests).
+* The model tests pass (62 tests, in about 40 s).
 * The testbench runs pass on the RTL through ``signoff run --only design,bench``
   at both levels (the tile through its four instances in the sector bench).
 * ``gatesim`` ran in the sector's whole sign-off run of R23 and failed every

@@ -2,9 +2,11 @@ import argparse
 import random
 from pathlib import Path
 
-from .config import frame_count
+import copy
+
+from .config import frame_count, switch_box_field
 from .dense import dense_family, observed, targeted, targets
-from .fabric import SECTOR_BITS, Sector, sector_bit, track_name
+from .fabric import SECTOR_BITS, Sector, crossbar_source, sector_bit, track_name
 from .framebus import assemble
 from .loader import REFERENCE_BASE, Loader, Store
 from .place import build_workload
@@ -29,6 +31,11 @@ TARGETED_CASE = "dense_4"
 TARGETED_SELECTS = ((0, 0, 15, 12), (0, 1, 6, 13), (0, 1, 9, 16), (0, 1, 13, 10), (0, 3, 4, 3),
                     (0, 5, 2, 7))
 
+# Latch rewrite while the carry case runs: the latch-only beat is at the south pins with vector line
+# REWRITE_LINE, and the tile's lane sees it 4 cycles later in the south row, 5 in the north row.
+REWRITE_CASE = "carry"
+REWRITE_LINE = 40
+
 BAD_REFERENCE = (2, 5)
 BAD_REFERENCE_MASK = 0x8001
 DROPPED_WORD = (1, 3, 2)
@@ -48,6 +55,10 @@ def fabric_rows(configs, lines=FABRIC_LINES, seed=FABRIC_SEED):
         inputs = generator.getrandbits(SECTOR_BITS)
         rows.append((inputs, sector.step(inputs), care))
     return rows
+
+
+def fabric_hex(rows):
+    return [f"{len(rows):08x}"] + [f"{inputs:048x} {outputs:048x} {care:048x}" for inputs, outputs, care in rows]
 
 
 def entry_high(code, tile, frame):
@@ -115,9 +126,7 @@ def write_case(directory, beats, store, rows, expect):
               [f"{store.checks[tile][address] or 0:02x}"
                for tile in range(4) for address in range(256)])
 
-    hex_lines(directory / "fabric.hex",
-              [f"{len(rows):08x}"] + [f"{inputs:048x} {outputs:048x} {care:048x}"
-                                      for inputs, outputs, care in rows])
+    hex_lines(directory / "fabric.hex", fabric_hex(rows))
     hex_lines(directory / "expect.txt", [f"{key}={value}" for key, value in expect.items()])
 
 
@@ -129,6 +138,48 @@ def add_log_expect(expect, load_log, first_sweep):
     for number, (code, tile, frame, _) in enumerate(first_sweep.entries):
         expect[f"first_sweep_{number}"] = entry_high(code, tile, frame)
         expect[f"first_sweep_{number}_code"] = CODE_NAMES[code]
+
+
+def internal_reads(config):
+    """Outgoing tracks that a crossbar of the tile reads under its configuration."""
+    return {crossbar_source(cluster, mux, config.crossbar[cluster][mux], config.clusters)[1]
+            for cluster in range(config.clusters) for mux in range(33)
+            if crossbar_source(cluster, mux, config.crossbar[cluster][mux], config.clusters)[0] == "out"}
+
+
+def config_rewrite(configs, lines, seed):
+    """One switch-box select bit to flip while the sector runs, and the rows that follow from it.
+
+    The output must be a sector pin that no crossbar of its tile reads, so that the flip changes
+    that pin alone and no register can take the value that the open latch passes in cycle 2.
+    The new source must differ from the old one in the first cycle that the bench checks.
+    """
+    old_rows = fabric_rows(configs, lines, seed)
+    for tile, config in enumerate(configs):
+        read = internal_reads(config)
+        row = tile >> 1
+        first_new = REWRITE_LINE + 4 + row + 3
+        for output in range(96):
+            pin = sector_bit(tile, output)
+            if pin is None or output in read:
+                continue
+            for bit in range(4):
+                changed = copy.deepcopy(configs)
+                changed[tile].switch_box[output] ^= 1 << bit
+                rows = fabric_rows(changed, lines, seed)
+                differs = [(old[1] ^ new[1]) for old, new in zip(old_rows, rows)]
+                assert all(difference & ~(1 << pin) == 0 for difference in differs)
+                if not differs[first_new] >> pin & 1 or not differs[first_new - 1] >> pin & 1:
+                    continue
+                position = switch_box_field(output, config.clusters) + bit
+                frame, offset = divmod(position, 128)
+                word, latch = divmod(offset, 32)
+                image = config.to_frames()[frame][word]
+                expect = {"rewrite_line": REWRITE_LINE, "rewrite_tile": tile, "rewrite_frame": frame,
+                          "rewrite_word": word, "rewrite_data": f"{image ^ 1 << latch:08x}",
+                          "rewrite_track": track_name(pin, "o")}
+                return expect, rows
+    raise RuntimeError("no switch-box select can be rewritten on its own")
 
 
 def dense_cases(output, clusters):
@@ -164,7 +215,13 @@ def dense_cases(output, clusters):
             expect["frames_changed"] = sum(images[tile][frame] != before[tile][frame]
                                            for tile in range(4) for frame in range(frames))
         add_log_expect(expect, loader.log, sweep(store)[0])
+        rewritten = None
+        if name == REWRITE_CASE:
+            rewrite, rewritten = config_rewrite(configs, DENSE_LINES, DENSE_SEED + number)
+            expect.update(rewrite)
         write_case(output / name, beats, store, rows, expect)
+        if rewritten:
+            hex_lines(output / name / "rewrite.hex", fabric_hex(rewritten))
         previous = name, images
 
 

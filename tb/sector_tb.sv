@@ -175,6 +175,7 @@ module sector_tb;
   logic [31:0] hrdata_sampled = '0;
 
   bit vector_active = 0;
+  string vector_phase = "fabric vector";
   int vector_line = 0;
   logic [191:0] vector_expected = '0;
   logic [191:0] vector_mask = '0;
@@ -270,8 +271,8 @@ module sector_tb;
       if (wrong != '0) begin
         vector_errors++;
         if (vector_errors <= 8)
-          error($sformatf("fabric vector %0d: tracks {w,s,e,n} expected %048h, got %048h, differing %048h",
-                          vector_line, vector_expected & vector_mask, tracks & vector_mask, wrong));
+          error($sformatf("%s %0d: tracks {w,s,e,n} expected %048h, got %048h, differing %048h",
+                          vector_phase, vector_line, vector_expected & vector_mask, tracks & vector_mask, wrong));
         else errors++;
       end
       for (int t = 0; t < 4; t++) begin
@@ -716,6 +717,7 @@ module sector_tb;
   logic [15:0] image_refs [0:4 * MAX_FRAMES - 1];
   logic [7:0] image_checks [0:1023];
   logic [191:0] fabric_file [0:3 * MAX_VECTORS];
+  logic [191:0] rewrite_file [0:3 * MAX_VECTORS];
   int vector_count = 0;
   string expected_values [string];
 
@@ -865,9 +867,48 @@ module sector_tb;
     $display("cycle %0d: loaded %0d changed frames of %s from cycle %0d", cycle, changed, name, start);
   endtask
 
+  // CONFIGURATION REWRITE
+  // A latch-only beat at the south pins with vector line rewrite_line flips one switch-box select bit.
+  // rewrite.hex holds the rows of the changed configuration, and rewrite_check is the first line
+  // held to them.
+  int rewrite_line = -1;
+  int rewrite_check = -1;
+  beat_t rewrite_beat;
+
+  function automatic bit read_rewrite(string name);
+    string path = {"tests/cases/", name, "/rewrite.hex"};
+    string keys[6] = '{"rewrite_line", "rewrite_tile", "rewrite_frame", "rewrite_word", "rewrite_data", "rewrite_track"};
+    int tile;
+    rewrite_line = -1;
+    foreach (keys[i]) begin
+      if (!expected_values.exists(keys[i])) begin
+        error($sformatf("config_rewrite: expect.txt of %s gives no %s", name, keys[i]));
+        return 0;
+      end
+    end
+    if (!file_exists(path)) begin
+      error($sformatf("test input %s is missing", path));
+      return 0;
+    end
+    $readmemh(path, rewrite_file);
+    if (int'(rewrite_file[0]) != vector_count) begin
+      error($sformatf("config_rewrite: %s has %0d rows, fabric.hex %0d", path, int'(rewrite_file[0]), vector_count));
+      return 0;
+    end
+    tile = expected_values["rewrite_tile"].atoi();
+    rewrite_beat = make_beat(CMD_LATCH, tile, expected_values["rewrite_frame"].atoi(),
+                             expected_values["rewrite_word"].atoi(), 32'(expected_values["rewrite_data"].atohex()));
+    rewrite_line = expected_values["rewrite_line"].atoi();
+
+    // The beat reaches the tile's lane 4 cycles on (south row) or 5 (north row), which is the
+    // tile's cycle 0. Cycle 2 may show either value, and cycle 3 on must show the new one.
+    rewrite_check = rewrite_line + (tile >= 2 ? 5 : 4) + 3;
+    return 1;
+  endfunction
+
   // FABRIC VECTORS
   // Line k is driven in cycle start + 4 + k, where start is the data phase of the CTRL write that sets RUN.
-  task automatic run_vectors(int start, int lines, track_mode_t after);
+  task automatic run_vectors(int start, int lines, track_mode_t after, bit rewrite = 0);
     int expected_first [4];
     wait_until(start + 4);
     for (int t = 0; t < 4; t++) begin
@@ -883,12 +924,18 @@ module sector_tb;
       vector_mask = fabric_file[3 + 3 * k];
       vector_line = k;
       vector_active = 1;
+      if (rewrite && k == rewrite_line) fb_drive(rewrite_beat);
+      if (rewrite && k == rewrite_line + 1) fb_idle();
+      if (rewrite && k >= rewrite_check - 1) vector_phase = "config_rewrite vector";
+      if (rewrite && k == rewrite_check - 1) vector_mask &= ~(fabric_file[2 + 3 * k] ^ rewrite_file[2 + 3 * k]);
+      if (rewrite && k >= rewrite_check) vector_expected = rewrite_file[2 + 3 * k];
       for (int t = 0; t < 4; t++) begin
         if (expected_first[t] < 0 && (vector_expected & vector_mask & tile_tracks(t)) != '0) expected_first[t] = start + 4 + k;
       end
       tick();
     end
     vector_active = 0;
+    vector_phase = "fabric vector";
     track_mode = after;
     if (vector_errors > 0) $display("cycle %0d: %0d of %0d fabric vectors failed", cycle, vector_errors, lines);
     else $display("cycle %0d: %0d fabric vectors passed", cycle, lines);

@@ -1221,11 +1221,19 @@ task automatic test_fabric();
   if (!read_fabric("carry")) return;
   track_mode = TRACKS_RANDOM;
   load_sector("carry");
+  if (!read_rewrite("carry")) return;
   track_mode = TRACKS_ZERO;
   tick(2);
 
+  // config_rewrite: one latch changes a track output's function while the sector runs
   write_ctrl(RUN_ALL, start);
-  run_vectors(start, vector_count, TRACKS_RANDOM);
+  run_vectors(start, vector_count, TRACKS_RANDOM, 1);
+  $display("cycle %0d: config_rewrite of %s through the pins at vector line %0d, held to the new rows from line %0d",
+           cycle, expected_values["rewrite_track"], rewrite_line, rewrite_check);
+
+  // The golden word goes back before the next runs, which expect the loaded image
+  send_beat(upset(rewrite_beat.addr[9:8], rewrite_beat.addr[6:2], rewrite_beat.addr[1:0], 32'h0));
+  tick(10);
 
   // Stopped, every track is low from cycle 4 on, whatever the inputs
   write_ctrl(32'h0, stop);

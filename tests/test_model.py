@@ -638,3 +638,24 @@ def test_cases_reproducible(generated, tmp_path):
         assert not comparison.diff_files and not comparison.funny_files
         committed = filecmp.dircmp(generated / case, CASES / case)
         assert not committed.diff_files and not committed.left_only, "tests/cases is stale"
+
+
+def test_config_rewrite(generated):
+    folder = generated / "carry"
+    expect = dict(line.split("=", 1) for line in (folder / "expect.txt").read_text().splitlines())
+    frames = int(expect["frames"])
+    tile, frame, word = (int(expect[f"rewrite_{name}"]) for name in ("tile", "frame", "word"))
+    image = (folder / "image.hex").read_text().split()
+    old = int(image[(tile * frames + frame) * 4 + word], 16)
+    assert bin(old ^ int(expect["rewrite_data"], 16)).count("1") == 1
+
+    def rows(name):
+        lines = (folder / name).read_text().split("\n")
+        return [[int(field, 16) for field in line.split()] for line in lines[1:] if line]
+    before, after = rows("fabric.hex"), rows("rewrite.hex")
+    edge, index = re.fullmatch(r"trk_([nesw])_o\[(\d+)\]", expect["rewrite_track"]).groups()
+    pin = 48 * "nesw".index(edge) + int(index)
+    check = int(expect["rewrite_line"]) + (5 if tile >= 2 else 4) + 3
+    assert all(old_row[0] == new_row[0] and (old_row[1] ^ new_row[1]) & ~(1 << pin) == 0
+               for old_row, new_row in zip(before, after))
+    assert (before[check][1] ^ after[check][1]) >> pin & 1
