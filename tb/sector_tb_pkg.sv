@@ -104,32 +104,30 @@ package sector_tb_pkg;
     return check;
   endfunction
 
-  // Home edges of a cluster over north, east, south and west (bits 0 to 3)
-  function automatic logic [3:0] home_edges(int cluster, int clusters);
-    logic [3:0] chain_edge [3] = '{4'b0100, 4'b1000, 4'b0001};
-    logic [3:0] edges = '0;
-    int chain = clusters - 3;
-    if (cluster >= clusters - 2) return 4'b0010;
-    for (int g = 2 * cluster / chain; g <= (2 * cluster + chain - 1) / chain; g++) edges |= chain_edge[g];
-    return edges;
+  // The edge whose switch-box selects a cluster holds: the first chain group of a west cluster
+  // (S, W, N), E for an east cluster
+  function automatic int held_edge(int cluster, int clusters);
+    int group_edge [3] = '{2, 3, 0};
+    int chain = clusters - clusters / 2;
+    if (cluster >= chain) return 1;
+    return group_edge[2 * cluster / (chain - 1)];
   endfunction
 
-  // Switch-box selects held by a cluster: the N, E and S outputs t with t mod K at its place among
-  // the K clusters beside that edge
-  function automatic int held_selects(int cluster, int clusters);
+  function automatic int holder_count(int edge_number, int clusters);
     int count = 0;
-    for (int e = 0; e < 3; e++) begin
-      int place = -1;
-      int beside = 0;
-      for (int c = 0; c < clusters; c++) begin
-        logic [3:0] edges = home_edges(c, clusters);
-        if (edges[e]) begin
-          if (c == cluster) place = beside;
-          beside++;
-        end
-      end
-      for (int t = 0; t < 24 && place >= 0; t++) if (t % beside == place) count++;
-    end
+    for (int c = 0; c < clusters; c++) if (held_edge(c, clusters) == edge_number) count++;
+    return count;
+  endfunction
+
+  // Selects in a cluster: outputs t of its edge with t mod K at its place among the K holders,
+  // up to 16
+  function automatic int held_selects(int cluster, int clusters);
+    int edge_number = held_edge(cluster, clusters);
+    int holders = holder_count(edge_number, clusters);
+    int place = 0;
+    int count = 0;
+    for (int c = 0; c < cluster; c++) if (held_edge(c, clusters) == edge_number) place++;
+    for (int t = 0; t < 24; t++) if (t % holders == place && t / holders < 16) count++;
     return count;
   endfunction
 
@@ -137,10 +135,12 @@ package sector_tb_pkg;
   function automatic logic [31:0] used_bits(int clusters, int frame, int word);
     logic [31:0] mask = '0;
     int selects = frame < 3 * clusters ? held_selects(frame / 3, clusters) : 0;
+    int holders = holder_count(word, clusters);
     for (int b = 0; b < 32; b++) begin
       int offset = 128 * (frame % 3) + 32 * word + b;
-      if (frame == 3 * clusters) mask[b] = offset < 4 * 24;
-      else mask[b] = offset < 310 + 4 * selects || (offset >= 374 && offset < 382);
+      int output_index = 16 + b / 4;
+      if (frame == 3 * clusters) mask[b] = output_index < 24 && output_index / holders >= 16;
+      else mask[b] = offset < 318 || (offset >= 320 && offset < 320 + 4 * selects);
     end
     return mask;
   endfunction
