@@ -4,9 +4,11 @@ function automatic int any_cluster_frame();
   return $urandom_range(3 * clusters - 1);
 endfunction
 
-// Frames of a cluster are fully used in words 0 to 2.
+// Words 0 and 2 of every cluster frame are fully used while each cluster holds at least 8
+// switch-box selects, which is the case at 6 and 7 clusters. Word 1 of a cluster's last frame ends
+// in two bits without a latch.
 function automatic int any_full_word();
-  return $urandom_range(2);
+  return 2 * $urandom_range(1);
 endfunction
 
 function automatic logic [31:0] marks_all();
@@ -255,11 +257,13 @@ task automatic test_scrub();
   expect_latch("after a repair", 2, frame_c, 2, golden[2][frame_c][2]);
   expect_counters("after six repairs", 6, 0, 0, 0, 0, 0);
 
-  // Persistent faults: an unused bit loaded as 1, in the tile frame of tile 0 and frame 2 of tile 3
+  // Persistent faults: an unused bit loaded as 1, in the tile frame of tile 0 and frame 2 of tile 3.
+  // Bit 31 of word 1 has no latch in either: E selects never reach the tile frame, and cluster
+  // bits 318 and 319 are unused.
   words = golden_frame(0, persistent_frame);
-  words[3][31] = 1'b1;
+  words[1][31] = 1'b1;
   words_tile3 = golden_frame(3, 2);
-  words_tile3[3][31] = 1'b1;
+  words_tile3[1][31] = 1'b1;
   send_frame(0, persistent_frame, words);
   send_frame(3, 2, words_tile3);
   wait_at_least("two persistent faults", REG_CNT_PERSISTENT, 2, 12 * frames + 300);
@@ -267,7 +271,7 @@ task automatic test_scrub();
   expect_log("persistent faults", expected, 0);
   expect_marks("persistent faults", 0, 32'h1 << persistent_frame);
   expect_marks("persistent faults", 3, 32'h1 << 2);
-  expect_latch("bit without a latch", 0, persistent_frame, 3, words[3] & used_bits(clusters, persistent_frame, 3));
+  expect_latch("bit without a latch", 0, persistent_frame, 1, words[1] & used_bits(clusters, persistent_frame, 1));
   wait_sweeps(2);
   expect_log_empty("sweeps over marked frames");
   expect_counters("sweeps over marked frames", 6, 2, 0, 0, 0, 0);
@@ -284,8 +288,8 @@ task automatic test_scrub();
   expect_marks("persistent fault found again", 0, 32'h1 << persistent_frame);
 
   // Loading a frame clears its mark
-  words[3][31] = 1'b0;
-  words_tile3[3][31] = 1'b0;
+  words[1][31] = 1'b0;
+  words_tile3[1][31] = 1'b0;
   send_frame(0, persistent_frame, words);
   send_frame(3, 2, words_tile3);
   expect_marks("frame loaded again", 0, 32'h0);
@@ -684,7 +688,7 @@ task automatic persistent_trial(int w1c_offset, output int mark_offset, output l
   logic [3:0][31:0] words = golden_frame(0, 2);
   int start;
   mark_offset = -1;
-  words[3][31] = 1'b1;
+  words[1][31] = 1'b1;
   apply_reset(6);
   tick(2);
   send_frame(0, 2, words);
@@ -920,7 +924,7 @@ task automatic test_collide();
     persistent_trial(mark_offset, unused_offset, value);
     expect_value("mark cleared one cycle after it was set", 0, value);
   end
-  golden[0][2][3][31] = 1'b0;
+  golden[0][2][1][31] = 1'b0;
   reload_frame(0, 2);
   tick(10);
   apply_reset(6);
