@@ -348,7 +348,7 @@ Time limit cut to 3 s                        FAIL, no result within the limit
 What was run
 ------------
 
-* The model tests pass (62 tests, in about 40 s).
+* The model tests pass (63 tests, in about 40 s).
 * The testbench runs pass on the RTL through ``signoff run --only design,bench``
   at both levels (the tile through its four instances in the sector bench).
 * ``gatesim`` ran in the sector's whole sign-off run of R23 and failed every
@@ -371,6 +371,19 @@ What was run
   in the runs table, ``readback_stream`` failed in the five trials whose next
   slot start finds the lane busy and passed the five where it is free, and
   ``sweep_double`` failed in both trials.
+* After the connection patterns and the bit map were brought to the final
+  Specification, the model tests pass and ``tests/cases/`` was regenerated.
+  The bench's own map of latched bits then still followed the earlier draft,
+  and ``scrub``, ``collide`` and ``readback_stream`` failed on bits that now
+  have a latch (bit 31 of word 3) or have none (bits 318 and 319 of a
+  cluster). With the map and those trials corrected, ``signoff run --only
+  bench`` passes on the RTL at both levels: the sector's twelve runs (70 s in
+  all on the loaded build machine) and the tile's ten through its four
+  instances. The new ``config_rewrite`` phase passes in both. Its
+  check was seen to fail once, on a copy of the ``carry`` case whose changed
+  rows kept the old value of ``trk_s_o[0]`` at the end of the tile's cycle 3
+  (``config_rewrite vector 47`` differs in that one bit). These runs have not
+  been repeated in ``coverage``, ``mutants`` or ``gatesim``.
 * ``coverage`` passes at both levels, with the exclusions given above.
 
   ====== ===================== =====================
