@@ -1,15 +1,55 @@
+from functools import cache
+
 TRACKS = 96
 CROSSBAR_MUXES = 33
 CARRY_MUX = 32
+
+NORTH, EAST, SOUTH, WEST = range(4)
+CHAIN_GROUPS = (SOUTH, WEST, NORTH)
 
 
 def frame_count(clusters):
     return 3 * clusters + 1
 
 
+# HOME EDGES
+
+@cache
+def home_edges(cluster, clusters):
+    """Edges beside a cluster, in edge order."""
+    chain = clusters - clusters // 2
+    if cluster >= chain:
+        return (EAST,)
+    low = 2 * cluster // (chain - 1)
+    high = -(-2 * cluster // (chain - 1))
+    return tuple(sorted(CHAIN_GROUPS[group] for group in range(low, high + 1)))
+
+
+@cache
+def edge_clusters(edge, clusters):
+    """Clusters whose home holds an edge, in cluster order."""
+    return tuple(cluster for cluster in range(clusters) if edge in home_edges(cluster, clusters))
+
+
+def held_edge(cluster, clusters):
+    """The one edge whose switch-box selects sit in a cluster."""
+    home = home_edges(cluster, clusters)
+    return next(edge for edge in CHAIN_GROUPS + (EAST,) if edge in home)
+
+
+@cache
+def holders(edge, clusters):
+    """Clusters that hold the selects of an edge, in cluster order."""
+    return tuple(cluster for cluster in range(clusters) if held_edge(cluster, clusters) == edge)
+
+
 def switch_box_field(output, clusters):
-    cluster = output % clusters
-    return 384 * cluster + 310 + 4 * (output // clusters)
+    edge, index = divmod(output, 24)
+    owners = holders(edge, clusters)
+    slot = index // len(owners)
+    if slot < 16:
+        return 384 * owners[index % len(owners)] + 320 + 4 * slot
+    return 384 * clusters + 32 * edge + 4 * (index - 16)
 
 
 class TileConfig:
@@ -36,13 +76,12 @@ class TileConfig:
                 yield base + 16 * k, 16, self.lut[element]
                 yield base + 293 + 2 * k, 1, self.arith[element]
                 yield base + 294 + 2 * k, 1, self.dsel[element]
+                yield base + 310 + k, 1, self.init[element]
             for mux in range(CROSSBAR_MUXES):
                 yield base + 128 + 5 * mux, 5, self.crossbar[cluster][mux]
             yield base + 309, 1, self.clock_enable[cluster]
         for output in range(TRACKS):
             yield switch_box_field(output, self.clusters), 4, self.switch_box[output]
-        for element in range(self.elements):
-            yield 384 * self.clusters + element, 1, self.init[element]
 
     def to_frames(self):
         bits = 0
@@ -70,13 +109,12 @@ class TileConfig:
                 config.lut[element] = field(base + 16 * k, 16)
                 config.arith[element] = field(base + 293 + 2 * k, 1)
                 config.dsel[element] = field(base + 294 + 2 * k, 1)
+                config.init[element] = field(base + 310 + k, 1)
             for mux in range(CROSSBAR_MUXES):
                 config.crossbar[cluster][mux] = field(base + 128 + 5 * mux, 5)
             config.clock_enable[cluster] = field(base + 309, 1)
         for output in range(TRACKS):
             config.switch_box[output] = field(switch_box_field(output, clusters), 4)
-        for element in range(config.elements):
-            config.init[element] = field(384 * clusters + element, 1)
         return config
 
 

@@ -104,18 +104,43 @@ package sector_tb_pkg;
     return check;
   endfunction
 
+  // The edge whose switch-box selects a cluster holds: the first chain group of a west cluster
+  // (S, W, N), E for an east cluster
+  function automatic int held_edge(int cluster, int clusters);
+    int group_edge [3] = '{2, 3, 0};
+    int chain = clusters - clusters / 2;
+    if (cluster >= chain) return 1;
+    return group_edge[2 * cluster / (chain - 1)];
+  endfunction
+
+  function automatic int holder_count(int edge_number, int clusters);
+    int count = 0;
+    for (int c = 0; c < clusters; c++) if (held_edge(c, clusters) == edge_number) count++;
+    return count;
+  endfunction
+
+  // Selects in a cluster: outputs t of its edge with t mod K at its place among the K holders,
+  // up to 16
+  function automatic int held_selects(int cluster, int clusters);
+    int edge_number = held_edge(cluster, clusters);
+    int holders = holder_count(edge_number, clusters);
+    int place = 0;
+    int count = 0;
+    for (int c = 0; c < cluster; c++) if (held_edge(c, clusters) == edge_number) place++;
+    for (int t = 0; t < 24; t++) if (t % holders == place && t / holders < 16) count++;
+    return count;
+  endfunction
+
   // Configuration bits that have a latch; every other bit reads back as 0
   function automatic logic [31:0] used_bits(int clusters, int frame, int word);
     logic [31:0] mask = '0;
+    int selects = frame < 3 * clusters ? held_selects(frame / 3, clusters) : 0;
+    int holders = holder_count(word, clusters);
     for (int b = 0; b < 32; b++) begin
-      int index = 128 * frame + 32 * word + b;
-      if (frame == 3 * clusters) begin
-        mask[b] = (index - 384 * clusters) < 8 * clusters;
-      end else begin
-        int cluster = frame / 3;
-        int outputs = (96 - cluster + clusters - 1) / clusters;
-        mask[b] = (index - 384 * cluster) < 310 + 4 * outputs;
-      end
+      int offset = 128 * (frame % 3) + 32 * word + b;
+      int output_index = 16 + b / 4;
+      if (frame == 3 * clusters) mask[b] = output_index < 24 && output_index / holders >= 16;
+      else mask[b] = offset < 318 || (offset >= 320 && offset < 320 + 4 * selects);
     end
     return mask;
   endfunction

@@ -3,6 +3,7 @@ import filecmp
 import random
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -10,9 +11,10 @@ import pytest
 # The model package sits beside tests/, which plain pytest does not put on the path.
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.config import TileConfig, used_masks
+from model import fabric
+from model.config import TileConfig, home_edges, switch_box_field, used_masks
 from model.crc import crc16_bytes, crc16_words
-from model.fabric import EAST, NORTH, SOUTH, WEST, CombinationalLoop, Sector
+from model.fabric import EAST, NORTH, OPPOSITE, SOUTH, WEST, CombinationalLoop, Sector
 from model.framebus import assemble, decode_header, encode_header, forward
 from model.loader import Loader, Store
 from model.dense import dense_family, lively, observed, targeted, targets
@@ -102,7 +104,7 @@ def test_bitstream_order():
 # CONFIGURATION
 
 
-@pytest.mark.parametrize("clusters", [6, 8, 10])
+@pytest.mark.parametrize("clusters", range(6, 11))
 def test_bit_map(clusters):
     seen = set()
     for first, width, _ in TileConfig(clusters).fields():
@@ -111,8 +113,264 @@ def test_bit_map(clusters):
         seen |= bits
     assert max(seen) < 128 * (3 * clusters + 1)
     assert sum(bin(word).count("1") for frame in used_masks(clusters) for word in frame) == len(seen)
-    if clusters == 8:
-        assert len(seen) == 2928
+    assert len(seen) == 318 * clusters + 384
+    if clusters == 6:
+        assert len(seen) == 2292
+
+    # switch-box selects beside their edge, the rest in the tile frame
+    held = {}
+    for output in range(96):
+        edge, index = divmod(output, 24)
+        cluster, offset = divmod(switch_box_field(output, clusters), 384)
+        if cluster == clusters:
+            assert 32 * edge <= offset < 32 * edge + 32
+        else:
+            assert edge in home_edges(cluster, clusters)
+            assert 320 <= offset < 384
+            assert held.setdefault(cluster, edge) == edge
+    assert held.keys() == set(range(clusters))
+
+
+def test_bit_map_at_six_clusters():
+    tile_frame = {divmod(switch_box_field(output, 6), 32) for output in range(96)
+                  if switch_box_field(output, 6) >= 384 * 6}
+    assert {word - 4 * 3 * 6 for word, _ in tile_frame} == {0, 2, 3}
+    assert used_masks(6)[18][1] == 0
+    assert switch_box_field(24 * EAST + 23, 6) == 384 * 5 + 320 + 4 * 7
+    assert switch_box_field(24 * SOUTH + 15, 6) == 384 * 0 + 320 + 4 * 15
+    assert switch_box_field(24 * SOUTH + 16, 6) == 384 * 6 + 64
+
+
+def test_bit_map_round_trip():
+    generator = random.Random(3)
+    config = TileConfig(6)
+    config.lut = [generator.getrandbits(16) for _ in range(48)]
+    for field in ("arith", "dsel", "init"):
+        setattr(config, field, [generator.getrandbits(1) for _ in range(48)])
+    config.crossbar = [[generator.getrandbits(5) for _ in range(33)] for _ in range(6)]
+    config.clock_enable = [generator.getrandbits(1) for _ in range(6)]
+    config.switch_box = [generator.getrandbits(4) for _ in range(96)]
+    frames = config.to_frames()
+    assert vars(TileConfig.from_frames(frames, 6)) == vars(config)
+
+    # init of LE 8c + k at B + 310 + k
+    config = TileConfig(6)
+    config.init[8 * 4 + 3] = 1
+    assert config.to_frames()[3 * 4 + 2][1] == 1 << (310 + 3 - 288)
+
+
+# CONNECTION PATTERNS
+# Each rule runs over every select of the tile at once, and then once more on a pattern broken on
+# purpose, where it must fail.
+
+SIZES = range(6, 11)
+
+
+def test_home_edges():
+    assert [home_edges(cluster, 6) for cluster in range(6)] == [
+        (SOUTH,), (WEST,), (NORTH,), (EAST,), (EAST,), (EAST,)]
+    assert [home_edges(cluster, 7) for cluster in range(4)] == [
+        (SOUTH,), (SOUTH, WEST), (NORTH, WEST), (NORTH,)]
+    assert fabric.crossbar_source(1, 32, 21, 6) == ("out", 24 * WEST + 23)
+    assert fabric.crossbar_source(4, 0, 10, 6) == ("in", 24 * EAST + 20)
+    assert fabric.crossbar_source(0, 1, 20, 6) == ("in", 24 * SOUTH + 9)
+    assert fabric.switch_box_source(24 * SOUTH + 3, 12, 6) == ("carry", 0)
+    assert fabric.switch_box_source(24 * EAST + 5, 13, 6) == ("o", 8 * 4)
+    assert fabric.switch_box_source(24 * SOUTH + 3, 4, 6) == ("q", 15)
+
+
+def crossbar_sources(clusters):
+    return [(cluster, mux, fabric.crossbar_source(cluster, mux, select, clusters))
+            for cluster in range(clusters) for mux in range(33) for select in range(32)]
+
+
+def switch_sources(clusters):
+    return [(output, fabric.switch_box_source(output, select, clusters))
+            for output in range(96) for select in range(16)]
+
+
+def broken(monkeypatch, name, change):
+    """Replace a source formula of the model by one whose result goes through change."""
+    original = getattr(fabric, name)
+    monkeypatch.setattr(fabric, name, lambda *arguments: change(arguments, original(*arguments)))
+
+
+def unfed_tracks(clusters):
+    """Incoming tracks that reach no crossbar without a turn in the switch box."""
+    return set(range(96)) - {value for _, _, (kind, value) in crossbar_sources(clusters) if kind == "in"}
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_track_feeds_a_crossbar(clusters, monkeypatch):
+    assert not unfed_tracks(clusters)
+    for cluster in range(clusters):
+        read = {value for reader, _, (kind, value) in crossbar_sources(clusters)
+                if reader == cluster and kind == "in"}
+        for edge in home_edges(cluster, clusters):
+            assert set(range(24 * edge, 24 * edge + 24)) <= read
+        for mux in range(33):
+            for select in range(10, 21):
+                _, track = fabric.crossbar_source(cluster, mux, select, clusters)
+                assert (track // 24 in home_edges(cluster, clusters)) == (select in fabric.HOME_SELECTS)
+
+    broken(monkeypatch, "crossbar_source", lambda _, source: ("in", 6) if source == ("in", 5) else source)
+    assert unfed_tracks(clusters) == {5}
+
+
+def registers_off_edge(clusters):
+    """(element, edge) where no output of the edge can take the element's q."""
+    reached = {(value, output // 24) for output, (kind, value) in switch_sources(clusters) if kind == "q"}
+    return {(element, edge) for element in range(8 * clusters) for edge in range(4)} - reached
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_register_reaches_every_edge(clusters, monkeypatch):
+    assert not registers_off_edge(clusters)
+
+    def change(arguments, source):
+        return ("q", 1) if source == ("q", 0) and arguments[0] // 24 == WEST else source
+    broken(monkeypatch, "switch_box_source", change)
+    assert registers_off_edge(clusters) == {(0, WEST)}
+
+
+def outputs_off_switch_box(clusters):
+    """o and cluster carry-outs that no switch-box output can take."""
+    reached = {(kind, value) for _, (kind, value) in switch_sources(clusters) if kind in ("o", "carry")}
+    wanted = {("o", element) for element in range(8 * clusters)}
+    wanted |= {("carry", cluster) for cluster in range(clusters)}
+    return wanted - reached
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_output_reaches_the_switch_box(clusters, monkeypatch):
+    assert not outputs_off_switch_box(clusters)
+
+    broken(monkeypatch, "switch_box_source", lambda _, source: ("o", 1) if source == ("o", 0) else source)
+    assert outputs_off_switch_box(clusters) == {("o", 0)}
+
+
+def unlinked_pairs(clusters):
+    """Ordered pairs of clusters where no q or carry of the first reaches the second's crossbar
+    over the tile's own outgoing tracks."""
+    senders = {}
+    for output, (kind, value) in switch_sources(clusters):
+        if kind == "q":
+            senders.setdefault(output, set()).add(value // 8)
+        elif kind == "carry":
+            senders.setdefault(output, set()).add(value)
+    linked = {(sender, cluster) for cluster, _, (kind, value) in crossbar_sources(clusters)
+              if kind == "out" for sender in senders.get(value, ())}
+    pairs = {(first, second) for first in range(clusters) for second in range(clusters)}
+    return pairs - linked - {(cluster, cluster) for cluster in range(clusters)}
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_every_cluster_pair_linked(clusters, monkeypatch):
+    assert not unlinked_pairs(clusters)
+
+    def change(arguments, source):
+        return ("const", 0) if arguments[0] == 1 and source[0] == "out" else source
+    broken(monkeypatch, "crossbar_source", change)
+    assert unlinked_pairs(clusters) == {(first, 1) for first in range(clusters) if first != 1}
+
+
+def pattern_sizes(clusters):
+    """Crossbar multiplexers per cluster in the bit map, and the tracks of each edge that the
+    crossbars and switch box name."""
+    muxes = Counter(first // 384 for first, width, _ in TileConfig(clusters).fields() if width == 5)
+    tracks = {value for _, _, (kind, value) in crossbar_sources(clusters) if kind in ("in", "out")}
+    tracks |= {value for _, (kind, value) in switch_sources(clusters) if kind == "in"}
+    return set(muxes.values()), dict(Counter(track // 24 for track in tracks))
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_multiplexer_and_track_counts(clusters, monkeypatch):
+    every_edge = {NORTH: 24, EAST: 24, SOUTH: 24, WEST: 24}
+    assert pattern_sizes(clusters) == ({33}, every_edge)
+
+    monkeypatch.setattr("model.config.CROSSBAR_MUXES", 32)
+    assert pattern_sizes(clusters)[0] == {32}
+    monkeypatch.undo()
+
+    def wide_track(edges, number):
+        position, index = divmod(number % (25 * len(edges)), 25)
+        return 24 * sorted(edges)[position] + index
+    monkeypatch.setattr(fabric, "edge_track", wide_track)
+    assert pattern_sizes(clusters)[1] != every_edge
+
+
+CUT_KINDS = ("in", "o", "carry")
+
+
+def uncut_loop(clusters):
+    """Nodes of a combinational loop that passes no cut, over every select of the tile at once.
+
+    A source of kind in, o or carry enters the switch box through its cut cell, so that connection
+    is left out. Each outgoing track also feeds the incoming track that faces it, as a neighbor tile
+    would pass it on, so loops across tiles are folded into the one tile.
+    """
+    feeds = {}
+
+    def connect(source, node):
+        feeds.setdefault(source, set()).add(node)
+
+    # crossbars and logic elements
+    for cluster, mux, (kind, value) in crossbar_sources(clusters):
+        if kind == "const":
+            continue
+        source = ("sb", value) if kind == "out" else (kind, value)
+        if mux == 32:
+            connect(source, ("cin", 8 * cluster))
+        else:
+            element = 8 * cluster + mux // 4
+            connect(source, ("f", element))
+            if mux % 4 == 0:
+                connect(source, ("cout", element))
+    for element in range(8 * clusters):
+        for source in (("f", element), ("cin", element)):
+            connect(source, ("o", element))
+            connect(source, ("cout", element))
+        if element % 8 < 7:
+            connect(("cout", element), ("cin", element + 1))
+
+    # switch box and facing tracks
+    for output, (kind, value) in switch_sources(clusters):
+        if kind not in CUT_KINDS + ("const",):
+            connect(("cout", 8 * value + 7) if kind == "carry" else (kind, value), ("sb", output))
+    for output in range(96):
+        edge, index = divmod(output, 24)
+        connect(("sb", output), ("in", 24 * OPPOSITE[edge] + index))
+
+    state = {}
+    for root in feeds:
+        if root in state:
+            continue
+        state[root] = 1
+        path = [root]
+        stack = [iter(feeds[root])]
+        while stack:
+            child = next(stack[-1], None)
+            if child is None:
+                state[path.pop()] = 2
+                stack.pop()
+            elif state.get(child) == 1:
+                return path[path.index(child):]
+            elif child not in state:
+                state[child] = 1
+                path.append(child)
+                stack.append(iter(feeds.get(child, ())))
+    return None
+
+
+@pytest.mark.parametrize("clusters", SIZES)
+def test_loops_cut_at_switch_box_inputs(clusters, monkeypatch):
+    assert uncut_loop(clusters) is None
+
+    # A crossbar that reads an o straight from its cluster closes a loop without a cut
+    def change(arguments, source):
+        return ("o", 8 * arguments[0]) if arguments[2] == 2 else source
+    broken(monkeypatch, "crossbar_source", change)
+    assert uncut_loop(clusters)
 
 
 # LOADER, SCRUBBER AND GOLDEN SCRUB
@@ -248,26 +506,54 @@ def test_loop_is_rejected():
 
 
 def test_tracks_low_until_run():
-    configs, _ = build_workload(8)
+    configs, notes = build_workload(8)
     sector = Sector(configs)
     ones = (1 << 192) - 1
     assert sector.step(ones, run=False) == 0
     assert sector.step(ones, scan_en=True) == 0
-    assert sector.state[0][:16] == [0x7FE0 >> bit & 1 for bit in range(16)]
+    counter = [sector.state[0][element] for element in notes["counter_elements"]]
+    assert counter == [0x7FE0 >> bit & 1 for bit in range(16)]
     assert sector.step(ones) != 0
 
 
-def test_dense_family():
+# The dense family and the generated cases take most of the run, so each is built once.
+@pytest.fixture(scope="module")
+def family():
+    return dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
+
+
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    output = tmp_path_factory.mktemp("cases")
+    generate(output)
+    return output
+
+
+def test_dense_family(family):
     carry = DENSE_CASES.index("carry")
-    family = dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
-    for configs in family:
-        wanted = targets(configs)
-        assert len(observed(Sector(configs)) & set(wanted)) >= 0.9 * len(wanted)
+    views = [observed(Sector(configs)) for configs in family]
+    wanted = set(targets(family[0]))
+    for view in views:
+        assert len(view & wanted) >= 0.9 * len(wanted)
+    assert set().union(*views) & wanted == wanted
+
+    # A select line of a switch-box output shows its faults in every tile
+    decoded = 0
+    for output in range(96):
+        used = {configs[tile].switch_box[output] for configs, view in zip(family, views)
+                for tile in range(4) if ("sb", tile, output) in view}
+        lows = {select & 3 for select in used - {0}}
+        decoded += lows == {0, 1, 2, 3} == {select >> 2 for select in used}
+    assert decoded >= 85
+
     for tile in range(4):
         covered = 0
         for cluster in range(6):
             assert {configs[tile].clock_enable[cluster] for configs in family} == {0, 1}
             for mux in range(33):
+                choices = [(configs[tile], configs[tile].crossbar[cluster][mux]) for configs in family]
+                assert any(lively(tile, config, cluster, mux, select, set())[0]
+                           for config, select in choices)
                 groups = {configs[tile].crossbar[cluster][mux] >> 2 for configs in family}
                 covered += sum(group in groups or group ^ 1 << bit in groups
                                for group in range(8) for bit in range(3))
@@ -284,8 +570,7 @@ def test_dense_family():
                    for cluster in range(6))
 
 
-def test_targeted_selects():
-    family = dense_family(DENSE_SEED, 6, [kind for _, kind in DENSE_PLAN])
+def test_targeted_selects(family):
     configs = targeted(family[DENSE_CASES.index(TARGETED_BASE)], TARGETED_SELECTS)
     seen = observed(Sector(configs))
     for tile, cluster, mux, select in TARGETED_SELECTS:
@@ -312,10 +597,9 @@ def bit(value, name):
 PATHS = ("west_to_east", "east_to_west", "south_to_north", "north_to_south", "east_to_north")
 
 
-def test_workload_fabric(tmp_path):
-    generate(tmp_path)
-    expect = read_expect(tmp_path / "workload")
-    lines = (tmp_path / "workload" / "fabric.hex").read_text().split("\n")
+def test_workload_fabric(generated):
+    expect = read_expect(generated / "workload")
+    lines = (generated / "workload" / "fabric.hex").read_text().split("\n")
     rows = [[int(field, 16) for field in line.split()] for line in lines[1:] if line]
     assert len(rows) == int(lines[0], 16) == 200
 
@@ -345,13 +629,33 @@ def test_workload_fabric(tmp_path):
         counter = counter + 1 & 0xFFFF
 
 
-def test_cases_reproducible(tmp_path):
-    clusters = int(read_expect(CASES / "workload")["clusters"])
-    generate(tmp_path / "first", clusters)
-    generate(tmp_path / "second", clusters)
+def test_cases_reproducible(generated, tmp_path):
+    assert int(read_expect(CASES / "workload")["clusters"]) == 6
+    generate(tmp_path)
     for case in ("workload", "bad_reference") + DENSE_CASES:
-        comparison = filecmp.dircmp(tmp_path / "first" / case, tmp_path / "second" / case)
+        comparison = filecmp.dircmp(generated / case, tmp_path / case)
         assert comparison.left_list == comparison.right_list
         assert not comparison.diff_files and not comparison.funny_files
-        committed = filecmp.dircmp(tmp_path / "first" / case, CASES / case)
+        committed = filecmp.dircmp(generated / case, CASES / case)
         assert not committed.diff_files and not committed.left_only, "tests/cases is stale"
+
+
+def test_config_rewrite(generated):
+    folder = generated / "carry"
+    expect = dict(line.split("=", 1) for line in (folder / "expect.txt").read_text().splitlines())
+    frames = int(expect["frames"])
+    tile, frame, word = (int(expect[f"rewrite_{name}"]) for name in ("tile", "frame", "word"))
+    image = (folder / "image.hex").read_text().split()
+    old = int(image[(tile * frames + frame) * 4 + word], 16)
+    assert bin(old ^ int(expect["rewrite_data"], 16)).count("1") == 1
+
+    def rows(name):
+        lines = (folder / name).read_text().split("\n")
+        return [[int(field, 16) for field in line.split()] for line in lines[1:] if line]
+    before, after = rows("fabric.hex"), rows("rewrite.hex")
+    edge, index = re.fullmatch(r"trk_([nesw])_o\[(\d+)\]", expect["rewrite_track"]).groups()
+    pin = 48 * "nesw".index(edge) + int(index)
+    check = int(expect["rewrite_line"]) + (5 if tile >= 2 else 4) + 3
+    assert all(old_row[0] == new_row[0] and (old_row[1] ^ new_row[1]) & ~(1 << pin) == 0
+               for old_row, new_row in zip(before, after))
+    assert (before[check][1] ^ after[check][1]) >> pin & 1
