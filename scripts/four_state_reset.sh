@@ -43,7 +43,10 @@ done
 for folder in common tile sector; do
     compgen -G "$rtl_dir/$folder/*.sv" >/dev/null || fail "no RTL in $rtl_dir/$folder"
 done
-sources=("$rtl_dir"/common/*.sv "$rtl_dir"/sector/*_pkg.sv "$rtl_dir"/tile/*.sv)
+sources=("$rtl_dir"/common/*.sv "$rtl_dir"/sector/*_pkg.sv "$rtl_dir"/tile/*_pkg.sv)
+for file in "$rtl_dir"/tile/*.sv; do
+    [[ $file == *_pkg.sv ]] || sources+=("$file")
+done
 for file in "$rtl_dir"/sector/*.sv; do
     [[ $file == *_pkg.sv ]] || sources+=("$file")
 done

@@ -39,6 +39,7 @@ write_db $build_dir/4_1_gpl.odb
 
 # REPAIR
 detach_loop_cuts
+refresh_resizer
 estimate_parasitics -placement
 repair_design
 

@@ -1,7 +1,5 @@
 // Input crossbar of one cluster, built as decoded AND-OR multiplexers.
-module crossbar
-  import fabric_pattern_pkg::*;
-#(
+module crossbar #(
   parameter int INDEX = 0,              // cluster number
   parameter int CLUSTERS = 6
 ) (
@@ -12,6 +10,8 @@ module crossbar
   output logic [31:0]  le_input,        // input j of element k at 4k + j
   output logic         carry_in
 );
+
+  import fabric_pattern_pkg::*;
 
   logic [32:0] mux_out;
 

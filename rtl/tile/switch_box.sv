@@ -1,7 +1,5 @@
 // Switch box driving the 96 outgoing tracks, with the cells that cut the fabric's loops.
-module switch_box
-  import fabric_pattern_pkg::*;
-#(
+module switch_box #(
   parameter int CLUSTERS = 6,
   parameter int ELEMENTS = 8 * CLUSTERS
 ) (
@@ -14,6 +12,8 @@ module switch_box
   input  logic [CLUSTERS-1:0] carry_out,
   output logic [95:0]         track_out
 );
+
+  import fabric_pattern_pkg::*;
 
   localparam int POOL = 2 * ELEMENTS + CLUSTERS;
 

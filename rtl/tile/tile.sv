@@ -1,7 +1,5 @@
 // Logic tile of the fabric sector, hardened once and placed four times.
-module tile
-  import fabric_pattern_pkg::*;
-#(
+module tile #(
   parameter int CLUSTERS = 6
 ) (
   input  logic        clk,
@@ -46,6 +44,8 @@ module tile
   output logic [31:0] rdbk_pass_data,
   output logic        rdbk_pass_valid
 );
+
+  import fabric_pattern_pkg::*;
 
   localparam int ELEMENTS = 8 * CLUSTERS;
   localparam int FRAMES = 3 * CLUSTERS + 1;
