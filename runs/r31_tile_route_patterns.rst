@@ -56,8 +56,21 @@ count from is 2.147 ns at ss, and cluster 0's registers see the clock about
 
 A trial of antenna repair at global route on this database inserted 947 diodes
 in its first iteration and then spent over 12 minutes on one thread in the
-incremental global route, so it was stopped. The antenna ECO on the routed
-database (``flow/tile/eco.tcl``) added 1,159 diodes to the 334 nets, and its
-detailed router started over on the whole tile, as in R29.
+incremental global route, so it was stopped.
 
-Not run: the function checks, power, IR drop, levels and the record.
+The antenna ECO on the routed database (``flow/tile/eco.tcl`` at 6030aec) then
+ran two rounds. In each the detailed router started over on the whole tile, as
+in R29, but converged like the first route::
+
+    routed: 334 antenna nets
+    eco round 1: 1159 diodes, 0 more nets unwired, 548 nets to route
+    eco round 1: 0 routing violations, 0 unrouted nets, 52 antenna nets
+    eco round 2: 346 diodes, 0 more nets unwired, 630 nets to route
+    eco round 2: 0 routing violations, 0 unrouted nets, 19 antenna nets
+
+Each round took about 70 minutes on ten threads. The finished database of the
+ECO, with 19 antenna nets, is the tile of the whole sign-off run below; the
+sector of R32 was routed and signed off with the tile before the ECO.
+
+Not run on the tile before the ECO: the function checks, power, IR drop,
+levels and the record.
