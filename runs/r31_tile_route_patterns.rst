@@ -74,3 +74,29 @@ sector of R32 was routed and signed off with the tile before the ECO.
 
 Not run on the tile before the ECO: the function checks, power, IR drop,
 levels and the record.
+
+Whole run after the ECO
+-----------------------
+
+``signoff run signoff/tile.toml --record`` on the ECO's finished database, at
+the checkout of 8d8659f (whose reference model and bench follow the new
+patterns)::
+
+    SIGNOFF FAIL tile (not signed off): 14 passed; failed: routing, power, ir, lvs,
+    parasitics; open: equiv, rtl, antenna, drc, slack, clocks, electrical, constrained
+
+* Passed: bench (13 of 13), coverage (100% of lines and branches), mutants
+  (30 of 30, 20 of 20 in control), gate simulation (20 of 20), design, size,
+  structure, crossings, placement, grid, corners, SDC, exceptions and the
+  outline goal (405,209 um2 against at most 408,000).
+* Power 4.74 mW on the workload and IR drop 0.017% both pass; they are listed
+  as failed only because their pending rows, written before the model of the
+  new patterns, no longer had anything under them (the rows are removed).
+* The ECO left ``trk_n_i[12]`` in two pieces: its pin on met2 at (11.73,
+  635.98) no longer reaches the rest of the net, although the router reported
+  no violation and no unrouted net. Routing, LVS and parasitics fail on that
+  one net.
+* Setup at ss -0.888 ns (78 of 3104), output setup -0.546 ns (28 of 254);
+  19 antenna nets; 413 slew and 108 capacitance pins over at ss, since the
+  diodes load the nets whose slew was never repaired with the cut cells
+  attached; utilization 47.1% with the diodes.

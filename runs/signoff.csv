@@ -20,15 +20,16 @@ tile,bench_fb_latency_cycles,3
 tile,bench_gscrub_cycles,380
 tile,bench_sweep_cycles,76
 tile,bench_sweep_frames,19
-tile,cell_area_um2,189010
-tile,core_area_um2,543198
-tile,die_area_um2,559474
-tile,excepted_endpoints,0
-tile,exceptions,4
-tile,hold_slack_ns,0.067228
+tile,cell_area_um2,177973
+tile,core_area_um2,391375
+tile,die_area_um2,405209
+tile,excepted_endpoints,1112
+tile,exceptions,6
+tile,hold_slack_ns,0.098066
+tile,multicycles,3
 tile,period_ns,13.333
-tile,power_mw,8.08579
-tile,setup_slack_ns,-2.58018
-tile,synth_cells,16563
-tile,timed_endpoints,7093
-tile,wire_length_um,2.20843e+06
+tile,power_mw,4.7412
+tile,setup_slack_ns,-0.887699
+tile,synth_cells,16486
+tile,timed_endpoints,7089
+tile,wire_length_um,1.58341e+06

@@ -16,19 +16,20 @@ the check SRAM and the control logic. The tiles are drawn as their abstracts.
 
 The design is **not signed off**. In this pass the tile's connection patterns were redesigned so that
 the tile routes at its 48% outline (R30), the tile was routed with them (R31) and the sector was
-routed on the routed tile's views (R32). Neither level has a whole sign-off run yet: R31 and R32 ran
-sign-off's logic, layout, deck and timing checks, and the function checks ran on the RTL against the
-new reference model. The figures below come from the runs they name (`runs/`): R31 was built at the
+routed on the routed tile's views (R32). The tile has a whole sign-off run (R31, after its antenna rounds); the
+sector ran sign-off's logic, layout, deck and timing checks (R32). The figures below come from the runs they name (`runs/`): R31 was built at the
 checkout of 86bd17f with the trial settings of R30, R32 and flat timing at 6030aec. The commits after
 them change the flow's repair, port buffers, antenna rounds and the bench, and have not been run
 through routing yet.
 
-* Tile (R31): 636.64 x 636.48 um at 46.2% utilization, routed on met1 to met4 with zero router
-  markers. Sign-off's logic, layout, deck and timing checks pass 11 (among them routing, LVS, grid,
-  crossings, corners, SDC and exceptions) and leave setup, antennas (334 nets), 11 npc.2 markers,
-  electrical (loop cut outputs and ports without buffers), one register's clock skew and slew, and
-  5 loop nets of a cloned gate in equivalence open. The flow changes for each of these landed after
-  the run.
+* Tile (R31): 636.64 x 636.48 um, routed on met1 to met4 with zero router markers, then two
+  antenna rounds on the routed wires (334 antenna nets to 19). Its whole run after those rounds,
+  at 8d8659f, ends SIGNOFF FAIL with 14 checks passed, among them the bench, coverage, mutants,
+  gate simulation, grid and the outline goal; power (4.74 mW) and IR drop (0.017%) pass but tripped
+  on their stale pending rows, since removed. It fails on one net that the antenna rounds left
+  open (`trk_n_i[12]`: routing, LVS, parasitics) and leaves setup, 19 antenna nets, 11 npc.2
+  markers, electrical (loop cut outputs, latch outputs, ports without buffers), one register's
+  clock skew and slew, and 5 loop nets of a cloned gate in equivalence open.
 * Sector (R32): 1323.88 x 2717.28 um, routed on R31's views with 2 router markers and 459 antenna
   nets. Its logic, layout, deck and timing checks pass 13, among them equivalence, the RTL check,
   clocks (port registers now within 0.5 ns) and constrained; `scan_out[2]` now closes, since each
@@ -45,18 +46,18 @@ through routing yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -0.84 ns (81 of 3,104 endpoints), output setup -0.67 ns; sector -2.61 ns on a column track hop, output setup -0.49 ns; flat -3.15 ns (TNS -363 ns) | R31, R32, flat timing |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -0.89 ns (78 of 3,104 endpoints), output setup -0.55 ns; sector -2.61 ns on a column track hop, output setup -0.49 ns; flat -3.15 ns (TNS -363 ns) | R31, R32, flat timing |
 | Hold at ff | closes | tile +0.090 ns; sector -0.013 ns (`fb_in_addr[1]`); flat +0.016 ns (and +0.182 ns at ss) | R31, R32, flat timing |
 | Scan shift clock | 20 MHz | setup and hold pass in shift mode at both levels and flat | R31, R32, flat timing |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` on RTL |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` on RTL |
 | Tile size | about 17,000 cells, 6 to 10 clusters | 16,486 cells at 6 clusters | R31 synthesis |
 | Sector control size | about 12,000 cells | 10,794 cells | synthesis |
-| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 46.2% utilization (within 48% +/- 2) | R31, outline check |
+| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 46.2% utilization before the antenna diodes (outline check) and 47.1% with them (sign-off) | R31, outline check |
 | Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R32, outline check |
 | Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2717.28 um | R32 |
 | Routing layers | tile met1 to met4, top met1 to met5 | tile 0 router markers on met1 to met4; sector 2 markers on met1 to met5 | R31, R32 |
-| Static IR drop | 3% per rail (2% sector, 1% tile) | not measured in R31 and R32 (R27, R28: tile 0.015% and 0.007%, sector 0.15% and 0.17%) | R27, R28 |
+| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.017% at 4.74 mW; sector not measured in R32 (R28: 0.15% and 0.17%) | R31, R28 |
 | Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R32, alignment check |
 | Tiles' clock arrival | within 0.1 ns of each other | 0.373 ns at ss (`u_tile_ne` late), 0.136 ns at ff: **missed** | flat timing on R31 and R32 |
 | Testbench | passes | every run passes on the RTL at both levels: 10 runs and the lane run at the tile, 12 at the sector (`config_rewrite` in `fabric`); gate simulation not run on R31 and R32 | bench on RTL at 82af059 |
@@ -84,8 +85,10 @@ global route.
   the tile pins to 0.042 ns against the views' single insertion figure.
 - The sector: one hold path at ff (-13 ps), 38 slew misses behind antenna diodes, 16 npc.2 markers,
   and a met1 spacing marker where a clock wire passes `u_tile_se`'s west edge.
-- Power and IR drop were not measured on R31 and R32: their bench build failed on the pattern
-  functions in array indices, since held in parameters.
+- The sector's power and IR drop were not measured on R32: its bench build was stopped while the
+  pattern functions still sat in array indices, since held in parameters.
+- The tile's antenna rounds left `trk_n_i[12]` open between its pin and the rest of the net, which
+  the router did not report (R31).
 - One mutant survived the sector bench in the CI run: `select_low[0]` of `u_tile_nw`'s switch-box
   output 47 (`trk_e_o[23]`) stuck at 1 at its group-1 pair gate. The dense cases need a select in
   that group with source 4 high and the chosen source low on that output.
