@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The sector is a hard block with one clock, ``clk``, and one synchronous reset,
-``rst_n``. Its outline is the size given in its abstract (1546.52 x 2940.32 um
-in run R28). The die carries 48 of them in columns, each column fed from below
+``rst_n``. Its outline is the size given in its abstract (1323.88 x 2717.28 um
+in run R32). The die carries 48 of them in columns, each column fed from below
 by its column controller. These notes give what the die must provide around a
 sector and what the hand-off views contain. Port timing and behaviour are in
 the Interface specification.
@@ -188,24 +188,24 @@ from the sector's ``clk`` pin, for 10 fF on each output.
 Output to input           Output ss  Setup ss   Left ss    Early ff   Hold
                                                                       margin ff
 ========================= ========== ========== ========== ========== ==========
-``trk_n_o`` to            13.403     3.237      -3.707     3.885      2.856
+``trk_n_o`` to            12.885     2.122      -2.075     3.378      2.583
 ``trk_s_i``
-``trk_s_o`` to            13.378     2.326      -2.771     4.016      2.356
+``trk_s_o`` to            11.707     1.898      -0.672     3.512      2.161
 ``trk_n_i``
-``trk_e_o`` to            11.810     2.121      -0.998     3.640      1.982
+``trk_e_o`` to            10.981     1.889      0.063      3.326      2.381
 ``trk_w_i``
-``trk_w_o`` to            12.679     2.380      -2.126     3.710      2.346
+``trk_w_o`` to            11.092     2.301      -0.461     3.324      2.052
 ``trk_e_i``
-``fb_out_data`` to        7.931      -3.875     8.877      2.711      0.918
+``fb_out_data`` to        6.653      -3.651     9.932      2.294      0.551
 ``fb_in_data``
-``fb_out_addr`` to        7.722      -1.817     7.028      2.716      0.986
+``fb_out_addr`` to        6.515      -2.334     8.752      2.296      0.546
 ``fb_in_addr``
-``fb_out_valid`` to       7.606      -3.556     8.883      2.741      0.984
+``fb_out_valid`` to       6.443      -3.286     9.776      2.318      0.644
 ``fb_in_valid``
 ========================= ========== ========== ========== ========== ==========
 
-*Placeholder figures.* These come from the R27 tile and R28 sector databases
-and are to be replaced from the final run's ``sector_budgets.txt``. Left is
+The figures come from the R32 sector with the R31 tile (``make handoff`` on
+those databases). Left is
 the period less 0.4 ns of uncertainty, the latest output and the largest setup
 of the facing input. It is what remains for the die wire and the clock skew
 between the two sectors. The hold margin (the output arc at ff, less the
@@ -213,11 +213,11 @@ largest hold and 50 ps) must cover the skew the other way. A view has one
 delay table for each arc, taken from the latest path, so this margin is an
 upper bound until flat timing confirms it.
 
-* The frame bus leaves 7.0 to 8.9 ns for the die at ss, and its hold margin at
-  ff is about 0.9 ns.
-* The tracks do not yet close between sectors. Their latest arcs are the
-  tiles' own paths to the track outputs, which miss inside the sector as well,
-  so the die can plan only with the frame-bus figures until the final run.
+* The frame bus leaves 8.8 to 9.9 ns for the die at ss, and its hold margin at
+  ff is about 0.55 ns.
+* The tracks close between sectors only on the east-west edge (0.06 ns left).
+  The others miss by 0.5 to 2.1 ns, because their latest arcs are the tiles'
+  own register-to-track paths, which miss inside the sector as well.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,20 +264,21 @@ session writes with the routed tree and its extracted parasitics.
 ================================= =========== =========== ===========
 Arrival after ``clk`` (ns)        ss          tt          ff
 ================================= =========== =========== ===========
-Control registers, mean           5.399       3.006       2.002
-Control registers, earliest       5.182       2.883       1.924
-Control registers, latest         5.908       3.300       2.181
-Tile registers, earliest tile     5.887       3.304       2.196
-Tile registers, latest tile       6.385       3.627       2.395
-Tile insertion (pin to registers) 2.477       1.387       0.913
+Control registers, mean           5.170       2.884       1.912
+Control registers, earliest       5.009       2.789       1.846
+Control registers, latest         5.941       3.322       2.179
+Tile registers, earliest tile     5.006       2.826       1.883
+Tile registers, latest tile       5.377       3.036       2.018
+Tile insertion (pin to registers) 2.147       1.197       0.795
 ================================= =========== =========== ===========
 
-*Placeholder figures* from the R27 tile and R28 sector. A tile's figure is its
+The figures come from the R32 sector with the R31 tile. A tile's figure is its
 clock pin's arrival plus the tile's mean insertion delay. The latest tile is
-``u_tile_nw`` at every corner, 0.50 ns after the earliest at ss, which misses
-the 0.1 ns between tiles that the tiles' port budgets assume, an open item of
-this run. Flat timing (``make check-flat-timing``) measures the same spread on
-the tiles' own registers.
+``u_tile_ne`` and the earliest ``u_tile_nw`` at every corner, 0.37 ns apart at
+ss. This misses the 0.1 ns between tiles that the tiles' port budgets assume,
+an open item: the tree balanced the tile pins to 0.042 ns on estimated wires,
+and the routed branches differ. Flat timing (``make check-flat-timing``)
+measures the same spread on the tiles' own registers.
 
 Reset and scan
 --------------
@@ -301,16 +302,20 @@ period outside the sector).
 =========== ================================== =========
 Chain       Runs through                       Flops
 =========== ================================== =========
-0           ``u_tile_sw``                      367
-1           ``u_tile_se``                      367
-2           ``u_tile_nw``                      367
-3           ``u_tile_ne``                      367
-4 to 7      the sector control, in quarters    599 each
-            from west to east
+0           ``u_tile_sw``, then four sector    371
+            flops next to ``scan_out[0]``
+1           ``u_tile_se``, then four sector    371
+            flops next to ``scan_out[1]``
+2           ``u_tile_nw``, then four sector    371
+            flops next to ``scan_out[2]``
+3           ``u_tile_ne``, then four sector    371
+            flops next to ``scan_out[3]``
+4 to 7      the rest of the sector control,    595 each
+            in quarters from west to east
 =========== ================================== =========
 
-The lengths are those that ``make check-scan`` shifts through on the R27 and
-R28 databases. Every chain starts at ``scan_in[c]`` and ends at
+The lengths are those that ``make check-scan`` shifts through on the R31 tile
+and R32 sector. Every chain starts at ``scan_in[c]`` and ends at
 ``scan_out[c]``.
 
 Power
@@ -331,8 +336,8 @@ since their drops add.
 ================ ======== ====================== ===========
 Level            Share    Measured (VDD, VSS)    Run
 ================ ======== ====================== ===========
-Sector grid      2%       0.15%, 0.17%           R28
-Tile             1%       0.015%, 0.007%         R27
+Sector grid      2%       0.15%, 0.17%           R28 (not run in R32)
+Tile             1%       0.017%                 R31
 ================ ======== ====================== ===========
 
 The sector's figure counts from the feed points, so the die's own drop up to
@@ -370,25 +375,23 @@ tile's ``clk`` pin, the others from the segment's start.
   multiplexer) through the eight elements to the cluster's carry output.
 
 Each entry is the longest path, with the median over all ends of the segment in
-parentheses. Run: R27 (*placeholder*, to be replaced by the final tile run).
+parentheses. Run: R31 before its antenna rounds (``make handoff`` on that
+database).
 
 =========================== ================= ================= =================
 Segment (ns)                ss                tt                ff
 =========================== ================= ================= =================
-Track in to register        5.604 (5.020)     3.039 (2.627)     1.881 (1.584)
-Register to track out       9.205 (7.511)     4.773 (3.985)     3.029 (2.496)
-Switch-box turn             6.538 (5.094)     3.385 (2.607)     2.058 (1.562)
-Crossbar and LUT            22.194 (7.208)    11.030 (3.879)    6.881 (2.400)
-Carry in to carry out       3.250 (3.217)     1.710 (1.685)     1.039 (0.995)
-Tile clock insertion, mean  2.477             1.387             0.913
+Track in to register        4.887 (4.187)     2.518 (2.120)     1.473 (1.182)
+Register to track out       8.491 (7.124)     4.339 (3.675)     2.638 (2.269)
+Switch-box turn             5.495 (3.811)     2.781 (1.932)     1.663 (1.147)
+Crossbar and LUT            8.048 (5.516)     4.258 (2.956)     2.623 (1.774)
+Carry in to carry out       3.997 (3.853)     2.067 (1.981)     1.238 (1.174)
+Tile clock insertion, mean  2.147             1.197             0.795
 =========================== ================= ================= =================
 
-* The longest crossbar and LUT path is one element's, where the LUT output
-  passes a chain of 76 repair buffers in R27 (cluster 1, element 0). Plan with
-  the median until the final run.
 * Register to track out includes the tile's clock insertion, and track in to
   register subtracts it.
-* Track in to register has a hold margin of -0.52 ns at ss and -0.32 ns at ff
+* Track in to register has a hold margin of -0.50 ns at ss and -0.28 ns at ff
   with the data changing at the clock edge, so data at a track input must hold
   that long after the edge at the tile's ``clk`` pin. A neighbour's
   clock-to-output and wire give more.

@@ -92,10 +92,16 @@ The worst flat path crosses a column hop: an element register of ``u_tile_se``
 through its voter (1.32 ns, a ``maj3_4`` with the register's switch-box loads
 across the tile), a repair buffer (1.11 ns), the switch-box gate and the port
 buffer, eight repeaters up the channel, and ``u_tile_ne``'s crossbar, LUT and
-carry chain. The tiles' clocks, balanced to 0.042 ns against the views'
-insertion delay, arrive 0.373 ns apart at ss: the views carry one insertion
-figure, while the tiles' trees run slower behind the longer branches, whose
-clock pins see a slower edge.
+carry chain. The tiles' clocks, balanced to 0.042 ns at the clock-tree stage,
+arrive 0.373 ns apart at ss. The sector's model session on the routed database
+(``make handoff``, ``sector_clock_ss_100C_1v60.txt``) shows the cause at the
+tile pins themselves: ``u_tile_ne``'s clock pin at 3.230 ns and
+``u_tile_nw``'s at 2.859 ns after the sector's ``clk`` pin. The branches were
+balanced on estimated wires, and the routed ones differ by 0.37 ns.
+
+``make handoff`` then built every view of both levels from these databases
+(the tile's of R31 before its antenna rounds) in about ten minutes, with the
+pin order of both levels matching their LEF.
 
 Not run: the function checks, power, IR drop, levels, the record, and the
 antenna rounds as they now stand.

@@ -81,8 +81,9 @@ global route.
 - Antennas: one round on the routed wires took the tile from 334 nets to 52, but the detailed router
   starts over on the whole tile each round (about an hour). The sector's round stopped on congested
   guides (DRT-0352) and now routes globally afresh, not yet run.
-- The tiles' clock arrivals spread 0.373 ns at ss in flat timing, although the sector tree balanced
-  the tile pins to 0.042 ns against the views' single insertion figure.
+- The tiles' clock arrivals spread 0.373 ns at ss in flat timing: the sector tree balanced the tile
+  pins to 0.042 ns on estimated wires, and after routing the pins arrive 0.371 ns apart
+  (`u_tile_ne` latest).
 - The sector: one hold path at ff (-13 ps), 38 slew misses behind antenna diodes, 16 npc.2 markers,
   and a met1 spacing marker where a clock wire passes `u_tile_se`'s west edge.
 - The sector's power and IR drop were not measured on R32: its bench build was stopped while the
