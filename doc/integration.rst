@@ -227,7 +227,7 @@ last flat timing run (``make check-flat-timing``), group by group for the
 sector ports and the tile pins at ss and ff in both modes. It takes out the
 shift of the port budgets' reference first, since flat timing counts the
 tiles' registers in the mean clock arrival and the views do not. On the R27
-and R28 databases (*placeholder*, to be repeated on the final run):
+and R28 databases (not yet repeated on R31 and R32):
 
 * Setup into a tile's track inputs reads 0.4 to 1.9 ns better on the views at
   ss. The views' setup arcs are single values that do not follow the slew at
