@@ -56,10 +56,10 @@ set pin_layer_horizontal met3
 
 # Tile
 set tile_final_utilization 0.48
-# At the 48% target the tile needs 116% of its met1 to met4 capacity in global routing, and a larger
-# core at the same placement density needs the same, since the crossbar's track nets grow with the
-# side. The core is therefore sized for the router and the cells are spread over all of it.
-set tile_start_utilization 0.25
+# Trial start for the connection patterns by pin group, where a crossbar takes its tracks from its
+# cluster's own edges. The earlier patterns reached every crossbar from every edge and needed a start
+# of 25% at a density of 0.35 to route.
+set tile_start_utilization 0.36
 set tile_grid_x 0.92                    ;# met4 pitch
 set tile_grid_y 2.72                    ;# row height, four met3 pitches
 set tile_channel_x 19.32                ;# 21 met4 pitches
@@ -95,7 +95,7 @@ set sector_met5_width 3.2
 set sector_met5_pitch 54.4                ;# target, fitted to the channel and the north ring
 
 # PLACEMENT
-set place_density(tile) 0.35
+set place_density(tile) 0.45            ;# trial, with the start utilization
 
 set global_placement_options(tile) {-timing_driven -routability_driven}
 set tie_padding_sites 1
