@@ -33,6 +33,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # input arrival, so it maps against half the functional period to keep that cone fast.
 set synth_delay_target_ps 6667
 
+# An and2_0 breaks npc.2 where it abuts a buf_1 (R27), so it is barred from synthesis on.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_*
   sky130_fd_sc_hd__probec_p_*
@@ -40,6 +41,7 @@ set dont_use_cells {
   sky130_fd_sc_hd__clkdlybuf4s*
   sky130_fd_sc_hd__dlygate4sd*
   sky130_fd_sc_hd__dlymetal6s*
+  sky130_fd_sc_hd__and2_0
 }
 
 set tie_cell sky130_fd_sc_hd__conb_1

@@ -75,6 +75,9 @@ yosys setundef -zero
 yosys insbuf -buf sky130_fd_sc_hd__buf_2 A X
 yosys opt_clean -purge
 yosys check -assert
+foreach pattern $dont_use_cells {
+  yosys select -assert-none t:$pattern
+}
 
 # NETLIST
 yosys write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

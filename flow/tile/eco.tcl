@@ -20,6 +20,9 @@ read_liberty -corner ss $cell_lib(ss)
 read_liberty -corner ff $cell_lib(ff)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $tile_routing_layers -clock $tile_clock_layers
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
 file mkdir $report_dir
 set block [ord::get_db_block]
 
@@ -30,24 +33,6 @@ set block [ord::get_db_block]
 # moved, routes globally afresh with congestion allowed (an incremental global route marks the few
 # overflowing gcells' guides congested, and the detailed router then stops with DRT-0352), and routes
 # in detail. The detailed router reroutes the whole tile from these guides (R29).
-
-# NPC SPACING
-# An and2_0 abutting a buf_1 breaks npc.2 in the GDS (11 markers in R27's). Every and2_0 takes the
-# and2_1 of the same size, and the nets on its pins lose their wires, since the pins differ.
-set swaps 0
-set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} continue
-  $inst swapMaster $and2_1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr swaps
-}
-puts "npc spacing: $swaps and2_0 cells take and2_1"
 
 # SLEW AND CAPACITANCE
 # The stages before time the tile with the loop cut cells detached, so the nets that the cut cells
@@ -61,7 +46,6 @@ foreach corner {ss ff} {
   read_spef -corner $corner $views_dir/tile_$corner_name($corner).spef
 }
 repair_design -slew_margin $tile_eco_slew_margin -cap_margin $tile_eco_cap_margin
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
 check_placement -verbose
