@@ -90,6 +90,12 @@ E pin        W pin (same y)                     Pins
 ``trk_e_i``  ``trk_w_o``                        24
 ============ ================================== ==============================
 
+Every port that switches has a ``buf_4`` of its own, placed with the logic. The track outputs keep
+the buffers of the RTL (``g_port[*].u_buffer``), because the crossbars read the switch-box gate
+ahead of them. The buffer of a track input drives both the crossbar loads and the track's cut cell.
+``clk`` is left to the clock tree, and ``scan_in`` gets its buffer once the scan chain gives it a
+load.
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 

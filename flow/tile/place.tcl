@@ -15,6 +15,14 @@ foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells */$pattern]
 }
 
+# PORT BUFFERS
+# The track outputs keep their own buffers from the RTL, since the crossbars read the switch-box gate
+# ahead of them. An input buffer takes the crossbar loads and the track's cut cell together.
+set track_port_buffers [get_cells {g_port[*].u_buffer}]
+set_dont_touch $track_port_buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+unset_dont_touch $track_port_buffers
+
 detach_loop_cuts
 
 # GLOBAL PLACEMENT
@@ -32,6 +40,10 @@ foreach inst [$block getInsts] {
 }
 set chain [stitch_scan_chain $flops [$block findNet scan_in] [$block findNet scan_out] $scan_band_height]
 puts "scan chain: [llength $chain] flops"
+
+# The scan input had no load before the chain was stitched, so buffer_ports passed it over. The
+# inputs that have their buffer are skipped now.
+buffer_ports -inputs -buffer_cell $port_buffer_cell
 check_constraints
 attach_loop_cuts
 check_supplies
