@@ -342,3 +342,10 @@ The tile constraints disable the A to X arc of every switch-box cut cell (``g_cu
 output and cluster carry into the switch box, so every combinational loop of the fabric passes one
 of them. The tile's timing views then have no arc from an input pin to an output pin, and the sector
 has no loop.
+
+OpenSTA breaks loops at arcs of its own choosing, so while the flow times the tile and repairs its
+timing, the cut cells' outputs are disconnected and the timer sees the loops cut where the
+constraints cut them. Slew and capacitance need no loop-free timing graph. The placement, clock and
+global-route stages therefore repair them with the cut cells attached, before they detach them for
+timing repair, so the nets that the cut cells drive are repaired too. A cut cell's output has no slew
+while its arc is disabled, so those nets are held by their capacitance, with a margin of 20%.

@@ -104,6 +104,10 @@ set tie_padding_sites 1
 set setup_repair_margin 0.1
 set setup_repair_margin_second 0.3
 set max_repair_utilization 70
+# A cut cell's output has no slew while its arc is disabled, so the nets that the cut cells drive are
+# held by their capacitance alone. The margins keep a buf_2 at its limit from reaching 1.5 ns.
+set tile_slew_margin 20                 ;# percent
+set tile_cap_margin 20                  ;# percent
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 

@@ -28,11 +28,11 @@ $(B)/tile/route.sig: $(B)/tile/6_1_global.odb FORCE
 $(B)/tile/6_route.odb: $(B)/tile/route.sig
 	$(call run,route,LEVEL=tile $(OPENROAD) flow/tile/route.tcl)
 
-# The ECO repairs slew on the extracted wires and adds antenna diodes on the routed ones, then routes
-# the changed nets again. It stands beside the chain until one of its runs has routed clean: its
-# detailed route redoes the whole tile (run records R29), and finishing still reads 6_route.odb.
-$(B)/tile/eco.sig: $(B)/tile/6_route.odb $(B)/tile/views/tile_ss_100C_1v60.spef $(B)/tile/views/tile_ff_n40C_1v95.spef FORCE
-	@$(SIGN) $@ $< $(B)/tile/views/tile_ss_100C_1v60.spef $(B)/tile/views/tile_ff_n40C_1v95.spef flow/tile/eco.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
+# The ECO adds antenna diodes on the routed wires, then routes the changed nets again. It stands
+# beside the chain until one of its runs has routed clean: its detailed route redoes the whole tile
+# (run records R29), and finishing still reads 6_route.odb.
+$(B)/tile/eco.sig: $(B)/tile/6_route.odb FORCE
+	@$(SIGN) $@ $< flow/tile/eco.tcl flow/checks.tcl flow/reroute.tcl $(SETTINGS)
 $(B)/tile/6_eco.odb: $(B)/tile/eco.sig
 	$(call run,eco,LEVEL=tile $(OPENROAD) flow/tile/eco.tcl)
 

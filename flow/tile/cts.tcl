@@ -14,8 +14,6 @@ foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells */$pattern]
 }
 
-detach_loop_cuts
-
 # CLOCK TREE
 # The cluster gates and the configuration word gates sit on the root net beside the lane and port
 # registers. The builder takes each gated subtree's insertion delay as the latency of its gate, so
@@ -39,6 +37,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+
+# ELECTRICAL REPAIR
+# The cut cells still drive their nets here, so those nets are repaired with the rest.
+estimate_parasitics -placement
+repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
+detach_loop_cuts
 estimate_parasitics -placement
 
 # Registers on port paths, whose arrival sign-off holds near the mean
@@ -97,8 +101,6 @@ estimate_parasitics -placement
 report_slack "after legalization"
 port_register_skew "after legalization"
 
-# The timer's graph goes stale when the cut cells drive their nets again, so no timing command
-# follows in this session.
 attach_loop_cuts
 check_supplies
 write_db $build_dir/5_cts.odb

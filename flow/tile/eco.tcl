@@ -9,8 +9,6 @@ set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_antenna_ratio_margin 30
 set tile_eco_antenna_rounds 2
 set tile_detail_route_iterations 64
-set tile_eco_slew_margin 20              ;# percent
-set tile_eco_cap_margin 20               ;# percent
 set tile_route_threads 10                ;# as in the route stage
 set_thread_count $tile_route_threads
 
@@ -33,26 +31,6 @@ set block [ord::get_db_block]
 # moved, routes globally afresh with congestion allowed (an incremental global route marks the few
 # overflowing gcells' guides congested, and the detailed router then stops with DRT-0352), and routes
 # in detail. The detailed router reroutes the whole tile from these guides (R29).
-
-# SLEW AND CAPACITANCE
-# The stages before time the tile with the loop cut cells detached, so the nets that the cut cells
-# drive were never repaired (R27's sign-off: 182 capacitance and 505 slew misses at ss, worst at a
-# cut cell's output). Slew and capacitance need no loop-free timing graph, so they are repaired here
-# with the cut cells attached, against the constraints' 1.5 ns transition limit, on the routed wires
-# as the hand-off views extracted them (placement estimates found only 130 of the slew misses).
-set state [snapshot]
-set_max_transition 1.5 [current_design]
-foreach corner {ss ff} {
-  read_spef -corner $corner $views_dir/tile_$corner_name($corner).spef
-}
-repair_design -slew_margin $tile_eco_slew_margin -cap_margin $tile_eco_cap_margin
-set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-detailed_placement
-check_placement -verbose
-check_supplies
-puts "slew repair: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] buffers, [unwire_changed $state] nets lose their wires"
-
-
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_before.rpt]
 puts "routed: $antenna_nets antenna nets"
 for {set round 1} {$round <= $tile_eco_antenna_rounds && ($antenna_nets > 0 || [unrouted_nets] > 0)} {incr round} {

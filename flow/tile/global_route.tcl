@@ -39,25 +39,43 @@ proc report_slack {label} {
 }
 
 # REPAIR AT GLOBAL ROUTE
-# The loop cuts stay attached while the router works, since their outputs are real nets, and the
-# constraints are read only once they are detached, so that the timer never sees the loops.
-detach_loop_cuts
+# Electrical repair runs first, while the cut cells still drive their nets, and timing repair once
+# they are detached.
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_slack "global route"
-repair_design
+repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
+detach_loop_cuts
+estimate_parasitics -global_routing
+report_slack "electrical repair"
 repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $tile_hold_margin -max_utilization $max_repair_utilization
 report_slack "after repair"
 report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_1_setup_ss.txt
 report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 > $report_dir/6_1_hold_ff.txt
-attach_loop_cuts
+
+# The cut cells are attached inside the incremental route, so that their nets are routed again with
+# their drivers. Repair on routes that still lacked them crashed in makeBufferedNetGroute.
 global_route -start_incremental
+attach_loop_cuts
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_repair.rpt
+
+# Timing repair sized up loads on the cut cells' nets while they were detached, so they are repaired
+# once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_congestion_final.rpt
+
+# ELECTRICAL CHECK
+# With the cut cells attached, as routing and sign-off see the nets
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -scenes ss
+report_design_area
 
 # ANTENNAS
 # Antenna repair at global route spent over an hour rerouting the changed nets on one thread, and

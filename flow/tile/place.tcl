@@ -50,9 +50,10 @@ check_supplies
 write_db $build_dir/4_1_gpl.odb
 
 # REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
 detach_loop_cuts
 estimate_parasitics -placement
-repair_design
 
 # Buffer removal stays off to keep the track port buffers from synthesis. A track port left on the
 # switch-box gate's own net fails the equivalence check.
@@ -62,8 +63,6 @@ repair_timing -setup -setup_margin $setup_repair_margin -skip_buffer_removal -ma
 repair_timing -setup -setup_margin $setup_repair_margin_second -repair_tns 100 -skip_buffer_removal \
   -max_utilization $max_repair_utilization
 
-# The timer's graph goes stale when the cut cells drive their nets again, so no timing command
-# follows in this session.
 attach_loop_cuts
 
 # DETAILED PLACEMENT
