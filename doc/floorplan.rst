@@ -111,6 +111,30 @@ on the routed database (``flow/tile/eco.tcl``): each round adds diodes on the ro
 the wires off every net whose pins changed or moved, routes globally afresh with congestion allowed
 and routes the bare nets in detail, while the other wires stay.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder makes one tree from the ``clk`` pin. The six cluster gates and the 75
+configuration word gates are sinks of its root beside the ungated registers, and each gate gets a
+tree of its own below it. The builder clusters sinks only on nets with more than 200 of them, so
+below a gate each leaf is a quadrant of that gate's registers. A word's latches sit beside their
+uses all over the tile, and in R27 one leaf, whose five latches spread over 350 um, came to 0.43 ns
+of slew at tt once routed. The clock stage therefore reworks the tree before it is timed:
+
+* Every leaf is split so that each group of its registers lies within 100 um of the group's
+  outermost register. The group nearest the leaf buffer stays, and every other group gets a copy of
+  the buffer at its centre, on the same parent net, so its registers keep the depth of the tree.
+* Registers that the builder hung straight on a branch net, a level early, move to a copy of the
+  nearest leaf buffer beside them.
+* The builder balances the gated trees only roughly. Gate against gate, the registers came out
+  between 0.29 ns early and 0.28 ns late against the mean at ss. Every gate whose registers are more
+  than 0.1 ns early gets a ``clkbuf_1`` pad ahead of its clock pin, in up to three rounds, since the
+  pads move the mean.
+
+The stage reports the insertion delay (the mean clock arrival at the registers) at ss, ff and tt,
+the worst clock pin slew at tt, and how far the registers on port paths lie from the mean, which
+must stay within 300 ps at every corner.
+
 Scan
 ~~~~
 

@@ -44,3 +44,61 @@ proc check_supplies {} {
     error "[llength $open] supply pins are unconnected, first [lrange $open 0 4]"
   }
 }
+
+# CLOCK TREE
+# Registers on port paths, whose arrival sign-off holds near the mean. The mean clock arrival at the
+# registers is the insertion delay that the timing views carry.
+proc port_register_skew {label} {
+  set port_registers {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set port_registers [get_full_name [[get_property $path endpoint] instance]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 100] {
+    dict set port_registers [get_full_name [[get_property $path startpoint] instance]] 1
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {corner mean} $means {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    dict for {pin corners} $pins {
+      if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+      incr count
+      set offset [expr {[dict get $corners $corner] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "%s, corner %s: insertion delay %.3f ns (mean clock arrival over %d registers), %d on port paths, farthest %+.3f ns at %s" \
+      $label $corner [sta::time_sta_ui $mean] [dict size $pins] $count [sta::time_sta_ui $worst] $worst_pin]
+  }
+}
+
+# Slew at the clock pins of the registers at one corner, against the specification's limit
+proc register_clock_slew {label corner limit} {
+  set scenes [list [sta::find_scene $corner]]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set pins [all_registers -clock_pins]
+  foreach pin $pins {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+      }
+    }
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "%s, corner %s: register clock pin slew worst %.3f ns at %s, %d of %d over %.3f ns" \
+    $label $corner $worst $worst_pin $over [llength $pins] $limit]
+}

@@ -125,6 +125,11 @@ set tile_clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set tile_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tile_clock_cluster_size 20
 set tile_clock_cluster_diameter 60      ;# um
+set tile_clock_leaf_reach 100           ;# um, from a leaf's outermost register
+set tile_clock_pad sky130_fd_sc_hd__clkbuf_1
+set tile_clock_pad_delay 0.2            ;# ns, about one clkbuf_1 at ss
+set tile_clock_balance_rounds 3
+set tile_clock_slew_limit 0.150         ;# ns at tt, the specification's clock pin limit
 set tile_tree_setup_margin 0.0          ;# borrowing latches sit at zero slack
 set tile_hold_margin 0.1
 # The routing stage keeps its own settings at the head of flow/tile/route.tcl, so that tuning

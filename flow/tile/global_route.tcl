@@ -8,9 +8,10 @@ set tile_incremental_congestion_iterations 5
 set_thread_count 4
 
 read_db $build_dir/5_cts.odb
-define_corners ss ff
-read_liberty -corner ss $cell_lib(ss)
-read_liberty -corner ff $cell_lib(ff)
+define_corners ss ff tt
+foreach corner {ss ff tt} {
+  read_liberty -corner $corner $cell_lib($corner)
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $tile_routing_layers -clock $tile_clock_layers
 foreach pattern $dont_use_cells {
@@ -54,6 +55,7 @@ repair_timing -hold -hold_margin $tile_hold_margin -max_utilization $max_repair_
 report_slack "after repair"
 report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_1_setup_ss.txt
 report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 > $report_dir/6_1_hold_ff.txt
+port_register_skew "global route"
 
 # The cut cells are attached inside the incremental route, so that their nets are routed again with
 # their drivers. Repair on routes that still lacked them crashed in makeBufferedNetGroute.
@@ -75,6 +77,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # With the cut cells attached, as routing and sign-off see the nets
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators -scenes ss
+register_clock_slew "global route" tt $tile_clock_slew_limit
 report_design_area
 
 # ANTENNAS
