@@ -103,6 +103,12 @@ The tile routes on met1 to met4. Its supply is met1 rails under the rows and met
 wide every 27.6 um, which run to the die edge and are the tile's supply pins. The tile has nothing on
 met5, so the sector's met5 straps cross it and drop vias onto those pins.
 
+A band of 2.04 um (six met1 tracks) along every die edge is a met1 routing obstruction. The rows and
+their rails end at the core, 5.44 um or more from the edge, so the tile has no met1 in the bands, and
+the met1 obstruction of its abstract ends 2.04 um inside the outline. The sector's hop nets can then
+reach the tile pins without meeting tile met1 at the edge, where R28 ended with six met1 spacing
+markers.
+
 Global routing uses about 80% of the met1 to met4 capacity and ends a few gcells over, which the
 detailed router absorbs. Antenna repair at global route spent over an hour rerouting the changed
 nets on one thread (R13), and diodes added on the routed wires within the route stage left congested

@@ -72,6 +72,7 @@ set tile_band_offset 0.23               ;# first slot of the S-N pin band, the f
 set tile_side_pin_pitch 5.44            ;# E and W track pins, every eighth met3 track, to spread their turns
 set tile_band_keep_out_x 20.0           ;# placement keep-out past the end of the S-N pin band
 set tile_band_keep_out_y 40.0           ;# and above the core's edge
+set tile_edge_keep_out 2.04             ;# um of met1 along each die edge, six tracks
 set tile_routing_layers met1-met4
 set tile_top_layer met4
 

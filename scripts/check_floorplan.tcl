@@ -275,6 +275,21 @@ if {$level eq "tile"} {
   result [expr {$band_width + 2 * $sector_corridor_margin <= 120.0}] \
     [format "S-N pin band %.2f um wide, its corridor %.2f um within 120 um" $band_width [expr {$band_width + 2 * $sector_corridor_margin}]]
 
+  # Met1 keep-outs along the die edges, so that the abstract can leave them open
+  set die [$block getDieArea]
+  set band [dbu_of $tile_edge_keep_out]
+  set edges 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "met1"} continue
+    if {[$box getDX] == [$die dx] && [$box getDY] >= $band && ([$box yMin] == [$die yMin] || [$box yMax] == [$die yMax])} {
+      incr edges
+    } elseif {[$box getDY] == [$die dy] && [$box getDX] >= $band && ([$box xMin] == [$die xMin] || [$box xMax] == [$die xMax])} {
+      incr edges
+    }
+  }
+  result [expr {$edges == 4}] "met1 keep-outs of $tile_edge_keep_out um along $edges of 4 die edges"
+
   check_layers $tile_top_layer $tile_routing_layers met1-met4
   check_scan {scan_in scan_out}
 }

@@ -133,6 +133,21 @@ foreach {y1 y2} [list [$core yMin] [expr {[$core yMin] + $keep_out_y}] [expr {[$
   $blockage setSoft
 }
 
+# EDGE KEEP-OUTS
+# Met1 stays off the die edges, outside the rows, and the abstract shows these bands open. The sector
+# routes its hop nets up to the tile pins there, and against tile met1 at the edge they made six
+# spacing markers (R28).
+set met1 [[$db getTech] findLayer met1]
+set die [$block getDieArea]
+set band [expr {round($tile_edge_keep_out * $dbu)}]
+foreach {x1 y1 x2 y2} [list \
+    [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}] \
+    [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax] \
+    [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax] \
+    [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]] {
+  odb::dbObstruction_create $block $met1 $x1 $y1 $x2 $y2
+}
+
 # SCAN FLOPS
 set swapped [swap_scan_flops $scan_flop_map [$block findNet scan_en]]
 puts "scan flops: $swapped"

@@ -35,10 +35,30 @@ if {$::env(VIEW) eq "abstract"} {
   }
   puts "abstract: [dict size $driver_area] outputs with the diffusion area of their driver"
 
+  # The bloated obstructions cover the whole die on every layer that the tile uses. The tile keeps
+  # met1 off its edges (the floorplan's keep-outs), so its met1 obstruction ends that far inside, and
+  # the sector can reach the pins there.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set met1_obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+    [expr {double([$die xMin]) / $dbu + $tile_edge_keep_out}] [expr {double([$die yMin]) / $dbu + $tile_edge_keep_out}] \
+    [expr {double([$die xMax]) / $dbu - $tile_edge_keep_out}] [expr {double([$die yMax]) / $dbu - $tile_edge_keep_out}]]
+
   write_abstract_lef -bloat_occupied_layers $views_dir/tile_raw.lef
   set input [open $views_dir/tile_raw.lef]
   set output [open $views_dir/tile.lef w]
+  set section ""
+  set layer ""
   foreach line [split [read $input] \n] {
+    regexp {^\s*(OBS|PIN)\M} $line -> section
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {$section eq "OBS" && $layer eq "met1" && [string match "*RECT*" $line]} {
+      if {$met1_obstruction ne ""} {
+        puts $output $met1_obstruction
+        set met1_obstruction ""
+      }
+      continue
+    }
     puts $output $line
     regexp {^\s*PIN (\S+)} $line -> pin
     if {[string match "*DIRECTION INPUT ;*" $line]} {
