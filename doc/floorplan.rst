@@ -35,24 +35,25 @@ Outline
 
 The outline is sized from the synthesized cell area, with every flop already counted as its scan
 twin. The plan was a start of 35.5% that would end near the 48% target after repair, the clock tree
-and hold repair (run R05 grew the cells by 20% to the repaired netlist). At that size the tile does
-not route on met1 to met4. Global routing needed 116% of the capacity, spread over the whole core,
-and a larger core at the same placement density needed as much, because the tracks reach every
-crossbar and their nets grow with the side of the core (run R12). We therefore size the core for the
-router: placement starts at 25% with a density of 0.35, so the cells cover the whole core, and the
-tile ends well below the 48% target. The target stays open until the crossbar needs less wire. The
-core is square and the die adds a margin of 5.52 um (6 met4 pitches) in x and 5.44 um (2 rows) in y,
-rounded up to the grid.
+and hold repair (run R05 grew the cells by 20% to the repaired netlist). With the first connection
+patterns every track reached every crossbar, and the tile did not route at that size: global
+routing needed 116% of the met1 to met4 capacity, and a larger core at the same placement density
+needed as much (run R12). The core was then sized for the router, at a start of 25% and a density
+of 0.35. The connection patterns by pin group take a crossbar's tracks from its cluster's own edges,
+so we try them at a start of 36% with a placement density of 0.45. At global route that trial used
+93% of the capacity and ended 6,334 edges over, most of them on met2, with the cells at 53% of the
+core, so the start and the density are still open. The core is square and the die adds a margin of
+5.52 um (6 met4 pitches) in x and 5.44 um (2 rows) in y, rounded up to the grid.
 
 ============================================ ==========================
 Quantity                                     Value
 ============================================ ==========================
-Synthesized cells (kit cells, no tiles)      16,563
-Cell area with scan flops                    135,596 um2
-Core side at 25%                             736.47 um
-Die                                          747.96 x 748.00 um
-Tile pitch in x                              767.28 um (834 x 0.92)
-Tile pitch in y                              767.04 um (282 x 2.72)
+Synthesized cells (kit cells, no tiles)      16,513
+Cell area with scan flops                    135,515 um2
+Core side at 36%                             613.54 um
+Die                                          624.68 x 625.60 um
+Tile pitch in x                              644.00 um (700 x 0.92)
+Tile pitch in y                              644.64 um (237 x 2.72)
 ============================================ ==========================
 
 Pin plan
@@ -109,13 +110,14 @@ the met1 obstruction of its abstract ends 2.04 um inside the outline. The sector
 reach the tile pins without meeting tile met1 at the edge, where R28 ended with six met1 spacing
 markers.
 
-Global routing uses about 80% of the met1 to met4 capacity and ends a few gcells over, which the
-detailed router absorbs. Antenna repair at global route spent over an hour rerouting the changed
-nets on one thread (R13), and diodes added on the routed wires within the route stage left congested
-guides that stopped the next detailed route (R25). The tile therefore gets its diodes in an ECO stage
-on the routed database (``flow/tile/eco.tcl``): each round adds diodes on the routed wires, takes
-the wires off every net whose pins changed or moved, routes globally afresh with congestion allowed
-and routes the bare nets in detail, while the other wires stay.
+With the first patterns, global routing used about 80% of the met1 to met4 capacity and ended a few
+gcells over, which the detailed router absorbed. Antenna repair at global route spent over an hour
+rerouting the changed nets on one thread (R13), and diodes added on the routed wires within the
+route stage left congested guides that stopped the next detailed route (R25). The tile therefore
+gets its diodes in an ECO stage on the routed database (``flow/tile/eco.tcl``): each round adds
+diodes on the routed wires, takes the wires off every net whose pins changed or moved, routes
+globally afresh with congestion allowed and routes the bare nets in detail, while the other wires
+stay.
 
 Clock tree
 ~~~~~~~~~~
