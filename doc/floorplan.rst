@@ -95,12 +95,24 @@ E pin        W pin (same y)                     Pins
 ``trk_e_i``  ``trk_w_o``                        24
 ============ ================================== ==============================
 
+Every port that switches has a ``buf_4`` of its own, placed with the logic. The track outputs keep
+the buffers of the RTL (``g_port[*].u_buffer``), because the crossbars read the switch-box gate
+ahead of them. The buffer of a track input drives both the crossbar loads and the track's cut cell.
+``clk`` is left to the clock tree, and ``scan_in`` gets its buffer once the scan chain gives it a
+load.
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
 The tile routes on met1 to met4. Its supply is met1 rails under the rows and met4 straps, 1.6 um
 wide every 27.6 um, which run to the die edge and are the tile's supply pins. The tile has nothing on
 met5, so the sector's met5 straps cross it and drop vias onto those pins.
+
+A band of 2.04 um (six met1 tracks) along every die edge is a met1 routing obstruction. The rows and
+their rails end at the core, 5.44 um or more from the edge, so the tile has no met1 in the bands, and
+the met1 obstruction of its abstract ends 2.04 um inside the outline. The sector's hop nets can then
+reach the tile pins without meeting tile met1 at the edge, where R28 ended with six met1 spacing
+markers.
 
 Global routing uses about 77% of the met1 to met4 capacity with no overflow (R30). Antenna repair at
 global route spent over an hour rerouting the changed nets on one thread (R13), so the route stage
@@ -110,6 +122,30 @@ moved, and routes them again while the other wires stay. Diodes added this way i
 guides that stopped the router, which the tile's overflow-free global route no longer gives. The ECO
 stage (``flow/tile/eco.tcl``) runs the same rounds on whatever the route stage leaves, and finishing
 reads its database.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder makes one tree from the ``clk`` pin. The six cluster gates and the 72
+configuration word gates are sinks of its root beside the ungated registers, and each gate gets a
+tree of its own below it. The builder clusters sinks only on nets with more than 200 of them, so
+below a gate each leaf is a quadrant of that gate's registers. A word's latches sit beside their
+uses all over the tile, and in R27 one leaf, whose five latches spread over 350 um, came to 0.43 ns
+of slew at tt once routed. The clock stage therefore reworks the tree before it is timed:
+
+* Every leaf is split so that each group of its registers lies within 100 um of the group's
+  outermost register. The group nearest the leaf buffer stays, and every other group gets a copy of
+  the buffer at its centre, on the same parent net, so its registers keep the depth of the tree.
+* Registers that the builder hung straight on a branch net, a level early, move to a copy of the
+  nearest leaf buffer beside them.
+* The builder balances the gated trees only roughly. Gate against gate, the registers came out
+  between 0.29 ns early and 0.28 ns late against the mean at ss. Every gate whose registers are more
+  than 0.1 ns early gets a ``clkbuf_1`` pad ahead of its clock pin, in up to three rounds, since the
+  pads move the mean.
+
+The stage reports the insertion delay (the mean clock arrival at the registers) at ss, ff and tt,
+the worst clock pin slew at tt, and how far the registers on port paths lie from the mean, which
+must stay within 300 ps at every corner.
 
 Scan
 ~~~~

@@ -3,7 +3,10 @@
 # level's antenna repair protects the nets that reach the block, and every output the diffusion area
 # of the cell that drives it inside the block, so that a wire between facing pins counts the driver's
 # protection as it does in the merged layout. Supply pins keep their shapes on supply_layers only.
-proc write_block_abstract {lef_file driver_lefs supply_layers} {
+# The bloated obstructions cover the whole die on every layer that the block uses. A block that keeps
+# met1 off its edges (edge_keep_out, in um) gets a met1 obstruction that ends that far inside, so the
+# next level can route beside it.
+proc write_block_abstract {lef_file driver_lefs supply_layers {edge_keep_out 0}} {
   global antenna_gate_area
 
   set diff_area [dict create]
@@ -33,6 +36,15 @@ proc write_block_abstract {lef_file driver_lefs supply_layers} {
   }
   puts "abstract: [dict size $driver_area] outputs with the diffusion area of their driver"
 
+  set met1_obstruction ""
+  if {$edge_keep_out > 0} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set met1_obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+      [expr {double([$die xMin]) / $dbu + $edge_keep_out}] [expr {double([$die yMin]) / $dbu + $edge_keep_out}] \
+      [expr {double([$die xMax]) / $dbu - $edge_keep_out}] [expr {double([$die yMax]) / $dbu - $edge_keep_out}]]
+  }
+
   set raw_file [file rootname $lef_file]_raw.lef
   write_abstract_lef -bloat_occupied_layers $raw_file
   set input [open $raw_file]
@@ -40,7 +52,18 @@ proc write_block_abstract {lef_file driver_lefs supply_layers} {
   set pin ""
   set supply 0
   set keep 1
+  set section ""
+  set layer ""
   foreach line [split [read $input] \n] {
+    regexp {^\s*(OBS|PIN)\M} $line -> section
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {$edge_keep_out > 0 && $section eq "OBS" && $layer eq "met1" && [string match "*RECT*" $line]} {
+      if {$met1_obstruction ne ""} {
+        puts $output $met1_obstruction
+        set met1_obstruction ""
+      }
+      continue
+    }
     if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
       set supply 0
     } elseif {[regexp {^\s*USE (POWER|GROUND) ;} $line]} {

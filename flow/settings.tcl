@@ -33,6 +33,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # input arrival, so it maps against half the functional period to keep that cone fast.
 set synth_delay_target_ps 6667
 
+# An and2_0 breaks npc.2 where it abuts a buf_1 (R27), so it is barred from synthesis on.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_*
   sky130_fd_sc_hd__probec_p_*
@@ -40,6 +41,7 @@ set dont_use_cells {
   sky130_fd_sc_hd__clkdlybuf4s*
   sky130_fd_sc_hd__dlygate4sd*
   sky130_fd_sc_hd__dlymetal6s*
+  sky130_fd_sc_hd__and2_0
 }
 
 set tie_cell sky130_fd_sc_hd__conb_1
@@ -69,6 +71,7 @@ set tile_band_offset 0.23               ;# first slot of the S-N pin band, the f
 set tile_side_pin_pitch 5.44            ;# E and W track pins, every eighth met3 track, to spread their turns
 set tile_band_keep_out_x 20.0           ;# placement keep-out past the end of the S-N pin band
 set tile_band_keep_out_y 40.0           ;# and above the core's edge
+set tile_edge_keep_out 2.04             ;# um of met1 along each die edge, six tracks
 set tile_routing_layers met1-met4
 set tile_top_layer met4
 
@@ -101,6 +104,10 @@ set tie_padding_sites 1
 set setup_repair_margin 0.1
 set setup_repair_margin_second 0.3
 set max_repair_utilization 70
+# A cut cell's output has no slew while its arc is disabled, so the nets that the cut cells drive are
+# held by their capacitance alone. The margins keep a buf_2 at its limit from reaching 1.5 ns.
+set tile_slew_margin 20                 ;# percent
+set tile_cap_margin 20                  ;# percent
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
@@ -119,6 +126,11 @@ set tile_clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set tile_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tile_clock_cluster_size 20
 set tile_clock_cluster_diameter 60      ;# um
+set tile_clock_leaf_reach 100           ;# um, from a leaf's outermost register
+set tile_clock_pad sky130_fd_sc_hd__clkbuf_1
+set tile_clock_pad_delay 0.2            ;# ns, about one clkbuf_1 at ss
+set tile_clock_balance_rounds 3
+set tile_clock_slew_limit 0.150         ;# ns at tt, the specification's clock pin limit
 set tile_tree_setup_margin 0.0          ;# borrowing latches sit at zero slack
 set tile_hold_margin 0.1
 # The routing stage keeps its own settings at the head of flow/tile/route.tcl, so that tuning

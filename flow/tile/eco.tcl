@@ -14,6 +14,9 @@ read_db $build_dir/6_route.odb
 read_liberty $cell_lib(ss)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $tile_routing_layers -clock $tile_clock_layers
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
 file mkdir $report_dir
 
 # ANTENNA ECO

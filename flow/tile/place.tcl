@@ -15,6 +15,14 @@ foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells */$pattern]
 }
 
+# PORT BUFFERS
+# The track outputs keep their own buffers from the RTL, since the crossbars read the switch-box gate
+# ahead of them. An input buffer takes the crossbar loads and the track's cut cell together.
+set track_port_buffers [get_cells {g_port[*].u_buffer}]
+set_dont_touch $track_port_buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+unset_dont_touch $track_port_buffers
+
 detach_loop_cuts
 
 # GLOBAL PLACEMENT
@@ -32,16 +40,20 @@ foreach inst [$block getInsts] {
 }
 set chain [stitch_scan_chain $flops [$block findNet scan_in] [$block findNet scan_out] $scan_band_height]
 puts "scan chain: [llength $chain] flops"
+
+# The scan input had no load before the chain was stitched, so buffer_ports passed it over. The
+# inputs that have their buffer are skipped now.
+buffer_ports -inputs -buffer_cell $port_buffer_cell
 check_constraints
 attach_loop_cuts
 check_supplies
 write_db $build_dir/4_1_gpl.odb
 
 # REPAIR
-detach_loop_cuts
-refresh_resizer
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
+detach_loop_cuts
+estimate_parasitics -placement
 
 # Buffer removal stays off to keep the track port buffers from synthesis. A track port left on the
 # switch-box gate's own net fails the equivalence check. Gate cloning stays off in every stage, since
@@ -53,8 +65,6 @@ repair_timing -setup -setup_margin $setup_repair_margin -skip_buffer_removal -sk
 repair_timing -setup -setup_margin $setup_repair_margin_second -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -max_utilization $max_repair_utilization
 
-# The timer's graph goes stale when the cut cells drive their nets again, so no timing command
-# follows in this session.
 attach_loop_cuts
 
 # DETAILED PLACEMENT

@@ -8,7 +8,7 @@ file mkdir $views_dir
 
 if {$::env(VIEW) eq "abstract"} {
   # ABSTRACT
-  write_block_abstract $views_dir/tile.lef [list $cell_lef] {met4}
+  write_block_abstract $views_dir/tile.lef [list $cell_lef] {met4} $tile_edge_keep_out
 } elseif {$::env(VIEW) eq "netlist"} {
   # NETLISTS
   write_verilog $views_dir/tile.v
