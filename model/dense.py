@@ -373,3 +373,31 @@ def targeted(configs, selects):
             config.clock_enable[source[2] // 8] = 1
     Sector(configs)
     return configs
+
+
+# REGISTER GROUPS
+
+def register_groups(family, base, seed):
+    """A copy of base in which every switch-box output reads a register of group 1 (selects 4 to 7) or
+    group 2 (8 to 11), at a select other than the group's first.
+
+    The rotation gives each output of a tile a register of one group only, so the other group's AND-OR
+    pair never sees its select lines there. A select 4h + l with l > 0 puts the group's first source on
+    the other input of its pair, and a stuck select line at that input shows whenever the two registers
+    differ. Each output takes a group that the family never gives it, else one that it gives only at
+    the first source. Every cluster is clocked so that the registers change, and no switch-box output
+    is combinational, so there is no loop.
+    """
+    generator = random.Random(seed)
+    configs = copy.deepcopy(base)
+    for tile, config in enumerate(configs):
+        config.clock_enable = [1] * config.clusters
+        for output in range(TRACKS):
+            used = {configs[tile].switch_box[output] for configs in family}
+            unused = [group for group in (1, 2) if all(select >> 2 != group for select in used)]
+            missing = [group for group in (1, 2)
+                       if not any(select >> 2 == group and select & 3 for select in used)]
+            group = generator.choice(unused or missing or [1, 2])
+            config.switch_box[output] = 4 * group + generator.randrange(1, 4)
+    Sector(configs)
+    return configs

@@ -17,7 +17,7 @@ from model.crc import crc16_bytes, crc16_words
 from model.fabric import EAST, NORTH, OPPOSITE, SOUTH, WEST, CombinationalLoop, Sector
 from model.framebus import assemble, decode_header, encode_header, forward
 from model.loader import Loader, Store
-from model.dense import dense_family, lively, observed, targeted, targets
+from model.dense import dense_family, lively, observed, register_groups, targeted, targets
 from model.make_cases import (CASES, DENSE_CASES, DENSE_PLAN, DENSE_SEED, TARGETED_BASE, TARGETED_SELECTS,
                               generate)
 from model.place import build_workload, five_input_function, pass_select, tile2_function
@@ -579,6 +579,21 @@ def test_targeted_selects(family):
         assert config.crossbar[cluster][mux] == select
         assert lively(tile, config, cluster, mux, select, set())[0]
         assert ("f", tile, 8 * cluster + mux // 4) in seen
+
+
+def test_register_groups(family):
+    cases = family + [targeted(family[DENSE_CASES.index(TARGETED_BASE)], TARGETED_SELECTS)]
+    configs = register_groups(cases, cases[-1], DENSE_SEED)
+    assert all(all(config.clock_enable) for config in configs)
+    both = 0
+    for tile in range(4):
+        for output in range(96):
+            select = configs[tile].switch_box[output]
+            assert select >> 2 in (1, 2) and select & 3
+            unused = {1, 2} - {case[tile].switch_box[output] >> 2 for case in cases}
+            assert not unused or select >> 2 in unused
+            both += len(unused) < 2
+    assert both >= 320
 
 
 # GENERATED CASES
