@@ -61,6 +61,12 @@ loaded. The family is drawn from seed 0xDE09, the first after the earlier
 seed whose views still cover every target signal and give 40 or more outputs
 of each tile their constant select under the current connection patterns.
 
+``dense_5`` is ``dense_4`` with every cluster clocked and every
+switch-box output on a register of group 1 or 2 at a select other than the
+group's first. Each output takes the register group that the family never
+gives it, where there is one, because the rotation gives each output of a tile
+a register of one group only. Its 28 changed frames are loaded.
+
 The ``carry`` case also holds a configuration rewrite. The generator flips one
 select bit of a switch-box output that is a sector pin and that no crossbar of
 its tile reads, so the flip changes that pin alone and no register can take
@@ -141,7 +147,7 @@ Run                 What it covers
                     first vectors include the ``config_rewrite`` phase below.
 ``bad_reference``   The ``bad_reference`` case against the loader rules and
                     the model's expected log.
-``dense``           The dense cases ``dense_1`` to ``dense_4`` in turn, each
+``dense``           The dense cases ``dense_1`` to ``dense_5`` in turn, each
                     loaded over the one before and checked on every track in
                     every cycle, with the sweep on.
 ``readback_stream`` RDBK_ADDR written in the first and in the last cycle of a

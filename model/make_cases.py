@@ -5,7 +5,7 @@ from pathlib import Path
 import copy
 
 from .config import frame_count, switch_box_field
-from .dense import dense_family, observed, targeted, targets
+from .dense import dense_family, observed, register_groups, targeted, targets
 from .fabric import SECTOR_BITS, Sector, crossbar_source, sector_bit, track_name
 from .framebus import assemble
 from .loader import REFERENCE_BASE, Loader, Store
@@ -30,6 +30,9 @@ TARGETED_BASE = "dense_3"
 TARGETED_CASE = "dense_4"
 TARGETED_SELECTS = ((0, 0, 15, 12), (0, 1, 6, 13), (0, 1, 9, 16), (0, 1, 13, 10), (0, 3, 4, 3),
                     (0, 5, 2, 7))
+
+# Every switch-box output on a register of the group that the family leaves out, over the targeted case
+REGISTER_CASE = "dense_5"
 
 # Latch rewrite while the carry case runs: the latch-only beat is at the south pins with vector line
 # REWRITE_LINE, and the tile's lane sees it 4 cycles later in the south row, 5 in the north row.
@@ -183,12 +186,14 @@ def config_rewrite(configs, lines, seed):
 
 
 def dense_cases(output, clusters):
-    """One case per configuration of the dense family, and the targeted one over its base."""
+    """One case per configuration of the dense family, the targeted one over its base, and the register
+    groups over the targeted one."""
     frames = frame_count(clusters)
     family = dense_family(DENSE_SEED, clusters, [kind for _, kind in DENSE_PLAN])
     base = family[DENSE_CASES.index(TARGETED_BASE)]
-    plan = DENSE_PLAN + ((TARGETED_CASE, "targeted"),)
+    plan = DENSE_PLAN + ((TARGETED_CASE, "targeted"), (REGISTER_CASE, "registers"))
     family.append(targeted(base, TARGETED_SELECTS))
+    family.append(register_groups(family, family[-1], DENSE_SEED))
     previous = None
     for number, ((name, kind), configs) in enumerate(zip(plan, family)):
         images = [config.to_frames() for config in configs]
@@ -205,7 +210,7 @@ def dense_cases(output, clusters):
                   "closed_clusters": ",".join(closed),
                   "arith_elements": sum(sum(config.arith) for config in configs),
                   "observed_signals": f"{len(seen)} of {len(targets(configs))}", "kind": kind}
-        if kind == "selects":
+        if kind in ("selects", "registers"):
             expect["based_on"] = previous[0]
             expect["frames_changed"] = sum(images[tile][frame] != previous[1][tile][frame]
                                            for tile in range(4) for frame in range(frames))

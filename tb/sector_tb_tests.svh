@@ -1334,11 +1334,12 @@ endtask
 // DENSE FABRIC
 // Every LE, crossbar mux and switch-box output of the four tiles is set, and every track output is
 // checked in every cycle. Each later configuration is loaded over the one before, and only the
-// frames that change are loaded. dense_2 and dense_3 keep the LUTs and initial values, and dense_4
-// gives a few crossbar muxes selects that the others leave out, with parity LUTs behind them. The
+// frames that change are loaded. dense_2 and dense_3 keep the LUTs and initial values, dense_4
+// gives a few crossbar muxes selects that the others leave out, with parity LUTs behind them, and
+// dense_5 puts every switch-box output on a register of the group that the others leave out. The
 // sweep runs once the first configuration is in, so the latches are checked too.
 task automatic test_dense();
-  string names[$] = '{"dense_1", "dense_2", "dense_3", "dense_4"};
+  string names[$] = '{"dense_1", "dense_2", "dense_3", "dense_4", "dense_5"};
   int start;
   int stop;
 
