@@ -437,6 +437,19 @@ What was run
   The sector bench grows by 381 cycles (2.5%), 233 in ``dense`` and 148 in
   ``secded``, about 5 s of its 115 to 130 s on the loaded build machine. The
   tile lane run takes 0.1 s.
+* A later sector draw left one survivor, ``select_low[0]`` of ``u_tile_nw``'s
+  switch-box output 47 (``trk_e_o[23]``) stuck at 1 at the A2 pin of its
+  group-1 pair gate. The fault ORs source 4 into the output only while a
+  select of 5 to 7 is set, and no case gave that output of that tile a
+  group-1 select. The rotation gives each output of a tile a register of one
+  group only, so the other group's pair gates never saw their select lines
+  in half the tiles. ``dense_5`` gives every output the register group that
+  the other cases leave out, where they leave one out, and 339 of the 384
+  outputs of the four tiles then see both groups. It selects 7 on output 47
+  of ``u_tile_nw``, and the mutant now fails ``dense`` at vector 1 of
+  ``dense_5``, on the tracks that the model predicts. The same draw now
+  catches 30 of 30 and 20 of 20 at the sector. The ``dense`` run grows by
+  261 cycles (1,431 to 1,692).
 * The three-copy count passes on the synthesized tile (51 voted bits, 153
   flops) and sector (110 bits, 330 flops), and on the placed tile after scan
   insertion. It has not yet run on the final netlists.

@@ -62,7 +62,7 @@ through routing yet.
 | Tiles' clock arrival | within 0.1 ns of each other | 0.373 ns at ss (`u_tile_ne` late), 0.136 ns at ff: **missed** | flat timing on R31 and R32 |
 | Testbench | passes | every run passes on the RTL at both levels: 10 runs and the lane run at the tile, 12 at the sector (`config_rewrite` in `fabric`); gate simulation not run on R31 and R32 | bench on RTL at 82af059 |
 | Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 8d8659f |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; sector 29 of 30 and 20 of 20 (one survivor, listed below) | `make ci` at 8d8659f |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; sector 30 of 30 and 20 of 20 with `dense_5` | tile: `make ci` at 8d8659f; sector: `signoff --only mutants` at 61e7253 |
 | Equivalence | passes | tile: 5 loop nets of a cloned gate differ (open); sector passes | R31, R32 |
 
 The timing of record is sign-off's slack. The flow's own reports time the tile with the loop cut
@@ -89,9 +89,6 @@ global route.
   pattern functions still sat in array indices, since held in parameters.
 - The tile's antenna rounds left `trk_n_i[12]` open between its pin and the rest of the net, which
   the router did not report (R31).
-- One mutant survived the sector bench in the CI run: `select_low[0]` of `u_tile_nw`'s switch-box
-  output 47 (`trk_e_o[23]`) stuck at 1 at its group-1 pair gate. The dense cases need a select in
-  that group with source 4 high and the chosen source low on that output.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
   whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells). This is a tool
   row in `signoff/pending`; `scripts/check_loop_cuts.tcl` shows that every loop passes a cut cell.
