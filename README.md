@@ -77,7 +77,9 @@ global route.
   with the voter's output driving switch-box loads across the tile (R32, flat timing).
 - The tile's electrical misses, port buffers, npc.2 markers, the one register's clock skew and slew,
   and the cloned gate behind the equivalence rows are fixed in the stage scripts after R31, but not
-  yet routed.
+  yet routed. At global route on the final patterns (R33) the tile has no overflow, no slew or
+  capacitance miss with the cut cells attached, 93 ps of clock slew at tt and port registers within
+  0.19 ns of the mean, with setup at -0.89 ns and the cells at 48.7% of the core.
 - Antennas: one round on the routed wires took the tile from 334 nets to 52, but the detailed router
   starts over on the whole tile each round (about an hour). The sector's round stopped on congested
   guides (DRT-0352) and now routes globally afresh, not yet run.
