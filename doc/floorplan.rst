@@ -139,15 +139,9 @@ of slew at tt once routed. The clock stage therefore reworks the tree before it 
 * Registers that the builder hung straight on a branch net, a level early, move to a copy of the
   nearest leaf buffer beside them.
 * The builder balances the gated trees only roughly. Gate against gate, the registers came out
-  between 0.29 ns early and 0.28 ns late against the mean at ss. Every cluster gate whose flops are
-  more than 0.1 ns early gets a ``clkbuf_1`` pad ahead of its clock pin, in up to three rounds, since
-  the pads move the mean. The word gates get no pad. Their latches are timed only through the
-  two-cycle path and by borrowing, so a pad there only moves the mean later, and every input budget
-  counts from the mean (R35).
-* The builder meets the gated trees with a chain of single buffers ahead of the ungated registers'
-  tree. While the latest ungated register is more than 0.15 ns (half the port register window) past
-  the mean at ss, and the earliest would stay within the window, the chain's buffer nearest the root
-  is bypassed.
+  between 0.29 ns early and 0.28 ns late against the mean at ss. Every gate whose registers are more
+  than 0.1 ns early gets a ``clkbuf_1`` pad ahead of its clock pin, in up to three rounds, since the
+  pads move the mean.
 
 The stage reports the insertion delay (the mean clock arrival at the registers) at ss, ff and tt,
 the worst clock pin slew at tt, and how far the registers on port paths lie from the mean, which

@@ -42,21 +42,3 @@ proc attach_loop_cuts {} {
   puts "loop cuts attached: [llength $loop_cut_links]"
   set loop_cut_links {}
 }
-
-# HELD NETS
-# Timing repair may remove buffers, except where a net must keep its driver: at the ports, since
-# sign-off wants a buffer at each port and a track port left on the switch-box gate's own net fails
-# the equivalence check, and at the cut cells' outputs, where the equivalence check cuts the loops.
-# Those nets are held by dont_touch while timing repair runs, and the buffers stay free to be sized.
-proc hold_named_nets {hold} {
-  global loop_cut_links
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $net setDoNotTouch $hold
-    }
-  }
-  foreach link $loop_cut_links {
-    [lindex $link 1] setDoNotTouch $hold
-  }
-}

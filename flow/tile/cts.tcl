@@ -151,11 +151,9 @@ detailed_placement
 
 # GATE BALANCE
 # The builder balances the gated subtrees coarsely: the registers of one gate arrived together, but
-# gate against gate they spread from 0.29 ns early to 0.28 ns late at ss. Each gate whose flops are
-# more than half a pad early against the mean of all registers gets a pad ahead of its clock pin.
-# The pads move the mean a little, so this is done in a few rounds. The word gates get none: their
-# latches are timed only through the two-cycle path and by borrowing, so a pad there would only move
-# the mean later, and every input budget counts from the mean.
+# gate against gate they spread from 0.29 ns early to 0.28 ns late at ss. Each gate whose registers
+# are more than half a pad early against the mean of all registers gets a pad ahead of its clock pin.
+# The pads move the mean a little, so this is done in a few rounds.
 set gate_of {}
 foreach inst [$block getInsts] {
   if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
@@ -168,7 +166,7 @@ foreach inst [$block getInsts] {
       set output [[$iterm getInst] findITerm X]
       if {$output ne "NULL"} {
         lappend waiting [$output getNet]
-      } elseif {![string match *dlx* [[[$iterm getInst] getMaster] getName]]} {
+      } else {
         dict set gate_of [string map {\\ {}} [[$iterm getInst] getName]] $gate
       }
     }
@@ -195,7 +193,7 @@ for {set round 1} {$round <= $tile_clock_balance_rounds} {incr round} {
     set box [[$block findInst [string map {[ \\[ ] \\]} $gate]] getBBox]
     insert_buffer -load_pins $pin -buffer_cell $tile_clock_pad \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-      -buffer_name clk_pad_$pads -net_name clk_pad_net_$pads
+      -buffer_name clk_pad_$pads -net_name clk_pad_$pads
     incr pads
     incr padded
   }
@@ -204,58 +202,6 @@ for {set round 1} {$round <= $tile_clock_balance_rounds} {incr round} {
   detailed_placement
 }
 puts "clock pads: $pads"
-
-# REGISTER TREE DELAY
-# The builder meets the gated subtrees with a chain of single buffers ahead of the ungated registers'
-# tree. Without pads on the word gates that tree came out late, and at global route its latest port
-# register was 0.39 ns past the mean at ss, against a window of 0.3 ns. While the latest ungated
-# register is more than half the window late, and the earliest would stay inside it, the chain's
-# buffer nearest the root is bypassed.
-set port_register_window 0.3            ;# ns either side of the mean
-set bypassed 0
-for {set round 1} {$round <= $tile_clock_balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure clk] name pins means
-  set mean [dict get $means ss]
-  set offsets {}
-  set sample ""
-  dict for {pin corners} $pins {
-    set inst [$pin instance]
-    if {[dict exists $gate_of [get_full_name $inst]] || [string match *dlx* [get_property $inst ref_name]]} continue
-    lappend offsets [sta::time_sta_ui [expr {[dict get $corners ss] - $mean}]]
-    set sample $pin
-  }
-  set latest [tcl::mathfunc::max {*}$offsets]
-  set earliest [tcl::mathfunc::min {*}$offsets]
-
-  set chain {}
-  set net [[sta::sta_to_db_pin $sample] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set buffer [$driver getInst]
-    set input [$buffer findITerm A]
-    if {$input eq "NULL"} break
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm A] ne "NULL"} {
-      lappend chain $buffer
-    }
-    set net [$input getNet]
-  }
-  puts [format "register tree round %d: ungated registers %+.3f to %+.3f ns from the mean at ss, %d chain buffers" \
-    $round $earliest $latest [llength $chain]]
-  if {$latest <= $port_register_window / 2 || ![llength $chain]} break
-  if {$earliest - $tile_clock_pad_delay < -$port_register_window} break
-
-  set buffer [lindex $chain end]
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm X] getNet]
-  set load [lindex [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  $load disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-  $load connect $input_net
-  incr bypassed
-}
-puts "register tree: $bypassed chain buffers bypassed"
 
 # PORT BUDGETS FROM THE TREE
 # The SDC measures the mean clock arrival once the tree is built and counts every port delay from it.
@@ -284,12 +230,10 @@ report_slack "after the tree"
 
 # TIMING REPAIR
 # A configuration latch that borrows time sits at zero slack, so any setup margin here would send
-# repair after all 2,292 latches. The margin is left to the placement stage. Gate cloning stays off
-# and the named nets are held, as in placement.
-hold_named_nets 1
-repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_gate_cloning \
+# repair after all 2,292 latches. The margin is left to the placement stage. Buffer removal and gate
+# cloning stay off, as in placement.
+repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -skip_gate_cloning \
   -max_utilization $max_repair_utilization
-hold_named_nets 0
 repair_timing -hold -hold_margin $tile_hold_margin -max_utilization $max_repair_utilization
 report_slack "after repair"
 

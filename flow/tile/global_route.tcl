@@ -49,10 +49,8 @@ repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
 detach_loop_cuts
 estimate_parasitics -global_routing
 report_slack "electrical repair"
-hold_named_nets 1
-repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_gate_cloning \
+repair_timing -setup -setup_margin $tile_tree_setup_margin -skip_buffer_removal -skip_gate_cloning \
   -max_utilization $max_repair_utilization
-hold_named_nets 0
 repair_timing -hold -hold_margin $tile_hold_margin -max_utilization $max_repair_utilization
 report_slack "after repair"
 report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_1_setup_ss.txt

@@ -55,17 +55,15 @@ repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
 detach_loop_cuts
 estimate_parasitics -placement
 
-# Gate cloning stays off in every stage, since a cloned fabric gate takes loads off the named net at
-# which the equivalence check cuts a loop. Buffer removal may take out the buffers that the placer's
-# own repair left on critical nets.
-hold_named_nets 1
-repair_timing -setup -setup_margin $setup_repair_margin -skip_gate_cloning \
+# Buffer removal stays off to keep the track port buffers from synthesis. A track port left on the
+# switch-box gate's own net fails the equivalence check. Gate cloning stays off in every stage, since
+# a cloned fabric gate takes loads off the named net at which the equivalence check cuts a loop.
+repair_timing -setup -setup_margin $setup_repair_margin -skip_buffer_removal -skip_gate_cloning \
   -max_utilization $max_repair_utilization
 
 # A second pass with the total slack in view recovers another 0.1 ns on the track-input paths.
-repair_timing -setup -setup_margin $setup_repair_margin_second -repair_tns 100 \
+repair_timing -setup -setup_margin $setup_repair_margin_second -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -max_utilization $max_repair_utilization
-hold_named_nets 0
 
 attach_loop_cuts
 
