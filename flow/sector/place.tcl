@@ -25,6 +25,14 @@ foreach pattern $dont_use_cells {
 # a tie cell of its own beside the pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 buffer_bare_inputs $port_buffer_cell
+
+# TILE RESET
+# The four tiles' reset pins get a net of their own behind the port buffer, so that repair buffers
+# them as one long wire and not as far leaves of the control's reset tree (7.5 ns of buffers to
+# u_tile_nw, R38).
+set tile_reset_pins [get_pins u_tile_*/rst_n]
+insert_buffer -net [get_nets -of_objects [lindex $tile_reset_pins 0]] -load_pins $tile_reset_pins \
+  -buffer_cell $port_buffer_cell -buffer_name tile_reset_buffer -net_name tile_reset
 set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
 foreach port {HI LO} {
   repair_tie_fanout $tie_library/$tie_cell/$port
