@@ -26,13 +26,6 @@ foreach pattern $dont_use_cells {
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 buffer_bare_inputs $port_buffer_cell
 
-# TILE RESET
-# The four tiles' reset pins get a net of their own behind the port buffer, so that repair buffers
-# them as one long wire and not as far leaves of the control's reset tree (7.5 ns of buffers to
-# u_tile_nw, R38).
-set tile_reset_pins [get_pins u_tile_*/rst_n]
-insert_buffer -net [get_nets -of_objects [lindex $tile_reset_pins 0]] -load_pins $tile_reset_pins \
-  -buffer_cell $port_buffer_cell -buffer_name tile_reset_buffer -net_name tile_reset
 set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
 foreach port {HI LO} {
   repair_tie_fanout $tie_library/$tie_cell/$port
@@ -104,6 +97,26 @@ for {set chain 4} {$chain < 8} {incr chain} {
   puts "scan chain $chain: [llength $stitched] flops"
 }
 buffer_bare_inputs $port_buffer_cell
+
+# TILE RESET
+# The four tiles' reset pins get a net of their own behind the port buffer, so that repair buffers
+# them as one long wire and not as far leaves of the control's reset tree (7.5 ns of buffers to
+# u_tile_nw, R38). Timing-driven placement rebuffers the reset net, so the pins are moved after it
+# and the buffers that then drive nothing are taken out (R39).
+set port_buffer [[lindex [[[$block findBTerm rst_n] getNet] getITerms] 0] getInst]
+set tile_reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] tile_reset_buffer]
+set tile_reset [odb::dbNet_create $block tile_reset]
+[$tile_reset_buffer findITerm A] connect [[$port_buffer findITerm X] getNet]
+[$tile_reset_buffer findITerm X] connect $tile_reset
+$tile_reset_buffer setLocation {*}[$port_buffer getLocation]
+$tile_reset_buffer setPlacementStatus PLACED
+foreach tile [get_cells -filter "ref_name == tile" *] {
+  set pin [[$block findInst [get_full_name $tile]] findITerm rst_n]
+  set old_net [$pin getNet]
+  $pin disconnect
+  $pin connect $tile_reset
+  remove_unread_drivers $old_net
+}
 check_constraints
 check_supplies
 write_db $build_dir/4_1_gpl.odb

@@ -21,7 +21,7 @@ set sector_max_wire_length 800          ;# um, so that no net gathers many diode
 set sector_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1 met5 0.0}  ;# held back for pin access and the detailed router
 set sector_diode_cell sky130_fd_sc_hd__diode_2
 set sector_antenna_ratio_margin 30
-set sector_antenna_route_rounds 2       ;# repair and route again while antenna nets remain
+set sector_antenna_route_rounds 0       ;# rounds on routed wires left router shorts at the tiles (R39)
 set sector_detail_route_iterations 64
 set sector_eco_antenna_rounds 3
 set sector_filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
