@@ -34,6 +34,8 @@ R35 tile   global route   -0.68    -9.7     +0.102    0        --    636.6 x 636
 R36 sector global route   -2.07    -51.9    +0.020    0        --    1323.9 x 2717.3 um ``r36_sector_clock_balance.rst``
 R37 tile   global route   -0.28    -3.7     +0.144    12,700   --    636.6 x 636.5 um   ``r37_tile_cluster_regions.rst``
 R38 sector sign-off       -3.01    -96.6    +0.049    0        0     1323.9 x 2717.3 um ``r38_sector_route_r34.rst``
+R39 sector detailed route -4.06    --       +0.027    0        0     1323.9 x 2717.3 um ``r39_sector_reset.rst``
+R40 tile   ECO            -0.98    --       +0.103    --       985   636.6 x 636.5 um   ``r40_tile_eco_electrical.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
