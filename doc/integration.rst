@@ -375,23 +375,23 @@ tile's ``clk`` pin, the others from the segment's start.
   multiplexer) through the eight elements to the cluster's carry output.
 
 Each entry is the longest path, with the median over all ends of the segment in
-parentheses. Run: R31 before its antenna rounds (``make handoff`` on that
-database).
+parentheses. Run: R41, the tile rebuilt from an empty build folder at 3ed042a
+(``make tile-handoff``), whose route and ECO figures equal those of R34.
 
 =========================== ================= ================= =================
 Segment (ns)                ss                tt                ff
 =========================== ================= ================= =================
-Track in to register        4.887 (4.187)     2.518 (2.120)     1.473 (1.182)
-Register to track out       8.491 (7.124)     4.339 (3.675)     2.638 (2.269)
-Switch-box turn             5.495 (3.811)     2.781 (1.932)     1.663 (1.147)
-Crossbar and LUT            8.048 (5.516)     4.258 (2.956)     2.623 (1.774)
-Carry in to carry out       3.997 (3.853)     2.067 (1.981)     1.238 (1.174)
-Tile clock insertion, mean  2.147             1.197             0.795
+Track in to register        4.983 (4.392)     2.403 (2.184)     1.423 (1.268)
+Register to track out       8.684 (7.306)     4.455 (3.790)     2.744 (2.348)
+Switch-box turn             6.392 (4.726)     3.237 (2.393)     1.920 (1.433)
+Crossbar and LUT            10.989 (6.191)    5.718 (3.209)     3.547 (1.961)
+Carry in to carry out       7.016 (3.884)     3.578 (1.950)     2.161 (1.144)
+Tile clock insertion, mean  2.334             1.299             0.861
 =========================== ================= ================= =================
 
 * Register to track out includes the tile's clock insertion, and track in to
   register subtracts it.
-* Track in to register has a hold margin of -0.50 ns at ss and -0.28 ns at ff
-  with the data changing at the clock edge, so data at a track input must hold
-  that long after the edge at the tile's ``clk`` pin. A neighbour's
-  clock-to-output and wire give more.
+* Track in to register leaves a hold margin of +0.107 ns at ss, -0.054 ns at tt
+  and -0.101 ns at ff with the data changing at the clock edge, so data at a
+  track input must hold 0.1 ns after the edge at the tile's ``clk`` pin at ff.
+  A neighbour's clock-to-output and wire give more.

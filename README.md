@@ -23,6 +23,13 @@ while the later rounds ran. The commits after 358f99c change the tile's placemen
 repair and clock stage (R35, judged at global route) and the sector's antenna rounds, and have not
 been routed.
 
+Release 1.0 is not cut. The build host was replaced, so the databases of R34 and R38 are gone, and
+the clean `make signoff` run began from an empty build folder at 3ed042a (R41). Its tile part
+repeats R34 exactly (the same diodes, antenna nets and router markers at every step), so the tile
+figures below stand for R41 too. The tile's whole sign-off run, the sector's flow on the reset change
+of 3ed042a and everything after them were still running or not yet started when this README was
+written. Release 1.0 and its README figures follow from that run.
+
 * Tile (R34, final database): 636.64 x 636.48 um, 49.7% utilization, no router marker on met1 to
   met4. Its whole run ends SIGNOFF OPEN with 23 checks passed and none failed, among them
   equivalence and RTL (the loop nets now match), LVS, DRC, routing, parasitics, clocks, gate
@@ -85,8 +92,9 @@ the cause in OpenSTA 3.1.0). R33, R35 and R37 give the flow's figures at global 
   against half the period (R38).
 - The tiles' clock arrivals spread 0.135 ns at ss flat (limit 0.1 ns). The balance on global
   routes brought the tile pins to 0.015 ns, and `u_tile_se` came out early after detailed routing.
-- A clean `make signoff` from an empty build folder, `make handoff` on the final databases, the
-  views-against-flat comparison and release 1.0 were not made in this pass. A release-bar run
+- The clean `make signoff` run (R41) has rebuilt the tile and its hand-off views; the sector,
+  both whole sign-off runs of the rebuild, `make sector-handoff`, the views-against-flat comparison
+  and release 1.0 are not done. A release-bar run
   (`signoff run --release`) of R34's first-round database passed 24 checks and failed antenna,
   slack, electrical and constrained, the checks that stay open on the final database.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
