@@ -90,6 +90,13 @@ the cause in OpenSTA 3.1.0). R33, R35 and R37 give the flow's figures at global 
   stopped on EST-0005 in R38, removed since, and were not rerun.
 - Sector reset: `rst_n` reaches the far tile's reset registers through 7.5 ns of buffered wire
   against half the period (R38).
+- Sector setup classes seen in R38 and R39: the golden scrub's path from its flight stage to the
+  write-back data (-1.29 ns sign-off, 130 endpoints), `trk_s_i` to the south tiles through the
+  control strip (-1.15 ns at `u_tile_se`), and the tile hops (-0.56 ns sw to nw). Branch
+  `golden-pipeline` registers the golden scrub's decode (write-back four cycles after the read); it
+  passes the function checks and an independent reading of its specification, whose text findings
+  are not yet entered, and it has not been routed or merged. Branch `tile-eco3` holds the tile ECO
+  trial of R40, which was not merged.
 - The tiles' clock arrivals spread 0.135 ns at ss flat (limit 0.1 ns). The balance on global
   routes brought the tile pins to 0.015 ns, and `u_tile_se` came out early after detailed routing.
 - The clean `make signoff` run (R41) has rebuilt the tile and its hand-off views; the sector,
