@@ -94,8 +94,10 @@ the cause in OpenSTA 3.1.0). R33, R35 and R37 give the flow's figures at global 
   write-back data (-1.29 ns sign-off, 130 endpoints), `trk_s_i` to the south tiles through the
   control strip (-1.15 ns at `u_tile_se`), and the tile hops (-0.56 ns sw to nw). Branch
   `golden-pipeline` registers the golden scrub's decode (write-back four cycles after the read); it
-  passes the function checks and an independent reading of its specification, whose text findings
-  are not yet entered, and it has not been routed or merged. Branch `tile-eco3` holds the tile ECO
+  passes the function checks (bench, coverage, mutants, four-state). An independent reading of its
+  specification found five gaps in the text and a possible double count of `GOLDEN_DOUBLE` when the
+  golden scrub and the sweep meet one bad reference, which may be older than the branch. These are
+  not yet entered or tested, and the branch has not been routed or merged. Branch `tile-eco3` holds the tile ECO
   trial of R40, which was not merged.
 - The tiles' clock arrivals spread 0.135 ns at ss flat (limit 0.1 ns). The balance on global
   routes brought the tile pins to 0.015 ns, and `u_tile_se` came out early after detailed routing.
