@@ -31,11 +31,47 @@ views give a mean clock insertion of 2.334 ns at ss, 1.299 ns at tt and
 0.861 ns at ff, and the fabric segment delays in the integration notes come
 from this run.
 
-Still running or not run
-------------------------
+The tile's sign-off
+-------------------
 
-The tile's whole sign-off run and the sector's flow (synthesis to GDS, on the
-changes of 3ed042a) were started at 15:15 and had not ended when this record
-was written. The sector's sign-off, the project's own checks on the final
-databases, ``make sector-handoff``, ``make views-vs-flat`` and the release-bar
-runs were not run on these databases.
+``make tile-signoff`` on the rebuilt tile wrote the same 17 figures to
+``runs/signoff.csv`` as R34 (setup -1.0477 ns, hold +0.070 ns, 5.92 mW)::
+
+    SIGNOFF OPEN tile (not signed off): 24 passed; open: antenna, slack,
+      electrical, constrained
+
+The sector on the reset change
+------------------------------
+
+The sector's flow at 3ed042a ran from synthesis to GDS in 45 minutes on the
+rebuilt tile. Its detailed route left one marker and 127 antenna nets::
+
+    violation type: Short
+      srcs: net:VDD net:net7956
+      bbox = (66.8200, 1424.8950) - (68.4200, 1428.0950) on Layer met5
+
+The short lies on a met5 strap just above the south-west corner of
+``u_tile_sw``, where R39's round shorts were too. The flow's timing of the
+routed database (func, ss, with the flow's parasitics) no longer lists the
+reset input. Its worst paths are now the north edge of ``u_tile_nw``:
+
+========================================= =========
+Path (6_route, func, ss)                  Slack, ns
+========================================= =========
+``u_tile_nw`` to ``trk_n_o[13]``          -3.166
+``trk_n_i[18]`` to ``u_tile_nw``          -2.753
+``u_tile_nw`` to ``trk_n_o[9]``           -1.921
+========================================= =========
+
+The tiles' clock pins spread 0.157 ns at ss and 0.068 ns at ff. The north
+paths were not seen in R38 or R39 (the tile hops were the worst tile paths
+there), so the cause is not yet known; the repair buffers on those nets are
+the first thing to read.
+
+Not run
+-------
+
+The sector's whole sign-off run was started at 16:00 and had not ended when
+this record was written. The project's own checks on the final databases,
+``make sector-handoff``, ``make views-vs-flat``, the pictures and the
+release-bar runs were not run on these databases.

@@ -26,9 +26,13 @@ been routed.
 Release 1.0 is not cut. The build host was replaced, so the databases of R34 and R38 are gone, and
 the clean `make signoff` run began from an empty build folder at 3ed042a (R41). Its tile part
 repeats R34 exactly (the same diodes, antenna nets and router markers at every step), so the tile
-figures below stand for R41 too. The tile's whole sign-off run, the sector's flow on the reset change
-of 3ed042a and everything after them were still running or not yet started when this README was
-written. Release 1.0 and its README figures follow from that run.
+figures below stand for R41 too. The tile's whole sign-off run of R41 ends SIGNOFF OPEN with 24
+checks passed and the same figures as R34. The sector's flow on the reset change of 3ed042a
+reached GDS (R41): the reset input left the failing paths, but the detailed route has one met5
+short at `u_tile_sw`'s south-west corner and 127 antenna nets, the flow's timing at ss reads
+-3.17 ns on new paths at `u_tile_nw`'s north edge, and the tiles' clock pins spread 0.157 ns at
+ss. The sector's sign-off run of R41, the own checks, the sector hand-off and release 1.0 are not
+done; the sector figures below are still R38's.
 
 * Tile (R34, final database): 636.64 x 636.48 um, 49.7% utilization, no router marker on met1 to
   met4. Its whole run ends SIGNOFF OPEN with 23 checks passed and none failed, among them
