@@ -37,7 +37,7 @@ R38 sector sign-off       -3.01    -96.6    +0.049    0        0     1323.9 x 27
 R39 sector detailed route -4.06    --       +0.027    0        0     1323.9 x 2717.3 um ``r39_sector_reset.rst``
 R40 tile   ECO            -0.98    --       +0.103    --       985   636.6 x 636.5 um   ``r40_tile_eco_electrical.rst``
 R41 tile   sign-off       -1.05    -42.8    +0.070    0        0     636.6 x 636.5 um   ``r41_clean_rebuild.rst``
-R41 sector detailed route -3.17    --       --        0        1     1323.9 x 2717.3 um ``r41_clean_rebuild.rst``
+R41 sector sign-off       -3.16    --       +0.007    0        1     1323.9 x 2717.3 um ``r41_clean_rebuild.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make

@@ -68,10 +68,19 @@ paths were not seen in R38 or R39 (the tile hops were the worst tile paths
 there), so the cause is not yet known; the repair buffers on those nets are
 the first thing to read.
 
+The sector's whole sign-off run (``signoff run signoff/sector.toml --record``)
+on this database::
+
+    SIGNOFF FAIL sector (not signed off): 24 passed; failed: routing, lvs;
+      open: antenna, slack, electrical, levels
+
+Routing and LVS fail on the met5 short. Setup is -3.164 ns at ss, hold
++0.007 ns, power 78.56 mW. The run did not record its figures in
+``runs/signoff.csv``, since it failed.
+
 Not run
 -------
 
-The sector's whole sign-off run was started at 16:00 and had not ended when
-this record was written. The project's own checks on the final databases,
-``make sector-handoff``, ``make views-vs-flat``, the pictures and the
-release-bar runs were not run on these databases.
+The project's own checks on the final databases, ``make sector-handoff``,
+``make views-vs-flat``, the pictures and the release-bar runs were not run on
+these databases.

@@ -31,8 +31,9 @@ checks passed and the same figures as R34. The sector's flow on the reset change
 reached GDS (R41): the reset input left the failing paths, but the detailed route has one met5
 short at `u_tile_sw`'s south-west corner and 127 antenna nets, the flow's timing at ss reads
 -3.17 ns on new paths at `u_tile_nw`'s north edge, and the tiles' clock pins spread 0.157 ns at
-ss. The sector's sign-off run of R41, the own checks, the sector hand-off and release 1.0 are not
-done; the sector figures below are still R38's.
+ss. The sector's whole run of R41 ends SIGNOFF FAIL (24 passed; routing and LVS
+fail on the short; setup -3.16 ns, hold +0.007 ns). The own checks, the sector hand-off and release
+1.0 are not done; the sector figures below are still R38's.
 
 * Tile (R34, final database): 636.64 x 636.48 um, 49.7% utilization, no router marker on met1 to
   met4. Its whole run ends SIGNOFF OPEN with 23 checks passed and none failed, among them
