@@ -101,8 +101,11 @@ the cause in OpenSTA 3.1.0). R33, R35 and R37 give the flow's figures at global 
   `golden-pipeline` registers the golden scrub's decode (write-back four cycles after the read); it
   passes the function checks (bench, coverage, mutants, four-state). An independent reading of its
   specification found five gaps in the text and a possible double count of `GOLDEN_DOUBLE` when the
-  golden scrub and the sweep meet one bad reference, which may be older than the branch. These are
-  not yet entered or tested, and the branch has not been routed or merged. Branch `tile-eco3` holds the tile ECO
+  golden scrub and the sweep meet one bad reference, which may be older than the branch. The branch now
+  states the five in its specification (6249f2c) and enters them as design-review rows (539c2e6). A
+  bench test confirms the double count (409c077): a sweep that counts one cycle after the golden
+  scrub logs `GOLDEN_DOUBLE` twice and counts 2. That test stays in as a listed miss, and the RTL
+  is not yet changed. The branch has not been routed or merged. Branch `tile-eco3` holds the tile ECO
   trial of R40, which was not merged.
 - The tiles' clock arrivals spread 0.135 ns at ss flat (limit 0.1 ns). The balance on global
   routes brought the tile pins to 0.015 ns, and `u_tile_se` came out early after detailed routing.
