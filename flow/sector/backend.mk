@@ -10,9 +10,10 @@ SECTOR_HANDOFF_VIEWS := sector.lef sector.v sector_pg.v sector_func.sdc sector_s
 SECTOR_HANDOFF := $(B)/handoff/sector/sector.gds $(addprefix $(B)/handoff/sector/,$(SECTOR_HANDOFF_VIEWS)) \
                   $(B)/handoff/sector/sector_pins.txt $(B)/handoff/sector/sector_budgets.txt
 
-.PHONY: sector-cts sector-route sector-eco sector-final sector-gds sector-timing sector-signoff-timing sector-handoff
+.PHONY: sector-cts sector-route sector-clean sector-eco sector-final sector-gds sector-timing sector-signoff-timing sector-handoff
 sector-cts: $(B)/sector/5_cts.odb
 sector-route: $(B)/sector/6_route.odb
+sector-clean: $(B)/sector/6_clean.odb
 sector-eco: $(B)/sector/6_eco.odb
 sector-final: $(B)/sector/final.odb
 sector-gds: $(B)/sector/final.gds
@@ -37,9 +38,15 @@ $(B)/sector/eco.sig: $(B)/sector/6_route.odb $(B)/sector/reports/6_route_func.tx
 $(B)/sector/6_eco.odb: $(B)/sector/eco.sig
 	$(call run,eco,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/eco.tcl)
 
-# Finishing takes the routed database. The ECO stage stays beside it, since its rerouted nets still
-# come out slower than the routed ones.
-$(B)/sector/final.sig: $(B)/sector/6_route.odb FORCE
+# Markers that the route stage leaves are routed again on the routed database.
+$(B)/sector/clean.sig: $(B)/sector/6_route.odb FORCE
+	@$(SIGN) $@ $< flow/sector/clean.tcl flow/checks.tcl flow/reroute.tcl $(SECTOR_SETTINGS)
+$(B)/sector/6_clean.odb: $(B)/sector/clean.sig
+	$(call run,clean,LEVEL=sector $(OPENROAD) flow/sector/clean.tcl)
+
+# Finishing takes the cleaned routed database. The ECO stage stays beside it, since its rerouted
+# nets still come out slower than the routed ones.
+$(B)/sector/final.sig: $(B)/sector/6_clean.odb FORCE
 	@$(SIGN) $@ $< flow/sector/finish.tcl flow/checks.tcl flow/names.tcl $(SECTOR_SETTINGS)
 $(B)/sector/final.odb $(B)/sector/final.def $(B)/sector/final.v &: $(B)/sector/final.sig
 	$(call run,finish,LEVEL=sector $(OPENROAD) flow/sector/finish.tcl)

@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+source $root_dir/flow/checks.tcl
+source $root_dir/flow/reroute.tcl
+set_thread_count 4
+
+read_db $build_dir/6_route.odb
+set_routing_layers -signal $sector_routing_layers -clock $sector_clock_layers
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The markers of a detailed router's report, each as its signal nets and its box in um. A report
+# whose markers cannot all be read stops the stage.
+proc read_markers {report} {
+  set markers {}
+  if {![file exists $report]} {
+    return $markers
+  }
+  set input [open $report]
+  set text [read $input]
+  close $input
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $nets [list $x0 $y0 $x1 $y1] $layer]
+    }
+  }
+  set expected [regexp -all -line {^\s*violation type:} $text]
+  if {[llength $markers] != $expected} {
+    error "clean: read [llength $markers] of $expected markers in $report"
+  }
+  return $markers
+}
+
+# Signal nets named in the markers, and in the second round also every signal net whose pins span
+# a box within reach of a marker.
+proc marker_nets {markers reach} {
+  global block dbu
+  set names [dict create]
+  foreach marker $markers {
+    foreach name [lindex $marker 0] {
+      dict set names $name 1
+    }
+  }
+  if {$reach > 0} {
+    set boxes [lmap marker $markers {
+      lassign [lindex $marker 1] x0 y0 x1 y1
+      list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+           [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]
+    }]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+      if {[llength $pins] == 0} continue
+      set xs [concat {*}[lmap pin $pins {list [$pin xMin] [$pin xMax]}]]
+      set ys [concat {*}[lmap pin $pins {list [$pin yMin] [$pin yMax]}]]
+      set area [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[lindex $area 0] <= $x1 && [lindex $area 2] >= $x0 && [lindex $area 1] <= $y1 && [lindex $area 3] >= $y0} {
+          dict set names [$net getName] 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# ROUTER MARKERS
+# The route stage's detailed route can end with a few markers, such as a met5 wire across a supply
+# strap above a tile corner (R41). Their nets lose their wires and are routed again on their own
+# global-route guides while every other wire stays. A second round also frees the nets whose pins
+# span a box within 10 um of a marker, so that the router has room to move them.
+set markers [read_markers $report_dir/6_route_drc.rpt]
+puts "clean: [llength $markers] markers after the route stage"
+foreach {round reach} {1 0 2 10} {
+  if {[llength $markers] == 0} break
+  foreach marker $markers {
+    puts "clean: marker on [lindex $marker 2] at [lindex $marker 1], nets [lindex $marker 0]"
+  }
+  set names [marker_nets $markers $reach]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clean: round $round routes [llength $names] nets again"
+  detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
+  set markers [read_markers $report_dir/6_clean_drc.rpt]
+  puts "clean: round $round leaves [llength $markers] markers and [unrouted_nets] unrouted nets"
+}
+check_antennas -report_file $report_dir/6_clean_antennas.rpt
+write_db $build_dir/6_clean.odb
