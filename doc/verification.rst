@@ -169,6 +169,12 @@ Run                 What it covers
                     the others 4F, and the entries must carry the count at
                     the start of the longer sweep. Its checks fail on an RTL
                     copy that resumes at the judged frame instead of the next.
+                    Then, after a reset each time, the golden scrub and the
+                    sweep meet double errors in the references of frame F - 1
+                    of all four tiles. Over two trials the sweep judges the
+                    frame from 2 cycles before to 5 cycles after the golden
+                    scrub decodes a reference, and every reference must be
+                    logged, counted and marked once.
 =================== ==========================================================
 
 The ``config_rewrite`` phase of ``fabric`` checks that a latch written while

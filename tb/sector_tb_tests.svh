@@ -1535,9 +1535,76 @@ task automatic restart_trial(string what, int tiles[$], int frame, int restarted
   wait_sweeps(1);
 endtask
 
+// GOLDEN SCRUB AND SWEEP ON ONE REFERENCE
+// After a reset, double errors go into the references of frame F - 1 of all four tiles with both
+// engines off. The golden scrub starts at a slot start and the sweep 16F - 8 + shift cycles later,
+// so that the sweep judges frame F - 1 a few cycles before or after the golden scrub decodes those
+// references. The four tiles are decoded in consecutive cycles, so one trial gives four offsets.
+// Each reference must be logged, counted and marked once.
+task automatic golden_meet_trial(int shift, ref int offsets[$]);
+  int last = frames - 1;
+  int golden_start;
+  int sweep_start;
+  int planned;
+  int judged;
+  int entries [4];
+  logic [31:0] value;
+  logic [31:0] got[$];
+
+  apply_reset(6);
+  tick(10);
+  for (int t = 0; t < 4; t++) inject(t, 128 + last, 32'h0000_0011, 8'h00);
+
+  // Both enables are set from a slot start
+  golden_start = slot_from(cycle + 4);
+  sweep_start = golden_start + 16 * frames - 8 + shift;
+  wait_until(golden_start - 2);
+  ahb_write(REG_CTRL, GSCRUB_EN);
+  wait_until(sweep_start - 2);
+  ahb_write(REG_CTRL, SWEEP_EN | GSCRUB_EN);
+
+  // Frame F - 1 is the last of the first sweep. Its lanes read from T = slot start + 2, and it is
+  // judged at T + 10, which SWEEP_COUNT shows from the next cycle.
+  planned = sweep_start + 4 * last + 12;
+  poll_until(REG_SWEEP_COUNT, 32'hFFFF_FFFF, 1, 4 * frames + 40, judged, value);
+  judged--;
+  if (judged != planned) error($sformatf("golden scrub meeting: frame F - 1 judged %0d cycles after the SWEEP_EN write, planned %0d",
+                                         judged - sweep_start + 1, planned - sweep_start + 1));
+  tick(8);
+  ahb_write(REG_CTRL, 32'h0);
+
+  // Entries per tile
+  drain_log(got);
+  foreach (entries[t]) entries[t] = 0;
+  foreach (got[i]) begin
+    if (got[i][31:29] == 3'(GOLDEN_DOUBLE) && got[i][20:16] == 5'(last)) entries[got[i][25:24]]++;
+    else error($sformatf("golden scrub meeting: unexpected log entry %s", entry_text(got[i])));
+  end
+
+  // Tile t is served in phase t - 1, and its read reaches the SRAM one cycle later and is decoded two
+  // cycles after that. Reference F - 1 is the last of 5F addresses.
+  for (int t = 0; t < 4; t++) begin
+    int decoded = golden_start + (t + 3) % 4 + 4 * (5 * frames - 1) + 3;
+    offsets.push_back(judged - decoded);
+    $display("cycle %0d: sweep judges tile %0d's reference %0d cycles after the golden scrub decodes it: %0d entries",
+             cycle, t, judged - decoded, entries[t]);
+    if (entries[t] != 1)
+      error($sformatf("tile %0d, sweep judgement %0d cycles after the golden scrub's decode: GOLDEN_DOUBLE of frame %0d logged %0d times, expected once",
+                      t, judged - decoded, last, entries[t]));
+    expect_marks("golden scrub meeting", t, 32'h1 << last);
+  end
+  expect_counters($sformatf("golden scrub meeting, sweep started %0d cycles after the golden scrub", sweep_start - golden_start),
+                  0, 0, -1, 4, 0, 0);
+
+  // A reset drops the writes of beats taken just before it, so the next trial waits for them.
+  for (int t = 0; t < 4; t++) reload_frame(t, last);
+  tick(4);
+endtask
+
 task automatic test_sweep_double();
   int one[$] = '{1};
   int two[$] = '{0, 3};
+  int offsets[$];
   load_sector("workload");
   ahb_write(REG_CTRL, SWEEP_EN);
   wait_sweeps(1);
@@ -1545,4 +1612,13 @@ task automatic test_sweep_double();
   restart_trial("double errors in two references of frame F - 1", two, frames - 1, 1);
   expect_log_empty("end of sweep_double");
   expect_counters("end of sweep_double", 0, 0, 0, 3, 0, 0);
+
+  golden_meet_trial(0, offsets);
+  golden_meet_trial(4, offsets);
+  for (int offset = 0; offset <= 3; offset++) begin
+    bit placed = 0;
+    foreach (offsets[i]) placed |= offsets[i] == offset;
+    if (!placed) error($sformatf("golden scrub meeting: no tile was judged %0d cycles after its decode (offsets %p)", offset, offsets));
+  end
+  expect_log_empty("end of the golden scrub meetings");
 endtask
