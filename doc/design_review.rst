@@ -311,3 +311,35 @@ only the requirements and the changed sections of the specification
        a count and a list.
      - L = 8C, F = 3C + 1, K_e and J_e are defined where they are used.
      - None needed.
+
+After the RTL freeze
+--------------------
+
+A directed bench test written from the specification found the case below in
+the frozen RTL. Its fix is the RTL change that the row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-30
+     - medium
+     - The sweep judged a frame from 1 cycle before to 1 cycle after the
+       golden scrub decoded the same uncorrectable reference. Each side looked
+       at the frame's mark only when it decided, and the other side's mark
+       came later, so both logged ``GOLDEN_DOUBLE`` and CNT_GDOUBLE counted
+       the reference twice.
+     - The sweep looks at the mark again when it reaches the tile and makes no
+       entry if the frame is marked by then. A golden-scrub decode in the
+       cycle of the sweep's turn for the tile, or the cycle before it, still
+       logs twice. It needs a repair of an earlier tile of the same frame and
+       is not tested.
+     - Bench ``sweep_double`` (references of frame F - 1 in all four tiles,
+       with the judgement from 2 cycles before to 5 cycles after each
+       decode). Before the fix three of the eight offsets logged twice and
+       CNT_GDOUBLE reached 7 for 4 references.

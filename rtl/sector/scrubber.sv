@@ -457,7 +457,9 @@ module scrubber #(
   logic read_double;
   logic repair_check;
 
-  assign handle_double = (state == STATE_HANDLE) & double_flag[repair_tile];
+  // The golden scrub may mark the frame between the judgement and this tile's turn, and then it has
+  // logged the reference already, so the mark is looked at again here.
+  assign handle_double = (state == STATE_HANDLE) & double_flag[repair_tile] & ~marked[repair_tile];
   assign read_double = (state == STATE_READ) & (step == 4'd7) & repair_double;
   assign repair_check = (state == STATE_REPAIR) & (step == CHECK_STEP);
 
