@@ -23,6 +23,7 @@ set sector_diode_cell sky130_fd_sc_hd__diode_2
 set sector_antenna_ratio_margin 30
 set sector_antenna_route_rounds 0       ;# rounds on routed wires left router shorts at the tiles (R39)
 set sector_detail_route_iterations 64
+set sector_clean_antenna_rounds 2       ;# 121 antenna nets to 20 and 8 on a trial sector, about 22 minutes; a third round reached 7
 set sector_eco_antenna_rounds 3
 set sector_filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set sector_extraction_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
