@@ -70,10 +70,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max [expr {0.2 * $period}] [get_ports scan_en]
 }
 
-# The flow's own mode times both modes at the functional period, where that path has no budget of
-# its own, so the enable is taken at the clock edge there and repair sees only the sector's part.
+# The flow's own mode times both modes at the functional period. The enable only changes in shift
+# mode, so its latest arrival there is 20% of the shift period counted back from the end of that
+# period (-26.667 ns), and repair spends no effort on paths that only the short period makes long.
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -max [expr {0.2 * 50.0 - (50.0 - $period)}] [get_ports scan_en]
 }
 
 # SCAN DATA IN FUNCTIONAL MODE
