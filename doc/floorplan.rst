@@ -375,7 +375,10 @@ frame bus and the tracks, and 50% for AHB-Lite, the reset and the scan ports, ev
 
 Both levels are placed and repaired in a flow mode that uses the functional period with
 ``scan_en`` left free, so that the scan enable net and the shift paths are repaired too. Sign-off
-times the functional mode with ``scan_en`` held at 0 and the shift mode at 50 ns.
+times the functional mode with ``scan_en`` held at 0 and the shift mode at 50 ns. In the sector's
+flow mode the enable's latest arrival is 20% of the shift period counted back from the end of that
+period (-26.667 ns), so its paths through the tiles get their shift-mode budget and repair does not
+chase them at the functional period.
 
 Loop cuts
 ---------
