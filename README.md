@@ -97,21 +97,23 @@ the cause in OpenSTA 3.1.0). R33, R35 and R37 give the flow's figures at global 
   against half the period (R38).
 - Sector setup classes seen in R38 and R39: the golden scrub's path from its flight stage to the
   write-back data (-1.29 ns sign-off, 130 endpoints), `trk_s_i` to the south tiles through the
-  control strip (-1.15 ns at `u_tile_se`), and the tile hops (-0.56 ns sw to nw). Branch
-  `golden-pipeline` registers the golden scrub's decode (write-back four cycles after the read); it
-  passes the function checks (bench, coverage, mutants, four-state). An independent reading of its
-  specification found five gaps in the text and a possible double count of `GOLDEN_DOUBLE` when the
-  golden scrub and the sweep meet one bad reference, which may be older than the branch. The branch now
-  states the five in its specification (6249f2c) and enters them as design-review rows (539c2e6). A
-  bench test confirms the double count (409c077): a sweep that counts one cycle after the golden
-  scrub logs `GOLDEN_DOUBLE` twice and counts 2. That test stays in as a listed miss, and the RTL
-  is not yet changed. The branch has not been routed or merged. Branch `tile-eco3` holds the tile ECO
-  trial of R40, which was not merged.
+  control strip (-1.15 ns at `u_tile_se`), and the tile hops (-0.56 ns sw to nw). A registered
+  golden-scrub decode and a sizing ECO of the tile (R40) were tried on branches that were lost with
+  the previous build host and are not in this repository.
+- `GOLDEN_DOUBLE` (DR-30): a bench test found the golden scrub and the sweep both logging one
+  uncorrectable reference when they meet within a cycle, and the sweep now looks at the mark again.
+  Still open and untested: a golden-scrub decode in the cycle of the sweep's turn for the tile, or
+  the cycle before, still logs twice; a repair that meets an uncorrectable golden word logs without
+  looking at the mark again; the Specification's sweep table puts the lane reads and the golden
+  reads in the same cycle T + t, and does not give when the sweep and the golden scrub start after a
+  CTRL write; the Interface specification's collision table has no row for the two meeting one
+  reference. The sector bench takes 53 to 78 s, against a guideline of 40 s.
 - The tiles' clock arrivals spread 0.135 ns at ss flat (limit 0.1 ns). The balance on global
   routes brought the tile pins to 0.015 ns, and `u_tile_se` came out early after detailed routing.
-- The clean `make signoff` run (R41) has rebuilt the tile and its hand-off views; the sector,
-  both whole sign-off runs of the rebuild, `make sector-handoff`, the views-against-flat comparison
-  and release 1.0 are not done. A release-bar run
+- The build host was replaced again, and the release run (R42) is rebuilding both levels from an
+  empty build folder; its tile stages repeat R41's figures so far. The sector now has a clean stage
+  (antenna rounds on the routed wires, then a reroute of any marker's nets) and a flow-mode budget
+  for the scan enable; neither has reached a sign-off run yet. A release-bar run
   (`signoff run --release`) of R34's first-round database passed 24 checks and failed antenna,
   slack, electrical and constrained, the checks that stay open on the final database.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
