@@ -375,8 +375,9 @@ tile's ``clk`` pin, the others from the segment's start.
   multiplexer) through the eight elements to the cluster's carry output.
 
 Each entry is the longest path, with the median over all ends of the segment in
-parentheses. Run: R41, the tile rebuilt from an empty build folder at 3ed042a
-(``make tile-handoff``), whose route and ECO figures equal those of R34.
+parentheses. Runs: R41 and R42, the tile rebuilt twice from an empty build
+folder (``make tile-handoff``), which gave the same figures to the last digit
+and the same route and ECO figures as R34.
 
 =========================== ================= ================= =================
 Segment (ns)                ss                tt                ff

@@ -45,3 +45,67 @@ timing of the trial sector (func, extracted) moved as follows::
     after:   setup ss: WNS -1.135 TNS -107.328   hold ff: WNS +0.023
 
 and the slew pins over 1.5 ns at ss fell from 27 to 12.
+
+Scan enable in the flow mode. The flow's own mode times both modes at the
+functional period with ``scan_en`` free, and its worst paths were the
+enable's paths through the tiles (``scan_en`` to ``trk_n_o[13]`` at -4.475 ns
+at R39's global route). The enable's latest arrival in that mode is now 20%
+of the shift period counted back from its end (-26.667 ns), which is exactly
+the shift mode's budget. On the trial sector its global route read:
+
+=============================== ======================= =======================
+Global route, trial sector      Before                  After
+=============================== ======================= =======================
+Flow mode, setup at ss          -2.168 ns (TNS -96.4),  -1.054 ns (TNS -30.5),
+                                ``scan_en`` to          golden scrub
+                                ``u_tile_nw``
+Flow mode, hold at ff           -0.161 ns               +0.060 ns
+Func mode, worst setup at ss    -0.654 ns               -1.054 ns
+Func mode, track inputs         -0.555 ns               -0.501 ns
+=============================== ======================= =======================
+
+The func figure of the golden-scrub path is worse by 0.4 ns at one endpoint
+in this placement; the change was kept for the enable's sake, and its effect
+on the golden scrub is open.
+
+The tile
+--------
+
+``make tile-handoff`` ran from 18:00 to 23:54 at ten router threads and four
+for the rest. Every figure equals R41 and R34: 969 diodes and 210 jumpers at
+global route, 108 antenna nets after the detailed route, 1,370 and 515 nets
+rerouted in the two antenna rounds (26 and 12 antenna nets left), 1 and 3
+after the ECO rounds, no router marker at any step. The timing views give a
+mean clock insertion of 2.3345 ns at ss, 1.2993 ns at tt and 0.8606 ns at ff,
+and the fabric segment delays equal R41's to the last digit.
+
+The tile's whole run (``make tile-signoff``, five cores) wrote the same
+figures to ``runs/signoff.csv`` as R34 and R41::
+
+    SIGNOFF OPEN tile (not signed off): 24 passed; open: antenna, slack,
+      electrical, constrained
+
+    fail setup/func/ss_100C_1v60: -1.0477 ns, 81 of 3104 endpoints miss
+    fail output_setup/func/ss_100C_1v60: -0.87372 ns, 27 of 254 endpoints
+    fail slew/func/ss_100C_1v60: 95 pins over; worst _10856_/B2 2.419 ns
+    fail capacitance/func/ss_100C_1v60: 42 pins over; worst
+      u_switch_box.g_cut_track[73].u_cut/X 433.2 fF (at most 198.7)
+    fail nets: 3 nets break an antenna rule (worst net3011, ratio 722.68)
+    fail loops/func: 500 arcs, at which the timer cuts a loop, have no
+      set_disable_timing
+
+The release bars (``signoff run signoff/tile.toml --release``, own output
+folder) fail the same four checks, since an open item fails there::
+
+    SIGNOFF FAIL tile (not signed off): 25 passed; failed: antenna, slack,
+      electrical, constrained
+
+``make check-loop-cuts`` (150 cut cells, no loop without them) and ``make
+check-four-state`` passed on this database and RTL. ``make ci-loop-ring``
+still shows the loop row's cause with OpenSTA 3.1.0 and signoff 1.6d.
+
+CI
+--
+
+``.ci/run`` with an empty HOME, in a clean worktree at 530c07a, passed in
+17 minutes.
