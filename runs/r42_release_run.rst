@@ -109,3 +109,73 @@ CI
 
 ``.ci/run`` with an empty HOME, in a clean worktree at 530c07a, passed in
 17 minutes.
+
+The sector
+----------
+
+``make sector-gds`` started from the tile's final views at 23:54, at the
+sector flow of 54e1f51. The clock tree balanced the tile pins to 0.042 ns at
+ss and 0.044 ns at ff, and on the global routes to 0.074 and 0.034 ns. The
+global route had no overflow (28.6% usage) and read -3.190 ns of setup at ss
+in the flow mode (TNS -57.1) and +0.059 ns of hold at ff. The detailed route
+left 5 markers and 134 antenna nets. Every marker is a met5 wire of
+``net8083`` or ``net7992`` across a supply strap above ``u_tile_sw``'s
+south-west corner, where R39's and R41's shorts were::
+
+    violation type: Short
+      srcs: net:VDD net:net8083
+      bbox = (136.7400, 1424.8950) - (138.3400, 1428.0950) on Layer met5
+
+The flow's timing of the routed database (func, extracted, before the clean
+stage):
+
+========================================= =========
+Path (6_route, func, ss)                  Slack, ns
+========================================= =========
+``trk_n_i[18]`` to ``u_tile_nw``          -3.734
+``u_tile_nw`` to ``trk_n_o[9]``           -2.062
+``u_tile_nw`` to ``trk_n_o[8]``           -1.778
+``trk_n_i[5]`` to ``u_tile_nw``           -1.249
+``trk_s_i[27]`` to ``u_tile_se``          -1.183
+hold, ff                                  +0.036
+========================================= =========
+
+TNS is -108.2 ns. The tiles' clock pins spread 0.118 ns at ss and 0.038 ns at
+ff. The report lists 256 slew pins over 1.5 ns at ss (worst
+``u_control.u_golden_sw.u_sram/din0[25]`` at 6.18 ns, then antenna diodes at
+5.20 ns) and 3 capacitance pins.
+
+The north-edge class
+~~~~~~~~~~~~~~~~~~~~
+
+The worst path is R41's class, and this run shows its cause. The port
+``trk_n_i[18]`` sits at (32.82, 2716.28) um and the tile pin it faces at
+(32.82, 2699.96) um, 16 um apart. Placement put the port buffer
+``input159`` (buf_12 after repair) at (2.76, 2684.64) um, off the tile's
+corner, since the ring above ``u_tile_nw``'s north pin band holds a port
+buffer for every pin of the band. The global route then took the net around
+the tile, and repair buffered the detour::
+
+    1.643  12.770 ^ trk_n_i[18] (in)
+    0.724  13.494 ^ input159/X (sky130_fd_sc_hd__buf_12)
+    0.348  13.842 ^ wire8103/X    at (5.52, 2434.40) um
+    0.446  14.287 ^ wire8102/X    at (400.66, 2050.88) um
+    0.410  14.697 ^ wire8101/X    at (655.96, 2567.68) um
+    0.060  14.757 ^ u_tile_nw/trk_n_i[18] (tile)
+
+Since the tile buffers its own ports, a port that only faces a tile pin needs
+no second buffer. A trial on a copy of this run's inputs (the same tile views
+and sector synthesis, four threads) removed the port buffer of every port
+whose net reaches only a tile pin (441 ports) right after ``buffer_ports``.
+Its global route read -1.114 ns in the flow mode (TNS -22.8, worst a tile hop
+from ``u_tile_se`` to ``u_tile_sw``) against -3.190 ns (TNS -57.1) here, and
+hold +0.045 ns. The trial was stopped at global route; its detailed route,
+func timing and sign-off were not run. The change is in the sector's
+placement script after this run, and the release database does not have it.
+
+A provisional sector on the tile's routed database before its ECO (the same
+flow, its own build folder) did not show the class at all: -1.443 ns on
+``rst_n`` to ``u_tile_sw`` and -1.068 ns on ``trk_s_i`` after its detailed
+route, which left no marker and 114 antenna nets. Its clean stage took them to
+22 and then 10, with no marker. So the class depends on where placement puts
+the ring's buffers, which small differences in the tile's views change.
