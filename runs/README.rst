@@ -38,6 +38,8 @@ R39 sector detailed route -4.06    --       +0.027    0        0     1323.9 x 27
 R40 tile   ECO            -0.98    --       +0.103    --       985   636.6 x 636.5 um   ``r40_tile_eco_electrical.rst``
 R41 tile   sign-off       -1.05    -42.8    +0.070    0        0     636.6 x 636.5 um   ``r41_clean_rebuild.rst``
 R41 sector sign-off       -3.16    --       +0.007    0        1     1323.9 x 2717.3 um ``r41_clean_rebuild.rst``
+R42 tile   sign-off       -1.05    -42.8    +0.070    0        0     636.6 x 636.5 um   ``r42_release_run.rst``
+R42 sector detailed route -3.73    -108.2   +0.036    0        5     1323.9 x 2717.3 um ``r42_release_run.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make

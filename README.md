@@ -9,116 +9,97 @@ error counters and a 16-entry error log.
 
 <img src="runs/pictures/sector_route.png" width="300" alt="Routed sector: four tiles above the control strip with its five SRAMs">
 
-The routed sector (run R38): four tiles on top, the control strip below with the four golden SRAMs,
+The routed sector of run R38: four tiles on top, the control strip below with the four golden SRAMs,
 the check SRAM and the control logic. The tiles are drawn as their abstracts.
-
-## Status
-
-The design is **not signed off**. In this pass the tile was routed with its repaired flow and
-antenna repair on the global routes (R34), and the sector was routed on that tile with its clock
-balanced on the global routes (R38). The tile was built at 358f99c and finished with the netlist-name
-fix of 793daf0; its two antenna rounds and two ECO rounds took it from 108 antenna nets to 3. R38
-and flat timing used a copy of the tile's database after the first antenna round (26 nets), made
-while the later rounds ran. The commits after 358f99c change the tile's placement
-repair and clock stage (R35, judged at global route) and the sector's antenna rounds, and have not
-been routed.
-
-Release 1.0 is not cut. The build host was replaced, so the databases of R34 and R38 are gone, and
-the clean `make signoff` run began from an empty build folder at 3ed042a (R41). Its tile part
-repeats R34 exactly (the same diodes, antenna nets and router markers at every step), so the tile
-figures below stand for R41 too. The tile's whole sign-off run of R41 ends SIGNOFF OPEN with 24
-checks passed and the same figures as R34. The sector's flow on the reset change of 3ed042a
-reached GDS (R41): the reset input left the failing paths, but the detailed route has one met5
-short at `u_tile_sw`'s south-west corner and 127 antenna nets, the flow's timing at ss reads
--3.17 ns on new paths at `u_tile_nw`'s north edge, and the tiles' clock pins spread 0.157 ns at
-ss. The sector's whole run of R41 ends SIGNOFF FAIL (24 passed; routing and LVS
-fail on the short; setup -3.16 ns, hold +0.007 ns). The own checks, the sector hand-off and release
-1.0 are not done; the sector figures below are still R38's.
-
-* Tile (R34, final database): 636.64 x 636.48 um, 49.7% utilization, no router marker on met1 to
-  met4. Its whole run ends SIGNOFF OPEN with 23 checks passed and none failed, among them
-  equivalence and RTL (the loop nets now match), LVS, DRC, routing, parasitics, clocks, gate
-  simulation, power (5.92 mW) and IR drop (0.012%). Open: setup (-1.05 ns between registers,
-  -0.87 ns to a track output), 3 antenna nets, 95 slew and 42 capacitance pins, and the OpenSTA
-  loop row.
-* Sector (R38): 1323.88 x 2717.28 um, no router marker. Its whole run (not recorded) passes
-  equivalence, RTL, LVS (clean inside the tile now), DRC, routing, clocks, constrained, gate
-  simulation and the bench. Open: setup -3.01 ns on the reset input to the far tile, 42 slew pins
-  behind antenna diodes and 127 antenna nets. Its IR drop is 0.147% at 78.7 mW, with the feed points
-  written again for its outline.
-* Flat timing (R34 after its first antenna round, R38, extracted): setup at ss -3.36 ns in func (the reset
-  input; the worst track hop -1.03 ns), hold +0.292 ns at ss and +0.049 ns at ff; the tiles' clocks
-  arrive 0.135 ns apart at ss (0.373 ns in R32) and 0.090 ns at ff.
-* `make ci` passed in a clean worktree with an empty HOME at 358f99c and again at e03ed46, in 15 to
-  17 minutes.
-* `signoff/pending` lists every item that failed in those runs, with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.05 ns (81 of 3,104 endpoints), output setup -0.87 ns; sector -3.01 ns on the reset input; flat -3.36 ns (TNS -391 ns), worst track hop -1.03 ns | R34, R38, flat timing |
-| Hold at ff | closes | tile +0.070 ns; sector +0.049 ns; flat +0.049 ns (and +0.292 ns at ss) | R34, R38, flat timing |
-| Scan shift clock | 20 MHz | setup and hold pass in shift mode at both levels | R34, R38 |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.05 ns (81 of 3,104 endpoints), output setup -0.87 ns; sector -3.73 ns on `trk_n_i[18]` to `u_tile_nw` (flow timing of the routed database, extracted); flat -3.36 ns (R34 first round with R38) | R42, flat timing |
+| Hold at ff | closes | tile +0.070 ns; sector +0.036 ns (flow timing); flat +0.049 ns (and +0.292 ns at ss) | R42, flat timing |
+| Scan shift clock | 20 MHz | setup and hold pass in shift mode in the tile's whole run | R42 |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` on RTL |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` on RTL |
-| Tile size | about 17,000 cells, 6 to 10 clusters | 16,486 cells at 6 clusters | R34 synthesis |
-| Sector control size | about 12,000 cells | 10,794 cells | synthesis |
-| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 49.7% utilization with the antenna diodes (counted as the outline check counts) | R34, outline check |
+| Tile size | about 17,000 cells, 6 to 10 clusters | 16,486 cells at 6 clusters | R42 synthesis |
+| Sector control size | about 12,000 cells | 10,794 cells (R41) | synthesis |
+| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 49.7% utilization with the antenna diodes | R34 (same database in R41 and R42), outline check |
 | Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R38, outline check |
-| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2717.28 um | R38 |
-| Routing layers | tile met1 to met4, top met1 to met5 | no router marker at either level | R34, R38 |
-| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW; sector 0.147% at 78.7 mW (SRAMs estimated at 4 mW each) | R34, R38 |
+| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2717.28 um | R42 floorplan |
+| Routing layers | tile met1 to met4, top met1 to met5 | tile: no router marker (R42); sector: 5 met5 shorts after its route stage, clean stage not finished in R42 | R42 |
+| Antennas | no violation | tile 3 nets; sector 134 nets after its route stage, clean stage not finished in R42 | R42 |
+| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW (R42); sector 0.147% at 78.7 mW (R38, SRAMs estimated at 4 mW each) | R42, R38 |
 | Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R38, alignment check |
-| Tiles' clock arrival | within 0.1 ns of each other | 0.135 ns at ss (`u_tile_se` early): **missed**; 0.090 ns at ff | flat timing on R34 and R38 |
-| Testbench | passes | tile 13 of 13, sector 15 of 15; gate simulation 20 of 20 (tile) and 24 of 24 (sector) | R34, R38 |
-| Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 358f99c |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20 (19 of the 20 by the tile's own bench, one only through the sector's; 2 more proved equivalent); sector 30 of 30 and 20 of 20 | `make ci` at 358f99c |
-| Equivalence | passes | both levels pass | R34, R38 |
+| Tiles' clock arrival | within 0.1 ns of each other | 0.135 ns at ss (`u_tile_se` early): **missed**; 0.090 ns at ff (flat, R34 first round with R38); the tile clock pins 0.118 ns apart at ss and 0.038 ns at ff in the R42 sector (flow) | flat timing, R42 |
+| Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R42); sector 15 of 15 on RTL (`make ci` at 530c07a) | R42, CI |
+| Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 530c07a |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | `make ci` at 530c07a |
+| Equivalence | passes | tile passes (R42); sector passed in R38 | R42, R38 |
 
 The timing of record is sign-off's slack. The flow's own reports time the tile with the loop cut
 cells detached, since OpenSTA cuts each loop at an arc of its own choosing (a tool row in
 `signoff/pending`, with `scripts/check_loop_cuts.tcl` standing in; `make ci-loop-ring` still shows
-the cause in OpenSTA 3.1.0). R33, R35 and R37 give the flow's figures at global route.
+the cause in OpenSTA 3.1.0).
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 54e1f51, built by run R42 from an empty build folder
+(`runs/r42_release_run.rst`); the commits up to the commit that tags `release-1.0` add only its records and notes. The design
+is **not signed off**.
+
+* Tile: `make tile-handoff` rebuilt the tile with every figure of R34 and R41, and `make
+  tile-signoff` ends **SIGNOFF OPEN** with 24 checks passed; open: antenna (3 nets), slack (setup
+  -1.048 ns between registers, -0.874 ns to a track output; hold +0.070 ns), electrical (95 slew and
+  42 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Outline 636.64 x
+  636.48 um at 49.7% utilization, power 5.92 mW, IR drop 0.012%. The release bars (`signoff run
+  --release`) fail those four checks and pass 25.
+* Sector: the flow of R42 reached its detailed route (5 met5 shorts, 134 antenna nets, setup -3.73 ns and hold +0.036 ns in the flow's timing); its clean stage was still in its first antenna round when the session ended, so no final database, GDS or sign-off run of the R42 sector exists. Its whole sign-off run, the sector hand-off views, the own
+  checks on the final databases (flat timing, alignment, outline, scan) and the views-against-flat
+  comparison were **not run in R42**; the session ended first. The last whole sector run is R41's
+  (SIGNOFF FAIL on a met5 short; setup -3.16 ns, hold +0.007 ns, 127 antenna nets), and the last
+  flat timing, alignment and sector IR figures are R38's.
+* `.ci/run` with an empty HOME passed at 530c07a in 17 minutes.
 
 ## Open items
 
-- Tile setup at ss. Each cluster's elements sit among their latches and the switch box, 150 to
-  500 um from their crossbar and pins, so the track input and the register-to-track paths cross
-  the core (R35). Setup repair that may remove buffers and a shorter clock chain gain 0.22 ns at
-  global route (R35, merged, not routed). Regions that keep the elements beside their crossbar
-  close most of the rest at global route but overflow (R37, not kept); the next step is to take
-  each cluster's LUT latches into its region.
-- Tile electrical: 95 slew pins behind antenna diodes and 42 track cut cells' routed loads (R34). The
-  global route's last electrical repair runs before its antenna repair.
-- Antennas: each round after detailed routing repairs across the whole tile (about an hour for
-  hundreds of nets, 20 to 30 minutes for tens). R34 ends with 3 nets after two rounds and two ECO
-  rounds. The sector's rounds
-  stopped on EST-0005 in R38, removed since, and were not rerun.
-- Sector reset: `rst_n` reaches the far tile's reset registers through 7.5 ns of buffered wire
-  against half the period (R38).
-- Sector setup classes seen in R38 and R39: the golden scrub's path from its flight stage to the
-  write-back data (-1.29 ns sign-off, 130 endpoints), `trk_s_i` to the south tiles through the
-  control strip (-1.15 ns at `u_tile_se`), and the tile hops (-0.56 ns sw to nw). A registered
-  golden-scrub decode and a sizing ECO of the tile (R40) were tried on branches that were lost with
-  the previous build host and are not in this repository.
+- Sector setup, north edge (-3.73 ns in R42, -3.17 ns in R41): each port facing a tile pin had a
+  port buffer of its own, the ring at `u_tile_nw`'s north pin band could not hold them, and global
+  routing took `trk_n_i[18]` around the tile. Wiring those 441 ports straight to their tile pins
+  took the global route from -3.19 to -1.11 ns in a trial (R42); that change follows the release
+  and has not been routed.
+- Sector setup, other classes: `trk_s_i` to the south tiles through the control strip (-1.18 ns),
+  `rst_n` to `u_tile_sw` (-1.44 ns in a provisional R42 sector) and the golden scrub's write-back
+  data (-0.6 to -1.05 ns at global route in the trials). The flow mode now gives the scan enable its
+  shift budget, so repair no longer chases its paths at the functional period.
+- Sector electrical: 256 slew pins over 1.5 ns at ss in the routed sector (worst an SRAM data pin at
+  6.18 ns, then antenna diodes), 3 capacitance pins (flow report, R42).
+- Sector antennas and markers: the route stage leaves met5 shorts above `u_tile_sw`'s south-west
+  corner (1 in R41, 5 in R42) and 127 to 134 antenna nets. The new clean stage adds diodes on the
+  routed wires and reroutes the marked nets; on a trial sector it took 121 antenna nets to 20 and 8 with no marker, and a planted marker was cleared, but on the release sector it had not finished its first round when the session ended.
+- Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
+  to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
+  (R35, R37). Regions that keep them together overflow at global route (R37).
+- Tile electrical: 95 slew pins behind antenna diodes and 42 track cut cells' routed loads. A sizing
+  ECO on the routed tile (R40) did not finish routing.
+- Tile antennas: 3 nets after two antenna rounds and two ECO rounds.
+- The tiles' clock arrivals spread 0.135 ns at ss in the last flat timing (R34 first round with R38),
+  against 0.1 ns; the R42 sector's tile clock pins spread 0.118 ns at ss in the flow's timing.
+- Flat timing, alignment, outline and scan checks, sector IR drop, the sector's hand-off views and
+  the views-against-flat comparison were not rerun since R38 (R32 for the integration notes'
+  sector figures).
 - `GOLDEN_DOUBLE` (DR-30): a bench test found the golden scrub and the sweep both logging one
-  uncorrectable reference when they meet within a cycle, and the sweep now looks at the mark again.
+  uncorrectable reference when they meet within a cycle; the sweep now looks at the mark again.
   Still open and untested: a golden-scrub decode in the cycle of the sweep's turn for the tile, or
   the cycle before, still logs twice; a repair that meets an uncorrectable golden word logs without
   looking at the mark again; the Specification's sweep table puts the lane reads and the golden
-  reads in the same cycle T + t, and does not give when the sweep and the golden scrub start after a
+  reads in the same cycle T + t and does not give when the sweep and the golden scrub start after a
   CTRL write; the Interface specification's collision table has no row for the two meeting one
-  reference. The sector bench takes 53 to 78 s, against a guideline of 40 s.
-- The tiles' clock arrivals spread 0.135 ns at ss flat (limit 0.1 ns). The balance on global
-  routes brought the tile pins to 0.015 ns, and `u_tile_se` came out early after detailed routing.
-- The build host was replaced again, and the release run (R42) is rebuilding both levels from an
-  empty build folder; its tile stages repeat R41's figures so far. The sector now has a clean stage
-  (antenna rounds on the routed wires, then a reroute of any marker's nets) and a flow-mode budget
-  for the scan enable; neither has reached a sign-off run yet. A release-bar run
-  (`signoff run --release`) of R34's first-round database passed 24 checks and failed antenna,
-  slack, electrical and constrained, the checks that stay open on the final database.
+  reference. The sector bench takes 53 to 78 s against a guideline of 40 s.
+- A registered golden-scrub decode and a sizing ECO of the tile (R40) were tried on branches that
+  were lost with a previous build host; they are not in this repository.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
-  whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells). This is a tool
-  row in `signoff/pending`; `scripts/check_loop_cuts.tcl` shows that every loop passes a cut cell.
+  whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells, still so with
+  OpenSTA 3.1.0 and signoff 1.6d in R42). This is a `tool:` row in `signoff/pending`;
+  `scripts/check_loop_cuts.tcl` stands in and passed on R42's tile.
+- `signoff/pending` lists every item that failed, with its figure.
 
 ## Using the repository
 
@@ -131,7 +112,7 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 |---|---|
 | `make -j 4 ci` | The test command (what `.ci/run` calls): model tests, generated cases, `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
 | `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
-| `make tile-gds`, `make sector-gds` | Clock tree, routing, fill and GDS of a level |
+| `make tile-gds`, `make sector-gds` | Clock tree, routing, fill and GDS of a level; the sector's clean stage (`make sector-clean`) adds antenna diodes on the routed wires and reroutes any marker's nets before finishing |
 | `make handoff` (`tile-handoff`, `sector-handoff`) | Hand-off views of both levels from their final databases, in `build/handoff/tile` and `build/handoff/sector`: GDS (the sector's with the tile merged), LEF, Liberty and SPEF per corner, SDC per mode, netlists with and without supply pins, and the pin order checked against the LEF |
 | `make views-vs-flat` | After `make check-flat-timing`: the sector on the tile's Liberty views, group by group beside flat timing |
 | `make tile-eco` | The tile's antenna ECO on its routed database, after the route stage's own antenna rounds; finishing reads its database |
