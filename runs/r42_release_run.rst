@@ -179,3 +179,22 @@ flow, its own build folder) did not show the class at all: -1.443 ns on
 route, which left no marker and 114 antenna nets. Its clean stage took them to
 22 and then 10, with no marker. So the class depends on where placement puts
 the ring's buffers, which small differences in the tile's views change.
+
+Where the run stopped
+---------------------
+
+The clean stage started at 01:03 on the routed sector with 134 antenna nets
+and the five shorts. Its first antenna round's detailed route was still
+clearing markers (20 left at 01:19) when the session ended, so R42 has no
+final sector database, no sector GDS, no sector sign-off or release-bar run,
+no sector hand-off views, and none of the own checks that read the final
+databases (flat timing, alignment, outline, scan, views against flat). Those
+figures stay as R38 and R41 give them.
+
+Not run or not read
+-------------------
+
+* The sector's whole sign-off run and ``signoff run --release`` on the sector.
+* ``make sector-handoff``, ``make checks``, ``make views-vs-flat`` and
+  ``make pictures`` on R42.
+* The straight-port trial beyond global route.
