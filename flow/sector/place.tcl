@@ -24,6 +24,34 @@ foreach pattern $dont_use_cells {
 # Each port gets a buffer in the ring or the corridor, and each tied input of a tile or an SRAM gets
 # a tie cell of its own beside the pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# A port that only faces a tile pin across the ring is wired straight to it, since the tile buffers
+# its own ports. A second buffer on each of them crowded the ring at u_tile_nw's north pin band, and
+# global routing sent trk_n_i[18] around the tile (R41, R42).
+set block [ord::get_db_block]
+set tiles {u_tile_sw u_tile_se u_tile_nw u_tile_ne}
+set straight {}
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [llength [$port_net getITerms]] != 1} continue
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  if {![string match *buf* [[$buffer getMaster] getName]]} continue
+  set other ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne $port_net} {
+      set other [$iterm getNet]
+    }
+  }
+  if {$other eq "" || $other eq "NULL"} continue
+  set loads [lmap iterm [$other getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : [[$iterm getInst] getName]}}]
+  if {[llength $loads] == 1 && [lindex $loads 0] in $tiles} {
+    lappend straight [$buffer getName]
+  }
+}
+puts "ports wired straight to a tile pin: [llength $straight]"
+if {[llength $straight] > 0} {
+  remove_buffers {*}$straight
+}
 buffer_bare_inputs $port_buffer_cell
 
 set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
@@ -41,7 +69,6 @@ global_placement {*}$global_placement_options(sector) -density $place_density(se
 # pins. A tile's scan output otherwise crosses up to two tiles' height to the south edge, which
 # missed the output budget in functional mode. The sector control's other flops form chains 4 to 7,
 # one for each quarter of them taken from west to east.
-set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdfxtp_* [[$inst getMaster] getName]]} {
