@@ -42,7 +42,8 @@ the cause in OpenSTA 3.1.0).
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit 54e1f51, built by run R42 from an empty build folder
-(`runs/r42_release_run.rst`); the commits up to the commit that tags `release-1.0` add only its records and notes. The design
+(`runs/r42_release_run.rst`); the commits up to the commit that tags `release-1.0` add only its records and notes. The later commits change
+the sector's placement (ports wired straight to the tile pins they face) and are not in R42. The design
 is **not signed off**.
 
 * Tile: `make tile-handoff` rebuilt the tile with every figure of R34 and R41, and `make
