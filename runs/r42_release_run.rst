@@ -185,7 +185,12 @@ Where the run stopped
 
 The clean stage started at 01:03 on the routed sector with 134 antenna nets
 and the five shorts. Its first antenna round's detailed route was still
-clearing markers (20 left at 01:19) when the session ended, so R42 has no
+clearing markers when the session ended: 7 left at its 25th of 64
+iterations at 01:25, about a minute each. The route stage's five shorts were
+still in the design during the antenna round, so that round's router worked
+on them too, and on the trial sector, which had none, a round took 8 to 14
+minutes. The marker round should come first, and the antenna rounds'
+iterations need a bound. So R42 has no
 final sector database, no sector GDS, no sector sign-off or release-bar run,
 no sector hand-off views, and none of the own checks that read the final
 databases (flat timing, alignment, outline, scan, views against flat). Those

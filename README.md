@@ -74,7 +74,7 @@ is **not signed off**.
   6.18 ns, then antenna diodes), 3 capacitance pins (flow report, R42).
 - Sector antennas and markers: the route stage leaves met5 shorts above `u_tile_sw`'s south-west
   corner (1 in R41, 5 in R42) and 127 to 134 antenna nets. The new clean stage adds diodes on the
-  routed wires and reroutes the marked nets; on a trial sector it took 121 antenna nets to 20 and 8 with no marker, and a planted marker was cleared, but on the release sector it had not finished its first round when the session ended.
+  routed wires and reroutes the marked nets; on a trial sector it took 121 antenna nets to 20 and 8 with no marker, and a planted marker was cleared, but on the release sector its first antenna round was still working on the route stage's five shorts (7 markers at iteration 25 of 64) when the session ended. The marker round should run first, and the antenna rounds need an iteration bound.
 - Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
   to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
   (R35, R37). Regions that keep them together overflow at global route (R37).
