@@ -185,7 +185,7 @@ Where the run stopped
 
 The clean stage started at 01:03 on the routed sector with 134 antenna nets
 and the five shorts. Its first antenna round's detailed route was still
-clearing markers when the session ended: 7 left at its 25th of 64
+clearing markers when the run was stopped: 7 left at its 25th of 64
 iterations at 01:25, about a minute each. The route stage's five shorts were
 still in the design during the antenna round, so that round's router worked
 on them too, and on the trial sector, which had none, a round took 8 to 14

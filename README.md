@@ -52,9 +52,9 @@ is **not signed off**.
   42 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Outline 636.64 x
   636.48 um at 49.7% utilization, power 5.92 mW, IR drop 0.012%. The release bars (`signoff run
   --release`) fail those four checks and pass 25.
-* Sector: the flow of R42 reached its detailed route (5 met5 shorts, 134 antenna nets, setup -3.73 ns and hold +0.036 ns in the flow's timing); its clean stage was still in its first antenna round when the session ended, so no final database, GDS or sign-off run of the R42 sector exists. Its whole sign-off run, the sector hand-off views, the own
+* Sector: the flow of R42 reached its detailed route (5 met5 shorts, 134 antenna nets, setup -3.73 ns and hold +0.036 ns in the flow's timing); its clean stage was still in its first antenna round when the run was stopped, so no final database, GDS or sign-off run of the R42 sector exists. Its whole sign-off run, the sector hand-off views, the own
   checks on the final databases (flat timing, alignment, outline, scan) and the views-against-flat
-  comparison were **not run in R42**; the session ended first. The last whole sector run is R41's
+  comparison were **not run in R42**; the run was stopped before them. The last whole sector run is R41's
   (SIGNOFF FAIL on a met5 short; setup -3.16 ns, hold +0.007 ns, 127 antenna nets), and the last
   flat timing, alignment and sector IR figures are R38's.
 * `.ci/run` with an empty HOME passed at 530c07a in 17 minutes.
@@ -74,7 +74,7 @@ is **not signed off**.
   6.18 ns, then antenna diodes), 3 capacitance pins (flow report, R42).
 - Sector antennas and markers: the route stage leaves met5 shorts above `u_tile_sw`'s south-west
   corner (1 in R41, 5 in R42) and 127 to 134 antenna nets. The new clean stage adds diodes on the
-  routed wires and reroutes the marked nets; on a trial sector it took 121 antenna nets to 20 and 8 with no marker, and a planted marker was cleared, but on the release sector its first antenna round was still working on the route stage's five shorts (7 markers at iteration 25 of 64) when the session ended. The marker round should run first, and the antenna rounds need an iteration bound.
+  routed wires and reroutes the marked nets; on a trial sector it took 121 antenna nets to 20 and 8 with no marker, and a planted marker was cleared, but on the release sector its first antenna round was still working on the route stage's five shorts (7 markers at iteration 25 of 64) when the run was stopped. The marker round should run first, and the antenna rounds need an iteration bound.
 - Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
   to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
   (R35, R37). Regions that keep them together overflow at global route (R37).
