@@ -34,13 +34,13 @@ $(B)/sector/6_1_global.odb $(B)/sector/6_route.odb &: $(B)/sector/route.sig
 
 # The ECO reads the parasitics that the routed database's timing run extracts.
 $(B)/sector/eco.sig: $(B)/sector/6_route.odb $(B)/sector/reports/6_route_func.txt FORCE
-	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
+	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/6_eco.odb: $(B)/sector/eco.sig
 	$(call run,eco,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/eco.tcl)
 
 # Markers that the route stage leaves are routed again on the routed database.
 $(B)/sector/clean.sig: $(B)/sector/6_route.odb FORCE
-	@$(SIGN) $@ $< flow/sector/clean.tcl flow/checks.tcl flow/reroute.tcl $(SECTOR_SETTINGS)
+	@$(SIGN) $@ $< flow/sector/clean.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl $(SECTOR_SETTINGS)
 $(B)/sector/6_clean.odb: $(B)/sector/clean.sig
 	$(call run,clean,LEVEL=sector $(OPENROAD) flow/sector/clean.tcl)
 

@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
 source $root_dir/flow/reroute.tcl
+source $root_dir/flow/legalize.tcl
 set_thread_count 4
+
+# SETTINGS OF THIS STAGE
+# A bound on each of the stage's routes. Its markers are few, and past 20 iterations of a minute each
+# the router went on with five shorts without end (R42).
+set sector_clean_route_iterations 20
 
 read_db $build_dir/6_route.odb
 set_routing_layers -signal $sector_routing_layers -clock $sector_clock_layers
@@ -76,68 +82,59 @@ proc marker_nets {markers reach} {
   return [dict keys $names]
 }
 
+# ROUTER MARKERS
+# The detailed route can end with a few markers, such as a met5 wire across a supply strap above a
+# tile corner (R41, R42). Their nets lose their wires and are routed again on their own global-route
+# guides while every other wire stays. A second round also frees the nets whose pins span a box
+# within 10 um of a marker, so that the router has room to move them. Returns the markers left.
+proc reroute_markers {markers label} {
+  global block report_dir sector_clean_route_iterations
+  foreach {round reach} {1 0 2 10} {
+    if {[llength $markers] == 0} break
+    foreach marker $markers {
+      puts "clean: marker on [lindex $marker 2] at [lindex $marker 1], nets [lindex $marker 0]"
+    }
+    set names [marker_nets $markers $reach]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "clean: $label, marker round $round routes [llength $names] nets again"
+    detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_clean_route_iterations -verbose 1
+    set markers [read_markers $report_dir/6_clean_drc.rpt]
+    puts "clean: $label, marker round $round leaves [llength $markers] markers and [unrouted_nets] unrouted nets"
+  }
+  return $markers
+}
+
+# The route stage's markers go first. An antenna round that began with them left the router working
+# on five met5 shorts for over 25 iterations of a minute each, with the diode nets long since routed
+# (R42).
+set markers [reroute_markers [read_markers $report_dir/6_route_drc.rpt] "route stage"]
+
 # ANTENNAS
 # Diodes go in on the routed wires, and the detailed router routes only the nets that they join,
 # on their own guides. Rounds that began with a fresh global route rerouted the whole sector and
 # left shorts at the tile corners (R39). Rounds stop when no antenna net is left or the count no
-# longer falls.
+# longer falls, and the markers that a round leaves are routed again before the next.
 set antenna_nets [check_antennas -report_file $report_dir/6_clean_antennas.rpt]
 puts "clean: $antenna_nets antenna nets after the route stage"
-set markers [read_markers $report_dir/6_route_drc.rpt]
 for {set round 1} {$round <= $sector_clean_antenna_rounds && $antenna_nets > 0} {incr round} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  set state [snapshot]
   repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
-
-  # Only the diodes move in legalization.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set_placement_padding -masters $tie_cell -left 0 -right 0
-  check_placement -verbose
+  legalize_changed $state
   check_supplies
 
-  detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
+  detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_clean_route_iterations -verbose 1
   set markers [read_markers $report_dir/6_clean_drc.rpt]
   set previous $antenna_nets
   set antenna_nets [check_antennas -report_file $report_dir/6_clean_antennas.rpt]
-  puts "clean: antenna round $round adds [expr {[llength [$block getInsts]] - [dict size $before]}] diodes and leaves\
-    $antenna_nets antenna nets, [llength $markers] markers and [unrouted_nets] unrouted nets"
+  puts "clean: antenna round $round adds [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] diodes\
+    and leaves $antenna_nets antenna nets, [llength $markers] markers and [unrouted_nets] unrouted nets"
+  set markers [reroute_markers $markers "antenna round $round"]
   if {$antenna_nets >= $previous} break
-}
-
-# ROUTER MARKERS
-# The detailed route can end with a few markers, such as a met5 wire across a supply strap above a
-# tile corner (R41). Their nets lose their wires and are routed again on their own global-route
-# guides while every other wire stays. A second round also frees the nets whose pins span a box
-# within 10 um of a marker, so that the router has room to move them.
-foreach {round reach} {1 0 2 10} {
-  if {[llength $markers] == 0} break
-  foreach marker $markers {
-    puts "clean: marker on [lindex $marker 2] at [lindex $marker 1], nets [lindex $marker 0]"
-  }
-  set names [marker_nets $markers $reach]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "clean: marker round $round routes [llength $names] nets again"
-  detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
-  set markers [read_markers $report_dir/6_clean_drc.rpt]
-  puts "clean: marker round $round leaves [llength $markers] markers and [unrouted_nets] unrouted nets"
 }
 puts "clean: [check_antennas -report_file $report_dir/6_clean_antennas.rpt] antenna nets, [llength $markers] markers"
 write_db $build_dir/6_clean.odb

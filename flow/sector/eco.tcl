@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
 source $root_dir/flow/reroute.tcl
+source $root_dir/flow/legalize.tcl
 set_thread_count 4
 
 read_db $build_dir/6_route.odb
@@ -26,7 +27,7 @@ set block [ord::get_db_block]
 # The routed database's parasitics come from the timing run on it. Extraction in this session would
 # rewrite the router's wires into segments that the detailed router then rejects (DRT-1010).
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_route_$corner.spef
+  read_spef -corner $corner $build_dir/6_route_func_$corner.spef
 }
 foreach {label scene side} {"setup ss" ss max "hold ff" ff min} {
   set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
@@ -47,21 +48,7 @@ repair_timing -hold -hold_margin $sector_hold_margin -max_utilization $sector_re
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $state
 check_supplies
 
 # Nets whose pins changed or moved lose their wires and are routed again.

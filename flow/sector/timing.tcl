@@ -17,7 +17,8 @@ source $platform_dir/setRC.tcl
 
 # PARASITICS
 # A routed database is extracted at each corner with that corner's rules. Before routing the wires
-# are estimated from placement.
+# are estimated from placement. Each mode writes a SPEF of its own, since make runs the two modes side
+# by side (a shared file was read while the other mode wrote it); the ECO reads the functional one.
 if {$stage eq "5_cts"} {
   set parasitics "estimated from placement"
   estimate_parasitics -placement
@@ -26,8 +27,8 @@ if {$stage eq "5_cts"} {
   foreach corner {ss ff} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $sector_extraction_rules($corner)
-    write_spef $build_dir/${stage}_$corner.spef
-    read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    write_spef $build_dir/${stage}_${mode}_$corner.spef
+    read_spef -corner $corner $build_dir/${stage}_${mode}_$corner.spef
   }
 }
 
@@ -39,7 +40,7 @@ if {$stage eq "5_cts"} {
   estimate_parasitics -placement
 } else {
   foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    read_spef -corner $corner $build_dir/${stage}_${mode}_$corner.spef
   }
 }
 
