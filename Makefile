@@ -124,7 +124,7 @@ $(B)/sector/3_pdn.odb: $(B)/sector/pdn.sig
 	$(call run,pdn,LEVEL=sector $(OPENROAD) flow/sector/pdn.tcl)
 
 $(B)/sector/place.sig: $(B)/sector/3_pdn.odb FORCE
-	@$(SIGN) $@ $< flow/sector/place.tcl flow/scan.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
+	@$(SIGN) $@ $< flow/sector/place.tcl flow/scan.tcl flow/ports.tcl flow/checks.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/4_1_gpl.odb $(B)/sector/4_place.odb &: $(B)/sector/place.sig
 	$(call run,place,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/place.tcl)
 

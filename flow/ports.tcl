@@ -13,3 +13,26 @@ proc buffer_bare_inputs {buffer_cell} {
       -buffer_name "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
   }
 }
+
+# Every output that a tile pin drives straight gets its port buffer once the placer has run, placed
+# at the port, where legalization keeps it on the ring. Sign-off wants a buffer at every port that
+# switches; a buffer placed by the global placer was pushed off the crowded ring above u_tile_nw
+# (R41, R42), and without one 193 outputs failed the check (R43).
+proc buffer_tile_outputs {buffer_cell tiles} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set drivers [$net getITerms]
+    if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] getName] ni $tiles} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -location [list $x $y] \
+      -buffer_name "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
+    incr count
+  }
+  puts "outputs buffered at the port: $count"
+}

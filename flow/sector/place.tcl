@@ -25,9 +25,11 @@ foreach pattern $dont_use_cells {
 # a tie cell of its own beside the pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
-# A port that only faces a tile pin across the ring is wired straight to it, since the tile buffers
-# its own ports. A second buffer on each of them crowded the ring at u_tile_nw's north pin band, and
-# global routing sent trk_n_i[18] around the tile (R41, R42).
+# The buffers of ports that only face a tile pin across the ring come out again. Placed among the
+# rest before global placement they crowded the ring at u_tile_nw's north pin band, and global
+# routing sent trk_n_i[18] around the tile (R41, R42). The inputs get theirs back at once from
+# buffer_bare_inputs, and the placer kept those beside their ports (R43); the outputs get theirs
+# after global placement, at the port (buffer_tile_outputs).
 set block [ord::get_db_block]
 set tiles {u_tile_sw u_tile_se u_tile_nw u_tile_ne}
 set straight {}
@@ -124,6 +126,7 @@ for {set chain 4} {$chain < 8} {incr chain} {
   puts "scan chain $chain: [llength $stitched] flops"
 }
 buffer_bare_inputs $port_buffer_cell
+buffer_tile_outputs $port_buffer_cell $tiles
 
 # TILE RESET
 # The four tiles' reset pins get a net of their own behind the port buffer, so that repair buffers
