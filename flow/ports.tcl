@@ -36,3 +36,29 @@ proc buffer_tile_outputs {buffer_cell tiles} {
   }
   puts "outputs buffered at the port: $count"
 }
+
+# After global placement every port buffer moves to its port, inside the core, and legalization
+# places it on the ring. Timing-driven placement had pulled port buffers towards their logic, up to
+# 650 um from the port: the port's own net then crossed the sector on met4 into one buffer's gate,
+# with an antenna ratio of 758 that no diode mended (ahb_hwdata[7], R43), and the port budgets count
+# on a buffer at the port. The clock port keeps the root of its tree.
+proc move_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || $net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match sky130_fd_sc_hd__buf_* [[$buffer getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    incr count
+  }
+  puts "port buffers moved to their ports: $count"
+}

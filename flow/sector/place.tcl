@@ -127,6 +127,7 @@ for {set chain 4} {$chain < 8} {incr chain} {
 }
 buffer_bare_inputs $port_buffer_cell
 buffer_tile_outputs $port_buffer_cell $tiles
+move_port_buffers
 
 # TILE RESET
 # The four tiles' reset pins get a net of their own behind the port buffer, so that repair buffers
