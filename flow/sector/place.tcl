@@ -28,8 +28,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 # The buffers of ports that only face a tile pin across the ring come out again. Placed among the
 # rest before global placement they crowded the ring at u_tile_nw's north pin band, and global
 # routing sent trk_n_i[18] around the tile (R41, R42). The inputs get theirs back at once from
-# buffer_bare_inputs, and the placer kept those beside their ports (R43); the outputs get theirs
-# after global placement, at the port (buffer_tile_outputs).
+# buffer_bare_inputs, and the placer kept those beside their ports (R43). The 193 outputs that a
+# tile drives stay without one: placed at their ports they doubled the buffers in the ring above
+# u_tile_nw's north pin band, and the global route again took its nets around the tile (-2.49 ns,
+# R45). Sign-off's electrical check lists them.
 set block [ord::get_db_block]
 set tiles {u_tile_sw u_tile_se u_tile_nw u_tile_ne}
 set straight {}
@@ -126,8 +128,7 @@ for {set chain 4} {$chain < 8} {incr chain} {
   puts "scan chain $chain: [llength $stitched] flops"
 }
 buffer_bare_inputs $port_buffer_cell
-buffer_tile_outputs $port_buffer_cell $tiles
-move_port_buffers
+move_port_buffers $tiles
 
 # TILE RESET
 # The four tiles' reset pins get a net of their own behind the port buffer, so that repair buffers
