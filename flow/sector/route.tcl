@@ -32,11 +32,12 @@ global_route -congestion_report_file $report_dir/6_1_congestion.rpt -congestion_
 # The tree was balanced on wires estimated from placement. The routes differ in ways the estimate
 # cannot see, such as a leg taken around a tile and the pads' short wires, so the branches are
 # balanced again on the routes that the detailed router will follow.
-# The tree's cells are fixed in place for the rest of the stage, its new pads too, so that the
-# repairs' legalization moves other cells around them. Moved by up to 11 um, a branch head stood
-# higher up the channel between the south tiles, and the incremental route took its leg around
+# Once the branches are balanced, the tree's cells are fixed in place for the rest of the stage, so
+# that the repairs' legalization moves other cells around them. Moved by up to 11 um, a branch head
+# stood higher up the channel between the south tiles, and the incremental route took its leg around
 # u_tile_se after the branches were balanced: 2.6 mm of wire for 0.12 mm, and 0.47 ns of spread
-# between the tiles' clock pins once routed (R43).
+# between the tiles' clock pins once routed (R43). The balance itself resizes pads and must still
+# legalize them: fixed from before it, a pad sized up overlapped u_tile_se (DPL-0033, R46).
 proc fix_clock_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -50,10 +51,9 @@ proc fix_clock_cells {} {
       }
     }
   }
-  puts "route: $count more clock tree cells fixed in place"
+  puts "route: $count clock tree cells fixed in place"
 }
 source $root_dir/flow/sector/clock_branches.tcl
-fix_clock_cells
 balance_on_global_routes
 fix_clock_cells
 
