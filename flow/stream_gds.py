@@ -40,7 +40,12 @@ def main():
         print("stream_gds: the layout has no vias", file=sys.stderr)
         sys.exit(1)
 
-    layout.write(out_path)
+    # The stream carries no time stamps, so that the same layout always gives the same file: sign-off
+    # of the sector reads the tile's report by the hash of this file, and a rebuild with new stamps
+    # took that report away (R46).
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out_path, save)
     print(f"stream_gds: wrote {out_path}, top cell {top.name}, {len(list(top.called_cells()))} cells, {via_cells} via cells")
 
 
