@@ -3,7 +3,7 @@ Integration notes
 
 The sector is a hard block with one clock, ``clk``, and one synchronous reset,
 ``rst_n``. Its outline is the size given in its abstract (1323.88 x 2717.28 um
-in run R32). The die carries 48 of them in columns, each column fed from below
+in run R46). The die carries 48 of them in columns, each column fed from below
 by its column controller. These notes give what the die must provide around a
 sector and what the hand-off views contain. Port timing and behaviour are in
 the Interface specification.
@@ -188,23 +188,23 @@ from the sector's ``clk`` pin, for 10 fF on each output.
 Output to input           Output ss  Setup ss   Left ss    Early ff   Hold
                                                                       margin ff
 ========================= ========== ========== ========== ========== ==========
-``trk_n_o`` to            12.885     2.122      -2.075     3.378      2.583
+``trk_n_o`` to            11.760     2.497      -1.324     3.458      2.658
 ``trk_s_i``
-``trk_s_o`` to            11.707     1.898      -0.672     3.512      2.161
+``trk_s_o`` to            12.008     1.685      -0.760     3.541      2.297
 ``trk_n_i``
-``trk_e_o`` to            10.981     1.889      0.063      3.326      2.381
+``trk_e_o`` to            11.350     1.613      -0.031     3.215      2.032
 ``trk_w_i``
-``trk_w_o`` to            11.092     2.301      -0.461     3.324      2.052
+``trk_w_o`` to            11.177     2.141      -0.386     3.308      2.142
 ``trk_e_i``
-``fb_out_data`` to        6.653      -3.651     9.932      2.294      0.551
+``fb_out_data`` to        7.939      -3.917     8.911      2.431      0.671
 ``fb_in_data``
-``fb_out_addr`` to        6.515      -2.334     8.752      2.296      0.546
+``fb_out_addr`` to        6.728      -2.412     8.617      2.433      0.666
 ``fb_in_addr``
-``fb_out_valid`` to       6.443      -3.286     9.776      2.318      0.644
+``fb_out_valid`` to       6.660      -3.556     9.830      2.439      0.806
 ``fb_in_valid``
 ========================= ========== ========== ========== ========== ==========
 
-The figures come from the R32 sector with the R31 tile (``make handoff`` on
+The figures come from the R46 sector with the R42 tile (``make handoff`` on
 those databases). Left is
 the period less 0.4 ns of uncertainty, the latest output and the largest setup
 of the facing input. It is what remains for the die wire and the clock skew
@@ -213,11 +213,12 @@ largest hold and 50 ps) must cover the skew the other way. A view has one
 delay table for each arc, taken from the latest path, so this margin is an
 upper bound until flat timing confirms it.
 
-* The frame bus leaves 8.8 to 9.9 ns for the die at ss, and its hold margin at
-  ff is about 0.55 ns.
-* The tracks close between sectors only on the east-west edge (0.06 ns left).
-  The others miss by 0.5 to 2.1 ns, because their latest arcs are the tiles'
-  own register-to-track paths, which miss inside the sector as well.
+* The frame bus leaves 8.6 to 9.8 ns for the die at ss, and its hold margin at
+  ff is 0.67 to 0.81 ns.
+* No track group closes between sectors: east to west misses by 0.03 ns, west to
+  east by 0.39 ns, south to north by 0.76 ns and north to south by 1.32 ns,
+  because their latest arcs are the tiles' own register-to-track paths, which
+  miss inside the tile as well (tile setup -0.87 ns at its track outputs).
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,21 +265,22 @@ session writes with the routed tree and its extracted parasitics.
 ================================= =========== =========== ===========
 Arrival after ``clk`` (ns)        ss          tt          ff
 ================================= =========== =========== ===========
-Control registers, mean           5.170       2.884       1.912
-Control registers, earliest       5.009       2.789       1.846
-Control registers, latest         5.941       3.322       2.179
-Tile registers, earliest tile     5.006       2.826       1.883
-Tile registers, latest tile       5.377       3.036       2.018
-Tile insertion (pin to registers) 2.147       1.197       0.795
+Control registers, mean           5.412       3.016       2.000
+Control registers, earliest       5.258       2.929       1.941
+Control registers, latest         5.992       3.334       2.200
+Tile registers, earliest tile     5.356       2.978       1.974
+Tile registers, latest tile       5.509       3.089       2.052
+Tile insertion (pin to registers) 2.335       1.299       0.861
 ================================= =========== =========== ===========
 
-The figures come from the R32 sector with the R31 tile. A tile's figure is its
+The figures come from the R46 sector with the R42 tile. A tile's figure is its
 clock pin's arrival plus the tile's mean insertion delay. The latest tile is
-``u_tile_ne`` and the earliest ``u_tile_nw`` at every corner, 0.37 ns apart at
-ss. This misses the 0.1 ns between tiles that the tiles' port budgets assume,
-an open item: the tree balanced the tile pins to 0.042 ns on estimated wires,
-and the routed branches differ. Flat timing (``make check-flat-timing``)
-measures the same spread on the tiles' own registers.
+``u_tile_sw`` and the earliest ``u_tile_se`` at every corner, 0.153 ns apart at
+ss, 0.111 ns at tt and 0.078 ns at ff. At ss and tt this misses the 0.1 ns
+between tiles that the tiles' port budgets assume, an open item: the route stage
+balanced the tile pins to 0.027 ns on the global routes, and the routed branches
+differ. Flat timing (``make check-flat-timing``) measures the same spread on the
+tiles' own registers.
 
 Reset and scan
 --------------
@@ -314,8 +316,8 @@ Chain       Runs through                       Flops
             in quarters from west to east
 =========== ================================== =========
 
-The lengths are those that ``make check-scan`` shifts through on the R31 tile
-and R32 sector. Every chain starts at ``scan_in[c]`` and ends at
+The lengths are those that ``make check-scan`` shifts through on the R42 tile
+and R46 sector. Every chain starts at ``scan_in[c]`` and ends at
 ``scan_out[c]``.
 
 Power
@@ -337,7 +339,7 @@ since their drops add.
 Level            Share    Measured (VDD, VSS)    Run
 ================ ======== ====================== ===========
 Sector grid      2%       0.15%, 0.17%           R28 (not run in R32)
-Tile             1%       0.017%                 R31
+Tile             1%       0.012%                 R42
 ================ ======== ====================== ===========
 
 The sector's figure counts from the feed points, so the die's own drop up to

@@ -40,6 +40,7 @@ R41 tile   sign-off       -1.05    -42.8    +0.070    0        0     636.6 x 636
 R41 sector sign-off       -3.16    --       +0.007    0        1     1323.9 x 2717.3 um ``r41_clean_rebuild.rst``
 R42 tile   sign-off       -1.05    -42.8    +0.070    0        0     636.6 x 636.5 um   ``r42_release_run.rst``
 R42 sector detailed route -3.73    -108.2   +0.036    0        5     1323.9 x 2717.3 um ``r42_release_run.rst``
+R43 sector sign-off       -0.89    -48.4    +0.008    0        0     1323.9 x 2717.3 um ``r43_sector_straight_ports.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
