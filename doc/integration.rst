@@ -171,6 +171,13 @@ Timing at the ports
   a column need repeaters on that route.
 * Every input is timed with a ``sky130_fd_sc_hd__buf_4`` driving it and every
   output with 10 fF of load.
+* 193 outputs are driven straight from a tile pin, with no sector buffer
+  between: ``trk_n_o``, ``trk_e_o`` and ``trk_w_o`` (48 each) and the 49
+  ``fb_out_*`` bits from ``u_tile_nw``. Each is driven inside the tile by the
+  tile's own port buffer across the sector's ring (about 16 um), and its
+  timing in the sector's views includes that wire. Sign-off lists them as
+  ports without a buffer (an open item): a sector buffer at each crowded the
+  ring above ``u_tile_nw``'s north pin band (run R45).
 
 Sector to sector
 ----------------
@@ -227,18 +234,19 @@ Views against flat timing
 last flat timing run (``make check-flat-timing``), group by group for the
 sector ports and the tile pins at ss and ff in both modes. It takes out the
 shift of the port budgets' reference first, since flat timing counts the
-tiles' registers in the mean clock arrival and the views do not. On the R27
-and R28 databases (not yet repeated on R31 and R32):
+tiles' registers in the mean clock arrival and the views do not. On the R46
+sector with the R42 tile (``build/checks/flat/final/views_vs_flat_MODE.txt``):
 
-* Setup into a tile's track inputs reads 0.4 to 1.9 ns better on the views at
-  ss. The views' setup arcs are single values that do not follow the slew at
-  the pin, which is slow after a hop wire.
-* Hold out of a tile's track outputs reads about 2 ns better at ss and 0.6 to
-  0.8 ns better at ff, because each output arc has one table, taken from the
-  latest path.
-* The lanes read up to 0.4 ns better, and hold on ``fb_out``, ``rdbk_pass`` and
-  ``scan_out`` up to 0.22 ns worse. Paths that stay in the control come out
-  equal.
+* Setup into a tile's track inputs reads 0.38 to 0.53 ns better on the views at
+  ss (net of the reference shift), and 0.13 to 0.16 ns better at ff. The views'
+  setup arcs are single values that do not follow the slew at the pin, which is
+  slow after a hop wire.
+* Hold out of a tile's track outputs reads 1.7 to 2.2 ns better at ss and 0.59
+  to 0.79 ns better at ff, because each output arc has one table, taken from
+  the latest path.
+* The lanes (frame bus, readback) read up to 0.21 ns better; hold on the tile's
+  ``fb_out`` and ``rdbk_own`` reads up to 0.065 ns worse. Paths that stay in
+  the control come out equal.
 
 The sector's own views are written the same way. Views are therefore no
 sign-off for hold at the tracks at either level, and hold across a tile or
@@ -338,7 +346,7 @@ since their drops add.
 ================ ======== ====================== ===========
 Level            Share    Measured (VDD, VSS)    Run
 ================ ======== ====================== ===========
-Sector grid      2%       0.15%, 0.17%           R28 (not run in R32)
+Sector grid      2%       0.133%, 0.135%         R46
 Tile             1%       0.012%                 R42
 ================ ======== ====================== ===========
 

@@ -41,11 +41,14 @@ R41 sector sign-off       -3.16    --       +0.007    0        1     1323.9 x 27
 R42 tile   sign-off       -1.05    -42.8    +0.070    0        0     636.6 x 636.5 um   ``r42_release_run.rst``
 R42 sector detailed route -3.73    -108.2   +0.036    0        5     1323.9 x 2717.3 um ``r42_release_run.rst``
 R43 sector sign-off       -0.89    -48.4    +0.008    0        0     1323.9 x 2717.3 um ``r43_sector_straight_ports.rst``
+R44 sector sign-off       -1.13    -57.7    -0.008    0        0     1323.9 x 2717.3 um ``r44_sector_clock_and_ports.rst``
+R45 sector global route   -2.49    -48.6    +0.062    0        --    1323.9 x 2717.3 um ``r44_sector_clock_and_ports.rst``
+R46 sector sign-off       -1.38    -56.2    +0.018    0        0     1323.9 x 2717.3 um ``r44_sector_clock_and_ports.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
-pictures`` from the databases of R34 (after its first antenna round) and R38.
-``tile_route.png`` and ``sector_route.png`` show the same final databases,
+pictures`` from the databases of R42 (the tile) and R46 (the sector).
+``tile_route.png`` and ``sector_route.png`` show the same runs' final databases,
 made by ``make pictures PICTURE_STAGE=final``, and ``tile_clusters.png``
 colours R34's placed cells by cluster (``scripts/cluster_picture.py``). Sign-off rows give the whole
 run's setup WNS and TNS at ss in func, its hold WNS at ff, and the router's

@@ -64,3 +64,66 @@ that face no tile (AHB, frame bus, reset and scan ports) move to their ports.
 The first route stage stopped on a pad that the balance had sized up while it
 was already fixed (DPL-0033 beside ``u_tile_se``); the cells are now fixed only
 after the balance (17b939f).
+
+Route 04:26-05:13 and clean stage to 05:40, in the second worktree; the
+sector's build folder was then copied into the main one, where every stage's
+signature matched the committed files.
+
+=================================== =========================================
+Step                                Result
+=================================== =========================================
+Placement                           170 port buffers moved to their ports
+Global route (flow mode)            no overflow; setup -1.194 ns (TNS -40.0),
+                                    hold +0.057 ns; tile pins 0.027 ns apart
+                                    after the balance
+Detailed route                      0 markers, 126 antenna nets
+Clean stage, antenna rounds 1, 2    974 and 372 diodes; 32, then 15 antenna
+                                    nets; 0 markers
+Routed, func, extracted (flow,      setup -1.359 ns (TNS -52.0), hold +0.019 ns
+before the clean stage)             at ff
+Tile clock pins, routed             3.271 / 3.105 / 3.175 / 3.153 ns (sw, se,
+                                    nw, ne) at ss, spread 0.166 ns; 0.078 ns
+                                    at ff
+=================================== =========================================
+
+Whole sign-off run (``make sector-signoff``, recorded): **SIGNOFF OPEN**, 26
+checks passed, LVS and DRC among them, IR drop 0.133% (VDD) and 0.135% (VSS)
+at 78.6 mW. Open: antenna (15 nets,
+worst ``east_cfg_wdata[16]`` into ``u_tile_se`` at a ratio of 1825),
+electrical (the 193 tile-driven outputs; 1 slew pin, ``wire7192/A`` at 2.55 ns;
+1 capacitance pin, the golden SRAM's ``dout0[11]`` at 29.8 fF against 27.6 fF),
+slack (setup -1.378 ns from the golden scrub's flight register to
+``golden_wdata[68]``, 249 of 5,713 endpoints; output setup -0.113 ns to
+``ahb_hrdata[15]``, 4 of 281; hold +0.018 ns at ff and +0.225 ns at ss) and
+levels. A first start of this run stopped on LVS: the tile's GDS had been
+streamed again by the second worktree, with new time stamps, so the tile's
+sign-off report no longer named it. The tile's GDS is now written without time
+stamps (27f84a3), the tile's whole run was made again on the same database,
+and then the sector's.
+
+Own checks on the final databases (``make -k checks``): alignment (687 pairs
+at zero offset), outline (channels 19.32 and 19.04 um, tile 49.7%), scan
+shift (four chains of 371 flops through the tiles, four of 595), scan inputs,
+loop cuts (150 cut cells), three-copy count and four-state reset pass. Flat
+timing, func, with both levels' extracted parasitics:
+
+========================================== ========= =======================
+Figure                                     Flat      Tile alone
+========================================== ========= =======================
+Setup at ss (south track input into        -1.520 ns ``trk_s_i`` -1.019 ns
+``u_tile_se``), TNS -375.8 ns
+Hold at ss / ff                            +0.304 /  --
+                                           +0.048 ns
+Track hop sw to se                         -0.996 ns ``trk_e_o`` -0.873,
+                                                     ``trk_w_i`` -0.313
+Track hop se to sw                         -0.637 ns ``trk_w_o`` -0.586,
+                                                     ``trk_e_i`` -0.717
+Track hop sw to nw                         -1.077 ns ``trk_n_o`` -0.483,
+                                                     ``trk_s_i`` -1.019
+Track hop nw to sw                         -0.539 ns ``trk_s_o`` -0.567,
+                                                     ``trk_n_i`` -0.467
+Lane hops (frame bus, configuration,       +7.45 to  --
+readback)                                  +9.43 ns
+Tiles' mean register arrival, spread       0.154 ns  ``u_tile_se`` early,
+at ss / ff                                 / 0.078   ``u_tile_sw`` late
+========================================== ========= =======================

@@ -9,83 +9,88 @@ error counters and a 16-entry error log.
 
 <img src="runs/pictures/sector_route.png" width="300" alt="Routed sector: four tiles above the control strip with its five SRAMs">
 
-The routed sector of run R38: four tiles on top, the control strip below with the four golden SRAMs,
+The routed sector of run R46: four tiles on top, the control strip below with the four golden SRAMs,
 the check SRAM and the control logic. The tiles are drawn as their abstracts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.05 ns (81 of 3,104 endpoints), output setup -0.87 ns; sector -3.73 ns on `trk_n_i[18]` to `u_tile_nw` (flow timing of the routed database, extracted); flat -3.36 ns (R34 first round with R38) | R42, flat timing |
-| Hold at ff | closes | tile +0.070 ns; sector +0.036 ns (flow timing); flat +0.049 ns (and +0.292 ns at ss) | R42, flat timing |
-| Scan shift clock | 20 MHz | setup and hold pass in shift mode in the tile's whole run | R42 |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.05 ns (81 of 3,104 endpoints), output setup -0.87 ns (R42); sector -1.38 ns from the golden scrub to its write data (249 of 5,713 endpoints), output setup -0.11 ns (R46); flat -1.52 ns at ss in func (south track input into `u_tile_se`; track hops -0.54 to -1.08 ns), shift passes | R42, R46, flat timing |
+| Hold at ff | closes | tile +0.070 ns (R42); sector +0.018 ns (R46); flat +0.048 ns (and +0.304 ns at ss) | R42, R46, flat timing |
+| Scan shift clock | 20 MHz | setup and hold pass in shift mode in both levels' whole runs | R42, R46 |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` on RTL |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` on RTL |
 | Tile size | about 17,000 cells, 6 to 10 clusters | 16,486 cells at 6 clusters | R42 synthesis |
-| Sector control size | about 12,000 cells | 10,794 cells (R41) | synthesis |
-| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 49.7% utilization with the antenna diodes | R34 (same database in R41 and R42), outline check |
-| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R38, outline check |
-| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2717.28 um | R42 floorplan |
-| Routing layers | tile met1 to met4, top met1 to met5 | tile: no router marker (R42); sector: 5 met5 shorts after its route stage, clean stage not finished in R42 | R42 |
-| Antennas | no violation | tile 3 nets; sector 134 nets after its route stage, clean stage not finished in R42 | R42 |
-| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW (R42); sector 0.147% at 78.7 mW (R38, SRAMs estimated at 4 mW each) | R42, R38 |
-| Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R38, alignment check |
-| Tiles' clock arrival | within 0.1 ns of each other | 0.135 ns at ss (`u_tile_se` early): **missed**; 0.090 ns at ff (flat, R34 first round with R38); the tile clock pins 0.118 ns apart at ss and 0.038 ns at ff in the R42 sector (flow) | flat timing, R42 |
-| Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R42); sector 15 of 15 on RTL (`make ci` at 530c07a) | R42, CI |
+| Sector control size | about 12,000 cells | 10,702 cells | R46 synthesis |
+| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 49.7% utilization with the antenna diodes | R42 (same database as R34), outline check |
+| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R46, outline check |
+| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2717.28 um | R46 |
+| Routing layers | tile met1 to met4, top met1 to met5 | no router marker at either level | R42, R46 |
+| Antennas | no violation | tile 3 nets (R42); sector 15 nets (R46) | R42, R46 |
+| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW (R42); sector 0.133% (VDD) and 0.135% (VSS) at 78.6 mW (R46, SRAMs estimated at 4 mW each) | R42, R46 |
+| Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R46, alignment check |
+| Tiles' clock arrival | within 0.1 ns of each other | 0.154 ns at ss (`u_tile_se` early, `u_tile_sw` late): **missed**; 0.078 ns at ff (flat timing of R46 with R42) | flat timing, R46 |
+| Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R42); sector 15 of 15 on RTL (R46) | R42, R46 |
 | Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 530c07a |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | `make ci` at 530c07a |
-| Equivalence | passes | tile passes (R42); sector passed in R38 | R42, R38 |
+| Equivalence | passes | both levels pass | R42, R46 |
 
 The timing of record is sign-off's slack. The flow's own reports time the tile with the loop cut
 cells detached, since OpenSTA cuts each loop at an arc of its own choosing (a tool row in
 `signoff/pending`, with `scripts/check_loop_cuts.tcl` standing in; `make ci-loop-ring` still shows
-the cause in OpenSTA 3.1.0).
+the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again in R46).
 
-## Release 1.0
+## Status
 
-Release 1.0 is the design and flow of commit 54e1f51, built by run R42 from an empty build folder
-(`runs/r42_release_run.rst`); the commits up to the commit that tags `release-1.0` add only its records and notes. The later commits change
-the sector's placement (ports wired straight to the tile pins they face) and are not in R42. The design
-is **not signed off**.
+The figures above come from commit 27f84a3: the tile of run R42 (unchanged since R34) and the sector
+of run R46 (`runs/r44_sector_clock_and_ports.rst`). The design is **not signed off**.
 
-* Tile: `make tile-handoff` rebuilt the tile with every figure of R34 and R41, and `make
-  tile-signoff` ends **SIGNOFF OPEN** with 24 checks passed; open: antenna (3 nets), slack (setup
-  -1.048 ns between registers, -0.874 ns to a track output; hold +0.070 ns), electrical (95 slew and
-  42 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Outline 636.64 x
-  636.48 um at 49.7% utilization, power 5.92 mW, IR drop 0.012%. The release bars (`signoff run
-  --release`) fail those four checks and pass 25.
-* Sector: the flow of R42 reached its detailed route (5 met5 shorts, 134 antenna nets, setup -3.73 ns and hold +0.036 ns in the flow's timing); its clean stage was still in its first antenna round when the run was stopped, so no final database, GDS or sign-off run of the R42 sector exists. Its whole sign-off run, the sector hand-off views, the own
-  checks on the final databases (flat timing, alignment, outline, scan) and the views-against-flat
-  comparison were **not run in R42**; the run was stopped before them. The last whole sector run is R41's
-  (SIGNOFF FAIL on a met5 short; setup -3.16 ns, hold +0.007 ns, 127 antenna nets), and the last
-  flat timing, alignment and sector IR figures are R38's.
-* `.ci/run` with an empty HOME passed at 530c07a in 17 minutes.
+* Tile: **SIGNOFF OPEN** (24 checks passed, run again in R46 on the same database after its
+  GDS was streamed again without time stamps). Open: antenna (3 nets, worst ratio 722.68), slack
+  (setup -1.048 ns between registers, -0.874 ns to a track output; hold +0.070 ns), electrical (95
+  slew and 42 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Outline
+  636.64 x 636.48 um at 49.7% utilization, power 5.92 mW, IR drop 0.012%.
+* Sector: **SIGNOFF OPEN** (26 checks passed, LVS and DRC among them). Open: antenna (15 nets), electrical (193
+  outputs that a tile drives have no sector buffer; 1 slew pin at 2.55 ns and 1 SRAM output pin at
+  29.8 fF against 27.6 fF), slack (setup -1.378 ns, output setup -0.113 ns; hold +0.018 ns at ff) and
+  levels (the tile's run is OPEN; this is the only reason for that row). Power 78.6 mW, IR drop 0.133% (VDD) and 0.135% (VSS), SRAMs estimated at 4 mW each.
+* Own checks on the final databases of both levels (R46): alignment (687 pairs at zero offset),
+  outline, scan shift (chains of 371 and 595 flops), scan inputs, loop cuts, three-copy count and
+  four-state reset pass; flat timing fails: setup -1.52 ns at ss in func and the tiles' clocks 0.154 ns apart at ss; hold passes at ss and ff in both modes, and shift-mode setup passes.
+* Not run in this state: `make signoff` from an empty build folder (the tile's route takes about six
+  hours, so the tile was not rebuilt after R42), and `signoff run --release` on the R46 sector.
+
+Release 1.0 (tag `release-1.0`) is the design and flow of commit 54e1f51 as built by run R42
+(`runs/r42_release_run.rst`): the tile as above, and a sector that reached its detailed route with
+5 met5 shorts and no final database. The commits since then change only the sector's back end and
+the tile's GDS stream, and their sector is R46's.
 
 ## Open items
 
-- Sector setup, north edge (-3.73 ns in R42, -3.17 ns in R41): each port facing a tile pin had a
-  port buffer of its own, the ring at `u_tile_nw`'s north pin band could not hold them, and global
-  routing took `trk_n_i[18]` around the tile. Wiring those 441 ports straight to their tile pins
-  took the global route from -3.19 to -1.11 ns in a trial (R42); that change follows the release
-  and has not been routed.
-- Sector setup, other classes: `trk_s_i` to the south tiles through the control strip (-1.18 ns),
-  `rst_n` to `u_tile_sw` (-1.44 ns in a provisional R42 sector) and the golden scrub's write-back
-  data (-0.6 to -1.05 ns at global route in the trials). The flow mode now gives the scan enable its
-  shift budget, so repair no longer chases its paths at the functional period.
-- Sector electrical: 256 slew pins over 1.5 ns at ss in the routed sector (worst an SRAM data pin at
-  6.18 ns, then antenna diodes), 3 capacitance pins (flow report, R42).
-- Sector antennas and markers: the route stage leaves met5 shorts above `u_tile_sw`'s south-west
-  corner (1 in R41, 5 in R42) and 127 to 134 antenna nets. The new clean stage adds diodes on the
-  routed wires and reroutes the marked nets; on a trial sector it took 121 antenna nets to 20 and 8 with no marker, and a planted marker was cleared, but on the release sector its first antenna round was still working on the route stage's five shorts (7 markers at iteration 25 of 64) when the run was stopped. The marker round should run first, and the antenna rounds need an iteration bound.
+- Sector setup, golden scrub (-1.38 ns, R46): the corrected word from the golden scrub's decode is
+  written to the write-data registers of all four golden SRAMs, which stand in the four corners of
+  the control strip; the repair chains of wire buffers along the control strip carry about 1.6 ns of
+  it. A registered decode was tried on a branch that was lost with a previous build host and is not
+  in this repository.
+- Sector setup, south tracks: `trk_s_i` to `u_tile_se` through the control strip (-1.03 ns in R46's
+  flow timing).
+- Sector output setup to `ahb_hrdata` (-0.11 ns, 4 of 281 outputs).
+- Sector electrical: the 193 outputs that a tile drives straight (R43 on). With a buffer for each at
+  its port, the ring above `u_tile_nw`'s north pin band held four times the buffers and the global
+  route took the north-edge nets around the tile (-2.49 ns at global route, R45); with the buffers
+  where the placer puts them, the same happened in R41 and R42. The tile drives each such pin from a
+  port buffer of its own (see the integration notes). Also 1 slew pin (`wire7192/A`, 2.55 ns) and
+  1 SRAM output pin (`dout0[11]`, 29.8 fF).
+- Sector antennas: 15 nets after the clean stage's two rounds (126 after the route stage); the worst,
+  `east_cfg_wdata[16]` into `u_tile_se`, at a ratio of 1825.
+- Tiles' clock arrivals: 0.154 ns at ss (`u_tile_se` early, `u_tile_sw` late): **missed**; 0.078 ns at ff (flat timing of R46 with R42). The route stage balances the branches on the first global
+  route and now keeps the tree's cells in place through the repairs (R43: 0.47 ns at the tile pins
+  when legalization had moved two branch heads and their legs went around `u_tile_se`).
 - Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
   to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
   (R35, R37). Regions that keep them together overflow at global route (R37).
 - Tile electrical: 95 slew pins behind antenna diodes and 42 track cut cells' routed loads. A sizing
   ECO on the routed tile (R40) did not finish routing.
 - Tile antennas: 3 nets after two antenna rounds and two ECO rounds.
-- The tiles' clock arrivals spread 0.135 ns at ss in the last flat timing (R34 first round with R38),
-  against 0.1 ns; the R42 sector's tile clock pins spread 0.118 ns at ss in the flow's timing.
-- Flat timing, alignment, outline and scan checks, sector IR drop, the sector's hand-off views and
-  the views-against-flat comparison were not rerun since R38 (R32 for the integration notes'
-  sector figures).
 - `GOLDEN_DOUBLE` (DR-30): a bench test found the golden scrub and the sweep both logging one
   uncorrectable reference when they meet within a cycle; the sweep now looks at the mark again.
   Still open and untested: a golden-scrub decode in the cycle of the sweep's turn for the tile, or
@@ -94,12 +99,10 @@ is **not signed off**.
   reads in the same cycle T + t and does not give when the sweep and the golden scrub start after a
   CTRL write; the Interface specification's collision table has no row for the two meeting one
   reference. The sector bench takes 53 to 78 s against a guideline of 40 s.
-- A registered golden-scrub decode and a sizing ECO of the tile (R40) were tried on branches that
-  were lost with a previous build host; they are not in this repository.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
   whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells, still so with
-  OpenSTA 3.1.0 and signoff 1.6d in R42). This is a `tool:` row in `signoff/pending`;
-  `scripts/check_loop_cuts.tcl` stands in and passed on R42's tile.
+  OpenSTA 3.1.0 and signoff 1.6d when tried again in R46). This is a `tool:` row in
+  `signoff/pending`; `scripts/check_loop_cuts.tcl` stands in and passed on R42's tile.
 - `signoff/pending` lists every item that failed, with its figure.
 
 ## Using the repository
