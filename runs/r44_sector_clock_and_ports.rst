@@ -127,3 +127,7 @@ readback)                                  +9.43 ns
 Tiles' mean register arrival, spread       0.154 ns  ``u_tile_se`` early,
 at ss / ff                                 / 0.078   ``u_tile_sw`` late
 ========================================== ========= =======================
+
+The release bars on the same database (``signoff run signoff/sector.toml
+--release``): SIGNOFF FAIL, 27 checks passed; failed antenna, slack,
+electrical and levels.

@@ -56,8 +56,12 @@ of run R46 (`runs/r44_sector_clock_and_ports.rst`). The design is **not signed o
 * Own checks on the final databases of both levels (R46): alignment (687 pairs at zero offset),
   outline, scan shift (chains of 371 and 595 flops), scan inputs, loop cuts, three-copy count and
   four-state reset pass; flat timing fails: setup -1.52 ns at ss in func and the tiles' clocks 0.154 ns apart at ss; hold passes at ss and ff in both modes, and shift-mode setup passes.
-* Not run in this state: `make signoff` from an empty build folder (the tile's route takes about six
-  hours, so the tile was not rebuilt after R42), and `signoff run --release` on the R46 sector.
+* The release bars (`signoff run --release`) on the R46 sector fail antenna, slack, electrical and
+  levels and pass 27 checks; on the tile (R42) they fail antenna, slack, electrical and constrained
+  and pass 25.
+* `.ci/run` with an empty HOME passed on a fresh clone of commit 7829a9e in 17 minutes.
+* Not run in this state: `make signoff` from an empty build folder. The tile's route takes about six
+  hours, so the tile was not rebuilt after R42; the sector was built from its placement on in R46.
 
 Release 1.0 (tag `release-1.0`) is the design and flow of commit 54e1f51 as built by run R42
 (`runs/r42_release_run.rst`): the tile as above, and a sector that reached its detailed route with
