@@ -11,8 +11,8 @@ signoff/sector.toml -j 6``, not recorded in ``runs/signoff.csv``) on this
 database.
 
 The route stage's log was overwritten at 02:42 by a make that restarted the
-route stage after a shared helper file changed; that run was stopped at once
-and wrote no database (the helper moved to ``flow/legalize.tcl`` so that no
+route stage after a shared file of Tcl procedures changed; that run was stopped at once
+and wrote no database (the new procedure moved to ``flow/legalize.tcl`` so that no
 tile stage reads it). The global-route figures below were read from the log
 before that.
 
