@@ -42,8 +42,8 @@ reason = "the macro's Liberty limit of 0.04 ns is below what any driver in the k
 # written by scripts/power_sources.tcl from the sector's database. Each SRAM is counted at 4 mW.
 [power]
 mode = "func"
-sources.VDD = [["met5", 1.00, 2714.90], ["met5", 1322.88, 2714.90], ["met5", 1.00, 2060.38], ["met5", 1322.88, 2060.38], ["met5", 1.00, 2680.22], ["met5", 1322.88, 2680.22], ["met5", 1.00, 2625.72], ["met5", 1322.88, 2625.72], ["met5", 1.00, 2571.20], ["met5", 1322.88, 2571.20], ["met5", 1.00, 2516.70], ["met5", 1322.88, 2516.70], ["met5", 1.00, 2462.18], ["met5", 1322.88, 2462.18], ["met5", 1.00, 2407.68], ["met5", 1322.88, 2407.68], ["met5", 1.00, 2353.16], ["met5", 1322.88, 2353.16], ["met5", 1.00, 2298.66], ["met5", 1322.88, 2298.66], ["met5", 1.00, 2244.14], ["met5", 1322.88, 2244.14], ["met5", 1.00, 2189.64], ["met5", 1322.88, 2189.64], ["met5", 1.00, 2135.12], ["met5", 1322.88, 2135.12], ["met5", 1.00, 2080.61], ["met5", 1322.88, 2080.61], ["met5", 1.00, 2026.11], ["met5", 1322.88, 2026.11], ["met5", 1.00, 1971.60], ["met5", 1322.88, 1971.60], ["met5", 1.00, 1917.09], ["met5", 1322.88, 1917.09], ["met5", 1.00, 1862.58], ["met5", 1322.88, 1862.58], ["met5", 1.00, 1808.07], ["met5", 1322.88, 1808.07], ["met5", 1.00, 1753.56], ["met5", 1322.88, 1753.56], ["met5", 1.00, 1699.05], ["met5", 1322.88, 1699.05], ["met5", 1.00, 1644.54], ["met5", 1322.88, 1644.54], ["met5", 1.00, 1590.03], ["met5", 1322.88, 1590.03], ["met5", 1.00, 1535.52], ["met5", 1322.88, 1535.52], ["met5", 1.00, 1481.01], ["met5", 1322.88, 1481.01], ["met5", 1.00, 1426.49], ["met5", 1322.88, 1426.49], ["met5", 1.00, 1371.98], ["met5", 1322.88, 1371.98], ["met5", 1.00, 1317.47], ["met5", 1322.88, 1317.47], ["met5", 1.00, 1262.96], ["met5", 1322.88, 1262.96], ["met5", 1.00, 1208.45], ["met5", 1322.88, 1208.45], ["met5", 1.00, 1153.94], ["met5", 1322.88, 1153.94], ["met5", 1.00, 1099.43], ["met5", 1322.88, 1099.43], ["met5", 1.00, 1044.92], ["met5", 1322.88, 1044.92], ["met5", 1.00, 990.41], ["met5", 1322.88, 990.41], ["met5", 1.00, 935.90], ["met5", 1322.88, 935.90], ["met5", 1.00, 881.39], ["met5", 1322.88, 881.39], ["met5", 1.00, 826.88], ["met5", 1322.88, 826.88], ["met5", 1.00, 772.38], ["met5", 1322.88, 772.38], ["met5", 1.00, 717.87], ["met5", 1322.88, 717.87], ["met5", 1.00, 663.36], ["met5", 1322.88, 663.36], ["met5", 1.00, 608.85], ["met5", 1322.88, 608.85], ["met5", 1.00, 554.34], ["met5", 1322.88, 554.34], ["met5", 1.00, 499.82], ["met5", 1322.88, 499.82], ["met5", 1.00, 445.31], ["met5", 1322.88, 445.31], ["met5", 1.00, 390.81], ["met5", 1322.88, 390.81], ["met5", 1.00, 336.30], ["met5", 1322.88, 336.30], ["met5", 1.00, 281.79], ["met5", 1322.88, 281.79], ["met5", 1.00, 227.28], ["met5", 1322.88, 227.28], ["met5", 1.00, 172.76], ["met5", 1322.88, 172.76], ["met5", 1.00, 118.25], ["met5", 1322.88, 118.25], ["met5", 1.00, 63.74], ["met5", 1322.88, 63.74]]
-sources.VSS = [["met5", 1.00, 2707.48], ["met5", 1322.88, 2707.48], ["met5", 1.00, 2652.97], ["met5", 1322.88, 2652.97], ["met5", 1.00, 2598.46], ["met5", 1322.88, 2598.46], ["met5", 1.00, 2543.95], ["met5", 1322.88, 2543.95], ["met5", 1.00, 2489.44], ["met5", 1322.88, 2489.44], ["met5", 1.00, 2434.93], ["met5", 1322.88, 2434.93], ["met5", 1.00, 2380.42], ["met5", 1322.88, 2380.42], ["met5", 1.00, 2325.91], ["met5", 1322.88, 2325.91], ["met5", 1.00, 2271.40], ["met5", 1322.88, 2271.40], ["met5", 1.00, 2216.89], ["met5", 1322.88, 2216.89], ["met5", 1.00, 2162.38], ["met5", 1322.88, 2162.38], ["met5", 1.00, 2107.87], ["met5", 1322.88, 2107.87], ["met5", 1.00, 2053.36], ["met5", 1322.88, 2053.36], ["met5", 1.00, 1998.85], ["met5", 1322.88, 1998.85], ["met5", 1.00, 1944.34], ["met5", 1322.88, 1944.34], ["met5", 1.00, 1889.83], ["met5", 1322.88, 1889.83], ["met5", 1.00, 1835.32], ["met5", 1322.88, 1835.32], ["met5", 1.00, 1780.81], ["met5", 1322.88, 1780.81], ["met5", 1.00, 1726.30], ["met5", 1322.88, 1726.30], ["met5", 1.00, 1671.79], ["met5", 1322.88, 1671.79], ["met5", 1.00, 1617.28], ["met5", 1322.88, 1617.28], ["met5", 1.00, 1562.77], ["met5", 1322.88, 1562.77], ["met5", 1.00, 1508.26], ["met5", 1322.88, 1508.26], ["met5", 1.00, 1453.75], ["met5", 1322.88, 1453.75], ["met5", 1.00, 1399.24], ["met5", 1322.88, 1399.24], ["met5", 1.00, 1344.73], ["met5", 1322.88, 1344.73], ["met5", 1.00, 1290.22], ["met5", 1322.88, 1290.22], ["met5", 1.00, 1235.71], ["met5", 1322.88, 1235.71], ["met5", 1.00, 1181.20], ["met5", 1322.88, 1181.20], ["met5", 1.00, 1126.69], ["met5", 1322.88, 1126.69], ["met5", 1.00, 1072.18], ["met5", 1322.88, 1072.18], ["met5", 1.00, 1017.67], ["met5", 1322.88, 1017.67], ["met5", 1.00, 963.16], ["met5", 1322.88, 963.16], ["met5", 1.00, 908.65], ["met5", 1322.88, 908.65], ["met5", 1.00, 854.14], ["met5", 1322.88, 854.14], ["met5", 1.00, 799.63], ["met5", 1322.88, 799.63], ["met5", 1.00, 745.12], ["met5", 1322.88, 745.12], ["met5", 1.00, 690.61], ["met5", 1322.88, 690.61], ["met5", 1.00, 636.10], ["met5", 1322.88, 636.10], ["met5", 1.00, 581.59], ["met5", 1322.88, 581.59], ["met5", 1.00, 527.08], ["met5", 1322.88, 527.08], ["met5", 1.00, 472.57], ["met5", 1322.88, 472.57], ["met5", 1.00, 418.06], ["met5", 1322.88, 418.06], ["met5", 1.00, 363.55], ["met5", 1322.88, 363.55], ["met5", 1.00, 309.04], ["met5", 1322.88, 309.04], ["met5", 1.00, 254.53], ["met5", 1322.88, 254.53], ["met5", 1.00, 200.02], ["met5", 1322.88, 200.02], ["met5", 1.00, 145.51], ["met5", 1322.88, 145.51], ["met5", 1.00, 91.00], ["met5", 1322.88, 91.00], ["met5", 1.00, 36.49], ["met5", 1322.88, 36.49]]
+sources.VDD = [["met5", 1.00, 2708.10], ["met5", 1322.88, 2708.10], ["met5", 1.00, 2060.38], ["met5", 1322.88, 2060.38], ["met5", 1.00, 2686.78], ["met5", 1322.88, 2686.78], ["met5", 1.00, 2631.70], ["met5", 1322.88, 2631.70], ["met5", 1.00, 2576.62], ["met5", 1322.88, 2576.62], ["met5", 1.00, 2521.54], ["met5", 1322.88, 2521.54], ["met5", 1.00, 2466.46], ["met5", 1322.88, 2466.46], ["met5", 1.00, 2411.38], ["met5", 1322.88, 2411.38], ["met5", 1.00, 2356.30], ["met5", 1322.88, 2356.30], ["met5", 1.00, 2301.22], ["met5", 1322.88, 2301.22], ["met5", 1.00, 2246.14], ["met5", 1322.88, 2246.14], ["met5", 1.00, 2191.06], ["met5", 1322.88, 2191.06], ["met5", 1.00, 2135.98], ["met5", 1322.88, 2135.98], ["met5", 1.00, 2080.90], ["met5", 1322.88, 2080.90], ["met5", 1.00, 2025.82], ["met5", 1322.88, 2025.82], ["met5", 1.00, 1970.74], ["met5", 1322.88, 1970.74], ["met5", 1.00, 1915.66], ["met5", 1322.88, 1915.66], ["met5", 1.00, 1860.58], ["met5", 1322.88, 1860.58], ["met5", 1.00, 1805.50], ["met5", 1322.88, 1805.50], ["met5", 1.00, 1750.42], ["met5", 1322.88, 1750.42], ["met5", 1.00, 1695.34], ["met5", 1322.88, 1695.34], ["met5", 1.00, 1640.26], ["met5", 1322.88, 1640.26], ["met5", 1.00, 1585.18], ["met5", 1322.88, 1585.18], ["met5", 1.00, 1530.10], ["met5", 1322.88, 1530.10], ["met5", 1.00, 1475.02], ["met5", 1322.88, 1475.02], ["met5", 1.00, 1419.94], ["met5", 1322.88, 1419.94], ["met5", 1.00, 1364.86], ["met5", 1322.88, 1364.86], ["met5", 1.00, 1309.78], ["met5", 1322.88, 1309.78], ["met5", 1.00, 1254.70], ["met5", 1322.88, 1254.70], ["met5", 1.00, 1199.62], ["met5", 1322.88, 1199.62], ["met5", 1.00, 1144.54], ["met5", 1322.88, 1144.54], ["met5", 1.00, 1089.46], ["met5", 1322.88, 1089.46], ["met5", 1.00, 1034.38], ["met5", 1322.88, 1034.38], ["met5", 1.00, 979.30], ["met5", 1322.88, 979.30], ["met5", 1.00, 924.22], ["met5", 1322.88, 924.22], ["met5", 1.00, 869.14], ["met5", 1322.88, 869.14], ["met5", 1.00, 814.06], ["met5", 1322.88, 814.06], ["met5", 1.00, 758.98], ["met5", 1322.88, 758.98], ["met5", 1.00, 703.90], ["met5", 1322.88, 703.90], ["met5", 1.00, 648.82], ["met5", 1322.88, 648.82], ["met5", 1.00, 593.74], ["met5", 1322.88, 593.74], ["met5", 1.00, 538.66], ["met5", 1322.88, 538.66], ["met5", 1.00, 483.58], ["met5", 1322.88, 483.58], ["met5", 1.00, 428.50], ["met5", 1322.88, 428.50], ["met5", 1.00, 373.42], ["met5", 1322.88, 373.42], ["met5", 1.00, 318.34], ["met5", 1322.88, 318.34], ["met5", 1.00, 263.26], ["met5", 1322.88, 263.26], ["met5", 1.00, 208.18], ["met5", 1322.88, 208.18], ["met5", 1.00, 153.10], ["met5", 1322.88, 153.10], ["met5", 1.00, 98.02], ["met5", 1322.88, 98.02], ["met5", 1.00, 42.94], ["met5", 1322.88, 42.94]]
+sources.VSS = [["met5", 1.00, 2714.32], ["met5", 1322.88, 2714.32], ["met5", 1.00, 2659.24], ["met5", 1322.88, 2659.24], ["met5", 1.00, 2604.16], ["met5", 1322.88, 2604.16], ["met5", 1.00, 2549.08], ["met5", 1322.88, 2549.08], ["met5", 1.00, 2494.00], ["met5", 1322.88, 2494.00], ["met5", 1.00, 2438.92], ["met5", 1322.88, 2438.92], ["met5", 1.00, 2383.84], ["met5", 1322.88, 2383.84], ["met5", 1.00, 2328.76], ["met5", 1322.88, 2328.76], ["met5", 1.00, 2273.68], ["met5", 1322.88, 2273.68], ["met5", 1.00, 2218.60], ["met5", 1322.88, 2218.60], ["met5", 1.00, 2163.52], ["met5", 1322.88, 2163.52], ["met5", 1.00, 2108.44], ["met5", 1322.88, 2108.44], ["met5", 1.00, 2053.36], ["met5", 1322.88, 2053.36], ["met5", 1.00, 1998.28], ["met5", 1322.88, 1998.28], ["met5", 1.00, 1943.20], ["met5", 1322.88, 1943.20], ["met5", 1.00, 1888.12], ["met5", 1322.88, 1888.12], ["met5", 1.00, 1833.04], ["met5", 1322.88, 1833.04], ["met5", 1.00, 1777.96], ["met5", 1322.88, 1777.96], ["met5", 1.00, 1722.88], ["met5", 1322.88, 1722.88], ["met5", 1.00, 1667.80], ["met5", 1322.88, 1667.80], ["met5", 1.00, 1612.72], ["met5", 1322.88, 1612.72], ["met5", 1.00, 1557.64], ["met5", 1322.88, 1557.64], ["met5", 1.00, 1502.56], ["met5", 1322.88, 1502.56], ["met5", 1.00, 1447.48], ["met5", 1322.88, 1447.48], ["met5", 1.00, 1392.40], ["met5", 1322.88, 1392.40], ["met5", 1.00, 1337.32], ["met5", 1322.88, 1337.32], ["met5", 1.00, 1282.24], ["met5", 1322.88, 1282.24], ["met5", 1.00, 1227.16], ["met5", 1322.88, 1227.16], ["met5", 1.00, 1172.08], ["met5", 1322.88, 1172.08], ["met5", 1.00, 1117.00], ["met5", 1322.88, 1117.00], ["met5", 1.00, 1061.92], ["met5", 1322.88, 1061.92], ["met5", 1.00, 1006.84], ["met5", 1322.88, 1006.84], ["met5", 1.00, 951.76], ["met5", 1322.88, 951.76], ["met5", 1.00, 896.68], ["met5", 1322.88, 896.68], ["met5", 1.00, 841.60], ["met5", 1322.88, 841.60], ["met5", 1.00, 786.52], ["met5", 1322.88, 786.52], ["met5", 1.00, 731.44], ["met5", 1322.88, 731.44], ["met5", 1.00, 676.36], ["met5", 1322.88, 676.36], ["met5", 1.00, 621.28], ["met5", 1322.88, 621.28], ["met5", 1.00, 566.20], ["met5", 1322.88, 566.20], ["met5", 1.00, 511.12], ["met5", 1322.88, 511.12], ["met5", 1.00, 456.04], ["met5", 1322.88, 456.04], ["met5", 1.00, 400.96], ["met5", 1322.88, 400.96], ["met5", 1.00, 345.88], ["met5", 1322.88, 345.88], ["met5", 1.00, 290.80], ["met5", 1322.88, 290.80], ["met5", 1.00, 235.72], ["met5", 1322.88, 235.72], ["met5", 1.00, 180.64], ["met5", 1322.88, 180.64], ["met5", 1.00, 125.56], ["met5", 1322.88, 125.56], ["met5", 1.00, 70.48], ["met5", 1322.88, 70.48], ["met5", 1.00, 15.40], ["met5", 1322.88, 15.40]]
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 4.0
 

@@ -68,12 +68,16 @@ set golden_south_y [snap_up $sram_clear_band $row_height]
 set check_y [snap_up [expr {$golden_south_y + $golden_height + $sram_spacing}] $row_height]
 set golden_north_y [snap_up [expr {$check_y + $check_height + $sram_spacing}] $row_height]
 set strip_height [snap_up [expr {$golden_north_y + $golden_height + $sram_clear_band}] $row_height]
+# The north ring holds a buffer for every port above the north tiles' pin bands, 97 of them over
+# u_tile_nw's 97 um band. In 6 rows they crowded the ring, and global routing sent the north nets
+# around the tile (R45), so the ring has 11 rows and the buffers stand in a staircase (flow/ports.tcl).
+set north_ring [expr {11 * $row_height}]
 set west_x $sector_ring_x
 set east_x [expr {$west_x + $tile_width + $tile_channel_x}]
 set south_y $strip_height
 set north_y [expr {$south_y + $tile_height + $tile_channel_y}]
 set die_width [expr {$east_x + $tile_width + $sector_ring_x}]
-set die_height [expr {$north_y + $tile_height + $sector_ring_y}]
+set die_height [expr {$north_y + $tile_height + $north_ring}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/make_tracks.tcl

@@ -37,7 +37,8 @@ set met4_pitch [expr {round(100 * ($channel_centre_x - $ring_centre_x) / $met4_c
 set met4_offset [expr {round(200 * ($ring_centre_x - $sector_met4_width / 2)) / 200.0}]
 
 set channel_centre_y [expr {$south_y + $tile_height + $tile_channel_y / 2}]
-set ring_centre_y [expr {$die_height - $sector_ring_y / 2}]
+set north_top [expr {double([[[$block findInst u_tile_nw] getBBox] yMax]) / $dbu}]
+set ring_centre_y [expr {($die_height + $north_top) / 2}]
 set met5_count [expr {max(1, round(($ring_centre_y - $channel_centre_y) / $sector_met5_pitch))}]
 set met5_pitch [expr {round(100 * ($ring_centre_y - $channel_centre_y) / $met5_count) / 100.0}]
 set met5_offset [expr {round(200 * (fmod($channel_centre_y, $met5_pitch) - $sector_met5_width / 2)) / 200.0}]

@@ -25,37 +25,8 @@ foreach pattern $dont_use_cells {
 # a tie cell of its own beside the pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
-# The buffers of ports that only face a tile pin across the ring come out again. Placed among the
-# rest before global placement they crowded the ring at u_tile_nw's north pin band, and global
-# routing sent trk_n_i[18] around the tile (R41, R42). The inputs get theirs back at once from
-# buffer_bare_inputs, and the placer kept those beside their ports (R43). The 193 outputs that a
-# tile drives stay without one: placed at their ports they doubled the buffers in the ring above
-# u_tile_nw's north pin band, and the global route again took its nets around the tile (-2.49 ns,
-# R45). Sign-off's electrical check lists them.
 set block [ord::get_db_block]
 set tiles {u_tile_sw u_tile_se u_tile_nw u_tile_ne}
-set straight {}
-foreach bterm [$block getBTerms] {
-  set port_net [$bterm getNet]
-  if {$port_net eq "NULL" || [llength [$port_net getITerms]] != 1} continue
-  set buffer [[lindex [$port_net getITerms] 0] getInst]
-  if {![string match *buf* [[$buffer getMaster] getName]]} continue
-  set other ""
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne $port_net} {
-      set other [$iterm getNet]
-    }
-  }
-  if {$other eq "" || $other eq "NULL"} continue
-  set loads [lmap iterm [$other getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : [[$iterm getInst] getName]}}]
-  if {[llength $loads] == 1 && [lindex $loads 0] in $tiles} {
-    lappend straight [$buffer getName]
-  }
-}
-puts "ports wired straight to a tile pin: [llength $straight]"
-if {[llength $straight] > 0} {
-  remove_buffers {*}$straight
-}
 buffer_bare_inputs $port_buffer_cell
 
 set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
@@ -67,6 +38,91 @@ foreach port {HI LO} {
 # Tiles and SRAMs stay where the floorplan put them.
 set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
 global_placement {*}$global_placement_options(sector) -density $place_density(sector)
+
+# SRAM PORT REGISTERS
+# The registers that drive the SRAMs' port 0 move beside the golden scrub, together with the gates
+# in front of their D pins that feed nothing else. The placer had put them next to the SRAM pins at
+# the far west, pulled by the loader, so the scrub's decode reached them through 2 ns of wire buffers
+# around the check SRAM (-1.38 ns into golden_wdata[68], R46). From the golden scrub their outputs
+# have most of the next cycle to reach the SRAMs (9.7 ns to spare in R46).
+set sram_port_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_control\.(golden_(wdata|addr|write)|check0_(wdata|addr|write))(\\\[|_reg)} [$inst getName]]} {
+    lappend sram_port_registers $inst
+  }
+}
+set scrub_x 0
+set scrub_y 0
+set scrub_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_control.u_golden_scrub.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set scrub_x [expr {$scrub_x + $x}]
+    set scrub_y [expr {$scrub_y + $y}]
+    incr scrub_count
+  }
+}
+if {!$scrub_count || ![llength $sram_port_registers]} {
+  error "no golden scrub cells or no SRAM port registers found"
+}
+set scrub_x [expr {$scrub_x / $scrub_count}]
+set scrub_y [expr {$scrub_y / $scrub_count}]
+
+set cones {}
+foreach register $sram_port_registers {
+  set cone [list $register]
+  set frontier [list $register]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver ""
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "" || $driver in $cone || [[$driver getMaster] isBlock]} continue
+        if {[regexp {sdfxtp|dfxtp|dlxtp|dlclkp|conb} [[$driver getMaster] getName]]} continue
+        set exclusive 1
+        foreach pin [$net getITerms] {
+          if {[$pin isInputSignal] && [$pin getInst] ni $cone} {
+            set exclusive 0
+          }
+        }
+        if {$exclusive} {
+          lappend cone $driver
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  lappend cones $cone
+}
+
+# Each register and its gates take one slot of a square around that point, so that legalization
+# keeps them together. A square of single cells, a cell every 5.5 um by one row, put registers up to
+# 260 um from their gates and left its wires 73 tracks short at global route, so a slot is about
+# 11 um on each side.
+set side [expr {int(ceil(sqrt([llength $cones])))}]
+set pitch_x [expr {24 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set pitch_y [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set slot 0
+set moved 0
+foreach cone $cones {
+  set x [expr {int($scrub_x + ($slot % $side - $side / 2) * $pitch_x)}]
+  set y [expr {int($scrub_y + ($slot / $side - $side / 2) * $pitch_y)}]
+  foreach inst $cone {
+    $inst setLocation $x $y
+    incr moved
+  }
+  incr slot
+}
+puts [format "SRAM port registers: %d, moved with their input gates (%d cells) around %.1f %.1f um" \
+  [llength $sram_port_registers] $moved [expr {$scrub_x / 1000.0}] [expr {$scrub_y / 1000.0}]]
 
 # SCAN CHAINS
 # Chains 0 to 3 pass through the tiles and end in a tail of sector flops next to their scan_out
