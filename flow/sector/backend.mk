@@ -39,8 +39,9 @@ $(B)/sector/6_eco.odb: $(B)/sector/eco.sig
 	$(call run,eco,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/eco.tcl)
 
 # Markers that the route stage leaves are routed again on the routed database.
-$(B)/sector/clean.sig: $(B)/sector/6_route.odb FORCE
-	@$(SIGN) $@ $< flow/sector/clean.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl $(SECTOR_SETTINGS)
+$(B)/sector/clean.sig: $(B)/sector/6_route.odb $(TILE_CLOCK_INSERTION) FORCE
+	@$(SIGN) $@ $< $(TILE_CLOCK_INSERTION) flow/sector/clean.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
+	  flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/6_clean.odb: $(B)/sector/clean.sig
 	$(call run,clean,LEVEL=sector $(OPENROAD) flow/sector/clean.tcl)
 

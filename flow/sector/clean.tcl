@@ -136,5 +136,131 @@ for {set round 1} {$round <= $sector_clean_antenna_rounds && $antenna_nets > 0} 
   set markers [reroute_markers $markers "antenna round $round"]
   if {$antenna_nets >= $previous} break
 }
+
+# CLOCK BALANCE ON ROUTED WIRES
+# Balanced on global routes to 0.027 ns, the tiles' clock pins came out 0.166 ns apart at ss once
+# routed and extracted, and flat timing put the tiles' registers 0.154 ns apart where 0.1 ns is
+# allowed (R46). So the branches are balanced again on the extracted wires, towards the latest tile:
+# a branch that is more than half a pad early takes a pad behind its head, and then its pads past
+# the head take the size that brings it closest. The head keeps its size, since its input is the
+# trunk's net. Sizing keeps every net, so the extracted parasitics hold for the trials, and a new
+# pad's nets are a few microns long. Only the nets of new and resized pads are routed again. The
+# routed branches came out up to 0.07 ns later than the trials foretold, so the rounds repeat. On
+# R46's database two rounds took the spread from 0.153 to 0.071 ns at ss (0.030 ns at ff).
+define_corners ss ff
+foreach corner {ss ff} {
+  read_liberty -corner $corner $cell_lib($corner)
+  read_liberty -corner $corner $views_dir/tile_$corner_name($corner).lib
+  foreach cell $sram_cells {
+    read_liberty -corner $corner $build_dir/sram/$cell.lib
+  }
+}
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source $root_dir/flow/sector/clock_branches.tcl
+
+# The extraction runs in a session of its own on a copy of the database. Run here, it re-encodes
+# the routed wires, and the detailed router then refused wires off the SRAM pins as non-orthogonal
+# (DRT-1010).
+proc extract_routed {corners} {
+  global build_dir sector_extraction_rules
+  write_db $build_dir/6_clean_clock.odb
+  set script $build_dir/6_clean_extract.tcl
+  set output [open $script w]
+  puts $output "read_db $build_dir/6_clean_clock.odb"
+  foreach corner $corners {
+    puts $output "define_process_corner -ext_model_index 0 $corner"
+    puts $output "extract_parasitics -ext_model_file $sector_extraction_rules($corner)"
+    puts $output "write_spef $build_dir/6_clean_$corner.spef"
+  }
+  close $output
+  exec openroad -no_init -exit $script >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_clean_$corner.spef
+  }
+}
+
+# A vertex has arrivals only once the timer has run, which the mean arrival makes it do.
+proc tile_arrivals {corner} {
+  global tile_clock_insertion
+  mean_clock_arrival clk $corner
+  set arrivals [dict create]
+  foreach tile {u_tile_ne u_tile_nw u_tile_se u_tile_sw} {
+    set vertex [lindex [[sta::find_pin $tile/clk] vertices] 0]
+    set time [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
+    dict set arrivals $tile [expr {$time + $tile_clock_insertion($corner)}]
+  }
+  return $arrivals
+}
+
+proc report_tile_arrivals {corner label} {
+  set arrivals [tile_arrivals $corner]
+  set times [dict values $arrivals]
+  puts [format "clean: tile clock arrivals at %s %s: %s, spread %.3f ns" $corner $label \
+    [join [lmap {tile time} $arrivals {format "%s %.3f" $tile $time}] ", "] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+extract_routed ss
+report_tile_arrivals ss "routed"
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [tile_arrivals ss]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set state [snapshot]
+  set resized {}
+  dict for {branch entry} [clock_branches] {
+    if {$branch eq "control"} continue
+    set buffers [lindex $entry 1]
+    set error [expr {$target - [dict get $arrivals $branch]}]
+    if {$error > $sector_clock_pad_delay / 2} {
+      set head [lindex $buffers 0]
+      set head_net [get_full_name [get_nets -of_objects [get_pins $head/X]]]
+      set point [centre [[$block findInst $head] getBBox]]
+      set pad [lindex [add_buffer $head_net "" [lindex $sector_clock_pads 0] $point \
+        clk_pad_[llength [get_cells -quiet clk_pad_*]]] 0]
+      set buffers [linsert $buffers 1 $pad]
+      lappend resized $pad
+      set error [expr {abs($target - [dict get [tile_arrivals ss] $branch])}]
+    }
+    foreach buffer [lrange $buffers 1 end] {
+      if {$error <= $sector_clock_tolerance} break
+      if {![string match clk_pad_* $buffer]} continue
+      set original [get_name [get_lib_cells -of_objects [get_cells $buffer]]]
+      set best $original
+      foreach cell $sector_clock_pads {
+        replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+        set trial [expr {abs($target - [dict get [tile_arrivals ss] $branch])}]
+        if {$trial < $error} {
+          set best $cell
+          set error $trial
+        }
+      }
+      replace_cell $buffer [lindex [get_lib_cells */$best] 0]
+      if {$best ne $original} {
+        [$block findInst $buffer] setPlacementStatus PLACED
+        lappend resized $buffer
+      }
+    }
+    puts [format "clean: %s %.3f ns from the latest tile" $branch $error]
+  }
+  puts "clean: clock round $round adds or resizes [llength [lsort -unique $resized]] pads"
+  if {![llength $resized]} break
+
+  # The route stage fixed the tree's cells in place, and the resized pads are fixed again once
+  # legalized.
+  legalize_changed $state
+  foreach buffer [lsort -unique $resized] {
+    [$block findInst $buffer] setPlacementStatus FIRM
+  }
+  puts "clean: clock round $round routes [unwire_changed $state] nets again"
+  detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_clean_route_iterations -verbose 1
+  set markers [reroute_markers [read_markers $report_dir/6_clean_drc.rpt] "clock round $round"]
+  extract_routed ss
+  report_tile_arrivals ss "after clock round $round"
+}
+extract_routed ff
+report_tile_arrivals ff "at the end"
+
 puts "clean: [check_antennas -report_file $report_dir/6_clean_antennas.rpt] antenna nets, [llength $markers] markers"
 write_db $build_dir/6_clean.odb
