@@ -163,10 +163,10 @@ Outline
 
 ::
 
-  x:  0    15.6         643.1  662.4          1289.8  1305.5
-      +----+-------------+------+---------------+------+  2701.0
-      |    ring N (16.32 um)                           |
-      |    | u_tile_nw   |      | u_tile_ne     |      |  2056.3
+  x:  0    15.6         652.3  671.6          1308.2  1323.9
+      +----+-------------+------+---------------+------+  2730.9
+      |    ring N (29.92 um)                           |
+      |    | u_tile_nw   |      | u_tile_ne     |      |  2064.5
       |    +-------------+------+---------------+      |  horizontal channel
       |    | u_tile_sw   |      | u_tile_se     |      |  1409.0
       +-A--+--+----------+--B---+---------------+------+
@@ -178,13 +178,13 @@ Outline
 ================================ ====================================================
 Item                             Value
 ================================ ====================================================
-Die                              1305.48 x 2700.96 um (core equals die)
+Die                              1323.88 x 2730.88 um (core equals die)
 Ring on E and W                  15.64 um (17 met4 pitches)
-Ring on N                        16.32 um (6 rows)
-Tiles                            x 15.64 and 662.40, y 1408.96 and 2056.32, all R0
+Ring on N                        29.92 um (11 rows)
+Tiles                            x 15.64 and 671.60, y 1408.96 and 2064.48, all R0
 Control strip                    1408.96 um
 Corridor A                       x 9.43 to 119.83 um (110.4 um)
-Corridor B                       x 656.19 to 766.59 um (110.4 um)
+Corridor B                       x 665.39 to 775.79 um (110.4 um)
 ================================ ====================================================
 
 The strip height comes from the macro rows: a 20 um clear band, a golden row (397.5 um), 60 um, the
@@ -211,21 +211,21 @@ north golden row stays in R0, so port 0 faces the logic band below it. The south
 (MX), so port 0 faces up. Port 1 is tied off on the far faces.
 
 =========================== ============================== ========= ====================
-Instance                    Origin (um)                    Orient    Clearance
+Instance                    Lower left (um)                Orient    Clearance
 =========================== ============================== ========= ====================
-``u_control.u_golden_sw``   148.12, 990.08                 R0        21.4 um to tiles
-``u_control.u_golden_se``   805.92, 990.08                 R0        19.8 um to E edge
-``u_control.u_golden_nw``   148.12, 21.76                  MX        21.8 um to S edge
-``u_control.u_golden_ne``   805.92, 21.76                  MX        19.8 um to E edge
-``u_control.u_check``       160.08, 481.44                 R0        rows on all faces
+``u_control.u_golden_sw``   152.72, 990.08                 R0        21.4 um to tiles
+``u_control.u_golden_se``   824.32, 990.08                 R0        19.8 um to E edge
+``u_control.u_golden_nw``   152.72, 21.76                  MX        21.8 um to S edge
+``u_control.u_golden_ne``   824.32, 21.76                  MX        19.8 um to E edge
+``u_control.u_check``       164.68, 481.44                 R0        rows on all faces
 =========================== ============================== ========= ====================
 
-The west golden column is centred between the corridors, about 22 um from each. The east column
-keeps its far (east) face about 20 um from the die edge, which leaves 39.3 um to corridor B.
-Vertically the macro rows are 62.2 um apart. The check SRAM sits in the logic band below the west
-golden column, with 40.3 um of rows to corridor A and 40.8 um to corridor B, and the corridors
-themselves add rows on those sides. Every SRAM keeps a 5 um halo free of cells, and the rows are cut
-around it.
+The west golden column is centred between the corridors, 32.9 um from each. The east column keeps
+its far (east) face about 20 um from the die edge, which leaves 48.5 um to corridor B. Vertically
+the macro rows are 62.2 um apart. The check SRAM sits in the logic band below the west golden
+column, with 44.9 um of rows to corridor A and 45.4 um to corridor B, and the corridors themselves
+add rows on those sides. Every SRAM keeps a 5 um halo free of cells, and the rows are cut around
+it.
 
 If the tile grows again, the east golden column moves into corridor B first. The floorplan script
 stops with an error in that case, and the goldens must then be stacked.
@@ -240,7 +240,16 @@ horizontal channel and are the one exception.
 
 The ring holds a buffer for every sector port that drives or reads logic, and the tie cells of the
 north tiles' ``rdbk_in`` inputs. Pins cross it straight, so a sector pin keeps the offset of its tile
-pin.
+pin. The outputs that a tile drives get their sector buffer there too.
+
+Above the north tiles' pin bands the ring holds 145 port buffers, 97 of them over ``u_tile_nw``'s
+97 um band, where the tile's pins stand 0.55 um apart. Piled at their ports in a ring of six rows
+they filled its first rows, and global routing took the north nets around the tile (R45, -2.49 ns).
+The north ring therefore has 11 rows. The row next to the tile stays free, and each buffer stands
+exactly on its pin's column in a staircase over the other ten rows, consecutive pins in
+consecutive rows, so no two buffers overlap and every net runs straight down through the ring. On
+the east and west edges the track pins stand 5.44 um apart, and their buffers are placed at their
+ports.
 
 Placement and routing space
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,6 +264,13 @@ where the SRAM buses leave the strip:
   east to the logic,
 * the channel between the check SRAM and golden_sw, from the check SRAM's west edge to corridor B,
 * the channel between golden_nw and the check SRAM, over the same x range.
+
+The registers that drive the SRAMs' port 0 (``golden_wdata``, ``golden_addr``, ``golden_write``
+and the check SRAM's ``check0_*``) are moved after global placement, each with the gates in front
+of its D pin that feed nothing else, to slots around the centre of the golden scrub. The placer had
+put them beside the SRAM pins, pulled by the loader at the far west, and the golden scrub's
+correction reached them through 2 ns of wire buffers around the check SRAM (-1.38 ns, R46). Their
+outputs have most of a cycle to reach the SRAMs (9.7 ns to spare in R46).
 
 The two channels hold the west goldens' port-0 pins. Global routing holds back 30% of met1, 25% of
 met2 and 10% of met3 and met4 for pin access, and uses met5 in full. With those settings and this
@@ -272,8 +288,8 @@ Power
 The sector has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um). The met5 straps are the
 supply pins, and the die mesh feeds them at their ends. The rows in the vertical channel and in the
 E and W rings are no wider than those gaps, so the met4 pitch is chosen to put a strap in the middle
-of each (57.54 um). The met5 pitch puts one in the middle of the horizontal channel and of the north
-ring (52.93 um). The met5 straps cross the tiles' met4 pins and the SRAMs' met4 ring sides, which
+of each (54.51 um). The met5 pitch puts one in the middle of the horizontal channel and of the north
+ring (55.08 um). The met5 straps cross the tiles' met4 pins and the SRAMs' met4 ring sides, which
 join by via4.
 
 Scan
@@ -313,6 +329,15 @@ control's tap sits among the control registers, far from the junction, and a pad
 drove that wire with 161 fF and 2.9 ns of slew at ss (R26). The insertion delay is the mean clock arrival
 at the tile's registers after its clock pin at ss, which the run that writes the tile's ss timing
 view measures on the routed, extracted tile and writes beside the view.
+
+The detailed router does not follow the global routes exactly, and once routed and extracted the
+tiles' clock pins lay 0.166 ns apart at ss where the global routes had given 0.027 ns (R46). The
+clean stage therefore balances the branches once more on extracted wires, in up to three rounds: a
+branch more than half a pad early takes a clkbuf_1 pad behind its head, its pads past the head take
+the size that brings it closest to the latest tile, and only the nets of new and resized pads are
+routed again. The extraction runs in a session of its own on a copy of the database, since
+extracting in the routing session re-encodes the wires and the router then refuses some of them
+(DRT-1010). Tried on R46's routed database, two rounds took the spread from 0.153 to 0.071 ns at ss.
 
 Port budgets
 ------------
