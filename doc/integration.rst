@@ -3,7 +3,9 @@ Integration notes
 
 The sector is a hard block with one clock, ``clk``, and one synchronous reset,
 ``rst_n``. Its outline is the size given in its abstract (1323.88 x 2717.28 um
-in run R46). The die carries 48 of them in columns, each column fed from below
+in run R46, whose figures these notes give). The present floorplan has an
+11-row north ring and an outline of 1323.88 x 2730.88 um, whose run (R47) has
+not yet reached its hand-off views. The die carries 48 of them in columns, each column fed from below
 by its column controller. These notes give what the die must provide around a
 sector and what the hand-off views contain. Port timing and behaviour are in
 the Interface specification.
@@ -177,7 +179,8 @@ Timing at the ports
   tile's own port buffer across the sector's ring (about 16 um), and its
   timing in the sector's views includes that wire. Sign-off lists them as
   ports without a buffer (an open item): a sector buffer at each crowded the
-  ring above ``u_tile_nw``'s north pin band (run R45).
+  ring above ``u_tile_nw``'s north pin band (run R45). The present floorplan
+  gives each of them a sector buffer in a staircase in the taller north ring.
 
 Sector to sector
 ----------------

@@ -23,7 +23,7 @@ the check SRAM and the control logic. The tiles are drawn as their abstracts.
 | Sector control size | about 12,000 cells | 10,702 cells | R46 synthesis |
 | Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 49.7% utilization with the antenna diodes | R42 (same database as R34), outline check |
 | Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R46, outline check |
-| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2717.28 um | R46 |
+| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2717.28 um (the present floorplan: 1323.88 x 2730.88 um) | R46 (R47) |
 | Routing layers | tile met1 to met4, top met1 to met5 | no router marker at either level | R42, R46 |
 | Antennas | no violation | tile 3 nets (R42); sector 15 nets (R46) | R42, R46 |
 | Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW (R42); sector 0.133% (VDD) and 0.135% (VSS) at 78.6 mW (R46, SRAMs estimated at 4 mW each) | R42, R46 |
@@ -37,12 +37,20 @@ the check SRAM and the control logic. The tiles are drawn as their abstracts.
 The timing of record is sign-off's slack. The flow's own reports time the tile with the loop cut
 cells detached, since OpenSTA cuts each loop at an arc of its own choosing (a tool row in
 `signoff/pending`, with `scripts/check_loop_cuts.tcl` standing in; `make ci-loop-ring` still shows
-the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again in R46).
+the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R47).
 
 ## Status
 
 The figures above come from commit 27f84a3: the tile of run R42 (unchanged since R34) and the sector
 of run R46 (`runs/r44_sector_clock_and_ports.rst`). The design is **not signed off**.
+
+Commits 97d39e8 and 75933bb change the sector's floorplan and its clean stage (an 11-row north ring
+with a buffer for every tile-driven output, the SRAM port registers moved beside the golden scrub,
+and a clock balance on extracted wires). Their run, R47 (`runs/r47_sector_north_ring.rst`), reached
+global route without overflow at setup -0.878 ns (R46: -1.194 ns), now limited by the tiles' south
+track inputs, and was in detailed routing with 4 markers left after 42 iterations when the session
+ended. It has no final database, sign-off run or flat timing, so none of its figures enters the
+table above.
 
 * Tile: **SIGNOFF OPEN** (24 checks passed, run again in R46 on the same database after its
   GDS was streamed again without time stamps). Open: antenna (3 nets, worst ratio 722.68), slack
@@ -71,14 +79,18 @@ the tile's GDS stream, and their sector is R46's.
 ## Open items
 
 - Sector setup, golden scrub (-1.38 ns, R46): the corrected word from the golden scrub's decode is
-  written to the write-data registers of all four golden SRAMs, which stand in the four corners of
-  the control strip; the repair chains of wire buffers along the control strip carry about 1.6 ns of
-  it. A registered decode was tried on a branch that was lost with a previous build host and is not
+  written to the write-data registers of all four golden SRAMs, which the placer had put beside the
+  SRAM pins; the repair chains of wire buffers along the control strip carry about 1.6 ns of it.
+  The present flow moves those registers beside the golden scrub: -0.26 ns at R47's global route,
+  not yet routed. Its slots sit among the scrub's own cells, where R47's detailed route gathered
+  most of its markers; they should go to the empty east half of the logic band. A registered decode was tried on a branch that was lost with a previous build host and is not
   in this repository.
 - Sector setup, south tracks: `trk_s_i` to `u_tile_se` through the control strip (-1.03 ns in R46's
   flow timing).
 - Sector output setup to `ahb_hrdata` (-0.11 ns, 4 of 281 outputs).
-- Sector electrical: the 193 outputs that a tile drives straight (R43 on). With a buffer for each at
+- Sector electrical: the 193 outputs that a tile drives straight (R43 to R46). The present flow
+  buffers them in a staircase in an 11-row north ring, which R47's diagnostic route left free of
+  markers; not yet signed off. With a buffer for each at
   its port, the ring above `u_tile_nw`'s north pin band held four times the buffers and the global
   route took the north-edge nets around the tile (-2.49 ns at global route, R45); with the buffers
   where the placer puts them, the same happened in R41 and R42. The tile drives each such pin from a
@@ -86,7 +98,7 @@ the tile's GDS stream, and their sector is R46's.
   1 SRAM output pin (`dout0[11]`, 29.8 fF).
 - Sector antennas: 15 nets after the clean stage's two rounds (126 after the route stage); the worst,
   `east_cfg_wdata[16]` into `u_tile_se`, at a ratio of 1825.
-- Tiles' clock arrivals: 0.154 ns at ss (`u_tile_se` early, `u_tile_sw` late): **missed**; 0.078 ns at ff (flat timing of R46 with R42). The route stage balances the branches on the first global
+- Tiles' clock arrivals: 0.154 ns at ss (`u_tile_se` early, `u_tile_sw` late): **missed**; 0.078 ns at ff (flat timing of R46 with R42). The clean stage now balances the branches again on extracted wires; on a copy of R46's routed database it took the pins' spread from 0.153 to 0.071 ns at ss, not yet confirmed by flat timing. The route stage balances the branches on the first global
   route and now keeps the tree's cells in place through the repairs (R43: 0.47 ns at the tile pins
   when legalization had moved two branch heads and their legs went around `u_tile_se`).
 - Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
@@ -105,8 +117,11 @@ the tile's GDS stream, and their sector is R46's.
   reference. The sector bench takes 53 to 78 s against a guideline of 40 s.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
   whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells, still so with
-  OpenSTA 3.1.0 and signoff 1.6d when tried again in R46). This is a `tool:` row in
+  OpenSTA 3.1.0 and signoff 1.6d when tried again with R47). This is a `tool:` row in
   `signoff/pending`; `scripts/check_loop_cuts.tcl` stands in and passed on R42's tile.
+- `flow/settings.tcl` still sets `sector_ring_y`, which nothing reads since the north ring moved
+  into the sector floorplan script; the tile's stages sign that file, so it goes with the next
+  tile build.
 - `signoff/pending` lists every item that failed, with its figure.
 
 ## Using the repository
