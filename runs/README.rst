@@ -45,6 +45,7 @@ R44 sector sign-off       -1.13    -57.7    -0.008    0        0     1323.9 x 27
 R45 sector global route   -2.49    -48.6    +0.062    0        --    1323.9 x 2717.3 um ``r44_sector_clock_and_ports.rst``
 R46 sector sign-off       -1.38    -56.2    +0.018    0        0     1323.9 x 2717.3 um ``r44_sector_clock_and_ports.rst``
 R47 sector global route   -0.88    -33.8    +0.052    0        --    1323.9 x 2730.9 um ``r47_sector_north_ring.rst``
+R47 sector detailed route -1.25    -138.1   +0.045    0        0     1323.9 x 2730.9 um ``r47_sector_north_ring.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make

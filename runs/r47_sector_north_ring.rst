@@ -2,8 +2,8 @@ R47: the north ring's staircase and the SRAM port registers
 ===========================================================
 
 A sector run on R42's final tile views (tile databases and views unchanged), four threads, from the
-floorplan of commits 97d39e8 and 75933bb. It was still in its route stage's detailed route when the
-session ended, so it has no final database, no sign-off run and no flat timing. The figures of
+floorplan of commits 97d39e8 and 75933bb. Its route stage ended, and the clean stage was stopped
+when the session ended, so it has no final database, no sign-off run and no flat timing. The figures of
 record stay R46's (``r44_sector_clock_and_ports.rst``).
 
 What changed
@@ -60,6 +60,26 @@ Golden scrub's area             444       2,807
 (x 730 to 1010, y 600 to 800)
 =============================== ========= =========
 
+The full detailed route ended after 3 h 32 min with 0 markers and 152 antenna nets (R46: 31 min,
+126 antenna nets). The stage's own timing of the routed database (``make
+build/sector/reports/6_route_func.txt``, extracted, before the clean stage):
+
+=============================== ===================== =====================
+Figure                          R46                   R47
+=============================== ===================== =====================
+Setup at ss, func               -1.359 ns             -1.254 ns (TNS -138.1),
+                                                      ``trk_s_i[29]`` into
+                                                      ``u_tile_se``
+Hold at ff                      +0.019 ns             +0.045 ns
+Tiles' clock pins at ss / ff    0.166 / 0.078 ns      0.144 / 0.072 ns
+=============================== ===================== =====================
+
+The routed database also has 23 pins over the 1.5 ns slew limit. Besides antenna diodes, they
+include the moved registers' long output nets to the SRAMs (``golden_wdata[84]_reg/Q`` at 2.20 ns,
+the golden SRAM's ``din0[24]`` at 2.58 ns), which the route stage's repair did not buffer: the
+registers are ``sdfxtp_1`` and now drive several hundred microns. That is a weakness of the moved
+placement to mend in the next run.
+
 The staircase left the north ring clean. The markers gather on met1 and met2 where the moved
 registers' slots sit among the golden scrub's own cells, so the next placement should spread the
 slots over the empty east half of the logic band rather than over the scrub.
@@ -88,5 +108,6 @@ pins (DRT-1010), so the extraction now runs in a session of its own on a copy of
 Not run
 -------
 
-The clean stage, finishing, the GDS, sign-off, the own checks and flat timing were not run on R47.
+The clean stage (stopped in its antenna rounds), finishing, the GDS, sign-off, the own checks and
+flat timing were not run on R47.
 ``make ci-loop-ring`` was run again and still shows the loop fault in OpenSTA 3.1.0.

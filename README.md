@@ -48,9 +48,11 @@ Commits 97d39e8 and 75933bb change the sector's floorplan and its clean stage (a
 with a buffer for every tile-driven output, the SRAM port registers moved beside the golden scrub,
 and a clock balance on extracted wires). Their run, R47 (`runs/r47_sector_north_ring.rst`), reached
 global route without overflow at setup -0.878 ns (R46: -1.194 ns), now limited by the tiles' south
-track inputs, and was in detailed routing with 4 markers left after 42 iterations when the session
-ended. It has no final database, sign-off run or flat timing, so none of its figures enters the
-table above.
+track inputs. Its detailed route ended with 0 markers and 152 antenna nets after 3.5 hours, at
+setup -1.254 ns (R46: -1.359 ns) and hold +0.045 ns with the tiles' clock pins 0.144 ns apart, but
+23 pins over the slew limit, among them the moved registers' long nets to the SRAMs. Its clean
+stage was stopped when the session ended, so it has no final database, sign-off run or flat timing,
+and none of its figures enters the table above.
 
 * Tile: **SIGNOFF OPEN** (24 checks passed, run again in R46 on the same database after its
   GDS was streamed again without time stamps). Open: antenna (3 nets, worst ratio 722.68), slack
@@ -119,6 +121,7 @@ the tile's GDS stream, and their sector is R46's.
   whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells, still so with
   OpenSTA 3.1.0 and signoff 1.6d when tried again with R47). This is a `tool:` row in
   `signoff/pending`; `scripts/check_loop_cuts.tcl` stands in and passed on R42's tile.
+- Sector slew: the moved SRAM port registers (`sdfxtp_1`) drive their SRAM nets unbuffered over several hundred microns (2.2 to 2.6 ns at R47's routed database).
 - `flow/settings.tcl` still sets `sector_ring_y`, which nothing reads since the north ring moved
   into the sector floorplan script; the tile's stages sign that file, so it goes with the next
   tile build.
