@@ -69,7 +69,7 @@ and none of its figures enters the table above.
 * The release bars (`signoff run --release`) on the R46 sector fail antenna, slack, electrical and
   levels and pass 27 checks; on the tile (R42) they fail antenna, slack, electrical and constrained
   and pass 25.
-* `.ci/run` with an empty HOME passed on a fresh clone of commit 7829a9e in 17 minutes.
+* `.ci/run` with an empty HOME passed on a fresh clone of commit b81cea8 in 15 minutes.
 * Not run in this state: `make signoff` from an empty build folder. The tile's route takes about six
   hours, so the tile was not rebuilt after R42; the sector was built from its placement on in R46.
 
