@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
 source $root_dir/flow/reroute.tcl
 source $root_dir/flow/legalize.tcl
-set_thread_count 4
+set_thread_count 8
 
 # SETTINGS OF THIS STAGE
 # A bound on each of the stage's routes. Its markers are few, and past 20 iterations of a minute each

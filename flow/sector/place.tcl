@@ -40,32 +40,28 @@ set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_pa
 global_placement {*}$global_placement_options(sector) -density $place_density(sector)
 
 # SRAM PORT REGISTERS
-# The registers that drive the SRAMs' port 0 move beside the golden scrub, together with the gates
-# in front of their D pins that feed nothing else. The placer had put them next to the SRAM pins at
+# The registers that drive the SRAMs' port 0 move next to the golden scrub, together with the gates
+# in front of their D pins that feed nothing else. The placer had put them beside the SRAM pins at
 # the far west, pulled by the loader, so the scrub's decode reached them through 2 ns of wire buffers
-# around the check SRAM (-1.38 ns into golden_wdata[68], R46). From the golden scrub their outputs
-# have most of the next cycle to reach the SRAMs (9.7 ns to spare in R46).
+# around the check SRAM (-1.38 ns into golden_wdata[68], R46). From there their outputs have most of
+# the next cycle to reach the SRAMs (9.7 ns to spare in R46).
 set sram_port_registers {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_control\.(golden_(wdata|addr|write)|check0_(wdata|addr|write))(\\\[|_reg)} [$inst getName]]} {
     lappend sram_port_registers $inst
   }
 }
-set scrub_x 0
 set scrub_y 0
 set scrub_count 0
 foreach inst [$block getInsts] {
   if {[string match u_control.u_golden_scrub.* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set scrub_x [expr {$scrub_x + $x}]
-    set scrub_y [expr {$scrub_y + $y}]
+    set scrub_y [expr {$scrub_y + [lindex [$inst getLocation] 1]}]
     incr scrub_count
   }
 }
 if {!$scrub_count || ![llength $sram_port_registers]} {
   error "no golden scrub cells or no SRAM port registers found"
 }
-set scrub_x [expr {$scrub_x / $scrub_count}]
 set scrub_y [expr {$scrub_y / $scrub_count}]
 
 set cones {}
@@ -103,26 +99,84 @@ foreach register $sram_port_registers {
   lappend cones $cone
 }
 
-# Each register and its gates take one slot of a square around that point, so that legalization
-# keeps them together. A square of single cells, a cell every 5.5 um by one row, put registers up to
-# 260 um from their gates and left its wires 73 tracks short at global route, so a slot is about
-# 11 um on each side.
-set side [expr {int(ceil(sqrt([llength $cones])))}]
-set pitch_x [expr {24 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set pitch_y [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set slot 0
-set moved 0
-foreach cone $cones {
-  set x [expr {int($scrub_x + ($slot % $side - $side / 2) * $pitch_x)}]
-  set y [expr {int($scrub_y + ($slot / $side - $side / 2) * $pitch_y)}]
-  foreach inst $cone {
-    $inst setLocation $x $y
-    incr moved
-  }
-  incr slot
+# The slots lie in the empty east part of the logic band, just past the placed logic. Around the
+# golden scrub's centre (R47) they sat among the scrub's own cells, and the detailed router met
+# 2,807 markers there after four iterations where R46 had 444. The logic band is the height between
+# the east golden SRAMs, and the placed logic ends where 98% of the other cells in it lie to the west.
+set band_bottom [[[$block findInst u_control.u_golden_ne] getBBox] yMax]
+set band_top [[[$block findInst u_control.u_golden_se] getBBox] yMin]
+set band_west [[[$block findInst u_control.u_golden_se] getBBox] xMin]
+set moved_cells [dict create]
+foreach inst [concat {*}$cones] {
+  dict set moved_cells $inst 1
 }
-puts [format "SRAM port registers: %d, moved with their input gates (%d cells) around %.1f %.1f um" \
-  [llength $sram_port_registers] $moved [expr {$scrub_x / 1000.0}] [expr {$scrub_y / 1000.0}]]
+set band_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $moved_cells $inst]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $band_west && $y > $band_bottom && $y < $band_top} {
+    lappend band_x $x
+  }
+}
+set band_x [lsort -integer $band_x]
+set logic_east [lindex $band_x [expr {int(0.98 * ([llength $band_x] - 1))}]]
+
+# Each register and its gates take one slot of about 11 x 11 um, so that legalization keeps them
+# together (single cells put registers up to 260 um from their gates, R47). The slots form a block
+# three times as tall as wide, centred on the scrub's height, so that no slot is far from the scrub.
+# The cones fill it in rows by the height of their gates and then by x, as the placer left them, so
+# that their wires to the scrub keep their order.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pitch_x [expr {24 * $site_width}]
+set pitch_y [expr {4 * $site_height}]
+set columns [expr {int(ceil(sqrt([llength $cones] / 3.0)))}]
+set rows [expr {int(ceil([llength $cones] / double($columns)))}]
+set block_west [expr {$logic_east + $pitch_x}]
+set block_south [expr {$scrub_y - $rows * $pitch_y / 2}]
+set block_south [expr {max($band_bottom + 4 * $pitch_y, min($block_south, $band_top - ($rows + 4) * $pitch_y))}]
+if {$block_west + ($columns + 2) * $pitch_x > [[$block getCoreArea] xMax]} {
+  error "the SRAM port register slots do not fit east of the placed logic"
+}
+
+proc cone_centre {cone} {
+  set gates [expr {[llength $cone] > 1 ? [lrange $cone 1 end] : $cone}]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $gates {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]]
+}
+set by_height {}
+foreach cone $cones {
+  lappend by_height [list {*}[cone_centre $cone] $cone]
+}
+set by_height [lsort -integer -index 1 $by_height]
+
+# Each register is an sdfxtp_4, since from here it drives several hundred microns to the SRAMs. As
+# sdfxtp_1 such nets came out of routing at up to 2.6 ns of slew (R47).
+set strong_register [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
+set moved 0
+for {set row 0} {$row < $rows} {incr row} {
+  set in_row [lsort -integer -index 0 [lrange $by_height [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]]
+  set column 0
+  foreach entry $in_row {
+    set x [expr {$block_west + $column * $pitch_x}]
+    set y [expr {$block_south + $row * $pitch_y}]
+    set cone [lindex $entry 2]
+    foreach inst $cone {
+      $inst setLocation $x $y
+      incr moved
+    }
+    [lindex $cone 0] swapMaster $strong_register
+    incr column
+  }
+}
+puts [format "SRAM port registers: %d as sdfxtp_4, moved with their input gates (%d cells) to %d x %d slots from %.1f %.1f um; placed logic ends at x %.1f um" \
+  [llength $sram_port_registers] $moved $columns $rows [expr {$block_west / 1000.0}] [expr {$block_south / 1000.0}] [expr {$logic_east / 1000.0}]]
 
 # SCAN CHAINS
 # Chains 0 to 3 pass through the tiles and end in a tail of sector flops next to their scan_out

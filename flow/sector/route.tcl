@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
 source $root_dir/flow/reroute.tcl
-set_thread_count 4
+set_thread_count 8
 
 read_db $build_dir/5_cts.odb
 define_corners ss ff
