@@ -103,9 +103,9 @@ foreach register $sram_port_registers {
 # golden scrub's centre (R47) they sat among the scrub's own cells, and the detailed router met
 # 2,807 markers there after four iterations where R46 had 444. The logic band is the height between
 # the east golden SRAMs, and the placed logic ends where 98% of the other cells in it lie to the west.
-set band_bottom [[[$block findInst u_control.u_golden_ne] getBBox] yMax]
-set band_top [[[$block findInst u_control.u_golden_se] getBBox] yMin]
-set band_west [[[$block findInst u_control.u_golden_se] getBBox] xMin]
+set band_bottom [[[$block findInst u_control.u_golden_ne.u_sram] getBBox] yMax]
+set band_top [[[$block findInst u_control.u_golden_se.u_sram] getBBox] yMin]
+set band_west [[[$block findInst u_control.u_golden_se.u_sram] getBBox] xMin]
 set moved_cells [dict create]
 foreach inst [concat {*}$cones] {
   dict set moved_cells $inst 1
