@@ -137,6 +137,34 @@ for {set round 1} {$round <= $sector_clean_antenna_rounds && $antenna_nets > 0} 
   if {$antenna_nets >= $previous} break
 }
 
+# DIODES THAT BLOCK A ROUTE
+# A net whose markers outlast the rounds loses its diodes and is routed again. In R48 two corridor
+# nets into u_tile_sw's pin band carried about 30 diodes each, legalized up the west ring beside the
+# tile, and the router crossed the tile on met4 and met5 to reach them (58 markers). Such a net is
+# left over the antenna ratio, and the antenna report lists it.
+if {[llength $markers]} {
+  set names [marker_nets $markers 0]
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $sector_diode_cell} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clean: $removed diodes taken off [llength $names] nets with markers"
+  detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_clean_route_iterations -verbose 1
+  set markers [read_markers $report_dir/6_clean_drc.rpt]
+  puts "clean: [llength $markers] markers and [unrouted_nets] unrouted nets after the diodes came off"
+}
+
 # CLOCK BALANCE ON ROUTED WIRES
 # Balanced on global routes to 0.027 ns, the tiles' clock pins came out 0.166 ns apart at ss once
 # routed and extracted, and flat timing put the tiles' registers 0.154 ns apart where 0.1 ns is
