@@ -20,7 +20,7 @@ set sources 0
 foreach line [split $text \n] {
   if {[regexp {^\s*srcs:(.*)$} $line -> items]} {
     incr sources
-    foreach item $items {
+    foreach item [regexp -all -inline {\S+} $items] {
       if {[regexp {^net:(.+)$} $item -> name] && $name ni {VDD VSS}} {
         dict set names $name 1
       }
