@@ -10,11 +10,10 @@ SECTOR_HANDOFF_VIEWS := sector.lef sector.v sector_pg.v sector_func.sdc sector_s
 SECTOR_HANDOFF := $(B)/handoff/sector/sector.gds $(addprefix $(B)/handoff/sector/,$(SECTOR_HANDOFF_VIEWS)) \
                   $(B)/handoff/sector/sector_pins.txt $(B)/handoff/sector/sector_budgets.txt
 
-.PHONY: sector-cts sector-route sector-clean sector-markers sector-eco sector-final sector-gds sector-timing sector-signoff-timing sector-handoff
+.PHONY: sector-cts sector-route sector-clean sector-eco sector-final sector-gds sector-timing sector-signoff-timing sector-handoff
 sector-cts: $(B)/sector/5_cts.odb
 sector-route: $(B)/sector/6_route.odb
 sector-clean: $(B)/sector/6_clean.odb
-sector-markers: $(B)/sector/6_markers.odb
 sector-eco: $(B)/sector/6_eco.odb
 sector-final: $(B)/sector/final.odb
 sector-gds: $(B)/sector/final.gds
@@ -33,12 +32,6 @@ $(B)/sector/route.sig: $(B)/sector/5_cts.odb $(TILE_CLOCK_INSERTION) FORCE
 $(B)/sector/6_1_global.odb $(B)/sector/6_route.odb &: $(B)/sector/route.sig
 	$(call run,route,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/route.tcl)
 
-# The ECO reads the parasitics that the routed database's timing run extracts.
-$(B)/sector/eco.sig: $(B)/sector/6_route.odb $(B)/sector/reports/6_route_func.txt FORCE
-	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
-$(B)/sector/6_eco.odb: $(B)/sector/eco.sig
-	$(call run,eco,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/eco.tcl)
-
 # Markers that the route stage leaves are routed again on the routed database.
 $(B)/sector/clean.sig: $(B)/sector/6_route.odb $(TILE_CLOCK_INSERTION) FORCE
 	@$(SIGN) $@ $< $(TILE_CLOCK_INSERTION) flow/sector/clean.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
@@ -46,15 +39,15 @@ $(B)/sector/clean.sig: $(B)/sector/6_route.odb $(TILE_CLOCK_INSERTION) FORCE
 $(B)/sector/6_clean.odb: $(B)/sector/clean.sig
 	$(call run,clean,LEVEL=sector $(OPENROAD) flow/sector/clean.tcl)
 
-# Nets that keep markers after the clean stage are routed again in a session of their own.
-$(B)/sector/markers.sig: $(B)/sector/6_clean.odb FORCE
-	@$(SIGN) $@ $< flow/sector/markers.tcl flow/checks.tcl flow/reroute.tcl $(SECTOR_SETTINGS)
-$(B)/sector/6_markers.odb: $(B)/sector/markers.sig
-	$(call run,markers,LEVEL=sector $(OPENROAD) flow/sector/markers.tcl)
+# The ECO stage fixes what the clean stage leaves on the routed database: markers, unrouted nets,
+# slew, hold, and setup by sizing. Finishing takes its database.
+$(B)/sector/eco.sig: $(B)/sector/6_clean.odb FORCE
+	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc \
+	  $(SECTOR_SETTINGS)
+$(B)/sector/6_eco.odb: $(B)/sector/eco.sig
+	$(call run,eco,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/eco.tcl)
 
-# Finishing takes the database of the marker stage. The ECO stage stays beside it, since its rerouted
-# nets still come out slower than the routed ones.
-$(B)/sector/final.sig: $(B)/sector/6_markers.odb FORCE
+$(B)/sector/final.sig: $(B)/sector/6_eco.odb FORCE
 	@$(SIGN) $@ $< flow/sector/finish.tcl flow/checks.tcl flow/names.tcl $(SECTOR_SETTINGS)
 $(B)/sector/final.odb $(B)/sector/final.def $(B)/sector/final.v &: $(B)/sector/final.sig
 	$(call run,finish,LEVEL=sector $(OPENROAD) flow/sector/finish.tcl)

@@ -2,9 +2,14 @@ source [file join [file dirname [info script]] .. settings.tcl]
 source $root_dir/flow/checks.tcl
 source $root_dir/flow/reroute.tcl
 source $root_dir/flow/legalize.tcl
-set_thread_count 4
 
-read_db $build_dir/6_route.odb
+# SETTINGS OF THIS STAGE
+set sector_eco_slew_margin 10            ;# percent; the diodes are in by now
+set sector_eco_hold_margin 0.02          ;# ns, on extracted wires
+set sector_eco_route_iterations 20
+set_thread_count 8
+
+read_db $build_dir/6_clean.odb
 define_corners ss ff
 foreach corner {ss ff} {
   read_liberty -corner $corner $cell_lib($corner)
@@ -23,69 +28,99 @@ foreach pattern $dont_use_cells {
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# PARASITICS
-# The routed database's parasitics come from the timing run on it. Extraction in this session would
-# rewrite the router's wires into segments that the detailed router then rejects (DRT-1010).
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_route_func_$corner.spef
-}
-foreach {label scene side} {"setup ss" ss max "hold ff" ff min} {
-  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
-  puts [format "routed, %s: WNS %.3f TNS %.3f" $label $worst $total]
-}
-report_check_types -max_slew -max_capacitance -max_fanout
-
-# Every cell and every net's pins are recorded, so that only what the repair touches moves or is
-# routed again.
-set state [snapshot]
-set before [lindex $state 0]
-
-# REPAIR
-repair_design -slew_margin $sector_slew_margin -cap_margin $sector_cap_margin
-repair_timing -setup -setup_margin $setup_repair_margin -max_utilization $sector_repair_utilization
-repair_timing -hold -hold_margin $sector_hold_margin -max_utilization $sector_repair_utilization
-
-# LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
-legalize_changed $state
-check_supplies
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set touched [unwire_changed $state]
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets routed again"
-
-# GLOBAL ROUTE
-# Every net gets a new guide, since the new nets have none and the detailed router leaves a net
-# without a guide unrouted. An incremental global route in a fresh session ran for over 20 minutes of
-# overflow iterations instead. The diodes under the tiles' pin bands leave a few dozen gcells over
-# capacity, which the detailed router resolves, so congestion is allowed here.
-foreach {layer adjustment} $sector_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $report_dir/6_eco_congestion.rpt -congestion_iterations 30 -allow_congestion
-
-# DETAILED ROUTE
-# The router keeps the wires that are left and routes the rest. Rerouted long nets can break the
-# antenna rules again, so each round repairs them and routes again, and the database is written
-# after every round.
-for {set round 1} {$round <= $sector_eco_antenna_rounds} {incr round} {
-  detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $sector_detail_route_iterations -verbose 1
-  set violations [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-  puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, [unrouted_nets] unrouted nets, $violations antenna nets"
-  write_db $build_dir/6_eco.odb
-  if {$violations == 0} break
-  set diodes [dict create]
-  foreach inst [$block getInsts] {
-    dict set diodes [$inst getName] 1
+proc report_slack {label} {
+  foreach {name scene side} {"setup ss" ss max "hold ff" ff min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+    puts [format "eco, %s, %s: WNS %.3f TNS %.3f" $label $name $worst $total]
   }
-  repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
-  check_supplies
-  foreach inst [$block getInsts] {
-    if {[dict exists $diodes [$inst getName]]} continue
-    set net [[$inst findITerm DIODE] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+}
+
+# MARKERS LEFT BY THE CLEAN STAGE
+# The clean stage takes the diodes off nets whose markers outlast its antenna rounds, but its router
+# keeps the pins of the removed diodes from its earlier routes and ended R48 with 58 markers on two
+# such nets. Routed again in a session of their own they came out clean. Nets named in the clean
+# stage's report lose their wires and are routed below.
+set input [open $report_dir/6_clean_drc.rpt]
+set text [read $input]
+close $input
+set names [dict create]
+set sources 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> items]} {
+    incr sources
+    foreach item [regexp -all -inline {\S+} $items] {
+      if {[regexp {^net:(.+)$} $item -> name] && $name ni {VDD VSS}} {
+        dict set names $name 1
+      }
     }
   }
 }
+if {$sources != [regexp -all -line {^\s*violation type:} $text]} {
+  error "eco: a marker of the clean stage's report names no source"
+}
+puts "eco: [count_markers $report_dir/6_clean_drc.rpt] markers from the clean stage on [dict size $names] nets"
+foreach name [dict keys $names] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# PARASITICS
+# The routed wires are extracted with sign-off's rules, in a session of its own on a copy, since in
+# the routing session the extraction rewrites the wires into segments that the detailed router then
+# rejects (DRT-1010). The nets without wires get none and are timed as placed.
+write_db $build_dir/6_eco_extract.odb
+set script [open $build_dir/6_eco_extract.tcl w]
+puts $script "read_db $build_dir/6_eco_extract.odb"
+foreach corner {ss ff} {
+  puts $script "define_process_corner -ext_model_index 0 $corner"
+  puts $script "extract_parasitics -ext_model_file $sector_extraction_rules($corner)"
+  puts $script "write_spef $build_dir/6_eco_$corner.spef"
+}
+close $script
+exec openroad -no_init -exit $build_dir/6_eco_extract.tcl >@ stdout 2>@ stderr
+file delete $build_dir/6_eco_extract.odb
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_eco_$corner.spef
+}
+report_slack "cleaned"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical_before.txt
+
+# REPAIR
+# Setup is repaired by sizing and pin swaps alone, so that every other net keeps its extracted wire.
+# Slew and hold may add buffers, each on one net.
+set state [snapshot]
+repair_design -slew_margin $sector_eco_slew_margin -cap_margin $sector_cap_margin
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -max_utilization $sector_repair_utilization
+repair_timing -hold -hold_margin $sector_eco_hold_margin -max_utilization $sector_repair_utilization
+report_slack "repaired"
+report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_eco_setup_ss.txt
+report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 > $report_dir/6_eco_hold_ff.txt
+
+# LEGALIZATION AND ROUTING
+# Unchanged cells are locked, so only new and resized cells move. Nets whose pins changed or moved
+# lose their wires. The global router then gives a guide to every net without wires and leaves the
+# routed ones as they are, and the detailed router routes those nets. The clean stage's clock rounds
+# add nets without guides, which its own router left unrouted (one in R48).
+legalize_changed $state
+check_supplies
+puts "eco: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] cells added,\
+  [unwire_changed $state] nets unwired, [unrouted_nets] nets to route"
+foreach {layer adjustment} $sector_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations 30
+detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $sector_eco_route_iterations -verbose 1
+set unrouted [unrouted_nets]
+puts "eco: [count_markers $report_dir/6_eco_drc.rpt] markers, $unrouted unrouted nets,\
+  [check_antennas -report_file $report_dir/6_eco_antennas.rpt] antenna nets"
+if {$unrouted} {
+  error "eco: $unrouted nets are left unrouted"
+}
+write_db $build_dir/6_eco.odb

@@ -18,7 +18,7 @@ source $platform_dir/setRC.tcl
 # PARASITICS
 # A routed database is extracted at each corner with that corner's rules. Before routing the wires
 # are estimated from placement. Each mode writes a SPEF of its own, since make runs the two modes side
-# by side (a shared file was read while the other mode wrote it); the ECO reads the functional one.
+# by side (a shared file was read while the other mode wrote it).
 if {$stage eq "5_cts"} {
   set parasitics "estimated from placement"
   estimate_parasitics -placement
