@@ -5,7 +5,7 @@ source $root_dir/flow/legalize.tcl
 
 # SETTINGS OF THIS STAGE
 set sector_eco_slew_margin 10            ;# percent; the diodes are in by now
-set sector_eco_hold_margin 0.02          ;# ns, on extracted wires
+set sector_eco_hold_margin 0.05          ;# ns; 0.02 on extracted wires left fb_in_addr[14] at -0.016 ns at sign-off (R48)
 set sector_eco_route_iterations 20
 set_thread_count 8
 
