@@ -267,10 +267,14 @@ where the SRAM buses leave the strip:
 
 The registers that drive the SRAMs' port 0 (``golden_wdata``, ``golden_addr``, ``golden_write``
 and the check SRAM's ``check0_*``) are moved after global placement, each with the gates in front
-of its D pin that feed nothing else, to slots around the centre of the golden scrub. The placer had
-put them beside the SRAM pins, pulled by the loader at the far west, and the golden scrub's
-correction reached them through 2 ns of wire buffers around the check SRAM (-1.38 ns, R46). Their
-outputs have most of a cycle to reach the SRAMs (9.7 ns to spare in R46).
+of its D pin that feed nothing else. The placer had put them beside the SRAM pins, pulled by the
+loader at the far west, and the golden scrub's correction reached them through 2 ns of wire buffers
+around the check SRAM (-1.38 ns, R46). Their outputs have most of a cycle to reach the SRAMs (9.7 ns
+to spare in R46). Each register and its gates take a slot of about 11 x 11 um in a block of 8 x 23
+slots just east of the placed logic, at the golden scrub's height, in the empty half of the logic
+band. Slots placed around the scrub's centre sat among its cells and slowed the detailed route from
+31 minutes to 3.5 hours (R47); in the east half it took 20 minutes (R48). From there the registers
+drive several hundred microns to the SRAMs, so they are ``sdfxtp_4``.
 
 The two channels hold the west goldens' port-0 pins. Global routing holds back 30% of met1, 25% of
 met2 and 10% of met3 and met4 for pin access, and uses met5 in full. With those settings and this
@@ -281,6 +285,14 @@ added twice the buffers (1,296), and global routing overflowed once the diodes w
 R28). The antenna
 iterations at global route add most diodes, repair then mends the slew and hold that their load
 costs, and up to two rounds after detailed routing add diodes on the routed wires (R24).
+
+Two stages work on the routed database. The clean stage routes the router's markers again, adds
+diodes in up to two rounds and balances the tiles' clock branches on extracted wires. A net whose
+markers outlast its rounds loses its diodes: in R48 two corridor nets into ``u_tile_sw``'s pin band
+had about 30 diodes each, legalized up the west ring, and the router crossed the tile on met4 and
+met5 to reach them. The ECO stage then routes those nets again in a session of its own, where they
+came out clean, gives guides to nets that have no wires (the clock rounds' new pads) and repairs
+hold at a 0.1 ns margin on wires extracted with sign-off's rules.
 
 Power
 ~~~~~

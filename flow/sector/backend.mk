@@ -39,8 +39,8 @@ $(B)/sector/clean.sig: $(B)/sector/6_route.odb $(TILE_CLOCK_INSERTION) FORCE
 $(B)/sector/6_clean.odb: $(B)/sector/clean.sig
 	$(call run,clean,LEVEL=sector $(OPENROAD) flow/sector/clean.tcl)
 
-# The ECO stage fixes what the clean stage leaves on the routed database: markers, unrouted nets,
-# slew, hold, and setup by sizing. Finishing takes its database.
+# The ECO stage fixes what the clean stage leaves on the routed database: markers, unrouted nets and
+# hold. Finishing takes its database.
 $(B)/sector/eco.sig: $(B)/sector/6_clean.odb FORCE
 	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc \
 	  $(SECTOR_SETTINGS)

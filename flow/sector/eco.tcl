@@ -4,8 +4,7 @@ source $root_dir/flow/reroute.tcl
 source $root_dir/flow/legalize.tcl
 
 # SETTINGS OF THIS STAGE
-set sector_eco_slew_margin 10            ;# percent; the diodes are in by now
-set sector_eco_hold_margin 0.05          ;# ns; 0.02 on extracted wires left fb_in_addr[14] at -0.016 ns at sign-off (R48)
+set sector_eco_hold_margin 0.1           ;# ns; 0.02 and 0.05 left fb_in_addr[14] and [15] 0.016 and 0.001 ns short at sign-off (R48)
 set sector_eco_route_iterations 20
 set_thread_count 8
 
@@ -89,18 +88,15 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_eco_$corner.spef
 }
 report_slack "cleaned"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical_before.txt
 
-# REPAIR
-# Setup is repaired by sizing and pin swaps alone, so that every other net keeps its extracted wire.
-# Slew and hold may add buffers, each on one net.
+# HOLD REPAIR
+# This session read the frame-bus inputs' hold at ff about 0.05 ns better than sign-off, which loads
+# one corner at a time (R48), and the margin covers that. Setup is left alone: with a round of sizing
+# on the extracted wires the stage ended R48 at a sign-off setup TNS of -100.8 ns, against -44.6 ns
+# without it.
 set state [snapshot]
-repair_design -slew_margin $sector_eco_slew_margin -cap_margin $sector_cap_margin
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -max_utilization $sector_repair_utilization
 repair_timing -hold -hold_margin $sector_eco_hold_margin -max_utilization $sector_repair_utilization
 report_slack "repaired"
-report_checks -path_delay max -corner ss -format full_clock_expanded -digits 3 > $report_dir/6_eco_setup_ss.txt
 report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 > $report_dir/6_eco_hold_ff.txt
 
 # LEGALIZATION AND ROUTING
