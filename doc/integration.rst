@@ -2,10 +2,8 @@ Integration notes
 =================
 
 The sector is a hard block with one clock, ``clk``, and one synchronous reset,
-``rst_n``. Its outline is the size given in its abstract (1323.88 x 2717.28 um
-in run R46, whose figures these notes give). The present floorplan has an
-11-row north ring and an outline of 1323.88 x 2730.88 um, whose run (R47) has
-not yet reached its hand-off views. The die carries 48 of them in columns, each column fed from below
+``rst_n``. Its outline is the size given in its abstract, 1323.88 x 2730.88 um
+in run R48, whose figures these notes give where no other run is named. The die carries 48 of them in columns, each column fed from below
 by its column controller. These notes give what the die must provide around a
 sector and what the hand-off views contain. Port timing and behaviour are in
 the Interface specification.
@@ -198,23 +196,23 @@ from the sector's ``clk`` pin, for 10 fF on each output.
 Output to input           Output ss  Setup ss   Left ss    Early ff   Hold
                                                                       margin ff
 ========================= ========== ========== ========== ========== ==========
-``trk_n_o`` to            11.760     2.497      -1.324     3.458      2.658
+``trk_n_o`` to            12.156     2.278      -1.501     3.618      2.689
 ``trk_s_i``
-``trk_s_o`` to            12.008     1.685      -0.760     3.541      2.297
+``trk_s_o`` to            12.656     1.595      -1.317     3.747      2.473
 ``trk_n_i``
-``trk_e_o`` to            11.350     1.613      -0.031     3.215      2.032
+``trk_e_o`` to            12.125     1.538      -0.730     3.423      2.226
 ``trk_w_i``
-``trk_w_o`` to            11.177     2.141      -0.386     3.308      2.142
+``trk_w_o`` to            11.417     2.003      -0.487     3.385      2.062
 ``trk_e_i``
-``fb_out_data`` to        7.939      -3.917     8.911      2.431      0.671
+``fb_out_data`` to        8.271      -4.014     8.676      2.551      0.789
 ``fb_in_data``
-``fb_out_addr`` to        6.728      -2.412     8.617      2.433      0.666
+``fb_out_addr`` to        7.075      -2.249     8.108      2.561      0.814
 ``fb_in_addr``
-``fb_out_valid`` to       6.660      -3.556     9.830      2.439      0.806
+``fb_out_valid`` to       6.999      -2.848     8.782      2.564      1.001
 ``fb_in_valid``
 ========================= ========== ========== ========== ========== ==========
 
-The figures come from the R46 sector with the R42 tile (``make handoff`` on
+The figures come from the R48 sector with the R42 tile (``make handoff`` on
 those databases). Left is
 the period less 0.4 ns of uncertainty, the latest output and the largest setup
 of the facing input. It is what remains for the die wire and the clock skew
@@ -223,12 +221,14 @@ largest hold and 50 ps) must cover the skew the other way. A view has one
 delay table for each arc, taken from the latest path, so this margin is an
 upper bound until flat timing confirms it.
 
-* The frame bus leaves 8.6 to 9.8 ns for the die at ss, and its hold margin at
-  ff is 0.67 to 0.81 ns.
-* No track group closes between sectors: east to west misses by 0.03 ns, west to
-  east by 0.39 ns, south to north by 0.76 ns and north to south by 1.32 ns,
+* The frame bus leaves 8.1 to 8.8 ns for the die at ss, and its hold margin at
+  ff is 0.79 to 1.00 ns.
+* No track group closes between sectors: east to west misses by 0.73 ns, west to
+  east by 0.49 ns, south to north by 1.32 ns and north to south by 1.50 ns,
   because their latest arcs are the tiles' own register-to-track paths, which
-  miss inside the tile as well (tile setup -0.87 ns at its track outputs).
+  miss inside the tile as well (tile setup -0.87 ns at its track outputs). The track
+  figures are 0.1 to 0.7 ns worse than R46's, and ``u_tile_se``'s clock, which
+  arrives about 0.45 ns late in R48 (see Clock), delays that tile's outputs.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,22 +276,23 @@ session writes with the routed tree and its extracted parasitics.
 ================================= =========== =========== ===========
 Arrival after ``clk`` (ns)        ss          tt          ff
 ================================= =========== =========== ===========
-Control registers, mean           5.412       3.016       2.000
-Control registers, earliest       5.258       2.929       1.941
-Control registers, latest         5.992       3.334       2.200
-Tile registers, earliest tile     5.356       2.978       1.974
-Tile registers, latest tile       5.509       3.089       2.052
+Control registers, mean           5.391       3.004       1.995
+Control registers, earliest       5.211       2.904       1.931
+Control registers, latest         5.973       3.337       2.201
+Tile registers, earliest tile     5.494       3.077       2.047
+Tile registers, latest tile       5.986       3.302       2.172
 Tile insertion (pin to registers) 2.335       1.299       0.861
 ================================= =========== =========== ===========
 
-The figures come from the R46 sector with the R42 tile. A tile's figure is its
+The figures come from the R48 sector with the R42 tile. A tile's figure is its
 clock pin's arrival plus the tile's mean insertion delay. The latest tile is
-``u_tile_sw`` and the earliest ``u_tile_se`` at every corner, 0.153 ns apart at
-ss, 0.111 ns at tt and 0.078 ns at ff. At ss and tt this misses the 0.1 ns
-between tiles that the tiles' port budgets assume, an open item: the route stage
-balanced the tile pins to 0.027 ns on the global routes, and the routed branches
-differ. Flat timing (``make check-flat-timing``) measures the same spread on the
-tiles' own registers.
+``u_tile_se`` at every corner, 0.492 ns after the earliest (``u_tile_ne``) at ss,
+0.225 ns at tt and 0.125 ns at ff. This misses the 0.1 ns between tiles that the
+tiles' port budgets assume, an open item: the clean stage balanced the branches
+to 0.089 ns at ss on extracted wires, but one of its new pads drove a net that
+it had left unrouted, and once routed that branch came out late. In R46 the same
+spread was 0.153 ns at ss and 0.078 ns at ff. Flat timing (``make
+check-flat-timing``) measures the spread on the tiles' own registers.
 
 Reset and scan
 --------------
@@ -349,7 +350,7 @@ since their drops add.
 ================ ======== ====================== ===========
 Level            Share    Measured (VDD, VSS)    Run
 ================ ======== ====================== ===========
-Sector grid      2%       0.133%, 0.135%         R46
+Sector grid      2%       0.121%, 0.139%         R48
 Tile             1%       0.012%                 R42
 ================ ======== ====================== ===========
 

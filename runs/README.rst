@@ -46,10 +46,13 @@ R45 sector global route   -2.49    -48.6    +0.062    0        --    1323.9 x 27
 R46 sector sign-off       -1.38    -56.2    +0.018    0        0     1323.9 x 2717.3 um ``r44_sector_clock_and_ports.rst``
 R47 sector global route   -0.88    -33.8    +0.052    0        --    1323.9 x 2730.9 um ``r47_sector_north_ring.rst``
 R47 sector detailed route -1.25    -138.1   +0.045    0        0     1323.9 x 2730.9 um ``r47_sector_north_ring.rst``
+R48 sector global route   -0.90    -68.2    +0.054    0        --    1323.9 x 2730.9 um ``r48_sector_register_slots.rst``
+R48 sector sign-off       -1.05    -45.0    +0.039    0        0     1323.9 x 2730.9 um ``r48_sector_register_slots.rst``
+R49 tile   ECO            -1.11    -29.8    +0.090    --       5,201 636.6 x 636.5 um   ``r49_tile_eco_trial.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
-pictures`` from the databases of R42 (the tile) and R46 (the sector).
+pictures`` from the databases of R42 (the tile) and R48 (the sector).
 ``tile_route.png`` and ``sector_route.png`` show the same runs' final databases,
 made by ``make pictures PICTURE_STAGE=final``, and ``tile_clusters.png``
 colours R34's placed cells by cluster (``scripts/cluster_picture.py``). Sign-off rows give the whole
