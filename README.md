@@ -77,8 +77,7 @@ once routed, so flat timing sees the tiles 0.491 ns apart at ss (R46: 0.154 ns).
 * The release bars (`signoff run --release`) were last run on the R46 sector (fail antenna, slack,
   electrical and levels, pass 27) and on the R42 tile (fail antenna, slack, electrical and
   constrained, pass 25); not run on R48.
-* `.ci/run` with an empty HOME passed on a fresh clone of commit 02d0687 (see the closing figures
-  below).
+* `.ci/run` with an empty HOME passed on a fresh clone of commit 02d0687 in 20 minutes.
 * Not run in this state: `make signoff` from an empty build folder. The tile's route takes about six
   hours, so the tile was not rebuilt after R42.
 
