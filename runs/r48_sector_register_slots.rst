@@ -125,4 +125,5 @@ Not run
 -------
 
 The tile was not rebuilt (see R49 for a tile ECO trial). ``make signoff`` from an empty build folder
-was not run. The release bars (``signoff run --release``) were not run on R48.
+was not run. The release bars (``signoff run --release``) on R48 fail antenna, slack, electrical
+and levels and pass 27 checks.

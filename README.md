@@ -74,9 +74,9 @@ once routed, so flat timing sees the tiles 0.491 ns apart at ss (R46: 0.154 ns).
   buffers on long scan hops cut the register classes' TNS to a third, but 1,620 changed nets kept
   the tile's detailed router far from converging after 80 minutes, and the trial was stopped. Its
   script is on the branch `tile-eco-trial`, not in the main flow.
-* The release bars (`signoff run --release`) were last run on the R46 sector (fail antenna, slack,
-  electrical and levels, pass 27) and on the R42 tile (fail antenna, slack, electrical and
-  constrained, pass 25); not run on R48.
+* The release bars (`signoff run --release`) on the R48 sector fail antenna, slack, electrical and
+  levels and pass 27 checks; on the tile (R42) they fail antenna, slack, electrical and constrained
+  and pass 25.
 * `.ci/run` with an empty HOME passed on a fresh clone of commit 02d0687 in 20 minutes.
 * Not run in this state: `make signoff` from an empty build folder. The tile's route takes about six
   hours, so the tile was not rebuilt after R42.
