@@ -187,6 +187,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 source $root_dir/flow/sector/clock_branches.tcl
+foreach {layer adjustment} $sector_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The extraction runs in a session of its own on a copy of the database. Run here, it re-encodes
 # the routed wires, and the detailed router then refused wires off the SRAM pins as non-orthogonal
@@ -230,6 +233,23 @@ proc report_tile_arrivals {corner label} {
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 
+# The branches are measured only with every net routed, since a net without wires extracts as none.
+# Nets left without wires get guides and one more detailed route; any still unrouted stop the stage.
+proc require_routed {label} {
+  global report_dir sector_clean_route_iterations
+  set unrouted [unrouted_nets]
+  if {$unrouted} {
+    puts "clean: $unrouted nets without wires after $label are routed again"
+    global_route -allow_congestion -congestion_iterations 30
+    detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_clean_route_iterations -verbose 1
+    set unrouted [unrouted_nets]
+  }
+  if {$unrouted} {
+    error "clean: $unrouted nets are left unrouted after $label"
+  }
+}
+
+require_routed "the antenna rounds"
 extract_routed ss
 report_tile_arrivals ss "routed"
 for {set round 1} {$round <= 3} {incr round} {
@@ -281,14 +301,20 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach buffer [lsort -unique $resized] {
     [$block findInst $buffer] setPlacementStatus FIRM
   }
+  # A new pad's output net has no global-route guide, and the detailed router left it unrouted:
+  # extracted without a wire, the branch read 0.45 ns early, and u_tile_se came out that late once the
+  # ECO stage routed the net (R48). The global router gives guides to the nets without wires and
+  # leaves the routed ones as they are.
   puts "clean: clock round $round routes [unwire_changed $state] nets again"
+  global_route -allow_congestion -congestion_iterations 30
   detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_clean_route_iterations -verbose 1
   set markers [reroute_markers [read_markers $report_dir/6_clean_drc.rpt] "clock round $round"]
+  require_routed "clock round $round"
   extract_routed ss
   report_tile_arrivals ss "after clock round $round"
 }
 extract_routed ff
 report_tile_arrivals ff "at the end"
 
-puts "clean: [check_antennas -report_file $report_dir/6_clean_antennas.rpt] antenna nets, [llength $markers] markers"
+puts "clean: [check_antennas -report_file $report_dir/6_clean_antennas.rpt] antenna nets, [count_markers $report_dir/6_clean_drc.rpt] markers"
 write_db $build_dir/6_clean.odb
