@@ -8,6 +8,8 @@ set_thread_count 8
 # A bound on each of the stage's routes. Its markers are few, and past 20 iterations of a minute each
 # the router went on with five shorts without end (R42).
 set sector_clean_route_iterations 20
+# Rounds of the clock balance: a round that adds a pad needs one more to size it (R50).
+set sector_clean_clock_rounds 5
 
 read_db $build_dir/6_route.odb
 set_routing_layers -signal $sector_routing_layers -clock $sector_clock_layers
@@ -168,13 +170,15 @@ if {[llength $markers]} {
 # CLOCK BALANCE ON ROUTED WIRES
 # Balanced on global routes to 0.027 ns, the tiles' clock pins came out 0.166 ns apart at ss once
 # routed and extracted, and flat timing put the tiles' registers 0.154 ns apart where 0.1 ns is
-# allowed (R46). So the branches are balanced again on the extracted wires, towards the latest tile:
-# a branch that is more than half a pad early takes a pad behind its head, and then its pads past
-# the head take the size that brings it closest. The head keeps its size, since its input is the
-# trunk's net. Sizing keeps every net, so the extracted parasitics hold for the trials, and a new
-# pad's nets are a few microns long. Only the nets of new and resized pads are routed again. The
-# routed branches came out up to 0.07 ns later than the trials foretold, so the rounds repeat. On
-# R46's database two rounds took the spread from 0.153 to 0.071 ns at ss (0.030 ns at ff).
+# allowed (R46). So the branches are balanced again on the extracted wires, towards a common target:
+# each branch's pads past its head take the size that brings it closest, and a branch still more
+# than half a pad off takes a new pad behind its head. The head keeps its size, since its input is
+# the trunk's net. Sizing keeps every net, so the extracted parasitics hold for the size trials. A
+# new pad changes the nets around it, whose parasitics the timer then drops, so its delay is known
+# only once it is routed and extracted: it is sized in the next round. In R50 a pad that the trial
+# put 0.002 ns from the target came out 0.63 ns late once routed, since legalization had moved it
+# 54 um from its head among the corridor's cells. Only the nets of new and resized pads are routed
+# again. On R46's database two rounds took the spread from 0.153 to 0.071 ns at ss (0.030 ns at ff).
 define_corners ss ff
 foreach corner {ss ff} {
   read_liberty -corner $corner $cell_lib($corner)
@@ -249,28 +253,51 @@ proc require_routed {label} {
   }
 }
 
+# The target of a round: the latest of the tiles' earliest arrivals, each found by giving its
+# branch's pads, one after another, the size that makes the tile earliest. Aimed at the latest
+# arrival, as until R50, the rounds could only add delay, and a branch that a new pad made late
+# pulled the others after it (0.5 ns in three rounds).
+proc balance_target {branches} {
+  global sector_clock_pads
+  set earliest {}
+  dict for {branch entry} $branches {
+    if {$branch eq "control"} continue
+    set pads [lsearch -all -inline [lrange [lindex $entry 1] 1 end] clk_pad_*]
+    set masters [lmap pad $pads {get_lib_cells -of_objects [get_cells $pad]}]
+    set time [dict get [tile_arrivals ss] $branch]
+    foreach pad $pads master $masters {
+      set best $master
+      foreach cell $sector_clock_pads {
+        replace_cell $pad [lindex [get_lib_cells */$cell] 0]
+        set trial [dict get [tile_arrivals ss] $branch]
+        if {$trial < $time} {
+          set time $trial
+          set best [lindex [get_lib_cells */$cell] 0]
+        }
+      }
+      replace_cell $pad $best
+    }
+    lappend earliest $time
+    foreach pad $pads master $masters {
+      replace_cell $pad $master
+    }
+  }
+  return [tcl::mathfunc::max {*}$earliest]
+}
+
 require_routed "the antenna rounds"
 extract_routed ss
 report_tile_arrivals ss "routed"
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $sector_clean_clock_rounds} {incr round} {
   set arrivals [tile_arrivals ss]
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set target [balance_target [clock_branches]]
+  puts [format "clean: clock round %d aims at %.3f ns, the latest of the branches' earliest" $round $target]
   set state [snapshot]
   set resized {}
   dict for {branch entry} [clock_branches] {
     if {$branch eq "control"} continue
     set buffers [lindex $entry 1]
-    set error [expr {$target - [dict get $arrivals $branch]}]
-    if {$error > $sector_clock_pad_delay / 2} {
-      set head [lindex $buffers 0]
-      set head_net [get_full_name [get_nets -of_objects [get_pins $head/X]]]
-      set point [centre [[$block findInst $head] getBBox]]
-      set pad [lindex [add_buffer $head_net "" [lindex $sector_clock_pads 0] $point \
-        clk_pad_[llength [get_cells -quiet clk_pad_*]]] 0]
-      set buffers [linsert $buffers 1 $pad]
-      lappend resized $pad
-      set error [expr {abs($target - [dict get [tile_arrivals ss] $branch])}]
-    }
+    set error [expr {abs($target - [dict get $arrivals $branch])}]
     foreach buffer [lrange $buffers 1 end] {
       if {$error <= $sector_clock_tolerance} break
       if {![string match clk_pad_* $buffer]} continue
@@ -290,7 +317,17 @@ for {set round 1} {$round <= 3} {incr round} {
         lappend resized $buffer
       }
     }
-    puts [format "clean: %s %.3f ns from the latest tile" $branch $error]
+    set added ""
+    if {$error > $sector_clock_pad_delay / 2} {
+      set head [lindex $buffers 0]
+      set head_net [get_full_name [get_nets -of_objects [get_pins $head/X]]]
+      set point [centre [[$block findInst $head] getBBox]]
+      set pad [lindex [add_buffer $head_net "" [lindex $sector_clock_pads 0] $point \
+        clk_pad_[llength [get_cells -quiet clk_pad_*]]] 0]
+      lappend resized $pad
+      set added ", takes a pad"
+    }
+    puts [format "clean: %s %.3f ns from the target once sized%s" $branch $error $added]
   }
   puts "clean: clock round $round adds or resizes [llength [lsort -unique $resized]] pads"
   if {![llength $resized]} break
@@ -304,11 +341,11 @@ for {set round 1} {$round <= 3} {incr round} {
   # A new pad's output net has no global-route guide, and the detailed router left it unrouted:
   # extracted without a wire, the branch read 0.45 ns early, and u_tile_se came out that late once the
   # ECO stage routed the net (R48). The global router gives guides to the nets without wires and
-  # leaves the routed ones as they are.
+  # leaves the routed ones as they are. Markers left on other nets are not worked here: the ECO stage
+  # routes every net that the stage's last report names again.
   puts "clean: clock round $round routes [unwire_changed $state] nets again"
   global_route -allow_congestion -congestion_iterations 30
   detailed_route -output_drc $report_dir/6_clean_drc.rpt -droute_end_iter $sector_clean_route_iterations -verbose 1
-  set markers [reroute_markers [read_markers $report_dir/6_clean_drc.rpt] "clock round $round"]
   require_routed "clock round $round"
   extract_routed ss
   report_tile_arrivals ss "after clock round $round"
