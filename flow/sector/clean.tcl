@@ -171,9 +171,12 @@ if {[llength $markers]} {
 # Balanced on global routes to 0.027 ns, the tiles' clock pins came out 0.166 ns apart at ss once
 # routed and extracted, and flat timing put the tiles' registers 0.154 ns apart where 0.1 ns is
 # allowed (R46). So the branches are balanced again on the extracted wires, towards a common target:
-# each branch's pads past its head take the size that brings it closest, and a branch still more
-# than half a pad off takes a new pad behind its head. The head keeps its size, since its input is
-# the trunk's net. Sizing keeps every net, so the extracted parasitics hold for the size trials. A
+# each branch's pads take the size that brings it closest, and a branch still more than half a pad
+# off takes a new pad in front of its head, so that the pad drives the head alone and becomes the
+# branch's new head. A tile's clock pin thus stays behind the branch's last clkbuf_16: its insertion
+# delay, from the tile's views, holds only for the slew of that driver, and a clkbuf_4 pad put
+# behind u_tile_sw's last buffer in R50 made its registers 0.18 ns later in flat timing than the
+# balance had it. Sizing keeps every net, so the extracted parasitics hold for the size trials. A
 # new pad changes the nets around it, whose parasitics the timer then drops, so its delay is known
 # only once it is routed and extracted: it is sized in the next round. In R50 a pad that the trial
 # put 0.002 ns from the target came out 0.63 ns late once routed, since legalization had moved it
@@ -262,7 +265,7 @@ proc balance_target {branches} {
   set earliest {}
   dict for {branch entry} $branches {
     if {$branch eq "control"} continue
-    set pads [lsearch -all -inline [lrange [lindex $entry 1] 1 end] clk_pad_*]
+    set pads [lsearch -all -inline [lindex $entry 1] clk_pad_*]
     set masters [lmap pad $pads {get_lib_cells -of_objects [get_cells $pad]}]
     set time [dict get [tile_arrivals ss] $branch]
     foreach pad $pads master $masters {
@@ -298,7 +301,7 @@ for {set round 1} {$round <= $sector_clean_clock_rounds} {incr round} {
     if {$branch eq "control"} continue
     set buffers [lindex $entry 1]
     set error [expr {abs($target - [dict get $arrivals $branch])}]
-    foreach buffer [lrange $buffers 1 end] {
+    foreach buffer $buffers {
       if {$error <= $sector_clock_tolerance} break
       if {![string match clk_pad_* $buffer]} continue
       set original [get_name [get_lib_cells -of_objects [get_cells $buffer]]]
@@ -320,9 +323,9 @@ for {set round 1} {$round <= $sector_clean_clock_rounds} {incr round} {
     set added ""
     if {$error > $sector_clock_pad_delay / 2} {
       set head [lindex $buffers 0]
-      set head_net [get_full_name [get_nets -of_objects [get_pins $head/X]]]
+      set head_net [get_full_name [get_nets -of_objects [get_pins $head/A]]]
       set point [centre [[$block findInst $head] getBBox]]
-      set pad [lindex [add_buffer $head_net "" [lindex $sector_clock_pads 0] $point \
+      set pad [lindex [add_buffer $head_net [get_pins $head/A] [lindex $sector_clock_pads 0] $point \
         clk_pad_[llength [get_cells -quiet clk_pad_*]]] 0]
       lappend resized $pad
       set added ", takes a pad"
