@@ -287,12 +287,17 @@ iterations at global route add most diodes, repair then mends the slew and hold 
 costs, and up to two rounds after detailed routing add diodes on the routed wires (R24).
 
 Two stages work on the routed database. The clean stage routes the router's markers again, adds
-diodes in up to two rounds and balances the tiles' clock branches on extracted wires. A net whose
+diodes in up to two rounds and balances the tiles' clock branches on extracted wires: each round
+sizes the branches' pads towards the latest of the tiles' earliest arrivals, puts a new pad in front
+of a branch's head where sizing falls short by more than half a pad, gives the new nets global-route
+guides, routes them and extracts again, so that a pad's delay is read only from routed wires (R50,
+R52). A tile's clock pin stays behind its branch's last ``clkbuf_16``, whose slew the tile's
+insertion delay assumes. A net whose
 markers outlast its rounds loses its diodes: in R48 two corridor nets into ``u_tile_sw``'s pin band
 had about 30 diodes each, legalized up the west ring, and the router crossed the tile on met4 and
 met5 to reach them. The ECO stage then routes those nets again in a session of its own, where they
-came out clean, gives guides to nets that have no wires (the clock rounds' new pads) and repairs
-hold at a 0.1 ns margin on wires extracted with sign-off's rules.
+came out clean, gives guides to any net left without wires and repairs hold at a 0.1 ns margin on
+wires extracted with sign-off's rules.
 
 Power
 ~~~~~
