@@ -50,7 +50,7 @@ R48 sector global route   -0.90    -68.2    +0.054    0        --    1323.9 x 27
 R48 sector sign-off       -1.05    -45.0    +0.039    0        0     1323.9 x 2730.9 um ``r48_sector_register_slots.rst``
 R49 tile   ECO            -1.11    -29.8    +0.090    --       5,201 636.6 x 636.5 um   ``r49_tile_eco_trial.rst``
 R51 tile   ECO            -1.18    -87.3    +0.090    --       4,947 636.6 x 636.5 um   ``r51_tile_eco_electrical_only.rst``
-R53 tile   global route   -1.00    -29.3    +0.118    0        --    636.6 x 636.5 um   ``r53_tile_global_route_electrical.rst``
+R53 tile   global route   -1.00    -29.3    +0.118    --       --    636.6 x 636.5 um   ``r53_tile_global_route_electrical.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
