@@ -3,7 +3,7 @@ Integration notes
 
 The sector is a hard block with one clock, ``clk``, and one synchronous reset,
 ``rst_n``. Its outline is the size given in its abstract, 1323.88 x 2730.88 um
-in run R48, whose figures these notes give where no other run is named. The die carries 48 of them in columns, each column fed from below
+in run R52, whose figures these notes give where no other run is named. The die carries 48 of them in columns, each column fed from below
 by its column controller. These notes give what the die must provide around a
 sector and what the hand-off views contain. Port timing and behaviour are in
 the Interface specification.
@@ -196,23 +196,23 @@ from the sector's ``clk`` pin, for 10 fF on each output.
 Output to input           Output ss  Setup ss   Left ss    Early ff   Hold
                                                                       margin ff
 ========================= ========== ========== ========== ========== ==========
-``trk_n_o`` to            12.156     2.278      -1.501     3.618      2.689
+``trk_n_o`` to            12.141     2.315      -1.524     3.606      2.797
 ``trk_s_i``
-``trk_s_o`` to            12.656     1.595      -1.317     3.747      2.473
+``trk_s_o`` to            12.311     1.609      -0.988     3.619      2.357
 ``trk_n_i``
-``trk_e_o`` to            12.125     1.538      -0.730     3.423      2.226
+``trk_e_o`` to            11.665     1.553      -0.286     3.411      2.226
 ``trk_w_i``
-``trk_w_o`` to            11.417     2.003      -0.487     3.385      2.062
+``trk_w_o`` to            11.376     2.018      -0.462     3.365      2.169
 ``trk_e_i``
-``fb_out_data`` to        8.271      -4.014     8.676      2.551      0.789
+``fb_out_data`` to        8.256      -4.059     8.736      2.539      0.764
 ``fb_in_data``
-``fb_out_addr`` to        7.075      -2.249     8.108      2.561      0.814
+``fb_out_addr`` to        7.060      -2.295     8.168      2.549      0.789
 ``fb_in_addr``
-``fb_out_valid`` to       6.999      -2.848     8.782      2.564      1.001
+``fb_out_valid`` to       6.984      -2.891     8.840      2.552      0.976
 ``fb_in_valid``
 ========================= ========== ========== ========== ========== ==========
 
-The figures come from the R48 sector with the R42 tile (``make handoff`` on
+The figures come from the R52 sector with the R42 tile (``make handoff`` on
 those databases). Left is
 the period less 0.4 ns of uncertainty, the latest output and the largest setup
 of the facing input. It is what remains for the die wire and the clock skew
@@ -221,14 +221,14 @@ largest hold and 50 ps) must cover the skew the other way. A view has one
 delay table for each arc, taken from the latest path, so this margin is an
 upper bound until flat timing confirms it.
 
-* The frame bus leaves 8.1 to 8.8 ns for the die at ss, and its hold margin at
-  ff is 0.79 to 1.00 ns.
-* No track group closes between sectors: east to west misses by 0.73 ns, west to
-  east by 0.49 ns, south to north by 1.32 ns and north to south by 1.50 ns,
+* The frame bus leaves 8.2 to 8.8 ns for the die at ss, and its hold margin at
+  ff is 0.76 to 0.98 ns.
+* No track group closes between sectors: east to west misses by 0.29 ns, west to
+  east by 0.46 ns, south to north by 0.99 ns and north to south by 1.52 ns,
   because their latest arcs are the tiles' own register-to-track paths, which
-  miss inside the tile as well (tile setup -0.87 ns at its track outputs). The track
-  figures are 0.1 to 0.7 ns worse than R46's, and ``u_tile_se``'s clock, which
-  arrives about 0.45 ns late in R48 (see Clock), delays that tile's outputs.
+  miss inside the tile as well (tile setup -0.87 ns at its track outputs). With
+  the tiles' clocks balanced (see Clock) the east-to-west and south-to-north
+  groups are 0.44 and 0.33 ns better than in R48.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,23 +276,22 @@ session writes with the routed tree and its extracted parasitics.
 ================================= =========== =========== ===========
 Arrival after ``clk`` (ns)        ss          tt          ff
 ================================= =========== =========== ===========
-Control registers, mean           5.391       3.004       1.995
-Control registers, earliest       5.211       2.904       1.931
-Control registers, latest         5.973       3.337       2.201
-Tile registers, earliest tile     5.494       3.077       2.047
-Tile registers, latest tile       5.986       3.302       2.172
+Control registers, mean           5.436       3.028       2.008
+Control registers, earliest       5.256       2.928       1.944
+Control registers, latest         6.018       3.362       2.214
+Tile registers, earliest tile     5.479       3.062       2.027
+Tile registers, latest tile       5.526       3.083       2.050
 Tile insertion (pin to registers) 2.335       1.299       0.861
 ================================= =========== =========== ===========
 
-The figures come from the R48 sector with the R42 tile. A tile's figure is its
-clock pin's arrival plus the tile's mean insertion delay. The latest tile is
-``u_tile_se`` at every corner, 0.492 ns after the earliest (``u_tile_ne``) at ss,
-0.225 ns at tt and 0.125 ns at ff. This misses the 0.1 ns between tiles that the
-tiles' port budgets assume, an open item: the clean stage balanced the branches
-to 0.089 ns at ss on extracted wires, but one of its new pads drove a net that
-it had left unrouted, and once routed that branch came out late. In R46 the same
-spread was 0.153 ns at ss and 0.078 ns at ff. Flat timing (``make
-check-flat-timing``) measures the spread on the tiles' own registers.
+The figures come from the R52 sector with the R42 tile. A tile's figure is its
+clock pin's arrival plus the tile's mean insertion delay. The tiles lie within
+0.047 ns of each other at ss, 0.021 ns at tt and 0.023 ns at ff, inside the
+0.1 ns between tiles that the tiles' port budgets assume. Flat timing (``make
+check-flat-timing``), which measures the spread on the tiles' own registers,
+gives 0.046 ns at ss and 0.023 ns at ff. The clean stage balances the branches
+on routed and extracted wires; R48 had missed by 0.491 ns at ss, since one of
+its pad nets was unrouted when the branches were measured.
 
 Reset and scan
 --------------
@@ -350,7 +349,7 @@ since their drops add.
 ================ ======== ====================== ===========
 Level            Share    Measured (VDD, VSS)    Run
 ================ ======== ====================== ===========
-Sector grid      2%       0.121%, 0.139%         R48
+Sector grid      2%       0.121%, 0.139%         R52
 Tile             1%       0.012%                 R42
 ================ ======== ====================== ===========
 

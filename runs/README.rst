@@ -49,13 +49,15 @@ R47 sector detailed route -1.25    -138.1   +0.045    0        0     1323.9 x 27
 R48 sector global route   -0.90    -68.2    +0.054    0        --    1323.9 x 2730.9 um ``r48_sector_register_slots.rst``
 R48 sector sign-off       -1.05    -45.0    +0.039    0        0     1323.9 x 2730.9 um ``r48_sector_register_slots.rst``
 R49 tile   ECO            -1.11    -29.8    +0.090    --       5,201 636.6 x 636.5 um   ``r49_tile_eco_trial.rst``
+R50 sector sign-off       -0.76    -32.1    +0.039    0        0     1323.9 x 2730.9 um ``r52_sector_clock_rounds.rst``
 R51 tile   ECO            -1.18    -87.3    +0.090    --       4,947 636.6 x 636.5 um   ``r51_tile_eco_electrical_only.rst``
+R52 sector sign-off       -0.79    -53.0    +0.038    0        0     1323.9 x 2730.9 um ``r52_sector_clock_rounds.rst``
 R53 tile   global route   -1.00    -29.3    +0.118    --       --    636.6 x 636.5 um   ``r53_tile_global_route_electrical.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make
-pictures`` from the databases of R42 (the tile) and R48 (the sector).
-``tile_route.png`` and ``sector_route.png`` show the same runs' final databases,
+pictures`` from the databases of R42 (the tile) and R48 (the sector, whose placement R50 and R52
+reuse). ``tile_route.png`` shows R42's final database and ``sector_route.png`` R52's,
 made by ``make pictures PICTURE_STAGE=final``, and ``tile_clusters.png``
 colours R34's placed cells by cluster (``scripts/cluster_picture.py``). Sign-off rows give the whole
 run's setup WNS and TNS at ss in func, its hold WNS at ff, and the router's

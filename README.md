@@ -9,112 +9,113 @@ error counters and a 16-entry error log.
 
 <img src="runs/pictures/sector_route.png" width="300" alt="Routed sector: four tiles above the control strip with its five SRAMs">
 
-The routed sector of run R48: four tiles on top, the control strip below with the four golden SRAMs,
+The routed sector of run R52: four tiles on top, the control strip below with the four golden SRAMs,
 the check SRAM and the control logic. The tiles are drawn as their abstracts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.05 ns (81 of 3,104 endpoints), output setup -0.87 ns (R42); sector -1.05 ns on the track hop from `u_tile_se` to `u_tile_ne` (229 of 5,713 endpoints; golden scrub -0.76 ns), output setup -0.34 ns (R48); flat -1.51 ns at ss in func (`u_tile_se` to `u_tile_ne`; track hops -0.44 to -1.25 ns), shift passes | R42, R48, flat timing |
-| Hold at ff | closes | tile +0.070 ns (R42); sector +0.039 ns (R48); flat +0.099 ns (and +0.431 ns at ss) | R42, R48, flat timing |
-| Scan shift clock | 20 MHz | setup and hold pass in shift mode in both levels' whole runs | R42, R48 |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.05 ns (81 of 3,104 endpoints), output setup -0.87 ns (R42); sector -0.79 ns from the south edge's track inputs into `u_tile_se` (234 of 5,713 endpoints; golden scrub -0.76 ns), output setup -0.34 ns (R52); flat -1.48 ns at ss in func (south edge into `u_tile_se`; track hops -0.61 to -1.02 ns), shift passes | R42, R52, flat timing |
+| Hold at ff | closes | tile +0.070 ns (R42); sector +0.038 ns (R52); flat +0.081 ns (and +0.310 ns at ss) | R42, R52, flat timing |
+| Scan shift clock | 20 MHz | setup and hold pass in shift mode in both levels' whole runs | R42, R52 |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` on RTL |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` on RTL |
 | Tile size | about 17,000 cells, 6 to 10 clusters | 16,486 cells at 6 clusters | R42 synthesis |
 | Sector control size | about 12,000 cells | 10,702 cells | R48 synthesis |
 | Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 49.7% utilization with the antenna diodes | R42 (same database as R34), outline check |
-| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R48, outline check |
-| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2730.88 um | R48 |
-| Routing layers | tile met1 to met4, top met1 to met5 | no router marker at either level | R42, R48 |
-| Antennas | no violation | tile 3 nets (R42); sector 13 nets (R48) | R42, R48 |
-| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW (R42); sector 0.121% (VDD) and 0.139% (VSS) at 79.0 mW (R48, SRAMs estimated at 4 mW each) | R42, R48 |
-| Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R48, alignment check |
-| Tiles' clock arrival | within 0.1 ns of each other | 0.491 ns at ss (`u_tile_se` late): **missed**; 0.125 ns at ff: **missed** (flat timing of R48 with R42; R46: 0.154 and 0.078 ns) | flat timing, R48 |
-| Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R42); sector 15 of 15 on RTL (R48) | R42, R48 |
+| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R52, outline check |
+| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2730.88 um | R52 |
+| Routing layers | tile met1 to met4, top met1 to met5 | no router marker at either level | R42, R52 |
+| Antennas | no violation | tile 3 nets (R42); sector 22 nets (R52; 13 in R48) | R42, R52 |
+| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW (R42); sector 0.121% (VDD) and 0.139% (VSS) at 79.0 mW (R52, SRAMs estimated at 4 mW each) | R42, R52 |
+| Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R52, alignment check |
+| Tiles' clock arrival | within 0.1 ns of each other | 0.046 ns at ss and 0.023 ns at ff (flat timing of R52 with R42; R48: 0.491 and 0.125 ns) | flat timing, R52 |
+| Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R42); sector 15 of 15 on RTL (R52) | R42, R52 |
 | Coverage | 90% of lines and of branches per level | tile 100% and 100%; sector 100% of lines, 99.3% of branches | `make ci` at 530c07a |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | `make ci` at 530c07a |
-| Equivalence | passes | both levels pass | R42, R48 |
+| Equivalence | passes | both levels pass | R42, R52 |
 
 The timing of record is sign-off's slack. The flow's own reports time the tile with the loop cut
 cells detached, since OpenSTA cuts each loop at an arc of its own choosing (a tool row in
 `signoff/pending`, with `scripts/check_loop_cuts.tcl` standing in; `make ci-loop-ring` still shows
-the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R47).
+the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R52).
 
 ## Status
 
-The figures above come from the build of commit 02d0687: the tile of run R42 (unchanged since R34)
-and the sector of run R48 (`runs/r48_sector_register_slots.rst`), built from its placement on. The
-design is **not signed off**.
+The figures above come from the build of commit 6e21943: the tile of run R42 (unchanged since R34)
+and the sector of run R52 (`runs/r52_sector_clock_rounds.rst`), built from R48's routed database
+on through the clean, ECO, finish and sign-off stages. The design is **not signed off**.
 
-R48 moved the SRAM port registers into slots east of the placed logic, which took the sector's
-detailed route from 3.5 hours (R47) to 20 minutes, and added an ECO stage after the clean stage: it
-routes again, in a session of its own, the nets whose markers the clean stage could not clear, gives
-global-route guides to nets without wires, and repairs hold on extracted wires. Against R46 the
-sector's setup improved (-1.38 to -1.05 ns, TNS -56.2 to -45.0 ns), the 193 unbuffered tile-driven
-outputs are gone and antennas fell from 15 to 13 nets, but one clock-pad net that the clean stage
-left unrouted while it balanced the tiles' clock branches put `u_tile_se`'s clock about 0.45 ns late
-once routed, so flat timing sees the tiles 0.491 ns apart at ss (R46: 0.154 ns). Output setup to
-`ahb_hrdata` got worse (-0.11 to -0.34 ns) and 24 slew pins are left (R46: 1).
+R52 balances the tiles' clock branches in the clean stage on routed and extracted wires only: each
+round sizes every pad of a branch towards the latest of the tiles' earliest arrivals, a branch that
+sizing cannot bring within half a pad takes a new pad in front of its head (never between the last
+`clkbuf_16` and the tile's clock pin), and new pad nets get global-route guides and are routed
+before the next extraction. Flat timing now puts the tiles' registers 0.046 ns apart at ss and
+0.023 ns at ff (R48: 0.491 and 0.125 ns; R50, with routed pads but the old targeting, 0.345 ns at
+ss). Against R48 the sector's sign-off setup WNS improved from -1.05 to -0.79 ns, its worst path now
+the south edge's track inputs into `u_tile_se`; its TNS went from -45.0 to -53.0 ns. Antennas rose
+from 13 to 22 nets, since the clock rounds route their trunk and pad nets again after the antenna
+rounds.
 
 * Tile: **SIGNOFF OPEN** (24 checks passed, run again in R46 on the same database after its
   GDS was streamed again without time stamps). Open: antenna (3 nets, worst ratio 722.68), slack
   (setup -1.048 ns between registers, -0.874 ns to a track output; hold +0.070 ns), electrical (95
   slew and 42 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Outline
   636.64 x 636.48 um at 49.7% utilization, power 5.92 mW, IR drop 0.012%.
-* Sector (R48): **SIGNOFF OPEN** (26 checks passed, DRC, LVS, routing and parasitics among them).
-  Open: antenna (13 nets), electrical (24 slew pins, worst 2.06 ns), slack (setup -1.047 ns,
-  output setup -0.340 ns; hold +0.039 ns at ff) and levels (the tile's run is OPEN; this is the only
-  reason for that row). Outline 1323.88 x 2730.88 um, power 79.0 mW, IR drop 0.121% (VDD) and 0.139%
-  (VSS), SRAMs estimated at 4 mW each.
-* Own checks on the final databases of both levels (R48 with R42): alignment (687 pairs at zero
+* Sector (R52): **SIGNOFF OPEN** (26 checks passed, DRC, LVS, routing, parasitics, equivalence,
+  bench and mutants among them). Open: antenna (22 nets), electrical (24 slew pins, worst 2.06 ns;
+  capacitance passes), slack (setup -0.794 ns, output setup -0.340 ns; hold +0.038 ns at ff) and
+  levels (the tile's run is OPEN; this is the only reason for that row). Outline 1323.88 x
+  2730.88 um, power 79.05 mW, IR drop 0.121% (VDD) and 0.139% (VSS), SRAMs estimated at 4 mW each.
+* Own checks on the final databases of both levels (R52 with R42): alignment (687 pairs at zero
   offset), outline, scan shift, scan inputs, loop cuts, three-copy count and four-state reset pass;
-  flat timing fails: setup -1.51 ns at ss in func and the tiles' clocks 0.491 ns apart at ss (0.125
-  ns at ff); hold passes at ss and ff in both modes (+0.431 and +0.099 ns), and shift-mode setup
-  passes.
-* A tile ECO on the routed tile (R49, `runs/r49_tile_eco_trial.rst`): sizing-only setup repair and
-  buffers on long scan hops cut the register classes' TNS to a third, but 1,620 changed nets kept
-  the tile's detailed router far from converging after 80 minutes, and the trial was stopped. Its
-  script is on the branch `tile-eco-trial`, not in the main flow.
-* The release bars (`signoff run --release`) on the R48 sector fail antenna, slack, electrical and
-  levels and pass 27 checks; on the tile (R42) they fail antenna, slack, electrical and constrained
-  and pass 25.
-* `.ci/run` with an empty HOME passed on a fresh clone of commit 02d0687 in 20 minutes.
+  flat timing fails on setup alone: -1.48 ns at ss in func (south edge track inputs into
+  `u_tile_se`; hops -0.61 to -1.02 ns). Hold passes at ss and ff in both modes (+0.310 and +0.081
+  ns), shift-mode setup passes and the tiles' clocks pass at both corners.
+* Tile trials, not in the main flow (branch `tile-eco-trial`): an ECO on the routed tile with
+  sizing (R49, 1,620 nets to route) and without (R51, 496 nets) both left the detailed router
+  thousands of markers from converging, so the tile's repairs must come before its first detailed
+  route; moving them into the global route stage with 45% electrical margins (R53) cost 489 buffers
+  and two points of utilization and was not kept. The next step is a wire model set from
+  sign-off's extraction rules (`runs/r53_tile_global_route_electrical.rst`).
+* The release bars (`signoff run --release`) were last run on the R48 sector (fail antenna, slack,
+  electrical and levels; 27 pass) and on the tile (R42: fail antenna, slack, electrical and
+  constrained; 25 pass); not run on R52.
+* `.ci/run` with an empty HOME passed on a fresh clone of commit 6e21943 in 18 minutes.
 * Not run in this state: `make signoff` from an empty build folder. The tile's route takes about six
   hours, so the tile was not rebuilt after R42.
 
 Release 1.0 (tag `release-1.0`) is the design and flow of commit 54e1f51 as built by run R42
 (`runs/r42_release_run.rst`): the tile as above, and a sector that reached its detailed route with
 5 met5 shorts and no final database. The commits since then change only the sector's back end and
-the tile's GDS stream, and their sector is R48's.
+the tile's GDS stream, and their sector is R52's.
 
 ## Open items
 
-- Tiles' clock arrivals: 0.491 ns at ss and 0.125 ns at ff (flat timing of R48 with R42):
-  **missed**. The clean stage balanced the branches to 0.089 ns at ss on extracted wires, but a pad
-  that its clock rounds added drove a net without a global-route guide, which its router left
-  unrouted and its extraction read as no wire. The ECO stage routes such nets, and `u_tile_se`'s
-  registers then came out about 0.45 ns late. The clean stage must give its new pad nets guides and
-  route them before it extracts; not yet done. In R46 the spread was 0.154 ns at ss.
-- Sector setup, track hops (-1.05 ns from `u_tile_se` to `u_tile_ne` at sign-off, flat -1.51 ns):
-  made worse by the late `u_tile_se` clock above; the tile's own track-input and track-output
-  budgets miss as well (tile items below), and `trk_s_i` into `u_tile_se` is the worst path at the
-  sector's global route (-0.90 ns).
-- Sector setup, golden scrub (-0.76 ns at sign-off, R48; -1.38 ns in R46): the scrub's decode to
+- Sector setup, track inputs and hops (-0.79 ns at sign-off from `trk_s_i` into `u_tile_se`, flat
+  -1.48 ns; hops -0.61 to -1.02 ns in flat timing): the tile's own track-input and track-output
+  budgets miss (tile items below), and the south edge's track inputs cross the control strip's
+  corridor to the south tiles' pin bands.
+- Sector setup, golden scrub (-0.76 ns at sign-off, R48 and R52; -1.38 ns in R46): the scrub's decode to
   the golden SRAMs' write registers. The SRAM port registers now sit in slots east of the logic.
   Sizing on the extracted wires made sign-off's TNS worse (R48) and was taken out. A registered
   decode was tried on a branch that was lost with a previous build host and is not in this
   repository.
-- Sector output setup to `ahb_hrdata` (-0.34 ns, 11 of 281 outputs, R48; -0.11 ns in R46).
-- Sector electrical: 24 slew pins (R48), worst `place5895/A` at 2.06 ns behind a `buf_16` wire
-  buffer 560 um away, and the 22 diodes of one corridor net at 1.73 ns. A version of the
-  ECO stage that ran `repair_design` on the extracted wires changed nothing on them.
-- Sector antennas: 13 nets (R48) after the clean stage's two rounds and the ECO stage, which
-  reroutes without diodes the nets whose diodes blocked their routes (two corridor nets into
-  `u_tile_sw` in R48).
+- Sector output setup to `ahb_hrdata` (-0.34 ns, 9 of 281 outputs, R52; -0.11 ns in R46).
+- Sector electrical: 24 slew pins (R52, as in R48), worst `place5895/A` at 2.06 ns behind a
+  `buf_16` wire buffer whose net the router took 2.9 mm round for 0.56 mm between its pins, and the
+  22 diodes of one corridor net at 1.73 ns (2.4 mm routed for 0.34 mm). Both detour around the
+  congested meeting point of the corridors below the south tiles. A version of the ECO stage that
+  ran `repair_design` on the extracted wires changed nothing on them.
+- Sector antennas: 22 nets (R52; 13 in R48). The clean stage's clock rounds route the trunk and pad
+  nets again after its antenna rounds (`clk_trunk_0_net6918` at a ratio of 553.6 against 400), and
+  the ECO stage routes without diodes the nets whose diodes blocked their routes (9 nets in R52);
+  in R50 one of those, `fb_stage_data[2]`, came out 3.4 mm long around `u_tile_sw`. Neither stage
+  has an antenna round after these reroutes.
 - Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
   to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
   (R35, R37). Regions that keep them together overflow at global route (R37).
-- Tile electrical: 95 slew pins behind antenna diodes and 42 track cut cells' routed loads. Sizing
-  ECOs on the routed tile (R40, R49) did not finish routing. The global route stage repairs slew
+- Tile electrical: 95 slew pins behind antenna diodes and 42 track cut cells' routed loads. ECOs
+  on the routed tile (R40, R49, R51) did not finish routing. The global route stage repairs slew
   before its antenna repair, whose reroutes lengthen some nets, and the flow's wire model reads 26%
   to 51% less capacitance per layer than sign-off's extraction (R49).
 - Tile antennas: 3 nets after two antenna rounds and two ECO rounds.
@@ -128,7 +129,7 @@ the tile's GDS stream, and their sector is R48's.
   reference. The sector bench takes 53 to 78 s against a guideline of 40 s.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
   whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells, still so with
-  OpenSTA 3.1.0 and signoff 1.6d when tried again with R48). This is a `tool:` row in
+  OpenSTA 3.1.0 and signoff 1.6d when tried again with R52). This is a `tool:` row in
   `signoff/pending`; `scripts/check_loop_cuts.tcl` stands in and passed on R42's tile.
 - `flow/settings.tcl` still sets `sector_ring_y`, which nothing reads since the north ring moved
   into the sector floorplan script; the tile's stages sign that file, so it goes with the next
