@@ -114,35 +114,9 @@ foreach {layer adjustment} $sector_layer_adjustments {
 global_route -allow_congestion -congestion_iterations 30
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $sector_eco_route_iterations -verbose 1
 set unrouted [unrouted_nets]
-set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-puts "eco: [count_markers $report_dir/6_eco_drc.rpt] markers, $unrouted unrouted nets, $antenna_nets antenna nets"
+puts "eco: [count_markers $report_dir/6_eco_drc.rpt] markers, $unrouted unrouted nets,\
+  [check_antennas -report_file $report_dir/6_eco_antennas.rpt] antenna nets"
 if {$unrouted} {
   error "eco: $unrouted nets are left unrouted"
 }
 write_db $build_dir/6_eco.odb
-
-# ANTENNA ROUNDS
-# The clean stage's clock rounds and the routes above come after the clean stage's antenna rounds,
-# and R52 ended with 22 antenna nets, one of them the clock trunk at a resized pad. Each round adds
-# diodes on the routed wires, legalizes them with every other cell locked and routes the nets that
-# they join. The database is written again only after a round that ends without markers or
-# unrouted nets and with fewer antenna nets, so a round that fails leaves the last good one.
-for {set round 1} {$round <= $sector_eco_antenna_rounds && $antenna_nets > 0} {incr round} {
-  set state [snapshot]
-  repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
-  legalize_changed $state
-  check_supplies
-  detailed_route -output_drc $report_dir/6_eco_drc_$round.rpt -droute_end_iter $sector_eco_route_iterations -verbose 1
-  set markers [count_markers $report_dir/6_eco_drc_$round.rpt]
-  set unrouted [unrouted_nets]
-  set previous $antenna_nets
-  set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_$round.rpt]
-  puts "eco antenna round $round: [expr {[llength [$block getInsts]] - [dict size [lindex $state 0]]}] diodes,\
-    $markers markers, $unrouted unrouted nets, $antenna_nets antenna nets"
-  if {$markers || $unrouted || $antenna_nets >= $previous} {
-    puts "eco antenna round $round is not kept; the database holds the round before"
-    break
-  }
-  file copy -force $report_dir/6_eco_antennas_$round.rpt $report_dir/6_eco_antennas.rpt
-  write_db $build_dir/6_eco.odb
-}
