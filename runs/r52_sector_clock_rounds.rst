@@ -106,4 +106,22 @@ What got worse
   after every other net; they can come out far longer than their pins need, as ``fb_stage_data[2]``
   did in R50, and stay over the antenna ratio.
 
-Not run: ``signoff run --release`` on R52, and any tile run.
+An antenna round in the ECO stage
+---------------------------------
+
+To take the 22 nets down, the ECO stage was given antenna rounds after its routes (diodes on the
+routed wires, legalized with every other cell locked, routed again, kept only while a round ended
+clean and the count fell). On R52's clean database the first ``repair_antennas`` call stopped the
+stage with a segmentation fault in ``RepairAntennas::setDiodeLoc`` (``dbInst::getBBox``), in the
+session that had run the incremental global route for the ECO's nets. The clean stage's rounds,
+which run in a session without a global route, have not crashed. The change was reverted, and the
+build folder was put back to R52's databases. Running the rounds in a session of their own is the
+next step.
+
+Release bars
+------------
+
+``signoff run --release`` on R52 (into a folder of its own): SIGNOFF FAIL, 27 passed; failed:
+antenna, slack, electrical, levels.
+
+Not run: any tile run.

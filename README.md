@@ -77,9 +77,9 @@ rounds.
   route; moving them into the global route stage with 45% electrical margins (R53) cost 489 buffers
   and two points of utilization and was not kept. The next step is a wire model set from
   sign-off's extraction rules (`runs/r53_tile_global_route_electrical.rst`).
-* The release bars (`signoff run --release`) were last run on the R48 sector (fail antenna, slack,
-  electrical and levels; 27 pass) and on the tile (R42: fail antenna, slack, electrical and
-  constrained; 25 pass); not run on R52.
+* The release bars (`signoff run --release`) on the R52 sector fail antenna, slack, electrical and
+  levels and pass 27 checks; on the tile (R42) they fail antenna, slack, electrical and constrained
+  and pass 25.
 * `.ci/run` with an empty HOME passed on a fresh clone of commit 6e21943 in 18 minutes.
 * Not run in this state: `make signoff` from an empty build folder. The tile's route takes about six
   hours, so the tile was not rebuilt after R42.
@@ -110,7 +110,9 @@ the tile's GDS stream, and their sector is R52's.
   nets again after its antenna rounds (`clk_trunk_0_net6918` at a ratio of 553.6 against 400), and
   the ECO stage routes without diodes the nets whose diodes blocked their routes (9 nets in R52);
   in R50 one of those, `fb_stage_data[2]`, came out 3.4 mm long around `u_tile_sw`. Neither stage
-  has an antenna round after these reroutes.
+  has an antenna round after these reroutes: one added to the ECO stage crashed in
+  `repair_antennas` (signal 11) in the session that had run its incremental global route, and was
+  reverted; it needs a session of its own.
 - Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
   to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
   (R35, R37). Regions that keep them together overflow at global route (R37).
