@@ -7,7 +7,7 @@ set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_antenna_ratio_margin 30
 set tile_eco_antenna_rounds 2
 set tile_detail_route_iterations 64
-set tile_route_threads 10                ;# as in the route stage
+set tile_route_threads 14                ;# as in the route stage
 set_thread_count $tile_route_threads
 
 read_db $build_dir/6_route.odb
@@ -23,12 +23,17 @@ file mkdir $report_dir
 # The route stage's antenna rounds leave few nets over the ratio. Each round here adds diodes on the
 # routed wires of those nets, as the route stage does, and routes again. The detailed router starts
 # over on the whole tile from the guides (R29, R31), so each round takes about as long as the first
-# route, and the database is written after every round.
+# route. A round can leave more antenna nets than it found (R42: 12, then 1, then 3), so the stage
+# writes a round's database only when it is routed clean with fewer antenna nets than the best so far.
 foreach {layer adjustment} $tile_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_before.rpt]
 puts "routed: $antenna_nets antenna nets"
+write_db $build_dir/6_eco.odb
+file copy -force $report_dir/6_eco_antennas_before.rpt $report_dir/6_eco_antennas.rpt
+set best_antenna_nets $antenna_nets
+set best_round 0
 for {set round 1} {$round <= $tile_eco_antenna_rounds && $antenna_nets > 0} {incr round} {
   set state [snapshot]
   set_placement_padding -masters $tie_cell -left $tie_padding_sites -right $tie_padding_sites
@@ -39,10 +44,16 @@ for {set round 1} {$round <= $tile_eco_antenna_rounds && $antenna_nets > 0} {inc
   check_supplies
   puts "eco round $round: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size [lindex $state 0]]}] diodes,\
     $unwired more nets unwired, [unrouted_nets] nets to route"
-  detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
-  write_db $build_dir/6_eco.odb
-  set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-  puts "eco round $round: [count_markers $report_dir/6_eco_drc.rpt] routing violations, [unrouted_nets] unrouted nets,\
-    $antenna_nets antenna nets"
+  detailed_route -output_drc $report_dir/6_eco_drc_$round.rpt -droute_end_iter $tile_detail_route_iterations -verbose 1
+  set markers [count_markers $report_dir/6_eco_drc_$round.rpt]
+  set unrouted [unrouted_nets]
+  set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas_$round.rpt]
+  puts "eco round $round: $markers routing violations, $unrouted unrouted nets, $antenna_nets antenna nets"
+  if {$markers == 0 && $unrouted == 0 && $antenna_nets < $best_antenna_nets} {
+    write_db $build_dir/6_eco.odb
+    file copy -force $report_dir/6_eco_antennas_$round.rpt $report_dir/6_eco_antennas.rpt
+    set best_antenna_nets $antenna_nets
+    set best_round $round
+  }
 }
-write_db $build_dir/6_eco.odb
+puts "eco: kept round $best_round with $best_antenna_nets antenna nets"
