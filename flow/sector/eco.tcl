@@ -6,9 +6,6 @@ source $root_dir/flow/legalize.tcl
 # SETTINGS OF THIS STAGE
 set sector_eco_hold_margin 0.1           ;# ns; 0.02 and 0.05 left fb_in_addr[14] and [15] 0.016 and 0.001 ns short at sign-off (R48)
 set sector_eco_route_iterations 20
-# Electrical margins on extracted wires, for the antenna stage's diodes that come after this repair
-set sector_eco_slew_margin 20            ;# percent
-set sector_eco_cap_margin 20             ;# percent
 set_thread_count 8
 
 read_db $build_dir/6_clean.odb
@@ -92,20 +89,12 @@ foreach corner {ss ff} {
 }
 report_slack "cleaned"
 
-# ELECTRICAL REPAIR
-# The clean stage's routes detour some corridor nets far beyond their pins' span (R52: net7964 routed
-# 2.9 mm for 0.56 mm), and sign-off found 24 pins over the slew limit behind them. No stage before
-# this one sees the routed lengths, so the repair runs here on the extracted wires.
-set state [snapshot]
-repair_design -slew_margin $sector_eco_slew_margin -cap_margin $sector_eco_cap_margin \
-  -max_utilization $sector_repair_utilization
-report_check_types -max_slew -max_capacitance -violators -scenes ss
-
 # HOLD REPAIR
 # This session read the frame-bus inputs' hold at ff about 0.05 ns better than sign-off, which loads
 # one corner at a time (R48), and the margin covers that. Setup is left alone: with a round of sizing
 # on the extracted wires the stage ended R48 at a sign-off setup TNS of -100.8 ns, against -44.6 ns
 # without it.
+set state [snapshot]
 repair_timing -hold -hold_margin $sector_eco_hold_margin -max_utilization $sector_repair_utilization
 report_slack "repaired"
 report_checks -path_delay min -corner ff -format full_clock_expanded -digits 3 > $report_dir/6_eco_hold_ff.txt
