@@ -278,5 +278,15 @@ views-vs-flat: $(TILE_VIEWS) $(SRAM_VIEWS)
 	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=func $(FLAT_SPEF) sta -no_init -exit scripts/views_timing.tcl
 	FLAT_DIR=$(FLAT_DIR) SIGNOFF_MODE=shift $(FLAT_SPEF) sta -no_init -exit scripts/views_timing.tcl
 
+# The flow's per-layer wire RC against sign-off's extraction on the routed tile: each net's extracted
+# capacitance and resistance beside its routed lengths, and a least-squares fit for each layer.
+LAYER_RC_DIR := $(B)/tile/layer_rc
+.PHONY: layer-rc
+layer-rc: $(B)/tile/6_route.odb scripts/layer_rc.tcl scripts/layer_rc.py
+	@mkdir -p $(LAYER_RC_DIR)
+	LEVEL=tile ODB=$< CORNER=ss OUT=$(LAYER_RC_DIR)/nets_ss.csv $(OPENROAD) scripts/layer_rc.tcl > $(LAYER_RC_DIR)/extract.log 2>&1 \
+	  || (tail -20 $(LAYER_RC_DIR)/extract.log; exit 1)
+	python3 scripts/layer_rc.py $(LAYER_RC_DIR)/nets_ss.csv $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(LAYER_RC_DIR)/layer_rc_ss.tcl
+
 check-loop-cuts: $(B)/tile/$(CHECK_STAGE).odb
 	ODB=$(B)/tile/$(CHECK_STAGE).odb LEVEL=tile $(OPENROAD) scripts/check_loop_cuts.tcl

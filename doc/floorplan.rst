@@ -299,6 +299,13 @@ met5 to reach them. The ECO stage then routes those nets again in a session of i
 came out clean, gives guides to any net left without wires and repairs hold at a 0.1 ns margin on
 wires extracted with sign-off's rules.
 
+The clock rounds and the ECO's routes come after the clean stage's antenna rounds, and R52 ended
+with 22 antenna nets, among them the clock trunk at a resized pad. An antenna stage after the ECO
+adds diodes on the routed wires in up to three rounds, in a session of its own (run in the ECO's
+session after its incremental global route, ``repair_antennas`` crashed), and keeps a round only
+when it routes without markers or unrouted nets and leaves fewer antenna nets. Finishing reads its
+database.
+
 Power
 ~~~~~
 

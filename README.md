@@ -149,7 +149,7 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 |---|---|
 | `make -j 4 ci` | The test command (what `.ci/run` calls): model tests, generated cases, `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile through placement with the floorplan check, early sign-off runs and the project's own checks |
 | `make tile`, `make sector` | Synthesis, floorplan, power grid, placement and reports of one level |
-| `make tile-gds`, `make sector-gds` | Clock tree, routing, fill and GDS of a level; the sector's clean stage (`make sector-clean`) routes the nets of any router marker again, adds antenna diodes on the routed wires and balances the tiles' clock branches, and its ECO stage (`make sector-eco`) routes what the clean stage left and repairs hold, before finishing |
+| `make tile-gds`, `make sector-gds` | Clock tree, routing, fill and GDS of a level; the sector's clean stage (`make sector-clean`) routes the nets of any router marker again, adds antenna diodes on the routed wires and balances the tiles' clock branches, its ECO stage (`make sector-eco`) routes what the clean stage left and repairs hold, and its antenna stage (`make sector-antennas`) adds diodes on the ECO's routes, before finishing |
 | `make handoff` (`tile-handoff`, `sector-handoff`) | Hand-off views of both levels from their final databases, in `build/handoff/tile` and `build/handoff/sector`: GDS (the sector's with the tile merged), LEF, Liberty and SPEF per corner, SDC per mode, netlists with and without supply pins, and the pin order checked against the LEF |
 | `make views-vs-flat` | After `make check-flat-timing`: the sector on the tile's Liberty views, group by group beside flat timing |
 | `make tile-eco` | The tile's antenna ECO on its routed database, after the route stage's own antenna rounds; finishing reads its database |
