@@ -7,7 +7,7 @@ set tile_detail_route_iterations 64
 set tile_antenna_route_rounds 2
 set tile_diode_cell sky130_fd_sc_hd__diode_2
 set tile_antenna_ratio_margin 30
-set tile_route_threads 14                ;# every other stage runs on 4; results repeat only at this count
+set tile_route_threads 10                ;# every other stage runs on 4; results repeat only at this count
 set_thread_count $tile_route_threads
 
 read_db $build_dir/6_1_global.odb
