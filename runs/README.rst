@@ -53,6 +53,9 @@ R50 sector sign-off       -0.76    -32.1    +0.039    0        0     1323.9 x 27
 R51 tile   ECO            -1.18    -87.3    +0.090    --       4,947 636.6 x 636.5 um   ``r51_tile_eco_electrical_only.rst``
 R52 sector sign-off       -0.79    -53.0    +0.038    0        0     1323.9 x 2730.9 um ``r52_sector_clock_rounds.rst``
 R53 tile   global route   -1.00    -29.3    +0.118    --       --    636.6 x 636.5 um   ``r53_tile_global_route_electrical.rst``
+R54 tile   global route   -0.89    -22.9    +0.106    0        --    636.6 x 636.5 um   ``r54_rebuild_and_trials.rst``
+R55 tile   global route   -1.00    -30.9    +0.102    0        --    636.6 x 636.5 um   ``r54_rebuild_and_trials.rst``
+R56 sector global route   -0.81    -12.7    +0.049    0        --    1323.9 x 2730.9 um ``r54_rebuild_and_trials.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make

@@ -1,6 +1,7 @@
 # Usage: LEVEL=tile ODB=FILE CORNER=ss OUT=FILE.csv openroad -no_init -exit scripts/layer_rc.tcl
 # Each routed signal net's wire capacitance and resistance as sign-off's extraction rules give them,
-# beside its routed length on each layer, for scripts/layer_rc.py to fit the flow's layer RC to.
+# beside its routed length on each layer and its vias on each cut layer, for scripts/layer_rc.py to
+# fit the flow's layer RC to.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count 1
 
@@ -25,14 +26,21 @@ write_spef $spef
 read_spef $spef
 
 set tech [ord::get_db_tech]
+# Routing layers give lengths in um, cut layers the count of their vias. Layers below the first
+# routing layer (the well, diffusion and poly layers of the technology) are left out.
 set layers {}
+set seen_routing 0
 foreach layer [$tech getLayers] {
   if {[$layer getRoutingLevel] > 0} {
+    set seen_routing 1
+  }
+  if {$seen_routing && [$layer getType] in {ROUTING CUT}} {
     lappend layers [$layer getName]
   }
 }
 set output [open $::env(OUT) w]
-puts $output "net,type,wire_cap_pf,wire_res_kohm,[join $layers ,]"
+set header [lmap name $layers {expr {[[$tech findLayer $name] getType] eq "CUT" ? "vias:$name" : $name}}]
+puts $output "net,type,wire_cap_pf,wire_res_kohm,[join $header ,]"
 set written 0
 foreach db_net [[ord::get_db_block] getNets] {
   set type [$db_net getSigType]
@@ -46,8 +54,9 @@ foreach db_net [[ord::get_db_block] getNets] {
   set row {}
   set index 0
   foreach layer [$tech getLayers] {
-    if {[$layer getRoutingLevel] > 0} {
-      lappend row [ord::dbu_to_microns [lindex $lengths $index]]
+    if {[$layer getName] in $layers} {
+      set value [lindex $lengths $index]
+      lappend row [expr {[$layer getType] eq "ROUTING" ? [ord::dbu_to_microns $value] : $value}]
     }
     incr index
   }

@@ -41,6 +41,14 @@ the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R52).
 
 ## Status
 
+The build host was replaced after R52, so every database is being rebuilt from committed files
+(R54 to R57, `runs/r54_rebuild_and_trials.rst`). Synthesis to global route repeated R42 exactly;
+the tile's route stage was still running when this was written, so neither level has a final
+database or a sign-off run on this host yet. Until that rebuild
+is through sign-off, the figures of record stay those of the earlier host, and the flow changes
+since then (the tile ECO keeping its best round, the sector's antenna stage after its ECO) have not
+yet run on a full build.
+
 The figures above come from the build of commit 6e21943: the tile of run R42 (unchanged since R34)
 and the sector of run R52 (`runs/r52_sector_clock_rounds.rst`), built from R48's routed database
 on through the clean, ECO, finish and sign-off stages. The design is **not signed off**.
@@ -71,7 +79,7 @@ rounds.
   flat timing fails on setup alone: -1.48 ns at ss in func (south edge track inputs into
   `u_tile_se`; hops -0.61 to -1.02 ns). Hold passes at ss and ff in both modes (+0.310 and +0.081
   ns), shift-mode setup passes and the tiles' clocks pass at both corners.
-* Tile trials, not in the main flow (branch `tile-eco-trial`): an ECO on the routed tile with
+* Tile trials, not in the main flow (on a branch that was lost with the previous build host): an ECO on the routed tile with
   sizing (R49, 1,620 nets to route) and without (R51, 496 nets) both left the detailed router
   thousands of markers from converging, so the tile's repairs must come before its first detailed
   route; moving them into the global route stage with 45% electrical margins (R53) cost 489 buffers
@@ -119,7 +127,11 @@ the tile's GDS stream, and their sector is R52's.
 - Tile electrical: 95 slew pins behind antenna diodes and 42 track cut cells' routed loads. ECOs
   on the routed tile (R40, R49, R51) did not finish routing. The global route stage repairs slew
   before its antenna repair, whose reroutes lengthen some nets, and the flow's wire model reads 26%
-  to 51% less capacitance per layer than sign-off's extraction (R49).
+  to 51% less capacitance per layer than sign-off's extraction (R49). A fit to sign-off's
+  slow-corner extraction of a routed trial sector (R57, `make layer-rc`) puts the kit's wire
+  resistance at about half of sign-off's (1.5 to 1.9 times on met1 to met4) and its capacitance 14%
+  to 32% low, so the flow's estimates pass the tile's register paths that sign-off fails (R55). A
+  tile with fitted values is being tried at global route on a branch.
 - Tile antennas: 3 nets after two antenna rounds and two ECO rounds.
 - `GOLDEN_DOUBLE` (DR-30): a bench test found the golden scrub and the sweep both logging one
   uncorrectable reference when they meet within a cycle; the sweep now looks at the mark again.
