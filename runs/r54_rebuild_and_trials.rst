@@ -104,4 +104,18 @@ denser tile. The wire delay that the flow sees is thus about half of sign-off's,
 the flow's estimates pass the tile's register paths that sign-off fails by 1 ns (R55).
 
 A tile trial at global route with these values in every tile stage (branch ``tile-rc``, on top of
-R55's scan change) was started at 05:00; the tile's own fit follows once R54's tile is routed.
+R55's scan change, niced beside R54 and R56) was started at 05:00. Each figure is read with the
+trial's own wire model, so its timing is not comparable with R54's column:
+
+======================================= ============== ==============
+Tile, trial with fitted RC              R54 (kit RC)   R57 (fitted RC)
+======================================= ============== ==============
+Placement repair, buffers and resizes   --             82 and 5 (electrical), 71 and 266 (timing)
+Clock tree: insertion at ss, ff         2.868, 1.111   3.114, 1.204 ns
+Setup at ss after the tree's repair     -0.756 ns      -0.492 ns
+Global route usage, overflow            76.07%, 0      78.49%, 0
+Setup at ss before repair at GR         -1.183 ns      -1.275 ns
+======================================= ============== ==============
+
+The global route stage's repair was still running when this was written. The tile's own fit
+follows once R54's tile is routed.
