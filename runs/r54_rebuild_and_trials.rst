@@ -110,7 +110,6 @@ trial's own wire model, so its timing is not comparable with R54's column:
 ======================================= ============== ==============
 Tile, trial with fitted RC              R54 (kit RC)   R57 (fitted RC)
 ======================================= ============== ==============
-Placement repair, buffers and resizes   --             82 and 5 (electrical), 71 and 266 (timing)
 Clock tree: insertion at ss, ff         2.868, 1.111   3.114, 1.204 ns
 Setup at ss after the tree's repair     -0.756 ns      -0.492 ns
 Global route usage, overflow            76.07%, 0      78.49%, 0
