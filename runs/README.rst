@@ -56,6 +56,7 @@ R53 tile   global route   -1.00    -29.3    +0.118    --       --    636.6 x 636
 R54 tile   global route   -0.89    -22.9    +0.106    0        --    636.6 x 636.5 um   ``r54_rebuild_and_trials.rst``
 R55 tile   global route   -1.00    -30.9    +0.102    0        --    636.6 x 636.5 um   ``r54_rebuild_and_trials.rst``
 R56 sector global route   -0.81    -12.7    +0.049    0        --    1323.9 x 2730.9 um ``r54_rebuild_and_trials.rst``
+R57 tile   global route   -0.85    -32.4    +0.106    0        --    636.6 x 636.5 um   ``r54_rebuild_and_trials.rst``
 === ====== ============== ======== ======== ========= ======== ===== ================== ===================================
 
 Placement pictures of both levels are in ``pictures/``, made by ``make

@@ -114,7 +114,32 @@ Clock tree: insertion at ss, ff         2.868, 1.111   3.114, 1.204 ns
 Setup at ss after the tree's repair     -0.756 ns      -0.492 ns
 Global route usage, overflow            76.07%, 0      78.49%, 0
 Setup at ss before repair at GR         -1.183 ns      -1.275 ns
+Setup at ss after repair at GR          -0.894 ns      -0.850 ns
+Antenna diodes, jumpers at GR           969, 237       822, 209
+Cells after global route                193,214 um2    202,223 um2
+Utilization after global route          49%            52%
 ======================================= ============== ==============
 
-The global route stage's repair was still running when this was written. The tile's own fit
-follows once R54's tile is routed.
+Both global-route databases were then timed alike in a separate session: func mode at ss, loop cuts
+detached, wires estimated from placement with the fitted values:
+
+======================================= ============== ==============
+Worst setup at ss, fitted wire model    R54            R57
+======================================= ============== ==============
+Track input to register                 -0.99 ns       -0.63 ns
+Register to register                    0.00 ns        0.00 ns
+Register to track output                +0.11 ns       +0.20 ns
+Total negative slack                    -24.1 ns       -11.3 ns
+======================================= ============== ==============
+
+With the fitted values every stage repairs against wires as sign-off reads them, and the track
+inputs gain 0.36 ns against R54 on the same model. The cost is 9,000 um2 of cells (4.7%), which puts
+the tile at 52% against the specification's 48% +/- 2 in the fixed outline (the die is at 405,209
+of the 408,000 um2 goal), and 2.4 points of global-route usage. So the change is not kept as it
+stands. Neither database shows the register classes that sign-off fails by 1 ns: they come from
+the routed wires and the antenna diodes after the last electrical repair (R49), which no estimate
+from placement carries.
+
+Next, on the branch: the tile's own fit from R54's routed tile in place of the sector's, and the
+electrical margins of 20%, which stood in for the wire model's shortfall, lowered once the model is
+fitted, so that the repair buys timing without the area; then a routed trial.

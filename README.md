@@ -130,8 +130,10 @@ the tile's GDS stream, and their sector is R52's.
   to 51% less capacitance per layer than sign-off's extraction (R49). A fit to sign-off's
   slow-corner extraction of a routed trial sector (R57, `make layer-rc`) puts the kit's wire
   resistance at about half of sign-off's (1.5 to 1.9 times on met1 to met4) and its capacitance 14%
-  to 32% low, so the flow's estimates pass the tile's register paths that sign-off fails (R55). A
-  tile with fitted values is being tried at global route on a branch.
+  to 32% low. A tile built with those values (R57, a branch) gained 0.36 ns on its track inputs at
+  global route on the same model but grew to 52% utilization (limit 48% +/- 2), so it was not
+  kept; neither model shows the register paths that sign-off fails, which come from routed wires
+  and diodes after the last electrical repair.
 - Tile antennas: 3 nets after two antenna rounds and two ECO rounds.
 - `GOLDEN_DOUBLE` (DR-30): a bench test found the golden scrub and the sweep both logging one
   uncorrectable reference when they meet within a cycle; the sweep now looks at the mark again.
