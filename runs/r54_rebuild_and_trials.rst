@@ -74,8 +74,28 @@ database has no detailed routes. The trial's timing therefore does not stand for
 
 At main's flow (commit d5010dd) the sector placed, built its tree and routed: no overflow at global
 route (29.89% usage), setup at ss in the flow's mode -0.811 ns (TNS -12.7) and hold at ff +0.049
-ns after repair, and a detailed route with no marker and 148 antenna nets. The clean stage was
-running when this record was written; the ECO and the new antenna stage follow.
+ns after repair, and a detailed route with no marker and 148 antenna nets. Then, on the same host
+with the tile's route, the trial tile, CI and this sector sharing 15 cores:
+
+================================ ===================================================================
+Stage                            Result
+================================ ===================================================================
+Clean, antenna rounds            148 antenna nets, then 26 (1,008 diodes) and 12; no marker
+Clean, clock rounds              round 1 resized or added 5 pads, round 2 none; tiles' clocks 0.024
+                                 ns apart at ff at the end (on these estimated views)
+ECO                              setup at ss -1.005 ns (TNS -28.4) on extracted wires, hold at ff
+                                 +0.002 ns, +0.100 ns after repair with 61 cells; 0 markers, 12
+                                 antenna nets
+Antenna stage (new)              12 antenna nets, then 10, 7 and 6 after three rounds of 201, 212
+                                 and 132 diodes; no marker and no unrouted net after any round; kept
+                                 round 3
+================================ ===================================================================
+
+The new stage ran its rounds in a session of its own without the crash that ended them in the ECO
+session, and each round routed clean. It leaves 6 nets. About 545 diodes for 12 nets is many: each
+round puts diodes on every pin of a net over the ratio, and their load is what the sign-off slew
+check will judge. The trial was not taken to finishing or sign-off, since its tile views are
+estimates.
 
 R57: the flow's layer RC against sign-off's extraction
 ------------------------------------------------------

@@ -44,7 +44,9 @@ the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R52).
 The build host was replaced after R52, so every database is being rebuilt from committed files
 (R54 to R57, `runs/r54_rebuild_and_trials.rst`). Synthesis to global route repeated R42 exactly;
 the tile's route stage was still running when this was written, so neither level has a final
-database or a sign-off run on this host yet. Until that rebuild
+database or a sign-off run on this host yet. On a trial sector built on estimated tile views (R56)
+the new antenna stage after the ECO took the antenna nets from 12 to 6 in three rounds, each routed
+without a marker. Until that rebuild
 is through sign-off, the figures of record stay those of the earlier host, and the flow changes
 since then (the tile ECO keeping its best round, the sector's antenna stage after its ECO) have not
 yet run on a full build.
@@ -88,7 +90,8 @@ rounds.
 * The release bars (`signoff run --release`) on the R52 sector fail antenna, slack, electrical and
   levels and pass 27 checks; on the tile (R42) they fail antenna, slack, electrical and constrained
   and pass 25.
-* `.ci/run` with an empty HOME passed on a fresh clone of commit 6e21943 in 18 minutes.
+* `.ci/run` with an empty HOME passed on a fresh clone of commit 6e21943 in 18 minutes, and on a
+  fresh clone of commit 36593e3 in 43 minutes on a host busy with the rebuild.
 * Not run in this state: `make signoff` from an empty build folder. The tile's route takes about six
   hours, so the tile was not rebuilt after R42.
 
@@ -120,7 +123,8 @@ the tile's GDS stream, and their sector is R52's.
   in R50 one of those, `fb_stage_data[2]`, came out 3.4 mm long around `u_tile_sw`. Neither stage
   has an antenna round after these reroutes: one added to the ECO stage crashed in
   `repair_antennas` (signal 11) in the session that had run its incremental global route, and was
-  reverted; it needs a session of its own.
+  reverted. An antenna stage of its own now follows the ECO (12 to 6 nets on the trial sector R56);
+  it has not yet run on a full build.
 - Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
   to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
   (R35, R37). Regions that keep them together overflow at global route (R37).
