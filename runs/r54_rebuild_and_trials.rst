@@ -14,8 +14,8 @@ exactly: 969 diodes and 237 jumpers at global route (816, 115 and 38 diodes, 210
 the three repair iterations), 193,214 um2 of cells at 49%, setup at ss after repair -0.894 ns (TNS
 -22.9) in the flow's mode with the loop cuts detached, hold at ff +0.106 ns.
 
-That commit had set the route and ECO stages to 14 threads, to fit the tile and the sector into
-one session. The first detailed route then did not converge: its iterations 0 to 7 took 10 to 13
+That commit had set the route and ECO stages to 14 threads, to rebuild the tile and the sector
+faster. The first detailed route then did not converge: its iterations 0 to 7 took 10 to 13
 minutes each at ten to fourteen busy cores, but from the eighth on one or two cores worked one
 region for 10 to 20 minutes an iteration, and after three hours the 14th iteration still had 187
 markers. Judged as a run that did not converge, it was stopped, and the stages went back to 10
@@ -25,7 +25,7 @@ That judgement was wrong. The restarted route leaves exactly the same markers af
 as the stopped one (52,446, 44,293, 42,086, 14,920, 6,873, 4,239 and 3,059 after iterations 0 to 6),
 so the detailed router converges the same way at either thread count, and the long late iterations
 belong to this tile's routes, not to the thread count. The stop cost about three hours of routing,
-and with it the chance to finish the tile in this session. The stages stay at 10 threads, the
+and with it the chance to finish both levels before this record was written. The stages stay at 10 threads, the
 count at which R41 and R42 were built.
 
 When this record was written (05:00) the restarted route stage was in its first detailed route
