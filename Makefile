@@ -91,6 +91,21 @@ $(B)/tile/views/tile_ff_n40C_1v95.lib $(B)/tile/views/tile_clock_insertion_ff_n4
 $(B)/tile/views/tile_tt_025C_1v80.lib: $(B)/tile/views.sig
 	$(call run,views_tt,LEVEL=tile VIEW=timing CORNER=tt SIGNOFF_MODE=shift TIMING_VIEW=1 $(OPENROAD) flow/tile/views.tcl)
 
+# The sector's own stages read views of the routed tile, written as the hand-off views are.
+TILE_FLOW_VIEWS := $(B)/tile/flow_views/tile.lef $(B)/tile/flow_views/tile_ss_100C_1v60.lib \
+                   $(B)/tile/flow_views/tile_ff_n40C_1v95.lib
+TILE_FLOW_CLOCK_INSERTION := $(B)/tile/flow_views/tile_clock_insertion_ss_100C_1v60.txt \
+                             $(B)/tile/flow_views/tile_clock_insertion_ff_n40C_1v95.txt
+.PHONY: tile-flow-views
+tile-flow-views: $(TILE_FLOW_VIEWS)
+$(B)/tile/flow_views.sig: $(B)/tile/6_route.odb FORCE
+	@$(SIGN) $@ $< flow/tile/views.tcl flow/abstract.tcl flow/loops.tcl constraints/tile.sdc $(SETTINGS)
+$(B)/tile/flow_views/tile.lef: $(B)/tile/flow_views.sig
+	$(call run,flow_views_abstract,LEVEL=tile VIEW=abstract FLOW_VIEWS=1 $(OPENROAD) flow/tile/views.tcl)
+$(B)/tile/flow_views/tile_%.lib $(B)/tile/flow_views/tile_clock_insertion_%.txt &: $(B)/tile/flow_views.sig
+	$(call run,flow_views_$(word 1,$(subst _, ,$*)),LEVEL=tile VIEW=timing CORNER=$(word 1,$(subst _, ,$*)) SIGNOFF_MODE=shift \
+	  TIMING_VIEW=1 FLOW_VIEWS=1 $(OPENROAD) flow/tile/views.tcl)
+
 # SECTOR
 sector-synth: $(B)/sector/1_synth.v
 sector-floorplan: $(B)/sector/2_floorplan.odb
@@ -113,8 +128,8 @@ $(B)/sector/1_synth.v: $(B)/sector/synth.sig
 $(SRAM_VIEWS) &: flow/sector/sram_views.py
 	python3 flow/sector/sram_views.py $(B)/sector/sram
 
-$(B)/sector/floorplan.sig: $(B)/sector/1_synth.v $(TILE_VIEWS) $(SRAM_VIEWS) FORCE
-	@$(SIGN) $@ $(B)/sector/1_synth.v $(TILE_VIEWS) $(SRAM_VIEWS) flow/sector/floorplan.tcl flow/scan.tcl $(SECTOR_SETTINGS)
+$(B)/sector/floorplan.sig: $(B)/sector/1_synth.v $(TILE_FLOW_VIEWS) $(SRAM_VIEWS) FORCE
+	@$(SIGN) $@ $(B)/sector/1_synth.v $(TILE_FLOW_VIEWS) $(SRAM_VIEWS) flow/sector/floorplan.tcl flow/scan.tcl $(SECTOR_SETTINGS)
 $(B)/sector/2_floorplan.odb: $(B)/sector/floorplan.sig
 	$(call run,floorplan,LEVEL=sector $(OPENROAD) flow/sector/floorplan.tcl)
 

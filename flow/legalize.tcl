@@ -1,6 +1,6 @@
 # LEGALIZING AN EDIT
-# Shared by the sector's stages that add or resize cells on a routed database: the ECO and the clean
-# stage.
+# Shared by the sector's stages that add or resize cells on a routed database: the clean stage, the
+# ECO and the antenna stage.
 
 # Legalizes the cells that an edit added or resized while every other cell stays where it is: the
 # cells of the snapshot with their old master are locked around the detailed placer, and placed
@@ -24,4 +24,24 @@ proc legalize_changed {state} {
   }
   set_placement_padding -masters $tie_cell -left 0 -right 0
   check_placement -verbose
+}
+
+# DIODE NAMES
+# repair_antennas names its diodes ANTENNA_<n> from the first free number up, and crashes (signal 11
+# in setDiodeLoc) when a later number is taken, as after the clean stage has removed diodes. The
+# diodes are numbered from 1 without gaps before each repair.
+proc renumber_diodes {} {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend diodes [list $number $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  foreach pass {ANTENNA_RENUMBERED_ ANTENNA_} {
+    set index 0
+    foreach diode $diodes {
+      [lindex $diode 1] rename $pass[incr index]
+    }
+  }
 }

@@ -10,12 +10,11 @@ set sector_final_route_iterations 20
 
 # ANTENNA ROUNDS AFTER THE ECO
 # The clean stage's clock rounds and the ECO's routes come after the clean stage's antenna rounds,
-# and R52 ended with 22 antenna nets, one of them the clock trunk at a resized pad. Run inside the ECO
-# session, after its incremental global route, repair_antennas crashed (signal 11 in setDiodeLoc), so
-# the rounds run here in a session of their own, as the clean stage's do: diodes on the routed wires,
-# legalized with every other cell locked, and only the nets that they join routed again. A round's
-# database is written only when it ends without markers or unrouted nets and with fewer antenna nets
-# than the best so far; the stage's database is otherwise the ECO's.
+# and R52 ended with 22 antenna nets, one of them the clock trunk at a resized pad. The rounds run in
+# a session of their own, as the clean stage's do: diodes on the routed wires, legalized with every
+# other cell locked, and only the nets that they join routed again. A round's database is written
+# only when it ends without markers or unrouted nets and with fewer antenna nets than the best so
+# far; the stage's database is otherwise the ECO's.
 read_db $build_dir/6_eco.odb
 set_routing_layers -signal $sector_routing_layers -clock $sector_clock_layers
 file mkdir $report_dir
@@ -29,6 +28,7 @@ set best $antenna_nets
 set kept 0
 for {set round 1} {$round <= $sector_final_antenna_rounds && $antenna_nets > 0} {incr round} {
   set state [snapshot]
+  renumber_diodes
   repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
   legalize_changed $state
   check_supplies

@@ -21,29 +21,29 @@ sector-gds: $(B)/sector/final.gds
 sector-timing: $(SECTOR_TIMING)
 sector-handoff: $(SECTOR_HANDOFF)
 
-$(B)/sector/cts.sig: $(B)/sector/4_place.odb $(TILE_CLOCK_INSERTION) FORCE
-	@$(SIGN) $@ $< $(TILE_VIEWS) $(TILE_CLOCK_INSERTION) flow/sector/cts.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
+$(B)/sector/cts.sig: $(B)/sector/4_place.odb $(TILE_FLOW_CLOCK_INSERTION) FORCE
+	@$(SIGN) $@ $< $(TILE_FLOW_VIEWS) $(TILE_FLOW_CLOCK_INSERTION) flow/sector/cts.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
 	  constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/5_cts.odb: $(B)/sector/cts.sig
 	$(call run,cts,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/cts.tcl)
 
-$(B)/sector/route.sig: $(B)/sector/5_cts.odb $(TILE_CLOCK_INSERTION) FORCE
-	@$(SIGN) $@ $< $(TILE_CLOCK_INSERTION) flow/sector/route.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
+$(B)/sector/route.sig: $(B)/sector/5_cts.odb $(TILE_FLOW_CLOCK_INSERTION) FORCE
+	@$(SIGN) $@ $< $(TILE_FLOW_CLOCK_INSERTION) flow/sector/route.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
 	  flow/reroute.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/6_1_global.odb $(B)/sector/6_route.odb &: $(B)/sector/route.sig
 	$(call run,route,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/route.tcl)
 
 # Markers that the route stage leaves are routed again on the routed database.
-$(B)/sector/clean.sig: $(B)/sector/6_route.odb $(TILE_CLOCK_INSERTION) FORCE
-	@$(SIGN) $@ $< $(TILE_CLOCK_INSERTION) flow/sector/clean.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
+$(B)/sector/clean.sig: $(B)/sector/6_route.odb $(TILE_FLOW_CLOCK_INSERTION) FORCE
+	@$(SIGN) $@ $< $(TILE_FLOW_CLOCK_INSERTION) flow/sector/clean.tcl flow/sector/clock_branches.tcl flow/checks.tcl \
 	  flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc $(SECTOR_SETTINGS)
 $(B)/sector/6_clean.odb: $(B)/sector/clean.sig
 	$(call run,clean,LEVEL=sector $(OPENROAD) flow/sector/clean.tcl)
 
 # The ECO stage fixes what the clean stage leaves on the routed database: markers, unrouted nets and
 # hold.
-$(B)/sector/eco.sig: $(B)/sector/6_clean.odb FORCE
-	@$(SIGN) $@ $< flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc \
+$(B)/sector/eco.sig: $(B)/sector/6_clean.odb $(TILE_FLOW_VIEWS) FORCE
+	@$(SIGN) $@ $< $(TILE_FLOW_VIEWS) flow/sector/eco.tcl flow/checks.tcl flow/reroute.tcl flow/legalize.tcl constraints/sector.sdc \
 	  $(SECTOR_SETTINGS)
 $(B)/sector/6_eco.odb: $(B)/sector/eco.sig
 	$(call run,eco,LEVEL=sector SIGNOFF_MODE=flow $(OPENROAD) flow/sector/eco.tcl)

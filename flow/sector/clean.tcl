@@ -125,6 +125,7 @@ set antenna_nets [check_antennas -report_file $report_dir/6_clean_antennas.rpt]
 puts "clean: $antenna_nets antenna nets after the route stage"
 for {set round 1} {$round <= $sector_clean_antenna_rounds && $antenna_nets > 0} {incr round} {
   set state [snapshot]
+  renumber_diodes
   repair_antennas $sector_diode_cell -iterations 1 -ratio_margin $sector_antenna_ratio_margin
   legalize_changed $state
   check_supplies
@@ -185,7 +186,7 @@ if {[llength $markers]} {
 define_corners ss ff
 foreach corner {ss ff} {
   read_liberty -corner $corner $cell_lib($corner)
-  read_liberty -corner $corner $views_dir/tile_$corner_name($corner).lib
+  read_liberty -corner $corner $tile_flow_views_dir/tile_$corner_name($corner).lib
   foreach cell $sram_cells {
     read_liberty -corner $corner $build_dir/sram/$cell.lib
   }

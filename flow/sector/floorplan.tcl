@@ -4,12 +4,12 @@ set_thread_count 4
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $views_dir/tile.lef
+read_lef $tile_flow_views_dir/tile.lef
 foreach cell $sram_cells {
   read_lef $build_dir/sram/$cell.lef
 }
 read_liberty $cell_lib(ss)
-read_liberty $views_dir/tile_$corner_name(ss).lib
+read_liberty $tile_flow_views_dir/tile_$corner_name(ss).lib
 foreach cell $sram_cells {
   read_liberty $build_dir/sram/$cell.lib
 }

@@ -8,7 +8,7 @@ read_db $build_dir/3_pdn.odb
 define_corners ss ff
 foreach corner {ss ff} {
   read_liberty -corner $corner $cell_lib($corner)
-  read_liberty -corner $corner $views_dir/tile_$corner_name($corner).lib
+  read_liberty -corner $corner $tile_flow_views_dir/tile_$corner_name($corner).lib
   foreach cell $sram_cells {
     read_liberty -corner $corner $build_dir/sram/$cell.lib
   }

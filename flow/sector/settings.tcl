@@ -15,8 +15,9 @@ set sector_clock_pads {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky13
 set sector_clock_spacing 700.0          ;# um between trunk and branch buffers
 set sector_clock_pad_delay 0.2          ;# ns, about one clkbuf_1 at ss
 set sector_clock_tolerance 0.025        ;# ns
-set tile_clock_insertion_file(ss) $views_dir/tile_clock_insertion_ss_100C_1v60.txt  ;# written with the tile's views
-set tile_clock_insertion_file(ff) $views_dir/tile_clock_insertion_ff_n40C_1v95.txt
+set tile_flow_views_dir $root_dir/build/tile/flow_views  ;# the tile's views from its routed database
+set tile_clock_insertion_file(ss) $tile_flow_views_dir/tile_clock_insertion_ss_100C_1v60.txt
+set tile_clock_insertion_file(ff) $tile_flow_views_dir/tile_clock_insertion_ff_n40C_1v95.txt
 set sector_hold_margin 0.05             ;# ns; 0.02 left fb_in_addr[1] at -0.013 ns at ff once routed and extracted (R32)
 set sector_repair_utilization 95        ;# the macros alone cover 73% of the sector
 set sector_slew_margin 50               ;# percent, so that the diodes added after repair break no limit

@@ -3,7 +3,15 @@ source $root_dir/flow/loops.tcl
 source $root_dir/flow/abstract.tcl
 set_thread_count 2
 
-read_db $build_dir/final.odb
+# The sector's own stages read views of the routed database, so that they can run while the tile's
+# antenna ECO runs. The ECO adds only diodes, and the hand-off views and both levels' sign-off read
+# the final database.
+if {[info exists ::env(FLOW_VIEWS)]} {
+  read_db $build_dir/6_route.odb
+  set views_dir $root_dir/build/tile/flow_views
+} else {
+  read_db $build_dir/final.odb
+}
 file mkdir $views_dir
 
 if {$::env(VIEW) eq "abstract"} {
