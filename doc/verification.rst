@@ -145,7 +145,16 @@ Run                 What it covers
                     short by SWEEP_EN completes before the sweep is set
                     going again. These checks fail on the RTL at commit
                     c8dd3b8.
-                    Last, a beat to tile 2 meets tile 0's repair write beats.
+                    Then a beat to tile 2 meets tile 0's repair write beats.
+                    Last, after a reset, an upset of three bits in word 0 of
+                    a frame of a south or a north tile with the sweep on. In
+                    cycle S + d, where S is the first cycle in which
+                    STATUS[1] reads 1 and d runs from 1 to 30, a latch-only
+                    beat writes another word of that frame with the value
+                    that it holds. Every trial must give one REPAIRED entry
+                    and one count, and the latches must hold the four words
+                    as loaded. These checks fail on the RTL at commit
+                    25faa36.
 ``reset``           Reset pulses in mid-load with the damaged frames logged,
                     reset during a repair, and an AHB-Lite write and a frame
                     beat in the first cycle after each reset.

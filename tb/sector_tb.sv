@@ -1010,7 +1010,11 @@ module sector_tb;
       "scrub":           test_scrub();
       "secded":          test_secded();
       "ahb":             test_ahb();
-      "collide":         test_collide();
+      "collide": begin
+        test_collide();
+        apply_reset(6);
+        test_latch_repair();
+      end
       "reset":           test_reset();
       "fabric":          test_fabric();
       "bad_reference":   test_bad_reference();

@@ -1970,3 +1970,112 @@ task automatic test_sweep_double();
 
   double_once();
 endtask
+
+// LATCH-ONLY BEAT DURING A REPAIR OF ITS OWN FRAME
+// Three bits of word 0 of frame f of tile t are upset with the sweep on, and S is the first data phase
+// in which STATUS[1] reads 1. In cycle S + d a latch-only beat writes word w of the same frame with the
+// value that it already holds. That beat is no load of the frame, so every trial must give one
+// REPAIRED entry and one count, and leave the four words as loaded.
+localparam int HELD_OFFSETS = 30;
+
+typedef struct {
+  int tile;
+  int frame;
+  int word;
+} held_target_t;
+
+task automatic held_word_trial(held_target_t target, int offset, ref int repaired);
+  int tile = target.tile;
+  int frame = target.frame;
+  logic [31:0] held = golden[tile][frame][target.word] & used_bits(clusters, frame, target.word);
+  beat_t rewrite = make_beat(CMD_LATCH, tile, frame, target.word, held);
+  string what = $sformatf("d %0d, tile %0d frame %0d word %0d", offset, tile, frame, target.word);
+  int repair_start = -1;
+  int sent = -1;
+  int logged = -1;
+  int deadline;
+  int found = 0;
+  logic [31:0] status;
+  logic [31:0] got[$];
+  logic [31:0] count;
+
+  // Sweep on, then the upset
+  ahb_write(REG_CTRL, SWEEP_EN);
+  send_beat(upset(tile, frame, 0, random_flip(frame, 0, 3)));
+
+  // STATUS read in every cycle. The trial ends at the first log entry once the beat is out, or 4F + 100
+  // cycles after the beat. An entry that comes later shows in the next trial's log or in the closing sweep.
+  deadline = cycle + 4 * frames + 60;
+  ahb_hsel = 1'b1;
+  ahb_htrans = 2'b10;
+  ahb_haddr = REG_STATUS;
+  ahb_hwrite = 1'b0;
+  ahb_hsize = 3'b010;
+  tick();
+  while (cycle <= deadline && (sent < 0 || logged < 0)) begin
+    tick();
+    if (sent == cycle - 1) fb_idle();
+    status = hrdata_sampled;
+    if (repair_start < 0 && status[STATUS_REPAIR]) repair_start = cycle - 1;
+    if (logged < 0 && status[12:8] != 0) logged = cycle - 1;
+    if (repair_start >= 0 && sent < 0 && cycle == repair_start + offset) begin
+      fb_drive(rewrite);
+      sent = cycle;
+      deadline = sent + 4 * frames + 100;
+    end
+  end
+  ahb_hsel = 1'b0;
+  ahb_htrans = 2'b00;
+  tick();
+  fb_idle();
+  if (repair_start < 0) error($sformatf("%s: STATUS[1] never read 1 after the upset", what));
+
+  // Log, count and latches
+  collect_log(got);
+  foreach (got[i]) begin
+    if (entry_matches(got[i], entry(REPAIRED, tile, frame))) found++;
+    else error($sformatf("%s: unexpected log entry %s", what, entry_text(got[i])));
+  end
+  if (found != 1)
+    error($sformatf("%s: REPAIRED tile %0d frame %0d logged %0d times, expected once", what, tile, frame, found));
+  repaired++;
+  ahb_read(REG_CNT_REPAIRED, count);
+  if (count != 32'(repaired)) begin
+    error($sformatf("%s: CNT_REPAIRED %0d, expected %0d", what, count, repaired));
+    repaired = count;
+  end
+  ahb_write(REG_CTRL, 32'h0);
+  for (int w = 0; w < 4; w++) expect_latch(what, tile, frame, w, golden[tile][frame][w]);
+endtask
+
+task automatic test_latch_repair();
+  held_target_t targets[4] = '{'{0, 1, 2}, '{2, 0, 1}, '{3, 1, 3}, '{1, 0, 3}};
+  string failed[2] = '{"", ""};
+  string rows[2] = '{"south", "north"};
+  int repaired = 0;
+  logic [31:0] count;
+
+  load_sector("workload");
+
+  // One trial per d, each row at both parities of d
+  for (int d = 1; d <= HELD_OFFSETS; d++) begin
+    held_target_t target = targets[d % 4];
+    int earlier = errors;
+    held_word_trial(target, d, repaired);
+    if (errors != earlier) failed[target.tile / 2] = $sformatf("%s %0d", failed[target.tile / 2], d);
+  end
+  for (int row = 0; row < 2; row++)
+    $display("cycle %0d: %s row, d failing:%s", cycle, rows[row], failed[row] == "" ? " none" : failed[row]);
+
+  // Closing sweep with nothing to log
+  ahb_write(REG_CTRL, SWEEP_EN);
+  wait_sweeps(1);
+  ahb_write(REG_CTRL, 32'h0);
+  tick(40);
+  expect_log_empty("latch-only beats during repairs, then a whole sweep");
+  ahb_read(REG_CNT_REPAIRED, count);
+  if (count != HELD_OFFSETS)
+    error($sformatf("after %0d trials: CNT_REPAIRED %0d, expected %0d", HELD_OFFSETS, count, HELD_OFFSETS));
+  expect_counters("latch-only beats during repairs", -1, 0, 0, 0, 0, 0);
+  for (int t = 0; t < 4; t++) expect_marks("latch-only beats during repairs", t, 32'h0);
+endtask
