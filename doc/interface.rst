@@ -283,7 +283,7 @@ Collisions
    * - Loader beat and a sweep, golden scrub or injection step, or a repair that has sent no lane write
      - the loader wins, and the others are abandoned and resume after 8 idle cycles
    * - Loader beat and a repair that has sent a lane write
-     - the repair completes and is logged once. A repair write beat that meets the loader's lane beat on its column is dropped, and the repair sends all four words again from the next slot start. A beat to the tile and frame under repair abandons it without a log entry
+     - the repair completes and is logged once. A repair write beat that meets the loader's lane beat on its column is dropped, and the repair sends all four words again from the next slot start. A word or reference of the tile and frame under repair abandons it without a log entry. A latch-only word to that frame does not
    * - Sweep and golden scrub finding one uncorrectable word or reference, in one cycle or one cycle apart
      - one ``GOLDEN_DOUBLE`` entry and one count, from the sweep when both are in one cycle, else from the first
    * - Injection and the sweep's reference read of that golden word

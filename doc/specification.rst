@@ -437,10 +437,11 @@ addresses where they stopped.
 A repair that has sent a lane write completes and is logged. When one of its
 write beats meets a loader lane beat on the same column, the arbiter drops the
 repair's beat, and the repair sends all four words again from the next slot
-start. A beat to the tile and frame under repair abandons the repair at any
-step, without a log entry. A golden write-back, reference rebuild or frame
-repair therefore never writes data read before a newer load of that frame,
-and every repair that has changed the latches is logged once.
+start. A word or reference of the tile and frame under repair abandons the
+repair at any step, without a log entry. A golden write-back, reference
+rebuild or frame repair therefore never writes data read before a newer load
+of that frame, and every repair that has changed the latches is logged once,
+unless a newer word or reference of its frame abandons it.
 
 SRAM ports
 ~~~~~~~~~~

@@ -6,6 +6,7 @@ module scrubber #(
   input  logic                   rst_n,
   input  logic                   sweep_enable,
   input  logic                   loader_beat,
+  input  logic                   loader_load,         // that beat is a word or a reference
   input  logic [1:0]             loader_tile,         // header of that beat
   input  logic [4:0]             loader_frame,
   input  logic [1:0]             loader_lane,         // loader beat at the lane arbiter, per column
@@ -215,10 +216,11 @@ module scrubber #(
   logic       slot_active;
   logic       judge_now;
 
-  // A loader beat abandons a repair that has not written yet, or one whose own frame it loads. Once
-  // the latches are written, the repair completes, so that it is logged.
+  // A loader beat abandons a repair that has not written yet, or one whose own frame it loads with a
+  // word or a reference. Once the latches are written, the repair completes otherwise, so that it is
+  // logged; a latch-only word leaves the golden copy and the reference as they are.
   assign sweep_run = sweep_enable & run;
-  assign reload = (loader_tile == repair_tile) & (loader_frame == judge_frame);
+  assign reload = loader_load & (loader_tile == repair_tile) & (loader_frame == judge_frame);
   assign abort = loader_beat & (~repair_written | reload);
   assign slot_active = (state == STATE_SWEEP) & sweep_run & (slot_start ? ~readback_issue : slot_valid[0]);
   assign judge_now = (state == STATE_SWEEP) & sweep_run & slot_start & slot_valid[2];

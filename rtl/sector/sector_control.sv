@@ -255,6 +255,7 @@ module sector_control #(
     .rst_n               (rst_n),
     .sweep_enable        (sweep_enable),
     .loader_beat         (take),
+    .loader_load         (fb_stage_addr[15:14] == 2'd0 || fb_stage_addr[15:14] == 2'd2),
     .loader_tile         (fb_stage_addr[9:8]),
     .loader_frame        (fb_stage_addr[6:2]),
     .loader_lane         (loader_lane),
