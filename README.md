@@ -182,7 +182,8 @@ an OpenROAD flow installation, whose sky130hd platform files the scripts read at
 | `make tile-gds`, `make sector-gds` | Clock tree, routing, fill and GDS of a level; the sector's clean stage (`make sector-clean`) routes the nets of any router marker again, adds antenna diodes on the routed wires and balances the tiles' clock branches, its ECO stage (`make sector-eco`) routes what the clean stage left and repairs hold, and its antenna stage (`make sector-antennas`) adds diodes on the ECO's routes, before finishing |
 | `make handoff` (`tile-handoff`, `sector-handoff`) | Hand-off views of both levels from their final databases, in `build/handoff/tile` and `build/handoff/sector`: GDS (the sector's with the tile merged), LEF, Liberty and SPEF per corner, SDC per mode, netlists with and without supply pins, and the pin order checked against the LEF |
 | `make views-vs-flat` | After `make check-flat-timing`: the sector on the tile's Liberty views, group by group beside flat timing |
-| `make tile-eco` | The tile's antenna ECO on its routed database, after the route stage's own antenna rounds; finishing reads its database |
+| `make tile-eco` | The tile's antenna rounds on its routed database, diodes legalized with every other cell locked and only their nets routed again; finishing reads its database |
+| `make tile-flow-views` | Abstract and slow and fast timing views of the routed tile, which the sector's own stages read, so that the sector can be laid out while the tile's antenna ECO runs |
 | `make -k signoff` | The whole sign-off run of each level (`tile-signoff`, `sector-signoff`, recorded in `runs/signoff.csv`) and the project's own checks on the final databases (`checks`); run it without `-j`, since the sector's run reads the tile's |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make check-four-state`, `make check-triplicated` | The four-state reset simulation and the three-copy count |
