@@ -27,7 +27,8 @@ file mkdir $report_dir
 # detailed router then took hours. The cells are locked around it as well, so that only the diodes
 # move. A round can leave more antenna nets than it found (R42: 12, then 1, then 3), so a round's
 # database is written only when it is routed clean with fewer antenna nets than the best so far. A
-# round still takes about an hour and a half, so the stage runs one.
+# second round in the same session took the wires off 314 nets for 84 diodes (R60), so the stage
+# runs one.
 foreach {layer adjustment} $tile_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
