@@ -115,13 +115,14 @@ reach the tile pins without meeting tile met1 at the edge, where R28 ended with 
 markers.
 
 Global routing uses about 77% of the met1 to met4 capacity with no overflow (R30). Antenna repair at
-global route spent over an hour rerouting the changed nets on one thread (R13), so the route stage
-adds its diodes on the routed wires instead. After the detailed route it runs antenna rounds: each
-adds diodes to the nets over the ratio, takes the wires off those nets and off every net whose cells
-moved, and routes them again while the other wires stay. Diodes added this way in R25 left congested
-guides that stopped the router, which the tile's overflow-free global route no longer gives. The ECO
-stage (``flow/tile/eco.tcl``) runs the same rounds on whatever the route stage leaves, and finishing
-reads its database.
+global route puts diodes on the global routes in three iterations (986 in R58), and the route stage
+ends with its detailed route. The ECO stage (``flow/tile/eco.tcl``) reads the routed database in a
+session of its own and runs one antenna round on it: diodes on the nets that the routed wires leave
+over the ratio, every other cell locked, and only the nets that get diodes routed again. In that
+session the round took the wires off 230 nets for 313 diodes, and the detailed router needed two
+hours to route them clean (R60). Run in the session of the detailed route, the same round took the
+wires off 1,201 nets (R58), and a second round in the ECO's session took them off 314 nets for 84
+diodes, so the stage runs one round. Finishing reads the ECO's database.
 
 Clock tree
 ~~~~~~~~~~
@@ -301,10 +302,17 @@ wires extracted with sign-off's rules.
 
 The clock rounds and the ECO's routes come after the clean stage's antenna rounds, and R52 ended
 with 22 antenna nets, among them the clock trunk at a resized pad. An antenna stage after the ECO
-adds diodes on the routed wires in up to three rounds, in a session of its own (run in the ECO's
-session after its incremental global route, ``repair_antennas`` crashed), and keeps a round only
-when it routes without markers or unrouted nets and leaves fewer antenna nets. Finishing reads its
-database.
+adds diodes on the routed wires in up to three rounds, in a session of its own, and keeps a round
+only when it routes without markers or unrouted nets and leaves fewer antenna nets. Finishing reads
+its database. ``repair_antennas`` names its diodes from the first free number up and crashes where a
+later number is taken, as after the clean stage has removed diodes (R52, R59), so the diodes are
+numbered again without gaps before each repair.
+
+The sector's own stages read the tile's abstract and timing views written from the tile's routed
+database (``make tile-flow-views``), so that the sector is laid out while the tile's antenna ECO
+runs. The ECO adds only diodes: on R60 the final abstract equals the routed one, and the tile's
+clock insertion moved by 4 ps at ss and 1 ps at ff. The sector's hand-off views, its GDS and both
+levels' sign-off read the tile's final database.
 
 Power
 ~~~~~
