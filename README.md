@@ -9,163 +9,118 @@ error counters and a 16-entry error log.
 
 <img src="runs/pictures/sector_route.png" width="300" alt="Routed sector: four tiles above the control strip with its five SRAMs">
 
-The routed sector of run R52: four tiles on top, the control strip below with the four golden SRAMs,
+The routed sector of run R61: four tiles on top, the control strip below with the four golden SRAMs,
 the check SRAM and the control logic. The tiles are drawn as their abstracts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.05 ns (81 of 3,104 endpoints), output setup -0.87 ns (R42); sector -0.79 ns from the south edge's track inputs into `u_tile_se` (234 of 5,713 endpoints; golden scrub -0.76 ns), output setup -0.34 ns (R52); flat -1.48 ns at ss in func (south edge into `u_tile_se`; track hops -0.61 to -1.02 ns), shift passes | R42, R52, flat timing |
-| Hold at ff | closes | tile +0.070 ns (R42); sector +0.038 ns (R52); flat +0.081 ns (and +0.310 ns at ss) | R42, R52, flat timing |
-| Scan shift clock | 20 MHz | setup and hold pass in shift mode in both levels' whole runs | R42, R52 |
+| Fabric clock, setup at ss 1.60 V 100 C | 75 MHz (13.333 ns), 0.4 ns uncertainty, 5% OCV | tile -1.30 ns (96 of 3,104 endpoints), output setup -1.02 ns (R60); sector -0.91 ns from the south edge's track inputs into `u_tile_se` (347 of 5,725 endpoints; golden scrub -0.60 ns in flat timing), output setup -0.24 ns (R61); flat -1.54 ns at ss in func (south edge into `u_tile_se`; track hops -0.71 to -0.85 ns), shift passes | R60, R61, flat timing |
+| Hold at ff | closes | tile +0.075 ns (R60); sector +0.099 ns (R61); flat +0.099 ns (and +0.478 ns at ss) | R60, R61, flat timing |
+| Scan shift clock | 20 MHz | setup and hold pass in shift mode in both levels' whole runs | R60, R61 |
 | Frame bus latency | at most 3 cycles | 3 cycles | bench `workload` on RTL |
 | Scrubber throughput | 4 cycles per frame | 76 cycles for 19 frames, 4.0 | bench `workload` on RTL |
-| Tile size | about 17,000 cells, 6 to 10 clusters | 16,486 cells at 6 clusters | R42 synthesis |
-| Sector control size | about 12,000 cells | 10,702 cells | R48 synthesis |
-| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 49.7% utilization with the antenna diodes | R42 (same database as R34), outline check |
-| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R52, outline check |
-| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2730.88 um | R52 |
-| Routing layers | tile met1 to met4, top met1 to met5 | no router marker at either level | R42, R52 |
-| Antennas | no violation | tile 3 nets (R42); sector 22 nets (R52; 13 in R48) | R42, R52 |
-| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.012% at 5.92 mW (R42); sector 0.121% (VDD) and 0.139% (VSS) at 79.0 mW (R52, SRAMs estimated at 4 mW each) | R42, R52 |
-| Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R52, alignment check |
-| Tiles' clock arrival | within 0.1 ns of each other | 0.046 ns at ss and 0.023 ns at ff (flat timing of R52 with R42; R48: 0.491 and 0.125 ns) | flat timing, R52 |
-| Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R42); sector 15 of 15 on the mended RTL | R42; `make signoff-function` at 3acccd0 |
-| Coverage | 90% of lines and of branches per level | tile 100% and 100% (3acccd0); sector 100% of lines, 99.3% of branches (44a1208) | `make signoff-function`; sector bench and coverage at 44a1208 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | `make signoff-function` at 3acccd0 |
-| Equivalence | passes | both levels pass | R42, R52 |
+| Tile size | about 17,000 cells, 6 to 10 clusters | 16,502 cells at 6 clusters | R58 synthesis |
+| Sector control size | about 12,000 cells | 10,950 cells | R61 synthesis |
+| Tile outline | near square, 48% utilization, die at most 408,000 um2 | 636.64 x 636.48 um (405,209 um2), 47.1% utilization with the antenna diodes | R60, outline check |
+| Channels between tiles | at most 20 um | 19.32 um (x), 19.04 um (y) | R61, outline check |
+| Sector outline | about 1.29 x 2.7 mm in the plan | 1323.88 x 2730.88 um | R61 |
+| Routing layers | tile met1 to met4, top met1 to met5 | no router marker at either level | R60, R61 |
+| Antennas | no violation | tile 23 nets (R60); sector 2 nets (R61) | R60, R61 |
+| Static IR drop | 3% per rail (2% sector, 1% tile) | tile 0.017% at 5.65 mW (R60); sector 0.152% at 78.5 mW (R61, SRAMs estimated) | R60, R61 |
+| Facing-pin misalignment | zero | zero: 687 pairs, tile to tile and sector to sector | R61, alignment check |
+| Tiles' clock arrival | within 0.1 ns of each other | 0.017 ns at ss and 0.016 ns at ff | flat timing of R61 with R60 |
+| Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R60); sector 15 of 15 and gate simulation 24 of 24 (R61) | R60, R61 |
+| Coverage | 90% of lines and of branches per level | tile 100% and 100% (R60); sector 100% of lines, 99.3% of branches (R61) | R60, R61 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20 (R60); sector 29 of 30 and 20 of 20 (R61; the survivor is listed under Open items) | R60, R61 |
+| Equivalence | passes | both levels pass | R60, R61 |
 
 The timing of record is sign-off's slack. The flow's own reports time the tile with the loop cut
 cells detached, since OpenSTA cuts each loop at an arc of its own choosing (a tool row in
 `signoff/pending`, with `scripts/check_loop_cuts.tcl` standing in; `make ci-loop-ring` still shows
-the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R52).
+the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R60).
 
 ## Status
 
-Four faults in the frozen design were mended after R52 (design review DR-31 to DR-34, commits
-58553b5 to ddc6db4): a reset dropped a beat's latch writes after its SRAM writes, repairs cut short
-after writing the latches went unlogged, one uncorrectable golden address was logged twice, and the
-two-cycle exception from the configuration latches also covered the same-beat readback. The RTL of
-both levels and the tile's constraints changed, so both levels are being laid out again from
-synthesis on a new build host (R58 and R59, `runs/r58_mends_rebuild.rst`).
+The figures above are those of the mended design (design review DR-31 to DR-34, and the scrubber
+change of 03367a1), laid out as the flow of commit a919dcb builds it: the tile of run R60 and the
+sector of run R61 (`runs/r60_tile_eco_sector.rst`). The design is **not signed off**.
 
-* Function of the mended design (`make signoff-function` at 3acccd0, and CI): lock, design, bench,
-  coverage and mutants pass at both levels. The new bench checks fail on the RTL before the mends.
-* Tile (R58): synthesis to global route done, 49% utilization, setup -0.541 ns at ss in the flow's
-  own mode, no overflow; the same-beat readback has +3.60 ns at ss there. The route stage was still
-  running when this was written: its first detailed route ended with no marker and 103 antenna
-  nets at 01:16, and its first antenna round, which routes 1,201 nets again, was at 206 markers
-  at 03:30. The ECO, finishing, views and sign-off follow.
-* Sector: only a trial on tile views estimated from R58's global route (R59): no overflow after the
-  new south-pin blockage (f2ee7f1), setup -0.621 ns and hold +0.053 ns at global route. The sector
-  of record waits for the tile's views.
-
-So the layout figures in the table above, and the sign-off results below, are those of the design
-**before the mends**, built from commit 6e21943: the tile of run R42 and the sector of run R52
-(`runs/r52_sector_clock_rounds.rst`). They do not describe the current RTL, whose layouts have no
-sign-off run yet. The design is **not signed off**.
-
-R52 balances the tiles' clock branches in the clean stage on routed and extracted wires only: each
-round sizes every pad of a branch towards the latest of the tiles' earliest arrivals, a branch that
-sizing cannot bring within half a pad takes a new pad in front of its head (never between the last
-`clkbuf_16` and the tile's clock pin), and new pad nets get global-route guides and are routed
-before the next extraction. Flat timing now puts the tiles' registers 0.046 ns apart at ss and
-0.023 ns at ff (R48: 0.491 and 0.125 ns; R50, with routed pads but the old targeting, 0.345 ns at
-ss). Against R48 the sector's sign-off setup WNS improved from -1.05 to -0.79 ns, its worst path now
-the south edge's track inputs into `u_tile_se`; its TNS went from -45.0 to -53.0 ns. Antennas rose
-from 13 to 22 nets, since the clock rounds route their trunk and pad nets again after the antenna
-rounds.
-
-* Tile: **SIGNOFF OPEN** (24 checks passed, run again in R46 on the same database after its
-  GDS was streamed again without time stamps). Open: antenna (3 nets, worst ratio 722.68), slack
-  (setup -1.048 ns between registers, -0.874 ns to a track output; hold +0.070 ns), electrical (95
-  slew and 42 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Outline
-  636.64 x 636.48 um at 49.7% utilization, power 5.92 mW, IR drop 0.012%.
-* Sector (R52): **SIGNOFF OPEN** (26 checks passed, DRC, LVS, routing, parasitics, equivalence,
-  bench and mutants among them). Open: antenna (22 nets), electrical (24 slew pins, worst 2.06 ns;
-  capacitance passes), slack (setup -0.794 ns, output setup -0.340 ns; hold +0.038 ns at ff) and
-  levels (the tile's run is OPEN; this is the only reason for that row). Outline 1323.88 x
-  2730.88 um, power 79.05 mW, IR drop 0.121% (VDD) and 0.139% (VSS), SRAMs estimated at 4 mW each.
-* Own checks on the final databases of both levels (R52 with R42): alignment (687 pairs at zero
-  offset), outline, scan shift, scan inputs, loop cuts, three-copy count and four-state reset pass;
-  flat timing fails on setup alone: -1.48 ns at ss in func (south edge track inputs into
-  `u_tile_se`; hops -0.61 to -1.02 ns). Hold passes at ss and ff in both modes (+0.310 and +0.081
-  ns), shift-mode setup passes and the tiles' clocks pass at both corners.
-* Tile trials, not in the main flow (on a branch that was lost with the previous build host): an ECO on the routed tile with
-  sizing (R49, 1,620 nets to route) and without (R51, 496 nets) both left the detailed router
-  thousands of markers from converging, so the tile's repairs must come before its first detailed
-  route; moving them into the global route stage with 45% electrical margins (R53) cost 489 buffers
-  and two points of utilization and was not kept. The next step is a wire model set from
-  sign-off's extraction rules (`runs/r53_tile_global_route_electrical.rst`).
-* The release bars (`signoff run --release`) on the R52 sector fail antenna, slack, electrical and
-  levels and pass 27 checks; on the tile (R42) they fail antenna, slack, electrical and constrained
-  and pass 25.
+* Tile (R60): **SIGNOFF OPEN**, 24 checks passed, DRC, LVS, routing, equivalence, gate simulation,
+  bench, coverage and mutants among them. Open: antenna (23 nets, worst ratio 513.2 against 400),
+  slack (setup -1.304 ns between registers, -1.020 ns to a track output; hold +0.075 ns), electrical
+  (146 slew and 31 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Power
+  5.65 mW, IR drop 0.017%. The same-beat readback (configuration latch to `rdbk_own_data`, one
+  cycle) has +1.89 ns at ss on the final database in the flow's timer with the views' extracted
+  parasitics.
+* Sector (R61): **SIGNOFF FAIL**, 25 checks passed, DRC, LVS, placement, routing, parasitics,
+  equivalence, gate simulation, bench, coverage and mutants among them. Failed: clocks (one port
+  register's clock 0.554 ns from the port registers' mean, limit 0.5 ns; the item now has a
+  `signoff/pending` row, which was not yet read by a whole run). Open: antenna (2 nets), slack (setup
+  -0.907 ns, output setup -0.237 ns; hold +0.099 ns at ff), electrical (4 slew pins, worst 2.21 ns)
+  and levels (the tile's run is OPEN). Power 78.5 mW, IR drop 0.152%, SRAMs estimated.
+* Own checks on the final databases of both levels (R61 with R60): alignment (687 pairs at zero
+  offset), outline, scan shift, scan inputs, loop cuts, three-copy count (112 bits, 336 flops) and
+  four-state reset pass. Flat timing fails on setup alone: -1.535 ns at ss in func (south edge
+  track inputs into `u_tile_se`). Hold passes at ss and ff in both modes (+0.478 and +0.099 ns),
+  shift-mode setup passes and the tiles' clocks are 0.017 ns apart at ss. The flat count check of
+  the readback registers failed as it should on a copy of the flat netlist and parasitics with one
+  register renamed (124 found, 128 expected).
+* Function (`make signoff-function-sector` at 03367a1, and the sector's whole run): lock, design,
+  bench, coverage and mutants pass. The new `collide` trials fail on the RTL before the scrubber
+  change (12 of 30).
+* Flow changes made with these runs: the tile's antenna round runs in the ECO stage's own session
+  (230 nets rerouted for 313 diodes, against 1,201 in the route stage's session), the sector's
+  stages read views of the routed tile so that they can run during that ECO, the sector's diodes
+  are numbered without gaps before each antenna repair (the crash of R52 and R59), and the sector's
+  finish stage puts a tap beside cells that the south-pin rows left far from one.
 * `.ci/run` with an empty HOME passed on fresh clones of commit d7aabf0 (32 minutes) and of commit
-  44a1208 (34 minutes), on a host busy with the tile's route and a trial sector.
-* Not run in this state: `make signoff` from an empty build folder, which R58 and the sector after
-  it amount to once they reach sign-off.
+  44a1208 (34 minutes).
+* Not run in this state: `make signoff` from an empty build folder. R60 reused R58's databases up
+  to the tile's first detailed route (the same files and commands; R58's placement was repeated
+  and came out byte for byte the same).
 
 Release 1.0 (tag `release-1.0`) is the design and flow of commit 54e1f51 as built by run R42
-(`runs/r42_release_run.rst`): the tile as above, and a sector that reached its detailed route with
-5 met5 shorts and no final database. The commits since then change only the sector's back end and
-the tile's GDS stream, and their sector is R52's.
+(`runs/r42_release_run.rst`): the tile R42 and a sector that reached its detailed route with 5 met5
+shorts and no final database. Its design is the one before the mends.
 
 ## Open items
 
-- The mended design has no final layout and no sign-off run yet: the tile (R58) is in its route
-  stage, and the sector of record waits for the tile's views. The slack of the same-beat readback
-  (configuration latch to `rdbk_own_data`, one cycle) is to be reported at ss on the tile's final
-  database; it is +3.60 ns at global route.
-- The sector's south-pin blockage (f2ee7f1) leaves rows with fill cells and no taps under the south
-  pins; DRC and LVS of such a sector have not run yet. On the trial sector R59 the detailed route
-  with it ended with 20 markers on corridor A's track-input nets at `u_tile_sw`'s south edge (R56:
-  none), and the clean stage left 164; the cause is not yet known. The ECO stage then cleared every
-  marker (20 antenna nets left), and the antenna stage after it crashed in `repair_antennas`
-  (signal 11), which it had not on R56.
-- Sector setup, track inputs and hops (-0.79 ns at sign-off from `trk_s_i` into `u_tile_se`, flat
-  -1.48 ns; hops -0.61 to -1.02 ns in flat timing): the tile's own track-input and track-output
+- Sector mutant survivor: a copy of the RTL in which a word (command 0) of the frame under repair
+  no longer abandons a repair that has written the latches (`sector_control.sv:258`, the word term
+  of `loader_load` stuck at 0) passes the bench, since no run sends a newer load of that frame after the repair's lane writes.
+- Sector clock port skew: `fb_stage_addr[3]_reg` is clocked 0.554 ns after the port registers' mean
+  at ss (limit 0.5 ns), on a leaf behind the slowest branch of the control strip's tree (R61).
+- Sector setup, track inputs and hops (-0.91 ns at sign-off from `trk_s_i` into `u_tile_se`, flat
+  -1.54 ns; hops -0.71 to -0.85 ns in flat timing): the tile's own track-input and track-output
   budgets miss (tile items below), and the south edge's track inputs cross the control strip's
   corridor to the south tiles' pin bands.
-- Sector setup, golden scrub (-0.76 ns at sign-off, R48 and R52; -1.38 ns in R46): the scrub's decode to
-  the golden SRAMs' write registers. The SRAM port registers now sit in slots east of the logic.
-  Sizing on the extracted wires made sign-off's TNS worse (R48) and was taken out. A registered
-  decode was tried on a branch that was lost with a previous build host and is not in this
-  repository.
-- Sector output setup to `ahb_hrdata` (-0.34 ns, 9 of 281 outputs, R52; -0.11 ns in R46).
-- Sector electrical: 24 slew pins (R52, as in R48), worst `place5895/A` at 2.06 ns behind a
-  `buf_16` wire buffer whose net the router took 2.9 mm round for 0.56 mm between its pins, and the
-  22 diodes of one corridor net at 1.73 ns (2.4 mm routed for 0.34 mm). Both detour around the
-  congested meeting point of the corridors below the south tiles. A version of the ECO stage that
-  ran `repair_design` on the extracted wires changed nothing on them.
-- Sector antennas: 22 nets (R52; 13 in R48). The clean stage's clock rounds route the trunk and pad
-  nets again after its antenna rounds (`clk_trunk_0_net6918` at a ratio of 553.6 against 400), and
-  the ECO stage routes without diodes the nets whose diodes blocked their routes (9 nets in R52);
-  in R50 one of those, `fb_stage_data[2]`, came out 3.4 mm long around `u_tile_sw`. Neither stage
-  has an antenna round after these reroutes: one added to the ECO stage crashed in
-  `repair_antennas` (signal 11) in the session that had run its incremental global route, and was
-  reverted. An antenna stage of its own now follows the ECO (12 to 6 nets on the trial sector R56);
-  it has not yet run on a full build.
-- Tile setup at ss (-1.05 ns, 81 endpoints; -0.87 ns at outputs): each cluster's elements sit 150
-  to 500 um from their crossbar and pins, so track-input and register-to-track paths cross the core
-  (R35, R37). Regions that keep them together overflow at global route (R37).
-- Tile electrical: 95 slew pins behind antenna diodes and 42 track cut cells' routed loads. ECOs
-  on the routed tile (R40, R49, R51) did not finish routing. The global route stage repairs slew
-  before its antenna repair, whose reroutes lengthen some nets, and the flow's wire model reads 26%
-  to 51% less capacitance per layer than sign-off's extraction (R49). A fit to sign-off's
-  slow-corner extraction of a routed trial sector (R57, `make layer-rc`) puts the kit's wire
-  resistance at about half of sign-off's (1.5 to 1.9 times on met1 to met4) and its capacitance 14%
-  to 32% low. A tile built with those values (R57, a branch) gained 0.36 ns on its track inputs at
-  global route on the same model but grew to 52% utilization (limit 48% +/- 2), so it was not
-  kept; neither model shows the register paths that sign-off fails, which come from routed wires
-  and diodes after the last electrical repair.
-- Tile antennas: 3 nets after two antenna rounds and two ECO rounds.
-- Sector bench time: the twelve runs take 86 to 104 s together in sign-off's `bench` (111 s one
-  after another), against a guideline of 40 s, so gate simulation and mutants take longer. The
-  checks for DR-31 to DR-33 added about 45 s, most of it in `sweep_double`, whose 18 reference
-  trials each need a reset and the golden scrub's 304 cycles to reach the references.
+- Sector setup, golden scrub (-0.60 ns in flat timing of R61 and in the flow's timer on sign-off's
+  parasitics, from `u_golden_scrub.u_flight` to `u_golden_scrub.u_rebuild`; -0.76 ns at sign-off in
+  R52).
+- Sector output setup to `ahb_hrdata` (-0.24 ns, 9 of 281 outputs, R61).
+- Sector electrical: 4 slew pins at ss (R61; 24 in R52), worst `wire8571/A` at 2.21 ns.
+- Sector antennas: 2 nets after the antenna stage (R61; 22 in R52), `net8331` into
+  `u_tile_sw/trk_s_i[13]` and `net8593` into an address pin of `u_golden_sw`. The antenna stage's
+  second and third rounds left 4 nets each and were not kept.
+- Sector clean stage: its marker rounds route the nets with markers again in the same session, on
+  the same guides, and did not clear them (R59, R61); the ECO stage, in a session of its own, did.
+- Tile setup at ss (-1.30 ns, 96 endpoints; -1.02 ns at outputs, R60): the worst path now starts at
+  the configuration port's run register; each cluster's elements sit 150 to 500 um from their
+  crossbar and pins, so track-input and register-to-track paths cross the core (R35, R37).
+- Tile electrical: 146 slew pins, worst 3.26 ns, and 31 capacitance pins (R60). The flow's wire
+  model reads less capacitance per layer than sign-off's extraction (R49, R57), and neither model
+  shows the register paths that sign-off fails, which come from routed wires and diodes after the
+  last electrical repair.
+- Tile antennas: 23 nets after the ECO's one round (R60; 3 in R42 after four rounds). A second
+  round in the same session unwired 314 nets for 84 diodes, so a second round needs a session of
+  its own, which the flow does not yet have.
+- Sector bench time: the twelve runs take about 100 s together in sign-off's `bench`, against a
+  guideline of 40 s, so gate simulation and mutants take longer. The `collide` trials of 03367a1
+  added about 10 s.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
   whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells, still so with
-  OpenSTA 3.1.0 and signoff 1.6d when tried again with R52). This is a `tool:` row in
-  `signoff/pending`; `scripts/check_loop_cuts.tcl` stands in and passed on R42's tile.
+  OpenSTA 3.1.0 and signoff 1.6d when tried again with R60). This is a `tool:` row in
+  `signoff/pending`; `scripts/check_loop_cuts.tcl` stands in and passed on R60's tile.
 - `signoff/pending` lists every item that failed, with its figure.
 
 ## Using the repository
