@@ -146,7 +146,7 @@ Run                 What it covers
                     going again. These checks fail on the RTL at commit
                     c8dd3b8.
                     Then a beat to tile 2 meets tile 0's repair write beats.
-                    Last, after a reset, an upset of three bits in word 0 of
+                    After a reset, an upset of three bits in word 0 of
                     a frame of a south or a north tile with the sweep on. In
                     cycle S + d, where S is the first cycle in which
                     STATUS[1] reads 1 and d runs from 1 to 30, a latch-only
@@ -155,6 +155,14 @@ Run                 What it covers
                     and one count, and the latches must hold the four words
                     as loaded. These checks fail on the RTL at commit
                     25faa36.
+                    Last, the same upset in tile 1 or tile 2 is met from cycle
+                    S + d, at eight values of d from 11 to 22, by a reload of
+                    its frame (four new words and their reference), which must
+                    leave no entry, no count and no ``LOAD_CRC``, the new
+                    words in the latches and nothing to log in a later sweep.
+                    These checks fail on an RTL copy in which a word of the
+                    frame under repair does not abandon a repair that has
+                    written the latches.
 ``reset``           Reset pulses in mid-load with the damaged frames logged,
                     reset during a repair, and an AHB-Lite write and a frame
                     beat in the first cycle after each reset.

@@ -2048,8 +2048,82 @@ task automatic held_word_trial(held_target_t target, int offset, ref int repaire
   for (int w = 0; w < 4; w++) expect_latch(what, tile, frame, w, golden[tile][frame][w]);
 endtask
 
+// NEWER LOAD DURING A REPAIR OF ITS OWN FRAME
+// The same upset, and from cycle S + d a reload of the frame as the column controller sends it: the
+// four words with new data, then their reference. In tiles 0 to 2 the repair's write beats reach the
+// lane arbiter from S + 11 and its check is made in S + 23, so with d from 11 to 22 the first word
+// meets a repair that has written the latches. Every trial must leave no entry and no count, and the
+// new words in the latches. From d = 19 on the reference comes after the check, so the words alone
+// must abandon the repair.
+typedef struct {
+  int tile;
+  int frame;
+  int offset;
+} reload_trial_t;
+
+task automatic reload_trial(reload_trial_t trial, ref int repaired);
+  int tile = trial.tile;
+  int frame = trial.frame;
+  logic [3:0][31:0] words = random_frame(frame);
+  logic [15:0] crc = crc16(words);
+  beat_t beats[$];
+  string what = $sformatf("reload at d %0d, tile %0d frame %0d", trial.offset, tile, frame);
+  int repair_start = -1;
+  int sent = -1;
+  int deadline;
+  logic [31:0] status;
+  logic [31:0] count;
+
+  frame_beats(beats, tile, frame, words, crc);
+
+  // Sweep on, then the upset
+  ahb_write(REG_CTRL, SWEEP_EN);
+  send_beat(upset(tile, frame, 0, random_flip(frame, 0, 3)));
+
+  // STATUS read in every cycle, the five beats from S + d, then a whole sweep with the new reference
+  deadline = cycle + 4 * frames + 60;
+  ahb_hsel = 1'b1;
+  ahb_htrans = 2'b10;
+  ahb_haddr = REG_STATUS;
+  ahb_hwrite = 1'b0;
+  ahb_hsize = 3'b010;
+  tick();
+  while (cycle <= deadline) begin
+    tick();
+    if (sent >= 0 && cycle - sent < beats.size()) fb_drive(beats[cycle - sent]);
+    else if (sent >= 0 && cycle - sent == beats.size()) fb_idle();
+    status = hrdata_sampled;
+    if (repair_start < 0 && status[STATUS_REPAIR]) repair_start = cycle - 1;
+    if (repair_start >= 0 && sent < 0 && cycle == repair_start + trial.offset) begin
+      fb_drive(beats[0]);
+      sent = cycle;
+      deadline = sent + beats.size() + 4 * frames + 20;
+    end
+  end
+  ahb_hsel = 1'b0;
+  ahb_htrans = 2'b00;
+  tick();
+  ahb_write(REG_CTRL, 32'h0);
+  if (repair_start < 0) error($sformatf("%s: STATUS[1] never read 1 after the upset", what));
+  for (int w = 0; w < 4; w++) golden[tile][frame][w] = words[w];
+  reference[tile][frame] = crc;
+
+  // Log, counts and latches
+  expect_log_empty(what);
+  ahb_read(REG_CNT_REPAIRED, count);
+  if (count != 32'(repaired)) begin
+    error($sformatf("%s: CNT_REPAIRED %0d, expected %0d", what, count, repaired));
+    repaired = count;
+  end
+  expect_register($sformatf("%s: CNT_LOAD", what), REG_CNT_LOAD, 0);
+  for (int w = 0; w < 4; w++) expect_latch(what, tile, frame, w, words[w]);
+endtask
+
 task automatic test_latch_repair();
   held_target_t targets[4] = '{'{0, 1, 2}, '{2, 0, 1}, '{3, 1, 3}, '{1, 0, 3}};
+  reload_trial_t reloads[8] = '{'{1, 1, 11}, '{2, 0, 13}, '{1, 1, 15}, '{2, 0, 17},
+                                '{1, 1, 19}, '{2, 0, 20}, '{1, 1, 21}, '{2, 0, 22}};
+  string failed_reloads[2] = '{"", ""};
   string failed[2] = '{"", ""};
   string rows[2] = '{"south", "north"};
   int repaired = 0;
@@ -2067,15 +2141,25 @@ task automatic test_latch_repair();
   for (int row = 0; row < 2; row++)
     $display("cycle %0d: %s row, d failing:%s", cycle, rows[row], failed[row] == "" ? " none" : failed[row]);
 
+  // Reloads, four values of d in each row
+  for (int i = 0; i < $size(reloads); i++) begin
+    int earlier = errors;
+    int row = reloads[i].tile / 2;
+    reload_trial(reloads[i], repaired);
+    if (errors != earlier) failed_reloads[row] = $sformatf("%s %0d", failed_reloads[row], reloads[i].offset);
+  end
+  for (int row = 0; row < 2; row++)
+    $display("cycle %0d: %s row, reload d failing:%s", cycle, rows[row], failed_reloads[row] == "" ? " none" : failed_reloads[row]);
+
   // Closing sweep with nothing to log
   ahb_write(REG_CTRL, SWEEP_EN);
   wait_sweeps(1);
   ahb_write(REG_CTRL, 32'h0);
   tick(40);
-  expect_log_empty("latch-only beats during repairs, then a whole sweep");
+  expect_log_empty("latch-only beats and reloads during repairs, then a whole sweep");
   ahb_read(REG_CNT_REPAIRED, count);
   if (count != HELD_OFFSETS)
-    error($sformatf("after %0d trials: CNT_REPAIRED %0d, expected %0d", HELD_OFFSETS, count, HELD_OFFSETS));
-  expect_counters("latch-only beats during repairs", -1, 0, 0, 0, 0, 0);
-  for (int t = 0; t < 4; t++) expect_marks("latch-only beats during repairs", t, 32'h0);
+    error($sformatf("after %0d latch-only trials and the reloads: CNT_REPAIRED %0d, expected %0d", HELD_OFFSETS, count, HELD_OFFSETS));
+  expect_counters("latch-only beats and reloads during repairs", -1, 0, 0, 0, 0, 0);
+  for (int t = 0; t < 4; t++) expect_marks("latch-only beats and reloads during repairs", t, 32'h0);
 endtask
