@@ -383,3 +383,16 @@ constraint change that its row names.
        the two-cycle lines in the tile constraints and in flat timing.
      - ``report_checks`` on the synthesized tile at ss: required time 26.12 ns
        before, 12.79 ns after.
+   * - DR-35
+     - medium
+     - A latch-only word to the tile and frame under repair, taken after the
+       repair's first lane write, abandoned the repair, so the latches held
+       the golden words with no ``REPAIRED`` entry or count. A latch-only
+       word leaves the golden copy and the reference as they are, so it is no
+       newer load of the frame.
+     - Only a word or reference of the frame under repair abandons a repair
+       that has written the latches.
+     - Bench ``collide``: latch-only trials at 1 to 30 cycles after STATUS[1]
+       first reads 1 (12 of 30 fail before the change), and reload trials
+       that catch a copy of the RTL in which a word no longer abandons the
+       repair.

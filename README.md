@@ -41,7 +41,7 @@ the cause in OpenSTA 3.1.0 and signoff 1.6d, tried again with R60).
 
 ## Status
 
-The figures above are those of the mended design (design review DR-31 to DR-34, and the scrubber
+The figures above are those of the mended design (design review DR-31 to DR-35, the last the scrubber
 change of 03367a1), laid out as the flow of commit a919dcb builds it: the tile of run R60 and the
 sector of run R61 (`runs/r60_tile_eco_sector.rst`). The design is **not signed off**.
 
