@@ -138,7 +138,8 @@ Utilization                      --                       77.5%
 
 Failed: clocks. The clock of ``fb_stage_addr[3]_reg`` arrives at 6.25 ns at ss against the port
 registers' mean of 5.70 ns; its leaf ``clkbuf_leaf_4`` sits behind ``clkbuf_5_5__f``, stages of 0.65
-and 0.58 ns where the other branches take about 0.45 ns. The item has a ``signoff/pending`` row now.
+and 0.58 ns where the other branches take about 0.45 ns. The item has a ``signoff/pending`` row
+now, and ``signoff run --only clocks`` on the same database then reads clocks as OPEN.
 Open: antenna, slack, electrical and levels (the tile's run is OPEN). DRC and LVS pass with the
 rows under the south pins, which hold fill and the two new taps.
 

@@ -52,10 +52,11 @@ sector of run R61 (`runs/r60_tile_eco_sector.rst`). The design is **not signed o
   5.65 mW, IR drop 0.017%. The same-beat readback (configuration latch to `rdbk_own_data`, one
   cycle) has +1.89 ns at ss on the final database in the flow's timer with the views' extracted
   parasitics.
-* Sector (R61): **SIGNOFF FAIL**, 25 checks passed, DRC, LVS, placement, routing, parasitics,
-  equivalence, gate simulation, bench, coverage and mutants among them. Failed: clocks (one port
-  register's clock 0.554 ns from the port registers' mean, limit 0.5 ns; the item now has a
-  `signoff/pending` row, which was not yet read by a whole run). Open: antenna (2 nets), slack (setup
+* Sector (R61): **SIGNOFF FAIL** in its whole run, 25 checks passed, DRC, LVS, placement, routing,
+  parasitics, equivalence, gate simulation, bench, coverage and mutants among them. Failed: clocks
+  (one port register's clock 0.554 ns from the port registers' mean, limit 0.5 ns). That item now
+  has a `signoff/pending` row, and `signoff run --only clocks` on the same database reads it as
+  OPEN; the whole run has not been repeated with it. Open: antenna (2 nets), slack (setup
   -0.907 ns, output setup -0.237 ns; hold +0.099 ns at ff), electrical (4 slew pins, worst 2.21 ns)
   and levels (the tile's run is OPEN). Power 78.5 mW, IR drop 0.152%, SRAMs estimated.
 * Own checks on the final databases of both levels (R61 with R60): alignment (687 pairs at zero
