@@ -17,7 +17,10 @@ all). ``make signoff-function-sector`` at 03367a1 then passed lock, design, benc
 lines, 99.3% of branches) and mutants (29 of 30, 20 of 20 in control). The survivor is a copy of
 the RTL in which a word (command 0) of the frame under repair no longer abandons a repair that has
 written the latches (``sector_control.sv:258``, the word term of ``loader_load`` stuck at 0): no
-run sends a newer load of the frame under repair after the repair's lane writes.
+run sent a newer load of the frame under repair after the repair's lane writes. Reload trials in
+``collide`` (77a851e: four new words and their reference at eight offsets from 11 to 22 cycles)
+fail on an RTL copy with that fault at offsets 19 to 22 and pass on the design, and ``signoff run
+--only mutants`` at 77a851e then kills 30 of 30 (20 of 20 in control), that mutant by ``collide``.
 
 R60: the tile
 -------------

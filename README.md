@@ -31,7 +31,7 @@ the check SRAM and the control logic. The tiles are drawn as their abstracts.
 | Tiles' clock arrival | within 0.1 ns of each other | 0.017 ns at ss and 0.016 ns at ff | flat timing of R61 with R60 |
 | Testbench | passes | tile 13 of 13 and gate simulation 20 of 20 (R60); sector 15 of 15 and gate simulation 24 of 24 (R61) | R60, R61 |
 | Coverage | 90% of lines and of branches per level | tile 100% and 100% (R60); sector 100% of lines, 99.3% of branches (R61) | R60, R61 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20 (R60); sector 29 of 30 and 20 of 20 (R61; the survivor is listed under Open items) | R60, R61 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20 (R60); sector 30 of 30 and 20 of 20 (`signoff run --only mutants` at 77a851e; 29 of 30 in R61's whole run at 03367a1) | R60; sector mutants run at 77a851e |
 | Equivalence | passes | both levels pass | R60, R61 |
 
 The timing of record is sign-off's slack. The flow's own reports time the tile with the loop cut
@@ -68,7 +68,9 @@ sector of run R61 (`runs/r60_tile_eco_sector.rst`). The design is **not signed o
   register renamed (124 found, 128 expected).
 * Function (`make signoff-function-sector` at 03367a1, and the sector's whole run): lock, design,
   bench, coverage and mutants pass. The new `collide` trials fail on the RTL before the scrubber
-  change (12 of 30).
+  change (12 of 30). One mutant survived there (a word of the frame under repair no longer
+  abandoning a repair that has written the latches); the reload trials of 77a851e catch it, and
+  `signoff run --only mutants` at 77a851e kills 30 of 30 and 20 of 20.
 * Flow changes made with these runs: the tile's antenna round runs in the ECO stage's own session
   (230 nets rerouted for 313 diodes, against 1,201 in the route stage's session), the sector's
   stages read views of the routed tile so that they can run during that ECO, the sector's diodes
@@ -86,9 +88,6 @@ shorts and no final database. Its design is the one before the mends.
 
 ## Open items
 
-- Sector mutant survivor: a copy of the RTL in which a word (command 0) of the frame under repair
-  no longer abandons a repair that has written the latches (`sector_control.sv:258`, the word term
-  of `loader_load` stuck at 0) passes the bench, since no run sends a newer load of that frame after the repair's lane writes.
 - Sector clock port skew: `fb_stage_addr[3]_reg` is clocked 0.554 ns after the port registers' mean
   at ss (limit 0.5 ns), on a leaf behind the slowest branch of the control strip's tree (R61).
 - Sector setup, track inputs and hops (-0.91 ns at sign-off from `trk_s_i` into `u_tile_se`, flat
