@@ -114,9 +114,9 @@ shorts and no final database. Its design is the one before the mends.
 - Tile antennas: 23 nets after the ECO's one round (R60; 3 in R42 after four rounds). A second
   round in the same session unwired 314 nets for 84 diodes, so a second round needs a session of
   its own, which the flow does not yet have.
-- Sector bench time: the twelve runs take about 100 s together in sign-off's `bench`, against a
-  guideline of 40 s, so gate simulation and mutants take longer. The `collide` trials of 03367a1
-  added about 10 s.
+- Sector bench time: the twelve runs take 93 to 125 s together in sign-off's `bench` on a busy
+  host, against a guideline of 40 s, so gate simulation and mutants take longer. The latch-only
+  and reload trials in `collide` (efb62e7, 77a851e) added about 13 s.
 - OpenSTA breaks the fabric's loops at gates of its own choosing, and `check_setup` reports a loop
   whichever arc is disabled (`scripts/sta_loop_ring.tcl` shows it on three cells, still so with
   OpenSTA 3.1.0 and signoff 1.6d when tried again with R60). This is a `tool:` row in
