@@ -46,7 +46,7 @@ change of 03367a1), laid out as the flow of commit a919dcb builds it: the tile o
 sector of run R61 (`runs/r60_tile_eco_sector.rst`). The design is **not signed off**.
 
 * Tile (R60): **SIGNOFF OPEN**, 24 checks passed, DRC, LVS, routing, equivalence, gate simulation,
-  bench, coverage and mutants among them. Open: antenna (23 nets, worst ratio 513.2 against 400),
+  bench, coverage and mutants among them. Open: antenna (23 nets, worst side-area ratio 984.8 against 400),
   slack (setup -1.304 ns between registers, -1.020 ns to a track output; hold +0.075 ns), electrical
   (146 slew and 31 capacitance pins) and constrained (the OpenSTA loop row, a `tool:` row). Power
   5.65 mW, IR drop 0.017%. The same-beat readback (configuration latch to `rdbk_own_data`, one
