@@ -76,8 +76,8 @@ sector of run R61 (`runs/r60_tile_eco_sector.rst`). The design is **not signed o
   stages read views of the routed tile so that they can run during that ECO, the sector's diodes
   are numbered without gaps before each antenna repair (the crash of R52 and R59), and the sector's
   finish stage puts a tap beside cells that the south-pin rows left far from one.
-* `.ci/run` with an empty HOME passed on fresh clones of commit d7aabf0 (32 minutes) and of commit
-  44a1208 (34 minutes).
+* `.ci/run` with an empty HOME passed on a fresh clone of commit 77a851e, the last commit that
+  changes a test (28 minutes, on a host running the sector's mutant check beside it).
 * Not run in this state: `make signoff` from an empty build folder. R60 reused R58's databases up
   to the tile's first detailed route (the same files and commands; R58's placement was repeated
   and came out byte for byte the same).
